@@ -1,0 +1,543 @@
+Release unit interface specification
+====================================
+
+The release unit takes two streams of parsed market-data records and hands them
+to the host DMA in per-instrument sequence order. A record whose instrument
+sequence follows the last one released leaves at once. When a gap is seen, the
+instrument turns suspect and its later records are held until a snapshot or a
+gap-fill record arrives for it. This document specifies what is seen at every
+port and register of the three levels, ``release_unit`` (top), ``hazard_bank``
+(placed four times) and ``merger``, fully enough to verify the unit from it.
+
+Every core transfer is sampled on the rising edge of ``clk``. All APB transfers
+are sampled on the rising edge of ``pclk``, which is asynchronous to ``clk``.
+
+Record format
+-------------
+
+Every stream and partition port carries the same 128-bit record.
+
+============  ====================  ==================================================
+Bits          Field                 Use
+============  ====================  ==================================================
+127:116       instrument            bits 1:0 select the bank, bits 11:2 are the local index
+115:92        instrument sequence   compared per instrument, modulo 2^24
+91:87         channel               one of 32 multicast channels
+86:63         channel sequence      compared per channel by the top, modulo 2^24
+62:60         type                  0 update, 1 snapshot, 2 gap-fill, 3 statistics,
+                                    4 to 7 reserved and handled as update
+59:28         price                 passed through unchanged
+27:4          quantity              passed through unchanged
+3:0           status                written by the unit, see below
+============  ====================  ==================================================
+
+Status bits 3:0 are ignored at ingress and cleared there. The unit then sets
+them as follows, and never clears a bit once set.
+
+=====  ================================================================
+Bit    Set when
+=====  ================================================================
+0      the channel tracker flagged a channel gap on this record
+1      the record was released from a hold queue by a drain
+2      the record was released unchecked (statistics)
+3      never (spare, always 0)
+=====  ================================================================
+
+Ordering
+--------
+
+Records accepted in one cycle are ordered stream 0 before stream 1. Records of
+one instrument leave on ``out_data`` in that order, except that held records
+leave in sequence order when their queue drains. Records of one channel pass
+the channel tracker in that order. Records of different banks may leave in any
+order relative to each other, so the order of a channel's records at the egress
+port is not kept across instruments of different banks. Within one bank,
+records of different instruments may also be reordered, because a held record
+is released later than younger records of other instruments.
+
+Sequence comparison
+-------------------
+
+Every sequence compare is a serial-number compare. With ``d = (S - L) mod 2^24``
+for a new sequence ``S`` against a reference ``L``:
+
+==========================  ===================
+d                           Class
+==========================  ===================
+1                           contiguous
+2 to 2^23 - 1               gap
+0, or 2^23 to 2^24 - 1      stale or duplicate
+==========================  ===================
+
+The channel tracker uses the same arithmetic against the expected value ``E``
+with ``d = (S - E) mod 2^24``, where ``d = 0`` is in order, ``1 <= d < 2^23`` is
+a gap and anything else is an older record.
+
+Top level (release_unit)
+------------------------
+
+Ingress
+~~~~~~~
+
+A record on stream ``k`` is accepted at a rising edge where ``ink_valid`` and
+``ink_ready`` are both high. ``in0_ready`` and ``in1_ready`` are the same
+register output, so both streams are accepted in the same cycles. A stream may
+offer a record while the other offers none. A pair offered while ready is high
+is always accepted, so the parser never has to hold data after a ready cycle.
+Ready falls only when the ingress queue could not take two more pairs, and it
+is low:
+
+- while ``rst_n`` is low and for as long as the core reset synchronizer holds
+  the core in reset,
+- until every bank has finished clearing its hazard SRAMs and returned its
+  first eight credits,
+- whenever the crossbar is stalled for credits long enough to fill the ingress
+  queue.
+
+Channel tracker
+~~~~~~~~~~~~~~~
+
+The tracker keeps an expected channel sequence ``E`` and a valid bit for each of
+the 32 channels, in flops. For each record, in stream order:
+
+- If the channel is not valid, the record only loads ``E = S + 1`` and sets the
+  valid bit. No gap is flagged.
+- If the record is in order (``d = 0``), ``E = S + 1``.
+- If it is a gap (``1 <= d < 2^23``), status bit 0 is set, the channel's sticky
+  gap bit is set, the gap counter counts one, and ``E = S + 1``.
+- If it is older (``d = 0`` fails and ``d >= 2^23``), nothing is flagged and
+  ``E`` is not changed. A duplicate, a late record or a retransmitted gap-fill
+  with its original channel sequence therefore raises no false gap.
+
+When both streams carry the same channel in one cycle, stream 1 is compared
+against ``S0 + 1`` if stream 0 updated ``E``, and against the stored ``E``
+otherwise. Both records may be flagged.
+
+Crossbar
+~~~~~~~~
+
+The crossbar drives both streams to all four banks on ``in0_data`` and
+``in1_data`` with one valid per bank and stream, decoded from instrument bits
+1:0. It keeps a credit count of 0 to 8 for each bank's input buffer. A pair
+advances only when every record of the pair has a credit at its bank, so both
+records of one acceptance cycle reach their banks in the same cycle. Each
+``in_credit`` pulse from a bank returns one credit. The counts are 0 after
+reset, and each bank returns eight credits once its clear has ended.
+
+Latency
+~~~~~~~
+
+Latency is counted in rising edges of ``clk``. The edge that accepts a record at
+the ingress port is edge 1. A record of a non-suspect instrument, with no
+contention for its bank, the merger or the egress port, must first be presented
+on ``out_*`` after edge 12 at the latest. The planned pipeline presents it after
+edge 10:
+
+=====  ==================================
+Edge   Register that captures the record
+=====  ==================================
+1      top ingress register
+2      channel tracker register
+3      crossbar register (bank input pins)
+4      bank input buffer
+5      bank stage B1
+6      bank stage B2 (hazard read data)
+7      bank output register (``rel_*``)
+8      merger input register
+9      merger lane or bypass register
+10     merger egress register (``out_*``)
+=====  ==================================
+
+Egress
+~~~~~~
+
+``out_valid``, ``out_data`` and ``out_keep`` are driven by the merger's egress
+register through buffers. A beat is transferred at a rising edge where
+``out_valid`` and ``out_ready`` are both high. While ``out_valid`` is high and
+``out_ready`` is low, the beat does not change. ``out_keep`` is 01 for one
+record in bits 127:0 and 11 for two records, with the older record in bits
+127:0. The value 10 never occurs. Unused bits of a one-record beat are 0.
+
+Hazard bank (hazard_bank)
+-------------------------
+
+Each bank keeps the state of 1,024 instruments, the local index being
+instrument bits 11:2. It decides one record per cycle in stage B2.
+
+Input buffer
+~~~~~~~~~~~~
+
+The input buffer holds eight records in arrival order, written by ``in0_*`` and
+``in1_*`` (``in0`` first when both are valid). Records are issued to B1 in
+order. A record is freed, and one ``in_credit`` pulse is sent, only when B2 has
+decided it (released, held, dropped). A record that B2 refuses is issued again.
+At most one record is freed a cycle. The bank never receives a record without a
+credit, and a record that arrives without one is a protocol error of the
+sender (the testbench checks that the top never does this).
+
+Hazard entries
+~~~~~~~~~~~~~~
+
+The entries are kept in four two-port SRAMs of 128 words by 64 bits. Local
+index bits 9:8 select the SRAM, bits 7:1 the word and bit 0 the entry (0 for
+bits 31:0, 1 for bits 63:32). An entry holds:
+
+=======  =================  ======================================================
+Bits     Field              Values
+=======  =================  ======================================================
+31:30    state              0 not valid, 1 normal, 2 suspect with queue,
+                            3 suspect without queue
+29:24    queue              hold queue of a suspect-with-queue entry
+23:0     last sequence L    sequence of the last record released or re-baselined
+=======  =================  ======================================================
+
+After the core reset each bank writes every entry to not valid in 128 cycles
+(all four SRAMs in parallel) and returns its eight credits only after that.
+
+Pipeline
+~~~~~~~~
+
+- B1 holds the issued record and drives the hazard SRAM read. A replayed
+  record from the drain engine takes B1 ahead of a re-baseline command, which
+  takes it ahead of the input buffer.
+- B2 receives the entry, replaces it by the entry that the previous B2 record
+  wrote when both have the same local index (the one-cycle forward), decides,
+  and writes the entry back with a masked write of one half word in the same
+  cycle. B2 is the only writer of entries and of the queue state (head, count,
+  owner, free mask, draining and full flags).
+- B3 takes a released record into the output register, or writes a held record
+  into its hold queue. A record waits in B1 until B3 can take any result.
+
+The only bypass is the one-cycle forward. A record two or more cycles behind
+reads the SRAM after the write.
+
+Decision
+~~~~~~~~
+
+The decision for a live record with sequence ``S`` against its entry with last
+sequence ``L``. Types 4 to 7 are handled as updates. "Count" names the bank
+counter that is incremented.
+
+=====================  ============================  ====================  ===============  ========================  ==================
+Entry                  Update or gap-fill,           Update or gap-fill,   Stale or         Snapshot newer than L     Statistics
+                       contiguous                    gap                   duplicate        (d = 1 to 2^23 - 1)
+=====================  ============================  ====================  ===============  ========================  ==================
+not valid              release, L = S, normal        release, L = S,       release, L = S,  release, L = S, normal    release unchecked
+                                                     normal                normal
+normal                 release, L = S                take a free queue,    drop, count      release, L = S            release unchecked
+                                                     append, suspect with  stale
+                                                     queue, count gap
+suspect with queue     gap-fill: release, L = S,     append                drop, count      release, L = S, start     release unchecked
+                       start drain. Update: append                         stale            drain
+suspect without queue  drop, count no queue          drop, count no queue  drop, count      release, L = S, normal    release unchecked
+                                                                           stale
+=====================  ============================  ====================  ===============  ========================  ==================
+
+Further rules:
+
+- A snapshot that is not newer than ``L`` is stale and is dropped (count stale).
+- An append to a full queue drops the record (count full). The entry stays
+  suspect with its queue.
+- A gap with no free queue drops the record (count no queue) and sets the entry
+  to suspect without queue with ``L`` unchanged. It stays so until a newer
+  snapshot.
+- "Release unchecked" sets status bit 2 and changes no entry.
+- A released record leaves on ``rel_*``. A drained record also has status bit 1.
+
+Hold queues
+~~~~~~~~~~~
+
+There are ``HOLD_QUEUES`` queues (32 in this design; 16, 32 or 64 are legal),
+each ``512 / HOLD_QUEUES`` records deep (16). Slot ``k`` of queue ``q`` lies in
+hold SRAM ``k mod 2`` at word ``q * depth / 2 + k / 2``. A queue has a head slot,
+a count of ``log2(depth) + 1`` bits, an owner (the local index) and draining and
+full flags. An append writes slot ``(head + count) mod depth``.
+
+Queue allocation. The two lowest free queues are precomputed each cycle from
+the free mask of the previous cycle. B2 takes the lower of the two that is not
+the queue allocated in the previous cycle. A queue freed in a cycle is offered
+for allocation from the second cycle after. If neither candidate qualifies, the
+bank has no free queue.
+
+Drain
+~~~~~
+
+A snapshot or gap-fill that releases a suspect-with-queue instrument sets its
+queue's draining flag. The drain engine serves one draining queue at a time,
+the lowest numbered. It reads the head slots in order and replays them into B1.
+B2 decides each replayed record against the current ``L`` of its entry:
+
+- stale (``d = 0`` or ``d >= 2^23``): dropped and popped (count stale),
+- contiguous: released with status bit 1, ``L = S``, popped (count drained),
+- gap: the drain stops. The record stays at the head, the draining flag is
+  cleared and the entry stays suspect with its queue.
+
+When B2 pops the last record of a queue, it frees the queue and sets the entry
+to normal. Replays still in flight behind a stop, a free or a re-baseline are
+discarded in B2, which ignores any replay of a queue whose draining flag is
+clear.
+
+While a queue's draining flag is set, no live record of its instrument is
+decided, whatever its type. B2 refuses it, it stays in the input buffer, and
+every younger live record already issued behind it is cancelled. Issue then
+restarts in order from the refused record. A second gap-fill or a snapshot is
+therefore always judged after the drain that the first one started, and no live
+record overtakes an older one of the same bank.
+
+Hold SRAM port use. Each hold SRAM is single-ported. When an append and a
+drain read want the same SRAM in a cycle, the append wins and the drain reads
+again in the next cycle.
+
+Re-baseline command
+~~~~~~~~~~~~~~~~~~~
+
+A write of a local index to the ``REBASELINE`` register sends a command through
+B1 and B2 like a record. B2 sets the entry to not valid, so the next record of
+the instrument is released and sets ``L``. If the entry is suspect with queue,
+B2 also frees the queue, clears its count and flags, and adds the records it
+held to the discarded counter. The APB write completes when B2 has executed the
+command.
+
+Release port
+~~~~~~~~~~~~
+
+``rel_valid`` is high for one cycle with each released record on ``rel_data``.
+The bank keeps a credit count of 0 to 4 for the merger input. It is 0 after
+reset, each ``rel_credit`` pulse returns one, and a record is sent only with a
+credit.
+
+Merger (merger)
+---------------
+
+The merger takes released records from the four banks and hands them to the
+host DMA as one 256-bit stream.
+
+- Each bank input ``relK_*`` writes a four-record input buffer. A ``relK_credit``
+  pulse is sent for each record that leaves it. After reset the merger returns
+  four credits to each bank, one a cycle.
+- Up to two records a cycle leave the input buffers, chosen round-robin over
+  the banks. The records of one bank leave in arrival order.
+- Records are written alternately into two lanes of 128 records each, so the
+  buffer holds 256 records, and read two a cycle in arrival order.
+- When the buffer is empty and the egress register can take them, records
+  bypass the buffer.
+
+Credits and reset
+-----------------
+
+Every partition port uses credits. The receiver returns one registered pulse
+for each record that it frees, at most one a cycle. After the core reset each
+receiver returns its whole buffer depth, one pulse a cycle, once it can accept
+records: the bank after its clear, the merger as soon as its reset ends. Every
+credit counter is 0 after reset.
+
+Configuration bus
+-----------------
+
+The top's register block reaches each partition over a registered bus.
+
+=============  =========  =====================================================
+Signal         Direction  Use
+=============  =========  =====================================================
+cfg_req        in         one-cycle request pulse
+cfg_write      in         1 for a write, held with cfg_req
+cfg_addr       in         byte address of the register (bits 1:0 are 0)
+cfg_wdata      in         write data, held with cfg_req
+cfg_ack        out        one-cycle pulse that completes the request
+cfg_rdata      out        read data, valid in the cycle of cfg_ack, else 0
+=============  =========  =====================================================
+
+A partition has at most one request outstanding. It acknowledges every
+address. Offsets that are not in its map read 0 and ignore writes.
+
+APB and register map
+--------------------
+
+The APB slave follows APB3. An access completes in the cycle where ``psel``,
+``penable`` and ``pready`` are high. ``pready`` is low while the access waits
+for the core, and ``prdata`` is 0 except in the completing cycle of a read.
+Bits 1:0 of ``paddr`` are ignored.
+
+===============  ==========  =========================================
+paddr            Target      cfg_addr
+===============  ==========  =========================================
+0x000 to 0x0FF   top         none
+0x100 to 0x1FF   bank 0      paddr[7:0]
+0x200 to 0x2FF   bank 1      paddr[7:0]
+0x300 to 0x3FF   bank 2      paddr[7:0]
+0x400 to 0x4FF   bank 3      paddr[7:0]
+0x500 to 0x5FF   merger      paddr[7:0]
+0x600 to 0xFFF   none        completes at once with pslverr
+===============  ==========  =========================================
+
+An access completes with ``pslverr`` set and no effect when the address is not
+mapped, or when the core is in reset or still clearing its banks. Every counter
+is 32 bits wide, wraps, and is cleared by any write. When a write and a count
+meet in one cycle, the write clears first and the count is then added, so the
+counter reads 1. A sticky bit written with 1 is cleared, and a set in the same
+cycle wins.
+
+Top registers:
+
+=======  ==============  ======  ============================================
+Offset   Name            Access  Contents
+=======  ==============  ======  ============================================
+0x000    ID              RO      0x52550001
+0x004    STATUS          RO      bit 0: every bank has finished clearing
+0x008    GAP_STICKY      W1C     bit c: channel c has seen a gap
+0x00C    GAP_COUNT       RC      channel gaps flagged
+0x010    ACCEPTED        RC      records accepted at the ingress ports
+=======  ==============  ======  ============================================
+
+Bank registers (offsets in ``cfg_addr``):
+
+=======  ==============  ======  ============================================
+Offset   Name            Access  Contents
+=======  ==============  ======  ============================================
+0x00     STATUS          RO      bit 0 clear done, bit 1 a drain is active,
+                                 bits 14:8 free queues
+0x04     RELEASED        RC      records released, live, drained and unchecked
+0x08     HELD            RC      records appended to a hold queue
+0x0C     DRAINED         RC      records released from a hold queue
+0x10     STALE           RC      stale and duplicate records dropped, live or
+                                 replayed
+0x14     FULL            RC      records dropped on a full queue
+0x18     NO_QUEUE        RC      records dropped with no queue (no free queue,
+                                 or suspect without queue)
+0x1C     DISCARDED       RC      held records discarded by re-baseline
+0x20     UNCHECKED       RC      statistics records released unchecked
+0x24     GAPS            RC      instruments turned suspect with a queue
+0x40     REBASELINE      WO      bits 9:0 local index; starts the command
+=======  ==============  ======  ============================================
+
+Merger registers:
+
+=======  ==============  ======  ============================================
+Offset   Name            Access  Contents
+=======  ==============  ======  ============================================
+0x00     STATUS          RO      bit 0 buffer empty
+0x04     RECORDS         RC      records sent on out_data
+0x08     BEATS           RC      beats transferred
+0x0C     BYPASSED        RC      records that bypassed the buffer
+0x10     STALLED         RC      cycles with out_valid high and out_ready low
+=======  ==============  ======  ============================================
+
+RC means read, and cleared by any write.
+
+Resets
+------
+
+``rst_n`` resets the core domain of every level, and ``presetn`` the APB
+domain of the top. Each asserts asynchronously and is released through a
+two-flop synchronizer in its own domain, so every other flop sees a synchronous
+reset.
+
+=========  ========================================  ====================================
+Reset      Minimum length                            Why
+=========  ========================================  ====================================
+rst_n      4 cycles of clk, with clk running         two synchronizer stages and one
+                                                     cycle of synchronous reset
+presetn    4 cycles of pclk, with pclk running       the same in the APB domain
+=========  ========================================  ====================================
+
+Core reset alone. Every core register returns to its reset value, every record
+in flight is lost, counters, sticky bits, channel valid bits and credits are
+cleared and the banks clear their hazard SRAMs. Ready stays low until the
+clear has ended. An APB access that is waiting for the core, or starts while
+the core is in reset or clearing, completes with ``pslverr`` set. The core
+ignores APB requests until it is out of reset and its banks have cleared,
+which takes longer than the APB side needs to withdraw a request.
+
+APB reset alone. ``pready`` is low while ``presetn`` is low and for two
+``pclk`` cycles after, and no access is accepted. The core domain goes on
+forwarding records. A core access already started is completed by the core (a
+write takes effect), and its answer is discarded. The first access after the
+APB reset waits until the core has closed that handshake.
+
+No port accepts a transfer while the logic behind it is in reset or clearing
+its SRAMs.
+
+Test control
+------------
+
+``test_mode`` bypasses every reset synchronizer, so ``rst_n`` and ``presetn``
+reach the flops directly, and ``scan_en`` opens every clock gate. Both are 0 in
+functional operation. In the ``shift`` mode both are 1 and both clocks run at
+200 MHz.
+
+Scan ports: each partition has ``scan_in[1:0]`` and ``scan_out[1:0]``. The top
+has ``scan_in[11:0]`` and ``scan_out[11:0]``: bits 1:0 reach bank 0, 3:2 bank 1,
+5:4 bank 2, 7:6 bank 3, 9:8 the merger, 10 the top's ``clk`` chain and 11 its
+``pclk`` chain. Chains are stitched by the flow, and a scan output is 0 until
+its chain is stitched.
+
+Ports
+-----
+
+Top (release_unit):
+
+===================  ====  ==========  =========================================
+Port                 Dir   Width       Use
+===================  ====  ==========  =========================================
+clk                  in    1           core clock
+rst_n                in    1           core reset, low active
+pclk                 in    1           APB clock
+presetn              in    1           APB reset, low active
+scan_en              in    1           scan shift enable
+test_mode            in    1           test mode
+scan_in              in    12          scan chain inputs
+scan_out             out   12          scan chain outputs
+in0_valid            in    1           stream 0 record valid
+in0_data             in    128         stream 0 record
+in0_ready            out   1           stream 0 ready, equal to in1_ready
+in1_valid            in    1           stream 1 record valid
+in1_data             in    128         stream 1 record
+in1_ready            out   1           stream 1 ready
+out_valid            out   1           egress beat valid
+out_data             out   256         egress beat
+out_keep             out   2           valid records of the beat
+out_ready            in    1           DMA ready
+paddr                in    12          APB address
+psel                 in    1           APB select
+penable              in    1           APB enable
+pwrite               in    1           APB write
+pwdata               in    32          APB write data
+prdata               out   32          APB read data
+pready               out   1           APB ready
+pslverr              out   1           APB error
+===================  ====  ==========  =========================================
+
+Bank (hazard_bank): ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+``scan_in[1:0]``, ``scan_out[1:0]``, ``in0_valid``, ``in0_data[127:0]``,
+``in1_valid``, ``in1_data[127:0]``, ``in_credit`` (out), ``rel_valid`` (out),
+``rel_data[127:0]`` (out), ``rel_credit`` (in) and the configuration bus.
+
+Merger (merger): ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+``scan_in[1:0]``, ``scan_out[1:0]``, ``relK_valid``, ``relK_data[127:0]`` and
+``relK_credit`` (out) for K = 0 to 3, ``out_valid``, ``out_data[255:0]``,
+``out_keep[1:0]`` (out), ``out_ready`` (in) and the configuration bus.
+
+Pin order
+~~~~~~~~~
+
+Pins are listed from south to north on the west and east edges, and from west
+to east on the north edge. A bus is placed from bit 0 upward.
+
+=============  =====  ==================================================================
+Level          Edge   Order
+=============  =====  ==================================================================
+release_unit   west   in0_valid, in0_data, in0_ready, in1_valid, in1_data, in1_ready,
+                      at mid-height
+release_unit   south  clk and rst_n near the west corner, then scan_en, test_mode,
+                      scan_in, scan_out
+release_unit   north  pclk, presetn, paddr, psel, penable, pwrite, pwdata, prdata,
+                      pready, pslverr
+release_unit   east   out_valid, out_keep, out_data, out_ready, beside the merger
+hazard_bank    west   in0_valid, in0_data, in1_valid, in1_data, in_credit (south part),
+                      then clk, rst_n, scan_en, test_mode, scan_in, scan_out, cfg_req,
+                      cfg_write, cfg_addr, cfg_wdata, cfg_ack, cfg_rdata
+hazard_bank    east   rel_valid, rel_data, rel_credit (north band)
+merger         west   rel0_*, rel1_*, rel2_*, rel3_* (each valid, data, credit), then
+                      clk, rst_n, scan_en, test_mode, scan_in, scan_out and cfg_*
+merger         east   out_valid, out_keep, out_data, out_ready
+=============  =====  ==================================================================
