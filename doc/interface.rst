@@ -79,8 +79,8 @@ Top level (release_unit)
 Ingress
 ~~~~~~~
 
-A record on stream ``k`` is accepted at a rising edge where ``ink_valid`` and
-``ink_ready`` are both high. ``in0_ready`` and ``in1_ready`` are the same
+A record on stream 0 is accepted at a rising edge where ``in0_valid`` and
+``in0_ready`` are both high, and likewise on stream 1. ``in0_ready`` and ``in1_ready`` are the same
 register output, so both streams are accepted in the same cycles. A stream may
 offer a record while the other offers none. A pair offered while ready is high
 is always accepted, so the parser never has to hold data after a ready cycle.
@@ -329,7 +329,14 @@ Every partition port uses credits. The receiver returns one registered pulse
 for each record that it frees, at most one a cycle. After the core reset each
 receiver returns its whole buffer depth, one pulse a cycle, once it can accept
 records: the bank after its clear, the merger as soon as its reset ends. Every
-credit counter is 0 after reset.
+credit counter is 0 after reset. A sender counts credits while it is still
+clearing, so the bank keeps the merger's credits that arrive during its clear.
+
+The top synchronizes ``rst_n`` and drives its synchronized reset to the
+``rst_n`` pins of the partitions, which synchronize it again. Every partition
+therefore leaves reset in the same cycle, and no credit pulse reaches a
+partition that is still in reset. In ``test_mode`` the synchronizers are
+bypassed and every level sees ``rst_n`` directly.
 
 Configuration bus
 -----------------
@@ -377,13 +384,15 @@ meet in one cycle, the write clears first and the count is then added, so the
 counter reads 1. A sticky bit written with 1 is cleared, and a set in the same
 cycle wins.
 
-Top registers:
+Top registers (other offsets of the top read 0 and ignore writes):
 
 =======  ==============  ======  ============================================
 Offset   Name            Access  Contents
 =======  ==============  ======  ============================================
 0x000    ID              RO      0x52550001
-0x004    STATUS          RO      bit 0: every bank has finished clearing
+0x004    STATUS          RO      bit 0: every bank has finished clearing (an
+                                 access during the clear ends with pslverr, so
+                                 software reads 1 here)
 0x008    GAP_STICKY      W1C     bit c: channel c has seen a gap
 0x00C    GAP_COUNT       RC      channel gaps flagged
 0x010    ACCEPTED        RC      records accepted at the ingress ports
@@ -447,6 +456,9 @@ clear has ended. An APB access that is waiting for the core, or starts while
 the core is in reset or clearing, completes with ``pslverr`` set. The core
 ignores APB requests until it is out of reset and its banks have cleared,
 which takes longer than the APB side needs to withdraw a request.
+The APB side learns that the core is ready through a two-flop synchronizer,
+so an access that starts within three ``pclk`` cycles after ``in0_ready``
+first rises may still end with ``pslverr``.
 
 APB reset alone. ``pready`` is low while ``presetn`` is low and for two
 ``pclk`` cycles after, and no access is accepted. The core domain goes on

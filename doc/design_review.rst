@@ -1,0 +1,220 @@
+Release unit design review
+==========================
+
+Before design work began, the plan of the release unit was worked through
+with concrete cases: records in ordinary operation, limits, errors and mode
+changes, and the area, pin, timing, clock and power budgets. Every fault below
+was shown by a case, and the plan was changed for each. The last column names
+the test or run that must show the fix. Bench tests belong to the top-level
+testbench, and the Murphi models run with ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A bank ahead of stream 1 is back-pressured while stream 1 holds a
+       record Y of instrument I (sequence n). Stream 0 keeps moving, and its
+       later record X of I (n + 1) reaches the bank before Y. I turns suspect
+       without a real gap and is held until a snapshot. The channel tracker
+       sees the same swap.
+     - One ready for both streams. Ingress, channel tracker and crossbar
+       advance the two streams together, so the records of one acceptance
+       cycle stay together in order.
+     - ``dr1_lockstep_backpressure``, Murphi message model
+   * - DR-2
+     - high
+     - Queue q holds 102 and L = 100. Gap-fill 101 starts a drain, and live
+       record 103 is appended in B2 one cycle before the drain's entry update
+       frees q. Record 103 is lost, or leaves later as a record of the next
+       owner of q.
+     - Drained records are replayed through B1 and B2. B2 is the only writer
+       of entries and queue state. It pops a slot only when it releases or
+       drops the record, and frees the queue when it pops the last one.
+     - ``dr2_gap_fill_with_live_traffic``, Murphi pipeline model
+   * - DR-3
+     - high
+     - Queue q holds 102 and 104 and L = 100, and gap-fills 101 and 103
+       arrive back to back. 103 is judged against L = 101 and appended behind
+       104, the drain stops at 104 and 103 never leaves. In the same way, a
+       snapshot that arrives during a drain leaves ahead of records that it
+       supersedes, and the drain's update then moves L back.
+     - A gap-fill or snapshot that starts a drain sets the draining flag of
+       its queue. No live record of the instrument is decided until B2 clears
+       the flag, and replays are judged against the current L.
+     - ``dr3_two_holes_back_to_back_gap_fills``,
+       ``dr3_snapshot_during_drain`` (counterexamples of the Murphi pipeline
+       model)
+   * - DR-4
+     - high
+     - Two instruments of one bank turn suspect in consecutive cycles. The
+       free queue computed one cycle ahead is queue 7 for both, and their
+       records interleave in queue 7.
+     - The two lowest free queues are precomputed, and the second is taken
+       after an allocation. R2-1 below refines this rule.
+     - ``dr4_gap_burst_one_bank``, Murphi pipeline model with two
+       instruments and two queues
+   * - DR-5
+     - medium
+     - L = 0xFFFFFE, record 0xFFFFFF is lost and S = 0 arrives. A plain
+       compare finds S older than L, so every later record and snapshot of
+       the instrument is dropped for about 16.7 million records.
+     - Serial-number compare modulo 2^24, and an APB command that
+       re-baselines an instrument after an exchange's sequence reset.
+     - ``dr5_sequence_wrap`` (with and without a loss),
+       ``rebaseline_command``
+   * - DR-6
+     - medium
+     - With 24 queues the depth is 21. Slot 20 of queue 0 and slot 0 of
+       queue 1 then both map to word 10 of hold SRAM 0. With 16 queues the
+       depth is 32, and the count needs 6 bits where 5 were planned.
+     - ``HOLD_QUEUES`` is 16, 32 or 64, so every depth is even, and the
+       count has log2(depth) + 1 bits.
+     - Elaboration check on ``HOLD_QUEUES`` in the package,
+       ``dr6_fill_queue_to_depth``
+   * - DR-7
+     - low
+     - After any reset, the first record of every channel is compared with
+       the reset value of the expected sequence, and 32 false gaps are
+       counted.
+     - A valid bit for each channel. The first record after reset only loads
+       the expected value.
+     - ``dr7_reset_no_false_gaps``
+   * - DR-8
+     - high
+     - At 54% the merger is about 25 by 245 um. Stretched along the 555 um
+       bank column it would be 11 um wide, narrower than one SRAM with its
+       halos. The east side above and below it is then about 40 um wide,
+       against the limit of 10 um on top channels.
+     - The east areas are top logic, not channels: the APB slave, the
+       register block and bank 3's repeaters in the north-east, bank 0's
+       repeaters in the south-east. Every channel between partitions, and
+       between a partition and the die edge, stays at most 10 um, and the two
+       areas are reported as wider than 10 um.
+     - First top floorplan run record in runs/, floorplan check in CI,
+       layout picture in the README
+   * - DR-9
+     - high
+     - A ready registered at the receiver and again at the sender's pin forms
+       a loop of two flops. A merger input with one skid slot loses a record,
+       and buffers deep enough to be safe at the planned sizes give only 1.92
+       to 1.97 records a cycle.
+     - Credits on every partition port, with bank input buffers of eight
+       records and merger inputs of four.
+     - ``dr9_workload_throughput`` (``records_per_cycle`` at least 1.99),
+       ``dr9_long_backpressure``
+   * - DR-10
+     - medium
+     - The 567 ps planned for the hazard loop leaves out 40 ps of skew at the
+       hazard SRAM clocks and about 45 ps of setup lost to hold buffers on
+       the SRAM write pins at FF. About 480 ps remain for about 17 logic
+       levels.
+     - The eight hazard SRAM clock pins share one leaf. B1 prepares the
+       candidate entries and masks, so the decision drives only selects and
+       enables. Each queue keeps a full flag, and SLVT goes on this loop
+       first.
+     - First bank placement run record in runs/ (setup at SS and hold at FF
+       on the loop)
+   * - DR-11
+     - medium
+     - The four SRAMs of a hazard block put 12 mW into 29 by 67 um, about
+       6 W/mm2 against a die average of 2 W/mm2. With bumps 50 um apart, the
+       drop over the block exceeds the top's 2% share.
+     - A VDD and VSS bump pair over each hazard block and over the merger's
+       SRAMs, denser M8 and M9 straps there, and static IR from the first
+       floorplan.
+     - First static IR run record in runs/, ``signoff`` IR check at every
+       level
+   * - DR-12
+     - low
+     - With the ingress pins on the west edge in the north half, facing the
+       hazard block, 260 nets must turn south through the 8 um strip between
+       the hazard block and the hold SRAMs.
+     - Ingress pins and input buffer in the south-west, below the hazard
+       block. The hold SRAMs face each other across one channel.
+     - First bank placement run record in runs/ (global-route congestion
+       map)
+
+The same check found these parts of the plan sound: the one-cycle forward for
+back-to-back records of one instrument, the 10-cycle latency count, the pin
+counts at every edge, a clock insertion of about 550 ps against 595 ps, freedom
+from deadlock under long DMA back-pressure, and the alternation of hold SRAM
+slots.
+
+Second review of the plan
+-------------------------
+
+The corrected plan was checked again in the same way. The fixes below are
+part of the Release unit interface specification and of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 16 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test
+     - Status
+   * - R2-1
+     - high
+     - Queues 7 and 9 are free, queue 5 is freed, and two allocations follow
+       in the next two cycles. The first takes 7. The candidates of the
+       second already include 5 but not the allocation of 7, so they are 5
+       and 7, and the rule "take the second after an allocation" hands out 7
+       again. Two instruments then share queue 7.
+     - B2 takes the lower precomputed candidate that is not the queue
+       allocated in the previous cycle.
+     - ``free_then_two_allocations``
+     - fix specified, test not yet run
+   * - R2-2
+     - medium
+     - A re-baseline of a suspect instrument with a queue only set its entry
+       to not valid. The queue stayed allocated, with its records, count and
+       flags, until the next reset, so each such command lost one queue of
+       the bank.
+     - The command also frees the queue in B2, clears its count and flags,
+       and adds the records it held to the discarded counter.
+     - ``rebaseline_suspect_frees_queue``
+     - fix specified, test not yet run
+   * - R2-3
+     - high
+     - Record X of instrument I is refused in B2 because I's queue is
+       draining. The drain ends in that cycle, and the younger record Y of I,
+       already sent to B1 behind X, is decided in the next cycle, before X
+       comes back from the input buffer. I's records leave out of order.
+     - A refusal in B2 cancels every younger live record already sent into
+       the pipeline, and the input buffer restarts in order from the refused
+       record.
+     - ``refused_live_not_overtaken``
+     - fix specified, test not yet run
+   * - R2-4
+     - medium
+     - Channel c expects 101 when a duplicate of 95 arrives. It is flagged as
+       a gap and sets the expected value back to 96, so the next record, 101,
+       is flagged as well. Both are false gaps.
+     - Serial compare against the expected value. An older record neither
+       flags nor updates it. Stream 1 in the same cycle follows the same rule
+       against stream 0's result.
+     - ``channel_duplicate_no_false_gap``
+     - fix specified, test not yet run
+   * - R2-5
+     - high
+     - The top balances the five partition clock pins, but a bank and the
+       merger have different insertion delays inside, and the difference
+       changes with corner. Their flops and SRAMs are then not balanced, and
+       the skew across the design can pass 100 ps although every pin meets
+       its own budget.
+     - One target insertion delay, with a tolerance, for every partition at
+       each corner, or trunk taps offset by each partition's extracted
+       insertion delay. The arrival at every flop and SRAM is held within
+       595 ps and the skew within 100 ps.
+     - Flat insertion and skew script of the clock tree stage
+     - not built yet

@@ -1,0 +1,502 @@
+Release unit implementation plan
+================================
+
+The release unit takes two streams of parsed market-data records, keeps each
+instrument's records in sequence order and hands them to the host DMA as one
+256-bit stream. It is built in ASAP7 for a core clock ``clk`` of 1.125 GHz
+(889 ps at SS, 0.63 V, 100 C) and an APB clock ``pclk`` of 100 MHz that is
+asynchronous to it. Ports, registers and the decisions that they expose are
+given in the Release unit interface specification, and that document wins
+where the two differ.
+
+Figures marked *planned* rest on an average of 0.12 um2 per standard cell and
+on the size estimates of each level. We correct them from the first synthesis
+and the first placement. Every figure that rests on an SRAM is an estimate in
+any case, because the platform's fake SRAMs have a typical view only.
+
+Levels and units
+----------------
+
+The top, ``release_unit``, holds two partitions that are hardened separately
+and placed as blocks: ``hazard_bank`` four times (``u_bank0`` to ``u_bank3``,
+bank 0 in the south) and ``merger`` once (``u_merger``).
+
+============  =========  ================================================  ================  ==========================
+Level         Placed     Units                                             Cells (planned)   SRAMs
+============  =========  ================================================  ================  ==========================
+release_unit  1          ingress registers and queue, channel tracker,     12,000            none
+                         2x4 crossbar, APB slave (``pclk``), register
+                         block, reset and test control, port buffers
+hazard_bank   4          input buffer, stages B1 to B3, drain engine,      20,000 each       4 x 128x64, 2 x 256x128
+                         queue state, counters
+merger        1          four input buffers, round-robin arbiter, two      18,000            4 x 128x64
+                         lanes, bypass, egress register, counters
+============  =========  ================================================  ================  ==========================
+
+That is 50,000 unique cells, about 110,000 placed cells and 28 SRAMs. Every
+partition port is driven by a flop and captured by a flop beside its pin, and
+flow control across every partition port is by credits.
+
+Pipeline and latency
+--------------------
+
+A record of a non-suspect instrument passes ten registers when nothing
+contends for its bank, the merger or the egress port.
+
+==============  ===============================================  ======
+Level           Registers                                        Cycles
+==============  ===============================================  ======
+release_unit    ingress register, channel tracker, crossbar      3
+hazard_bank     input buffer, B1, B2, output register            4
+merger          input register, lane or bypass, egress register  3
+Total                                                            10
+==============  ===============================================  ======
+
+The limit is 12 cycles, counted as in the Release unit interface
+specification, section Latency. Two cycles are therefore left for wire
+pipelining if placement asks for it, most likely on the crossbar run to bank 0
+(about 280 um from the ingress pins) or on the route from bank 3 to the merger
+(about 110 um). A register added on a credit link lengthens its round trip, so
+the buffer depths must then be checked again with the workload run.
+
+In the top, the ingress, tracker and crossbar stages move both streams in
+lockstep behind one registered ready. The tracker decides each record with a
+serial compare against its channel's expected value, and an older record
+neither flags nor updates that value. Stream 1 therefore depends on stream 0
+when both carry one channel. We compute stream 1's class against the stored
+value and against stream 0's sequence plus one in parallel, and select by
+stream 0's class at the end, so the stage holds a 32-way select, one 24-bit
+subtraction and two levels of select.
+
+In each bank:
+
+- B1 addresses the hazard SRAMs with the local index and prepares the
+  candidate entries and write masks of every outcome, together with the two
+  lowest free queues. Drain replays take B1 ahead of re-baseline commands,
+  which take it ahead of the input buffer.
+- B2 is the hazard loop. It takes the SRAM read data, applies the one-cycle
+  forward, compares, decides and drives the masked write in the same cycle.
+  The decision drives only selects and write enables, and a full flag is kept
+  for each queue so that no count is compared in the loop.
+- B3 loads the output register that drives ``rel_*``, or writes a held record
+  into its hold queue.
+
+Memories
+--------
+
+===============  ==============  ==================  ============  ===================================
+Use              Count           Macro               Size (um)     Ports
+===============  ==============  ==================  ============  ===================================
+Hazard entries   4 per bank, 16  fakeregfile_128x64  8.36 x 33.6   one read, one write with a bit mask
+Hold queues      2 per bank, 8   fakeram_256x128     16.72 x 84.0  one, read or write
+Merger buffer    4               fakeregfile_128x64  8.36 x 33.6   one read, one write with a bit mask
+===============  ==============  ==================  ============  ===================================
+
+These are the platform's fake SRAMs, with a typical timing view only. Read data
+leaves 218 ps after the clock, and every input has 50 ps of setup and hold.
+Every figure that rests on them (the hazard loop, the merger read, SRAM power
+and IR drop) is an estimate, and timing derates them by 10%. All pins are on M4
+along one vertical edge, and each macro blocks M1 to M4. M2 and M4 are the only
+horizontal layers of a partition, so no horizontal route crosses a macro inside
+a partition, while M5 does.
+
+Each SRAM sits behind a wrapper (``ram_2p_128x64``, ``ram_1p_256x128``) with
+one clock for both ports. The simulation models of the macros are the
+project's own, because the platform's register file model has other ports.
+
+Clocks, resets and modes
+------------------------
+
+=======  ===========  ==========  ===========  ===========================================
+Clock    Port         ``func``    ``shift``    Source
+=======  ===========  ==========  ===========  ===========================================
+clk      ``clk``      0.889 ns    5.0 ns       NIC clock spine, at the southwest corner
+pclk     ``pclk``     10.0 ns     5.0 ns       APB, north edge, asynchronous to ``clk``
+=======  ===========  ==========  ===========  ===========================================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both
+modes. In ``func`` the case analysis holds ``scan_en`` and ``test_mode`` at 0,
+and in ``shift`` at 1. The only crossing between the clocks is the request and
+acknowledge handshake between the APB slave and the register block, through
+two-flop synchronizers (``sync_bit``).
+
+``rst_n`` and ``presetn`` assert asynchronously. Each level releases ``rst_n``
+through its own two-flop synchronizer (``reset_sync``), and the top does the
+same for ``presetn``. Every other flop has a synchronous reset, because the
+ASAP7 scan flops have no asynchronous one. The synchronizer stages are the
+only flops with an asynchronous set, and they are not scanned. Minimum reset
+lengths and the effect of a reset of one domain alone are given in the Release
+unit interface specification, section Resets.
+
+After reset each bank clears its hazard SRAMs in 128 cycles and only then
+returns its credits. Note that the levels can leave reset one or two cycles
+apart, because each synchronizer resolves the release on its own. The merger
+returns its credits to the banks as soon as its own reset ends, so a credit
+pulse that reaches a bank still held in reset is lost. The release order of
+the levels must therefore be fixed before the reset RTL is frozen, either by
+feeding the partitions a reset that the top has already synchronized or by
+holding back the merger's first credits.
+
+Floorplan
+---------
+
+Utilization is the area of standard cells (taps included, fill and decap not)
+plus macros, over the core area of the routed partition. The core of each
+partition sits 1.08 um (four rows) inside its outline, and the flow snaps it
+to the site grid (0.054 um by 0.27 um). Every size below follows from the
+planned cell areas and is corrected from the first placement.
+
+Partition sizes
+~~~~~~~~~~~~~~~
+
+===========================  ==========================================  ==================
+Quantity                     Arithmetic                                  Result
+===========================  ==========================================  ==================
+Bank cells (planned)         20,000 x 0.12 um2                           2,400 um2
+Bank macros                  4 x 8.36 x 33.6 + 2 x 16.72 x 84.0          3,933 um2
+Bank core at 52%             (2,400 + 3,933) / 0.52                      12,180 um2
+Bank core at 1.5:1           width sqrt(12,180 / 1.5), height x 1.5      90 x 135 um
+Bank utilization             6,333 / (90 x 135)                          52.1%
+Bank outline                 90 + 2 x 1.08, 135 + 2 x 1.08               92.16 x 137.16 um
+Merger cells (planned)       18,000 x 0.12 um2                           2,160 um2
+Merger macros                4 x 8.36 x 33.6                             1,124 um2
+Merger core at 54%           (2,160 + 1,124) / 0.54                      6,080 um2
+Merger core                  width 25 um, height 6,080 / 25 rounded up   25 x 245 um
+Merger utilization           3,284 / (25 x 245)                          53.6%
+Merger outline               25 + 2 x 1.08, 245 + 2 x 1.08               27.16 x 247.16 um
+===========================  ==========================================  ==================
+
+The bank stands upright because its hold SRAMs are 84 um tall and keep their
+pins on a vertical edge. The merger width is one SRAM with its halos
+(8.36 + 2 x 2 = 12.4 um) plus a 12.6 um column of logic.
+
+Bank
+~~~~
+
+Core coordinates in um, origin at the southwest corner of the core. Macro
+halos are 2 um.
+
+==================  ==============  ==============  ============================================
+Region              x               y               Contents
+==================  ==============  ==============  ============================================
+Hazard block        0 to 32.7       63.8 to 135     four 128x64 SRAMs in a 2x2 block, decision
+                                                    logic and queue state
+Hold pair           40.6 to 90      0 to 88         two 256x128 SRAMs, append and drain logic
+Input region        0 to 40.6       0 to 63.8       west pins, input buffer, B1
+North band          32.7 to 90      88 to 135       B3, output register, release pins
+==================  ==============  ==============  ============================================
+
+- The hazard block is 2 x 8.36 + 12 = 28.7 um wide and 2 x 33.6 = 67.2 um tall,
+  or 32.7 by 71.2 um with halos. Its left column is mirrored, so all four pin
+  edges face the 12 um channel, where the forward, the decision and the queue
+  state are placed. All eight clock pins of these SRAMs hang on one clock leaf,
+  so the loop sees no skew between their read and write clocks.
+- The hold SRAMs stand in the south-east and face each other across a 12 um
+  channel that holds the append and drain logic. The pair is
+  2 x 16.72 + 12 = 45.4 um wide, 49.4 um with halos.
+- Between the two blocks a strip of 90 - 32.7 - 49.4 = 7.9 um remains. No pin
+  faces it, so only the nets between the decision and the hold SRAMs use it.
+- Above the hold SRAMs, 135 - 88 = 47 um of height is left for east-west
+  traffic and the output register, with the release pins on the east edge.
+- Channels between macros keep their halos and soft placement blockages at
+  their mouths. Global-route layer adjustments are set from the congestion map
+  of the first placement.
+
+Merger
+~~~~~~
+
+The four SRAMs stand against the east side of the core, unmirrored, so that
+their pins face west. Lane 0's pair is stacked at the north end and lane 1's
+at the south end, each pair 2 x 33.6 + 2 x 2 = 71.2 um tall with halos. The
+west column of 12.6 um holds the four input buffers and the arbiter over the
+whole height. The middle 245 - 2 x 71.2 = 102.6 um is free over the whole
+width for the lane control, the bypass and the egress register, and the egress
+pins sit on the east edge there.
+
+Top
+~~~
+
+Die coordinates in um, origin at the southwest corner.
+
+=====================  ================  ================  ==================================================
+Region                 x                 y                 Contents
+=====================  ================  ================  ==================================================
+South strip            0 to 142.32       0 to 10           clock entry, reset synchronizers, test control
+West strip             0 to 10           10 to 573.64      ingress registers, channel tracker, crossbar
+``u_bank0``            10 to 102.16      10 to 147.16      bank
+``u_bank1``            10 to 102.16      152.16 to 289.32  bank
+``u_bank2``            10 to 102.16      294.32 to 431.48  bank
+``u_bank3``            10 to 102.16      436.48 to 573.64  bank
+``u_merger``           112.16 to 139.32  168.24 to 415.40  merger
+South-east area        102.16 to 142.32  10 to 168.24      repeaters from bank 0 to the merger
+North-east area        102.16 to 142.32  415.40 to 583.64  APB slave, register block, repeaters from bank 3
+North strip            0 to 102.16       573.64 to 583.64  top routing
+=====================  ================  ================  ==================================================
+
+The outline follows from the partitions and channels:
+
+- Width: 10 (west strip) + 92.16 (bank) + 10 (channel) + 27.16 (merger) + 3
+  (egress buffers) = 142.32 um.
+- Height: 10 (south strip) + 4 x 137.16 + 3 x 5 (bank spacing) + 10 (north
+  strip) = 583.64 um.
+- The bank column spans 10 to 573.64 um, centre 291.82 um. The merger is
+  centred there, on banks 1 and 2, so it spans 291.82 +/- 123.58 um.
+
+The channels are all at most 10 um wide:
+
+============================  =====  ==============================================
+Between                       Width  Use
+============================  =====  ==============================================
+West die edge and banks       10     ingress, tracker and crossbar registers
+Bank and bank                 5      spacing, no pins face it
+Banks and merger              10     release nets of banks 1 and 2, credit returns
+Merger and east die edge      3      egress buffers
+South die edge and bank 0     10     clock entry, reset and test control
+Bank 3 and north die edge     10     top routing
+============================  =====  ==============================================
+
+At 54% the merger cannot span the bank column, since 6,080 / 563.64 = 10.8 um
+is narrower than one SRAM with its halos (12.4 um). The east side above and
+below it is therefore top logic area, not channel. Each east area is
+142.32 - 102.16 = 40.2 um wide and 168.2 um tall, and both are reported as
+areas wider than 10 um. Bank 0's release band (die y 99 to 146) lies about
+22 um below the merger, and bank 3's (die y 526 to 573) about 110 um above it,
+so their repeaters stand in the south-east and north-east areas.
+
+The top routes signals up to M7 and crosses the partitions on M6 and M7. The
+partitions route on M1 to M5.
+
+Pins
+~~~~
+
+Pins sit on every third track, 0.144 um apart, of M4 on the west and east
+edges and of M5 on the north and south edges (both layers have a 0.048 um
+pitch). The order along each edge is given in the Release unit interface
+specification, section Pin order.
+
+============  =====  ====  ============  ===========  ===============================================
+Level         Edge   Pins  Span (um)     Edge (um)    Position
+============  =====  ====  ============  ===========  ===============================================
+hazard_bank   west   342   49.2          137.16       below the hazard block (63.8 um free)
+hazard_bank   east   130   18.7          137.16       north band (47 um)
+merger        west   603   86.8          247.16       spread in bank order from south to north
+merger        east   260   37.4          247.16       middle 102.6 um, between the SRAM pairs
+release_unit  west   260   37.4          583.64       centred at mid-height
+release_unit  east   260   37.4          583.64       beside the merger's egress pins
+release_unit  north  83    12.0          142.32       over the north-east area (40.2 um)
+release_unit  south  28    4.0           142.32       clock and reset at the west corner
+============  =====  ====  ============  ===========  ===============================================
+
+A bank's west edge carries 259 record and credit pins and 83 for clock,
+reset, test and the configuration bus. The merger's west edge carries
+4 x 130 release and credit pins and the same 83.
+
+Power grid and IR drop
+----------------------
+
+The partitions have M1 and M2 rails and M5 straps, and the M5 straps are their
+supply pins. The top's grid is M8 and M9. M6 and M7 carry only straps and via
+stacks down to the partitions' M5.
+
+Static IR drop is at most 3% per rail (18.9 mV at 0.63 V). The drops of the
+levels add, so the limit is divided between them:
+
+- top, from the bumps to the partition M5 pins: 2% (12.6 mV),
+- partition, from M5 to the cell rails: 1% (6.3 mV).
+
+The top is fed at the NIC's flip-chip bump sites. We assume each rail's bumps
+about 50 um apart over the die, a VDD and VSS pair over each bank's hazard
+block and over the merger's SRAMs, and each source spread over the strap under
+a 16 um pad. This bump map is confirmed at chip integration.
+
+For IR analysis each 128x64 SRAM takes 3 mW and each 256x128 SRAM 5 mW, so
+the SRAMs take 16 x 3 + 8 x 5 + 4 x 3 = 100 mW (estimate). A hazard block puts
+4 x 3 = 12 mW into 28.7 by 67.2 um, about 6.2 W/mm2, against an average of
+about 2 W/mm2 over the die (planned). Static IR is therefore run from the
+first floorplan with these powers, and the M8 and M9 straps are made denser
+over the SRAM blocks where it shows the need.
+
+Clock tree
+----------
+
+The top builds a trunk from the southwest corner up the west strip on M7 with
+a non-default rule, and taps it to each partition's clock pin on its west
+edge. SRAM clock pins hang on the register tree, never on a separate macro
+tree.
+
+Balancing the five partition pins is not enough, because a bank and the merger
+have different insertion delays inside, and the difference changes with
+corner. We therefore build every partition to one target insertion delay, from
+its clock pin to its flops and SRAM clock pins, at each corner (SS and FF). The
+bank's own insertion delay sets the target, and the merger is built to it
+within the tolerance. Where a partition misses the tolerance at a corner, the
+top offsets its trunk tap by the difference of that partition's extracted
+insertion delay instead. The requirement itself is on the arrival at every
+flop and SRAM clock pin, at every corner:
+
+- insertion delay at most 595 ps from the ``clk`` port,
+- skew at most 100 ps across the whole design.
+
+==================================================  ======
+Clock budget                                        ps
+==================================================  ======
+Insertion, port to the farthest partition pin       300
+Insertion, partition pin to flops (target)          250
+Margin                                              45
+Insertion limit                                     595
+Skew inside a partition (target +/- 20 ps)          40
+Skew between partition pins                         20
+Skew of the top's own flops                         30
+Margin                                              10
+Skew limit                                          100
+==================================================  ======
+
+The farthest partition pin is bank 3's, about 480 um up the west strip from
+the corner. Insertion and skew are measured flat, at the flops and SRAMs, by
+the project's own script, which is written with the clock tree stage.
+
+Timing budgets
+--------------
+
+Timing uses 5% OCV on cells and nets and 10% on the SRAMs. Setup is checked at
+SS and hold at SS and FF. Placed slack at SS, with scan, clock gates, OCV and
+uncertainty in, must come within 5% of the period (44 ps) before routing
+starts, and long paths are fixed in the RTL first.
+
+Hazard loop
+~~~~~~~~~~~
+
+The loop from the hazard SRAM read data through the forward, compare and
+decision to the write pins is the tightest path at SS.
+
+==========================================  ========
+Item                                        ps
+==========================================  ========
+Period                                      889
+Setup uncertainty                           -27
+SRAM read, 218 x 1.10                       -240
+SRAM setup, 50 x 1.10                       -55
+Left for select, forward, compare, decide   567
+Skew between SRAM clocks and B2 flops       -40
+Hold buffers on the SRAM write pins         -45
+Left for about 17 logic levels              about 480
+==========================================  ========
+
+Hold at FF needs about 63 ps on the SRAM write pins (55 ps of derated hold and
+8 ps of uncertainty), and every buffer added there costs setup at SS. That is
+why the decision drives only selects and enables of values prepared in B1, and
+why SLVT goes on this loop first. About 28 ps a level is tight, and the first
+placement checks it.
+
+Ports
+~~~~~
+
+A partition port has a flop beside its pin, so its budget is a share of the
+period outside the partition (confirmed by flat timing).
+
+=================================  ==============  ===========  ==========
+Partition port                     Outside         Outside ps   Inside ps
+=================================  ==============  ===========  ==========
+Record, credit and ``cfg_*`` in    60%             533          356
+Record, credit and ``cfg_*`` out   65%             578          311
+Scan and test control, ``func``    30%             267          622
+Scan data, ``shift``               30%             1,500        3,500
+=================================  ==============  ===========  ==========
+
+The two sides of a partition-to-partition path keep 35% + 40% of the period,
+so the top's route between them has at least 25% (222 ps). That covers the
+110 um from bank 3 to the merger with repeaters.
+
+At the top, every port has a buffer between the pin and the partition or
+flop, and the budgets count from the mean clock arrival, so that the parser
+and DMA, built to the same insertion delay, see an ordinary budget.
+
+==============  ================================  ==========  ================================
+Interface       Ports                             Outside     Inside, after 27 ps uncertainty
+==============  ================================  ==========  ================================
+Ingress         ``in0_*``, ``in1_*``              355 ps      507 ps
+Egress          ``out_*``                         445 ps      417 ps
+APB             ``paddr`` to ``pslverr``          4.5 ns      5.47 ns
+Scan data       ``scan_in``, ``scan_out``         1.5 ns      3.47 ns (``shift``)
+Other ports     ``scan_en``, ``test_mode``        30%         70% of the period, less 27 ps
+==============  ================================  ==========  ================================
+
+Every input is driven by BUFx4_ASAP7_75t_L. Ingress outputs carry 5 fF and all
+other outputs 10 fF.
+
+Threshold voltages
+------------------
+
+LVT is the primary flavour for flops, clock buffers and logic, and synthesis
+maps to LVT only. SLVT comes in only through timing repair, at most 32% of the
+cells at every level and over the whole design. We aim at 25%, which leaves
+margin under the limit. RVT may be used for power recovery later.
+
+Scan and clock gating
+---------------------
+
+- Every functional flop becomes an SDFH scan flop after synthesis, except the
+  two stages of each reset synchronizer.
+- Clock gates are ICG cells behind the ``clock_gate`` wrapper, placed in the
+  RTL on the wide pipeline and queue registers. ``scan_en`` drives their test
+  enable, so every gate is open during shift.
+- ``test_mode`` bypasses every reset synchronizer, so the tester drives
+  ``rst_n`` and ``presetn`` straight to the flops.
+- No chain mixes ``clk`` and ``pclk`` flops.
+- Where a chain passes from one clock tree to another, a lockup latch
+  (DLLx1_ASAP7_75t_L, transparent while the clock is low) is placed at the
+  change, so that hold there does not depend on the skew between the trees.
+  The allocation below keeps every chain on one tree, so none is planned.
+- No chain ends on the first stage of a synchronizer.
+- In ``shift`` both clocks run at 200 MHz.
+
+Chains are stitched by the flow, and the scan ports are allocated as in the
+Release unit interface specification, section Test control:
+
+=================  =====================  =====================
+Top bits           Chain                  Clock
+=================  =====================  =====================
+1:0                ``u_bank0``            ``clk``
+3:2                ``u_bank1``            ``clk``
+5:4                ``u_bank2``            ``clk``
+7:6                ``u_bank3``            ``clk``
+9:8                ``u_merger``           ``clk``
+10                 top                    ``clk``
+11                 top                    ``pclk``
+=================  =====================  =====================
+
+The project's scan shift simulation runs through every chain.
+
+Late change readiness
+---------------------
+
+The statistics change touches only the bank's decision stage and drain check,
+about 60 gates and 2 flops, applied to the frozen bank database. Clock tree,
+macros, pins and power grid stay as they are, and at most 250 cells may be
+added or moved per bank.
+
+From the first placement each bank carries spare cells among the hazard SRAMs
+and the decision logic: about 150 gates of mixed kinds (NAND2, NOR2, AOI21,
+OAI21, AOI22, XOR2, INV, BUF) and 4 SDFH flops. The flops sit on existing
+clock leaves and in existing scan chains, and every spare input is tied off.
+The placement keeps that region below the bank's average density, so the
+change has room beside the loop.
+
+Number of hold queues
+---------------------
+
+``HOLD_QUEUES`` in the package may be 16, 32 or 64, so that every queue depth
+(512 / ``HOLD_QUEUES``) is even. The value moves the queue state of a bank
+(head, count, owner and two flags per queue):
+
+============  =====  ========================  ===========
+HOLD_QUEUES   Depth  Flops per queue           Queue state
+============  =====  ========================  ===========
+16            32     5 + 6 + 10 + 2 = 23       368 flops
+32            16     4 + 5 + 10 + 2 = 21       672 flops
+64            8      3 + 4 + 10 + 2 = 19       1,216 flops
+============  =====  ========================  ===========
+
+The first synthesis sets it. We keep the legal value whose bank comes nearest
+20,000 cells, and add no logic to reach a size. It is 32 now, and the cell
+counts of the first synthesis will be entered here.
