@@ -203,8 +203,11 @@ Pipeline
 - B2 receives the entry, replaces it by the entry that the previous B2 record
   wrote when both have the same local index (the one-cycle forward), decides,
   and writes the entry back with a masked write of one half word in the same
-  cycle. B2 is the only writer of entries and of the queue state (head, count,
-  owner, free mask, draining and full flags).
+  cycle. B2 is the only writer of entries and decides every change of the
+  queue state (head, count, owner, free mask, draining and full flags). The
+  new state of the one queue that B2 changes is stored one cycle later, and
+  every reader sees it through a bypass in that cycle, so the queue state
+  reads as if B2 had written it.
 - B3 takes a released record into the output register, or writes a held record
   into its hold queue. A record waits in B1 until B3 can take any result.
 

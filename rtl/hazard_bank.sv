@@ -42,6 +42,7 @@ module hazard_bank
   logic                    entry_select_high;
   logic [31:0]             entry_read;
   logic [3:0]              entry_write_enable;
+  logic [3:0]              entry_write_select;
   logic [6:0]              entry_write_address;
   logic                    entry_write_high;
   logic                    entry_write_state;
@@ -160,6 +161,7 @@ module hazard_bank
     .select_high         (entry_select_high),
     .entry               (entry_read),
     .write_enable        (entry_write_enable),
+    .write_select        (entry_write_select),
     .write_address       (entry_write_address),
     .write_high          (entry_write_high),
     .write_state         (entry_write_state),
@@ -194,6 +196,7 @@ module hazard_bank
     .entry_select_high   (entry_select_high),
     .entry_read          (entry_read),
     .entry_write_enable  (entry_write_enable),
+    .entry_write_select  (entry_write_select),
     .entry_write_address (entry_write_address),
     .entry_write_high    (entry_write_high),
     .entry_write_state   (entry_write_state),

@@ -10,6 +10,7 @@ module hazard_bank_entries (
   input  logic        select_high,
   output logic [31:0] entry,
   input  logic [3:0]  write_enable,
+  input  logic [3:0]  write_select,
   input  logic [6:0]  write_address,
   input  logic        write_high,
   input  logic        write_state,
@@ -21,7 +22,7 @@ module hazard_bank_entries (
   logic [6:0]  clear_address;
   logic [31:0] field_mask;
   logic [63:0] stage_mask;
-  logic [63:0] sram_mask;
+  logic [63:0] sram_mask [4];
   logic [63:0] sram_data;
   logic [6:0]  sram_address;
   logic [3:0]  sram_write;
@@ -46,7 +47,13 @@ module hazard_bank_entries (
   // fields keep their stored value.
   assign field_mask = {{2{write_state}}, {6{write_queue}}, {24{write_last}}};
   assign stage_mask = write_high ? {field_mask, 32'd0} : {32'd0, field_mask};
-  assign sram_mask = clear_done ? stage_mask : '1;
+
+  // Each SRAM gets its own copy of the mask, gated by its early select, so that a late
+  // field enable drives the mask pins of one SRAM only.
+  for (genvar k = 0; k < 4; k++) begin : gen_mask
+    assign sram_mask[k] = clear_done ? (stage_mask & {64{write_select[k]}}) : '1;
+  end
+
   assign sram_data = clear_done ? {write_data, write_data} : '0;
   assign sram_address = clear_done ? write_address : clear_address;
   assign sram_write = clear_done ? write_enable : 4'b1111;
@@ -61,7 +68,7 @@ module hazard_bank_entries (
       .write_enable  (sram_write[k]),
       .write_address (sram_address),
       .write_data    (sram_data),
-      .write_mask    (sram_mask)
+      .write_mask    (sram_mask[k])
     );
   end
 

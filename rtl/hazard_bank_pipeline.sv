@@ -26,6 +26,7 @@ module hazard_bank_pipeline
   output logic                         entry_select_high,
   input  logic [31:0]                  entry_read,
   output logic [3:0]                   entry_write_enable,
+  output logic [3:0]                   entry_write_select,
   output logic [6:0]                   entry_write_address,
   output logic                         entry_write_high,
   output logic                         entry_write_state,
@@ -302,6 +303,7 @@ module hazard_bank_pipeline
   // The write port is driven straight from B2, and the data is prepared, so the decision
   // reaches only the enables and the field masks.
   assign entry_write_enable = stage2_select & {4{write_state || write_queue || write_last}};
+  assign entry_write_select = stage2_select;
   assign entry_write_address = stage2_index[7:1];
   assign entry_write_high = stage2_index[0];
   assign entry_write_state = write_state;

@@ -37,11 +37,40 @@ module hazard_bank_queues
   logic [QUEUES-1:0]            free;
   logic [QUEUES-1:0]            full;
   logic [QUEUES-1:0]            last;
+  logic [QUEUES-1:0]            draining_stored;
   logic [SLOT_WIDTH-1:0]        head [QUEUES];
   logic [COUNT_WIDTH-1:0]       count [QUEUES];
   logic [LOCAL_INDEX_WIDTH-1:0] owner [QUEUES];
   logic [QUEUES-1:0]            owner_match;
   logic [QUEUES-1:0]            owner_clock;
+
+  // B2 result for its queue
+  logic [INDEX-1:0]             target_queue;
+  logic                         next_free;
+  logic                         next_draining;
+  logic                         next_full;
+  logic                         next_last;
+  logic [SLOT_WIDTH-1:0]        next_head;
+  logic [COUNT_WIDTH-1:0]       next_count;
+
+  // B3 queue update
+  logic                         pending_valid;
+  logic [INDEX-1:0]             pending_queue;
+  logic                         pending_allocate;
+  logic [LOCAL_INDEX_WIDTH-1:0] pending_owner;
+  logic                         pending_free;
+  logic                         pending_draining;
+  logic                         pending_full;
+  logic                         pending_last;
+  logic [SLOT_WIDTH-1:0]        pending_head;
+  logic [COUNT_WIDTH-1:0]       pending_count;
+  logic [QUEUES-1:0]            pending_here;
+  logic [QUEUES-1:0]            free_view;
+  logic                         select_hit;
+  logic                         select_free;
+  logic                         drain_hit;
+  logic [SLOT_WIDTH-1:0]        stored_drain_head;
+  logic [COUNT_WIDTH-1:0]       stored_drain_count;
 
   logic [QUEUES-1:0] first_free;
   logic [QUEUES-1:0] other_free;
@@ -59,9 +88,22 @@ module hazard_bank_queues
 
   logic [QUEUES-1:0] first_draining;
 
+  // B3 VIEW
+  // B2 hands the new state of its queue to B3, which stores it one cycle later. Every
+  // reader sees that queue through the B3 register in the meantime, so the state reads
+  // exactly as if B2 had stored it.
+  for (genvar q = 0; q < QUEUES; q++) begin : gen_view
+    assign pending_here[q] = pending_valid && pending_queue == INDEX'(q);
+    assign free_view[q] = pending_here[q] ? pending_free : free[q];
+    assign draining[q] = pending_here[q] ? pending_draining : draining_stored[q];
+  end
+
   // OWNER LOOKUP FOR B1
   for (genvar q = 0; q < QUEUES; q++) begin : gen_match
-    assign owner_match[q] = !free[q] && (owner[q] == lookup_index);
+    logic owner_equal;
+
+    assign owner_equal = (pending_here[q] && pending_allocate) ? pending_owner == lookup_index : owner[q] == lookup_index;
+    assign owner_match[q] = !free_view[q] && owner_equal;
   end
 
   assign lookup_hit = |owner_match;
@@ -74,17 +116,19 @@ module hazard_bank_queues
   end
 
   // FLAGS OF THE B2 QUEUE
-  assign select_draining = draining[select_queue];
-  assign select_full = full[select_queue];
-  assign select_last = last[select_queue];
-  assign select_count = count[select_queue];
-  assign select_head = head[select_queue];
+  assign select_hit = pending_valid && pending_queue == select_queue;
+  assign select_free = select_hit ? pending_free : free[select_queue];
+  assign select_draining = select_hit ? pending_draining : draining_stored[select_queue];
+  assign select_full = select_hit ? pending_full : full[select_queue];
+  assign select_last = select_hit ? pending_last : last[select_queue];
+  assign select_count = select_hit ? pending_count : count[select_queue];
+  assign select_head = select_hit ? pending_head : head[select_queue];
 
   // ALLOCATION CANDIDATES
   // The two lowest free queues are registered from the free mask, and B2 skips the one
   // that the previous cycle allocated, because the mask did not show it yet.
-  assign first_free = free & (~free + 1'b1);
-  assign other_free = free & ~first_free;
+  assign first_free = free_view & (~free_view + 1'b1);
+  assign other_free = free_view & ~first_free;
   assign second_free = other_free & (~other_free + 1'b1);
 
   always_comb begin
@@ -119,61 +163,107 @@ module hazard_bank_queues
   assign allocate_available = candidate0_ok || candidate1_ok;
   assign allocate_queue = candidate0_ok ? candidate0 : candidate1;
 
+  // B2 UPDATE OF ITS QUEUE
+  // An allocation never meets another operation, so one queue changes a cycle.
+  assign target_queue = queue_allocate ? allocate_queue : select_queue;
+
+  always_comb begin
+    next_free = select_free;
+    next_draining = select_draining;
+    next_full = select_full;
+    next_last = select_last;
+    next_head = select_head;
+    next_count = select_count;
+    if (queue_allocate) begin
+      next_free = 1'b0;
+      next_draining = 1'b0;
+      next_full = 1'b0;
+      next_last = 1'b1;
+      next_head = '0;
+      next_count = COUNT_WIDTH'(1);
+    end else begin
+      if (queue_free) begin
+        next_free = 1'b1;
+        next_draining = 1'b0;
+        next_full = 1'b0;
+        next_last = 1'b0;
+        next_count = '0;
+      end
+      if (queue_append) begin
+        next_count = select_count + 1'b1;
+        next_full = select_count == COUNT_WIDTH'(QUEUE_DEPTH - 1);
+        next_last = 1'b0;
+      end
+      if (queue_pop && !queue_free) begin
+        next_head = select_head + 1'b1;
+        next_count = select_count - 1'b1;
+        next_full = 1'b0;
+        next_last = select_count == COUNT_WIDTH'(2);
+      end
+      if (queue_set_draining) begin
+        next_draining = 1'b1;
+      end
+      if (queue_stop) begin
+        next_draining = 1'b0;
+      end
+    end
+  end
+
+  // B3 REGISTER
+  // It holds the new state of the queue that B2 changed in the previous cycle, so the late
+  // decision reaches only these few flops.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_valid <= 1'b0;
+      pending_queue <= '0;
+      pending_allocate <= 1'b0;
+      pending_free <= 1'b1;
+      pending_draining <= 1'b0;
+      pending_full <= 1'b0;
+      pending_last <= 1'b0;
+      pending_head <= '0;
+      pending_count <= '0;
+    end else begin
+      pending_valid <= queue_allocate || queue_append || queue_pop || queue_free || queue_set_draining || queue_stop;
+      pending_queue <= target_queue;
+      pending_allocate <= queue_allocate;
+      pending_free <= next_free;
+      pending_draining <= next_draining;
+      pending_full <= next_full;
+      pending_last <= next_last;
+      pending_head <= next_head;
+      pending_count <= next_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_owner <= queue_owner;
+  end
+
   // QUEUE REGISTERS
   for (genvar q = 0; q < QUEUES; q++) begin : gen_queue
-    logic allocate_here;
-    logic update_here;
-
-    assign allocate_here = queue_allocate && (allocate_queue == INDEX'(q));
-    assign update_here = !allocate_here && (select_queue == INDEX'(q));
-
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         free[q] <= 1'b1;
-        draining[q] <= 1'b0;
+        draining_stored[q] <= 1'b0;
         full[q] <= 1'b0;
         last[q] <= 1'b0;
         head[q] <= '0;
         count[q] <= '0;
-      end else if (allocate_here) begin
-        free[q] <= 1'b0;
-        draining[q] <= 1'b0;
-        full[q] <= 1'b0;
-        last[q] <= 1'b1;
-        head[q] <= '0;
-        count[q] <= COUNT_WIDTH'(1);
-      end else if (update_here) begin
-        if (queue_free) begin
-          free[q] <= 1'b1;
-          draining[q] <= 1'b0;
-          full[q] <= 1'b0;
-          last[q] <= 1'b0;
-          count[q] <= '0;
-        end
-        if (queue_append) begin
-          count[q] <= count[q] + 1'b1;
-          full[q] <= count[q] == COUNT_WIDTH'(QUEUE_DEPTH - 1);
-          last[q] <= 1'b0;
-        end
-        if (queue_pop && !queue_free) begin
-          head[q] <= head[q] + 1'b1;
-          count[q] <= count[q] - 1'b1;
-          full[q] <= 1'b0;
-          last[q] <= count[q] == COUNT_WIDTH'(2);
-        end
-        if (queue_set_draining) begin
-          draining[q] <= 1'b1;
-        end
-        if (queue_stop) begin
-          draining[q] <= 1'b0;
-        end
+      end else if (pending_here[q]) begin
+        free[q] <= pending_free;
+        draining_stored[q] <= pending_draining;
+        full[q] <= pending_full;
+        last[q] <= pending_last;
+        head[q] <= pending_head;
+        count[q] <= pending_count;
       end
     end
 
     // Owners change only at allocation, so each is clock gated.
     clock_gate u_owner_gate (
       .clk         (clk),
-      .enable      (allocate_here),
+      .enable      (pending_here[q] && pending_allocate),
       .scan_enable (scan_en),
       .gated_clk   (owner_clock[q])
     );
@@ -181,7 +271,7 @@ module hazard_bank_queues
     logic [LOCAL_INDEX_WIDTH-1:0] stored_owner;
 
     always_ff @(posedge owner_clock[q]) begin
-      stored_owner <= queue_owner;
+      stored_owner <= pending_owner;
     end
 
     assign owner[q] = stored_owner;
@@ -193,31 +283,41 @@ module hazard_bank_queues
 
   always_comb begin
     drain_queue = '0;
-    drain_head = '0;
-    drain_count = '0;
+    stored_drain_head = '0;
+    stored_drain_count = '0;
     for (int q = 0; q < QUEUES; q++) begin
       drain_queue = drain_queue | (INDEX'(q) & {INDEX{first_draining[q]}});
-      drain_head = drain_head | (head[q] & {SLOT_WIDTH{first_draining[q]}});
-      drain_count = drain_count | (count[q] & {COUNT_WIDTH{first_draining[q]}});
+      stored_drain_head = stored_drain_head | (head[q] & {SLOT_WIDTH{first_draining[q]}});
+      stored_drain_count = stored_drain_count | (count[q] & {COUNT_WIDTH{first_draining[q]}});
     end
   end
+
+  assign drain_hit = pending_valid && pending_queue == drain_queue;
+  assign drain_head = drain_hit ? pending_head : stored_drain_head;
+  assign drain_count = drain_hit ? pending_count : stored_drain_count;
 
   // FREE QUEUE COUNT
   always_comb begin
     free_queues = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      free_queues = free_queues + {6'd0, free[q]};
+      free_queues = free_queues + {6'd0, free_view[q]};
     end
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!reset_n) !queue_append || (!full[select_queue] && !free[select_queue]));
+  assert property (@(posedge clk) disable iff (!reset_n) !queue_append || (!select_full && !select_free));
   assert property (@(posedge clk) disable iff (!reset_n) !queue_pop || select_count != '0);
-  assert property (@(posedge clk) disable iff (!reset_n) !queue_allocate || free[allocate_queue]);
+  assert property (@(posedge clk) disable iff (!reset_n) !queue_allocate || free_view[allocate_queue]);
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !queue_allocate || !(queue_append || queue_pop || queue_free || queue_set_draining || queue_stop));
 
   // An instrument that already owns a queue never gets a second one.
   for (genvar q = 0; q < QUEUES; q++) begin : gen_owner_check
-    assert property (@(posedge clk) disable iff (!reset_n) !(queue_allocate && !free[q] && owner[q] == queue_owner));
+    logic [LOCAL_INDEX_WIDTH-1:0] owner_view;
+
+    assign owner_view = (pending_here[q] && pending_allocate) ? pending_owner : owner[q];
+
+    assert property (@(posedge clk) disable iff (!reset_n) !(queue_allocate && !free_view[q] && owner_view == queue_owner));
   end
 
 endmodule
