@@ -6,6 +6,21 @@ synth = "build/hazard_bank/1_synth.v"
 odb = "build/hazard_bank/6_final.odb"
 gds = "build/hazard_bank/6_final.gds"
 
+[[timing.port]]                   # partition ports: a flop at each pin, 60% of the period outside for inputs, 65% for outputs
+name = ["in0_*", "in1_*", "in_credit", "rel_*", "cfg_*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 65.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]                   # every other port in every mode, as at the top
+name = "*"
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hazard_bank/func.sdc"]

@@ -6,6 +6,21 @@ synth = "build/merger/1_synth.v"
 odb = "build/merger/6_final.odb"
 gds = "build/merger/6_final.gds"
 
+[[timing.port]]                   # partition ports: a flop at each pin, 60% of the period outside for inputs, 65% for outputs
+name = ["rel*", "out_*", "cfg_*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 65.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]                   # every other port in every mode, as at the top
+name = "*"
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/merger/func.sdc"]
