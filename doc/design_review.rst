@@ -106,7 +106,9 @@ testbench, and the Murphi models run with ``make model``.
        and buffers deep enough to be safe at the planned sizes give only 1.92
        to 1.97 records a cycle.
      - Credits on every partition port, with bank input buffers of eight
-       records and merger inputs of four.
+       records. Merger inputs were planned at four records; the workload run
+       gave 1.968 records a cycle with four, because a bank reserves its
+       merger credit in B1, and 1.998 with eight, which the design now uses.
      - ``dr9_workload_throughput`` (``records_per_cycle`` at least 1.99),
        ``dr9_long_backpressure``
    * - DR-10

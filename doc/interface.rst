@@ -305,7 +305,7 @@ Release port
 ~~~~~~~~~~~~
 
 ``rel_valid`` is high for one cycle with each released record on ``rel_data``.
-The bank keeps a credit count of 0 to 4 for the merger input. It is 0 after
+The bank keeps a credit count of 0 to 8 for the merger input. It is 0 after
 reset, each ``rel_credit`` pulse returns one, and a record is sent only with a
 credit.
 
@@ -315,9 +315,9 @@ Merger (merger)
 The merger takes released records from the four banks and hands them to the
 host DMA as one 256-bit stream.
 
-- Each bank input ``relK_*`` writes a four-record input buffer. A ``relK_credit``
+- Each bank input ``relK_*`` writes an eight-record input buffer. A ``relK_credit``
   pulse is sent for each record that leaves it. After reset the merger returns
-  four credits to each bank, one a cycle.
+  eight credits to each bank, one a cycle.
 - Up to two records a cycle leave the input buffers, chosen round-robin over
   the banks. The records of one bank leave in arrival order.
 - Records are written alternately into two lanes of 128 records each, so the

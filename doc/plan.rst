@@ -29,8 +29,8 @@ release_unit  1          ingress registers and queue, channel tracker,     12,00
                          block, reset and test control, port buffers
 hazard_bank   4          input buffer, stages B1 to B3, drain engine,      20,000 each       4 x 128x64, 2 x 256x128
                          queue state, counters
-merger        1          four input buffers, round-robin arbiter, two      18,000            4 x 128x64
-                         lanes, bypass, egress register, counters
+merger        1          four input buffers of eight records, two lanes,      18,000            4 x 128x64
+                         arbiter, bypass, egress register, counters
 ============  =========  ================================================  ================  ==========================
 
 That is 50,000 unique cells, about 110,000 placed cells and 28 SRAMs. Every
@@ -58,6 +58,24 @@ pipelining if placement asks for it, most likely on the crossbar run to bank 0
 (about 280 um from the ingress pins) or on the route from bank 3 to the merger
 (about 110 um). A register added on a credit link lengthens its round trip, so
 the buffer depths must then be checked again with the workload run.
+
+Credit loops
+------------
+
+Each credit loop must cover its round trip at the rate the receiver can
+serve, or the sender starves under a burst.
+
+- Top to bank: a record on the bank pins after edge 3 is freed in B2, its
+  credit leaves the bank after edge 7 and can send the next record at edge 8.
+  That is five cycles, so eight credits allow 1.6 records a cycle into one
+  bank, which serves one.
+- Bank to merger: the bank reserves a merger credit when a record moves from
+  B1 to B2, because the decision may not wait. The record reaches the merger
+  pins after edge 7, leaves the input buffer at edge 9 at the earliest, and its
+  credit can move the next record into B2 five cycles after the first. With
+  the planned four records a bank could release only 0.8 records a cycle, and
+  the workload run measured 1.968 records a cycle at the ingress. With eight
+  it measured 1.998, so each merger input holds eight records.
 
 In the top, the ingress, tracker and crossbar stages move both streams in
 lockstep behind one registered ready. The tracker decides each record with a
@@ -129,13 +147,11 @@ lengths and the effect of a reset of one domain alone are given in the Release
 unit interface specification, section Resets.
 
 After reset each bank clears its hazard SRAMs in 128 cycles and only then
-returns its credits. Note that the levels can leave reset one or two cycles
-apart, because each synchronizer resolves the release on its own. The merger
-returns its credits to the banks as soon as its own reset ends, so a credit
-pulse that reaches a bank still held in reset is lost. The release order of
-the levels must therefore be fixed before the reset RTL is frozen, either by
-feeding the partitions a reset that the top has already synchronized or by
-holding back the merger's first credits.
+returns its credits. Independent synchronizers at each level could release
+the levels a cycle apart, and a credit pulse from the merger could then reach
+a bank still held in reset. The top therefore drives its own synchronized
+reset to the partitions' ``rst_n`` pins, so that every level leaves reset in
+the same cycle.
 
 Floorplan
 ---------

@@ -135,7 +135,9 @@ module hazard_bank_pipeline
   logic                         free_queue;
 
   // merger credits
-  logic [2:0]                   credit_available;
+  localparam int CREDIT_WIDTH = $clog2(MERGER_INPUT_DEPTH + 1);
+
+  logic [CREDIT_WIDTH-1:0]      credit_available;
   logic                         credit_ok;
   logic                         credit_reserve;
   logic                         credit_unused;
@@ -359,15 +361,15 @@ module hazard_bank_pipeline
     if (!reset_n) begin
       credit_available <= '0;
     end else begin
-      credit_available <= credit_available + {2'd0, release_credit} + {2'd0, credit_unused} - {2'd0, credit_reserve};
+      credit_available <= credit_available + CREDIT_WIDTH'(release_credit) + CREDIT_WIDTH'(credit_unused) - CREDIT_WIDTH'(credit_reserve);
     end
   end
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!reset_n)
-    {1'b0, credit_available} + {3'd0, stage2_valid && !stage2_command} <= 4'(MERGER_INPUT_DEPTH));
+    {1'b0, credit_available} + (CREDIT_WIDTH + 1)'(stage2_valid && !stage2_command) <= (CREDIT_WIDTH + 1)'(MERGER_INPUT_DEPTH));
   assert property (@(posedge clk) disable iff (!reset_n)
-    {1'b0, credit_available} + {3'd0, release_credit} + {3'd0, credit_unused} >= {3'd0, credit_reserve});
+    {1'b0, credit_available} + (CREDIT_WIDTH + 1)'(release_credit) + (CREDIT_WIDTH + 1)'(credit_unused) >= (CREDIT_WIDTH + 1)'(credit_reserve));
   assert property (@(posedge clk) disable iff (!reset_n)
     !stage2_valid || has_queue == (current_entry[31:30] == ENTRY_SUSPECT_QUEUE));
   assert property (@(posedge clk) disable iff (!reset_n) !(release_decision && hold_append));

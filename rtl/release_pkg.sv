@@ -47,7 +47,7 @@ package release_pkg;
 
   // FLOW CONTROL
   localparam int BANK_BUFFER_DEPTH = 8;
-  localparam int MERGER_INPUT_DEPTH = 4;
+  localparam int MERGER_INPUT_DEPTH = 8;
   localparam int BANK_CLEAR_CYCLES = 128;
 
 endpackage
