@@ -95,8 +95,8 @@ module merger_input
 
   // DEPARTURES
   // Records leave in the order FIFO head, FIFO second, pin register.
-  assign pin_taken = take > 2'(fifo_fill);
-  assign from_fifo = pin_taken ? 2'(fifo_fill) : take;
+  assign pin_taken = fifo_fill < FILL_WIDTH'(take);
+  assign from_fifo = pin_taken ? fifo_fill[1:0] : take;
   assign remaining = fifo_fill - FILL_WIDTH'(from_fifo);
   assign move = pin_valid & !pin_taken & (remaining != FULL);
   assign hold_pin = pin_valid & !pin_taken & !move;
