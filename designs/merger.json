@@ -31,7 +31,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1 +pclk_phase_ps=0",
+      "+test=gaps +seed=2 +pclk_phase_ps=1234",
+      "+test=queues +seed=3 +pclk_phase_ps=2718",
+      "+test=backpressure +seed=4 +pclk_phase_ps=3141",
+      "+test=rebaseline +seed=5 +pclk_phase_ps=4669",
+      "+test=channels +seed=6 +pclk_phase_ps=5772",
+      "+test=core_reset +seed=7 +pclk_phase_ps=6180",
+      "+test=apb_reset +seed=8 +pclk_phase_ps=7071",
+      "+test=core_reset_sweep +seed=9 +pclk_phase_ps=8414",
+      "+test=apb_reset_sweep +seed=10 +pclk_phase_ps=9265",
+      "+test=random_reset +seed=11 +pclk_phase_ps=random",
+      "+test=models +seed=12 +pclk_phase_ps=3333"
     ],
     "instance": "dut.u_merger"
   },

@@ -34,7 +34,6 @@ package release_unit_ref_pkg;
     // Cycle bookkeeping for the latency rule and for the allocation check.
     longint last_drain_cycle[4];
     longint last_free_cycle[4];
-    outcome_t last_outcome;
     int errors;
 
     function new();
@@ -174,12 +173,10 @@ package release_unit_ref_pkg;
       queue = entry_queue[bank][index];
       if (hold[bank][queue].size() >= QUEUE_DEPTH) begin
         count(bank, C_FULL);
-        last_outcome = OUTCOME_DROPPED_FULL;
         return;
       end
       hold[bank][queue].push_back(record);
       count(bank, C_HELD);
-      last_outcome = OUTCOME_HELD;
     endfunction
 
     // DRAIN
@@ -244,7 +241,6 @@ package release_unit_ref_pkg;
         count(bank, C_UNCHECKED);
         release_record(bank, unchecked, cycle,
                        state == ENTRY_NOT_VALID || state == ENTRY_NORMAL);
-        last_outcome = OUTCOME_UNCHECKED;
         return;
       end
 
@@ -253,23 +249,19 @@ package release_unit_ref_pkg;
           entry_last[bank][index] = sequence_number;
           entry_state[bank][index] = ENTRY_NORMAL;
           release_record(bank, record, cycle, 1);
-          last_outcome = OUTCOME_RELEASED;
         end
 
         ENTRY_NORMAL: begin
           if (kind == CLASS_STALE) begin
             count(bank, C_STALE);
-            last_outcome = OUTCOME_DROPPED_STALE;
           end else if (kind == CLASS_CONTIGUOUS || snapshot) begin
             entry_last[bank][index] = sequence_number;
             release_record(bank, record, cycle, 1);
-            last_outcome = OUTCOME_RELEASED;
           end else begin
             queue = allocate_queue(bank, cycle);
             if (queue < 0) begin
               entry_state[bank][index] = ENTRY_SUSPECT_NO_QUEUE;
               count(bank, C_NO_QUEUE);
-              last_outcome = OUTCOME_DROPPED_NO_QUEUE;
             end else begin
               entry_state[bank][index] = ENTRY_SUSPECT_QUEUE;
               entry_queue[bank][index] = queue;
@@ -282,11 +274,9 @@ package release_unit_ref_pkg;
         ENTRY_SUSPECT_QUEUE: begin
           if (kind == CLASS_STALE) begin
             count(bank, C_STALE);
-            last_outcome = OUTCOME_DROPPED_STALE;
           end else if (snapshot || (gap_fill && kind == CLASS_CONTIGUOUS)) begin
             entry_last[bank][index] = sequence_number;
             release_record(bank, record, cycle, 0);
-            last_outcome = OUTCOME_RELEASED;
             drain(bank, index, cycle);
           end else begin
             append(bank, index, record);
@@ -296,15 +286,12 @@ package release_unit_ref_pkg;
         default: begin
           if (kind == CLASS_STALE) begin
             count(bank, C_STALE);
-            last_outcome = OUTCOME_DROPPED_STALE;
           end else if (snapshot) begin
             entry_last[bank][index] = sequence_number;
             entry_state[bank][index] = ENTRY_NORMAL;
             release_record(bank, record, cycle, 0);
-            last_outcome = OUTCOME_RELEASED;
           end else begin
             count(bank, C_NO_QUEUE);
-            last_outcome = OUTCOME_DROPPED_NO_QUEUE;
           end
         end
       endcase
@@ -479,12 +466,22 @@ package release_unit_ref_pkg;
     endfunction
 
     // QUERIES FOR TESTS
-    function logic [1:0] state_of(int instrument);
-      return entry_state[instrument % 4][instrument / 4];
+    // A record that would take a hold queue if it were decided now.
+    function bit would_allocate(logic [127:0] record);
+      int bank;
+      int index;
+      logic [2:0] record_type;
+      bank = int'(instrument_of(record) % 4);
+      index = int'(instrument_of(record) / 4);
+      record_type = type_of(record);
+      if (record_type == TYPE_STATISTICS || record_type == TYPE_SNAPSHOT)
+        return 0;
+      return entry_state[bank][index] == ENTRY_NORMAL &&
+             classify(sequence_of(record), entry_last[bank][index]) == CLASS_GAP;
     endfunction
 
-    function logic [23:0] last_of(int instrument);
-      return entry_last[instrument % 4][instrument / 4];
+    function logic [1:0] state_of(int instrument);
+      return entry_state[instrument % 4][instrument / 4];
     endfunction
 
     function int held_of(int instrument);

@@ -55,16 +55,6 @@ package release_unit_tb_pkg;
     CLASS_STALE
   } sequence_class_t;
 
-  // Outcome of one live decision, kept for the tests that look at a single record.
-  typedef enum int {
-    OUTCOME_RELEASED,
-    OUTCOME_UNCHECKED,
-    OUTCOME_HELD,
-    OUTCOME_DROPPED_STALE,
-    OUTCOME_DROPPED_FULL,
-    OUTCOME_DROPPED_NO_QUEUE
-  } outcome_t;
-
   typedef struct {
     logic [127:0] data;
     longint accepted_cycle;

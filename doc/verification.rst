@@ -1,0 +1,532 @@
+Release unit verification
+=========================
+
+The release unit is verified at its top level by one self-checking testbench,
+``release_unit_tb``, written from the Release unit interface specification.
+It drives both ingress streams, the DMA side of the egress and the APB, and
+sees the design only at its ports. Every record that leaves is checked
+against a transaction-level reference model, and at the end of every test the
+counters and status bits read over APB are compared with the model. The
+bench sets no parameter, reaches into no instance, uses no DPI and writes no
+file.
+
+Testbench
+---------
+
+The bench consists of three files:
+
+- ``tb/release_unit_tb_pkg.sv`` holds the register map, the record fields and
+  the serial-number compare.
+- ``tb/release_unit_ref.sv`` holds the reference model.
+- ``tb/release_unit_tb.sv`` holds the top module, the drivers and monitors,
+  and the tests. The tests are methods of a class declared in the module,
+  because Verilator expands module tasks into their callers and would turn
+  the whole sequence into one very large process.
+
+``clk`` runs at the period given by ``+period_ns``. ``pclk`` runs at 10 ns, and
+its phase against ``clk`` is set for each run by ``+pclk_phase_ps``. The
+value ``random`` draws the phase from the seed, and the random-start run then
+also shifts ``pclk`` by a random amount before each iteration. ``scan_en`` and
+``test_mode`` are held at 0.
+
+Inputs are driven at the falling edge of their clock and outputs are sampled
+at the rising edge. A pair offered on ``in0_*`` and ``in1_*`` is held until it
+is accepted, like the parser does. Data on a stream whose valid is low is
+random, so that nothing can depend on it. Each run starts with both resets
+asserted, and no output is judged before ``rst_n`` and ``presetn`` have been
+released once, so a gate-level run may start from any state.
+
+Reference model
+---------------
+
+The model follows the accepted records in acceptance order, stream 0 before
+stream 1. It clears status bits 3:0, runs the channel tracker and decides each
+record against its instrument's hazard entry as the decision table of the
+specification gives it. Each released record is appended to an expected list
+for its instrument, with its status bits and its acceptance cycle. The model
+also keeps every bank counter, the free queues of each bank, the top counters
+and sticky bits, and the merger's RECORDS, BEATS and STALLED.
+
+A drain is applied at once, when the snapshot or gap-fill that starts it is
+decided. This is exact for the outcome, because no live record of a draining
+instrument is decided before its drain ends, and a replay is judged against
+the current ``L`` only. The bank frees the queue some cycles later than the
+model, which matters only when a gap needs one of the last free queues in
+those cycles. The model reports such an allocation as an error of the test
+scenario, and the random traffic sends a record that would take a queue as a
+snapshot instead once a bank is down to eight free queues.
+
+A re-baseline is applied to the model when its APB write completes, because
+the write completes after B2 has executed the command. Tests issue a
+re-baseline only for an instrument with no record in flight, except
+``rebaseline_during_drain``, which handles both possible outcomes itself.
+
+A core reset empties the model. Every record in flight or held is lost, so
+only records accepted after the reset are expected.
+
+Checks in every run
+-------------------
+
+These checks run in every cycle of every run:
+
+- A record on ``out_data`` must be the oldest expected record of its
+  instrument, all 128 bits equal. A record that matches a younger expected
+  record is reported as out of order, and a record that matches none as
+  unexpected. Records of different instruments may leave in any order.
+- Every expected record must leave. Each test ends by waiting, with
+  ``out_ready`` high, until nothing is expected, and lists what never left.
+- ``out_keep`` is ``01`` or ``11`` when ``out_valid`` is high, and the upper
+  half of a one-record beat is 0. A beat does not change while ``out_valid``
+  is high and ``out_ready`` is low.
+- ``in0_ready`` equals ``in1_ready``.
+- From the second rising edge of ``clk`` with ``rst_n`` low, ready and
+  ``out_valid`` are low. After ``rst_n`` rises, ready stays low for at least
+  128 cycles, the clear of the hazard SRAMs.
+- From the second rising edge of ``pclk`` with ``presetn`` low, and for two
+  ``pclk`` cycles after it rises, ``pready`` is low. ``prdata`` is 0 in every
+  cycle except the completing cycle of a read.
+- Every APB access completes within 2,000 ``pclk`` cycles.
+- A watchdog ends the run with ``BENCH FAIL`` after 100,000 ``clk`` cycles.
+
+At the end of each run, ``end_of_run_registers`` reads every register of the
+top, the four banks and the merger and compares it with the model. BYPASSED
+depends on timing and is only checked not to exceed RECORDS. Bank STATUS
+compares the clear-done bit, the drain-active bit (0 when idle) and the
+number of free queues, so a leaked queue is seen.
+
+Latency
+-------
+
+Edge 1 is the edge that accepts the record. A record of a non-suspect
+instrument must be transferred at edge 13 at the latest with ``out_ready``
+high, which is a latency of 12 in the ``FIGURE latency_cycles_max`` line
+(the planned pipeline gives 10, the RTL measures 11). The check applies in every run to every
+record that meets this rule for no contention:
+
+- it is a live release, or a statistics record released unchecked, of an
+  instrument that is not valid or normal,
+- no other record was accepted from 16 cycles before it to 12 cycles after it,
+- nothing was expected at the egress when it was accepted,
+- no drain started, no APB command was in flight and no reset was asserted
+  from 128 cycles before it to 12 cycles after it,
+- ``out_ready`` was high from edge 2 to edge 13.
+
+Records that meet the rule come from ``latency_low_load``, which sends one
+record every 32 to 40 cycles and fails if fewer than 16 records qualify. It
+runs in the ``gaps``, ``core_reset`` (after the resets) and ``models`` runs.
+
+Throughput
+----------
+
+The ``workload`` run offers a pair in every cycle, both records on uniform
+random instruments of all 4,096, with contiguous sequences, 1% snapshots and
+1% statistics records, and random channels in order. ``out_ready`` is always
+high. After 500 cycles of warm-up, records accepted at the ingress are counted
+over a window of 3,000 cycles and printed as ``FIGURE records_per_cycle``.
+The test fails below 1.99 records per cycle. The run also prints the cycles of
+the window in which ready was low while a pair was offered.
+
+Runs
+----
+
+Each run is one plusargs entry. The signoff bench appends ``+period_ns``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Plusargs
+     - Tests
+   * - ``+test=workload +seed=1 +pclk_phase_ps=0``
+     - ``dr9_workload_throughput``
+   * - ``+test=gaps +seed=2 +pclk_phase_ps=1234``
+     - ``latency_low_load``, ``gap_snapshot_drain``, ``gap_fill_drain``,
+       ``dr2_gap_fill_with_live_traffic``,
+       ``dr3_two_holes_back_to_back_gap_fills``, ``dr3_snapshot_during_drain``,
+       ``refused_live_not_overtaken``, ``dr4_gap_burst_one_bank``
+   * - ``+test=queues +seed=3 +pclk_phase_ps=2718``
+     - ``no_free_queue``, ``suspect_without_queue_snapshot``,
+       ``dr6_fill_queue_to_depth``, ``stale_and_duplicate``,
+       ``statistics_unchecked``, ``reserved_types_as_updates``
+   * - ``+test=backpressure +seed=4 +pclk_phase_ps=3141``
+     - ``dr1_lockstep_backpressure``, ``dr9_long_backpressure``
+   * - ``+test=rebaseline +seed=5 +pclk_phase_ps=4669``
+     - ``rebaseline_command``, ``rebaseline_suspect_frees_queue``,
+       ``dr5_sequence_wrap``, ``dr5_sequence_wrap_with_loss``
+   * - ``+test=channels +seed=6 +pclk_phase_ps=5772``
+     - ``channel_gaps``, ``channel_duplicate_no_false_gap``,
+       ``channel_same_cycle_both_streams``, ``channel_invalid_data_ignored``,
+       ``gap_sticky_w1c``, ``apb_register_map``, ``apb_unmapped_pslverr``,
+       ``counter_write_same_cycle_count``
+   * - ``+test=core_reset +seed=7 +pclk_phase_ps=6180``
+     - ``dr7_reset_no_false_gaps``, ``core_reset_first_access``,
+       ``apb_during_core_reset_pslverr``, ``core_reset_minimum_length``,
+       ``latency_low_load``
+   * - ``+test=apb_reset +seed=8 +pclk_phase_ps=7071``
+     - ``apb_reset_mid_traffic``, ``apb_reset_first_access``,
+       ``apb_reset_minimum_length``, ``both_resets_minimum_length``
+   * - ``+test=core_reset_sweep +seed=9 +pclk_phase_ps=8414``
+     - ``core_reset_sweep_apb_handshake``
+   * - ``+test=apb_reset_sweep +seed=10 +pclk_phase_ps=9265``
+     - ``apb_reset_sweep_apb_handshake``
+   * - ``+test=random_reset +seed=11 +pclk_phase_ps=random``
+     - ``random_start_core_reset``, ``random_start_apb_reset``,
+       ``random_start_both_resets``
+   * - ``+test=models +seed=12 +pclk_phase_ps=3333``
+     - the 14 tests of the protocol model counterexamples (below), then
+       ``latency_low_load``
+
+Every run ends with ``end_of_run_registers``. Each test prints ``TEST name``
+as it starts and ``TEST_END name PASS`` or ``FAIL`` with its error count and
+cycles. The run prints one ``RESULT`` line for each test, then ``BENCH PASS``
+or ``BENCH FAIL``.
+
+Tests
+-----
+
+Scripted tests take instruments with local indices 0 to 511, random traffic
+uses 512 to 1,022, and local index 1,023 only receives re-baseline commands,
+which change nothing there. Queue lengths in the tests follow
+``QUEUE_DEPTH`` and ``HOLD_QUEUES`` from the package.
+
+Gaps, drains and queues:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Test
+     - What it checks
+   * - ``gap_snapshot_drain``
+     - A gap holds the next records, and a snapshot releases itself, drops
+       the held records it supersedes and drains the rest with status bit 1.
+       A snapshot beyond every held record empties the queue.
+   * - ``gap_fill_drain``
+     - A gap-fill drains the queue. With two holes the drain stops at the
+       second, and a second gap-fill finishes it.
+   * - ``dr2_gap_fill_with_live_traffic``
+     - A gap-fill with live records of the same instrument in the same cycle
+       and 1 to 5 cycles behind it. Every record leaves once, in order.
+   * - ``dr3_two_holes_back_to_back_gap_fills``
+     - Two holes and both gap-fills in one cycle, in consecutive cycles, and
+       the later fill first (held, then cleared by a snapshot).
+   * - ``dr3_snapshot_during_drain``
+     - A snapshot in the cycle of the gap-fill or right behind it: newer than
+       the drained records, superseding them, and older than them (stale,
+       with ``L`` not moved back).
+   * - ``refused_live_not_overtaken``
+     - Live records of a draining instrument in the same cycle and behind the
+       gap-fill, mixed with another instrument of the bank, also behind a
+       queue of ``QUEUE_DEPTH - 2`` records. All leave in order.
+   * - ``dr4_gap_burst_one_bank``
+     - 24 instruments of one bank open gaps on both streams in 12 cycles and
+       add a second held record each. Free queues are read, then every
+       instrument is drained.
+   * - ``no_free_queue``
+     - ``HOLD_QUEUES`` gaps take every queue of a bank, and the next gap is
+       dropped and counted in NO_QUEUE with the instrument suspect without a
+       queue.
+   * - ``suspect_without_queue_snapshot``
+     - Such an instrument drops updates and stale records, releases
+       statistics, and recovers only with a newer snapshot, even after queues
+       have been freed.
+   * - ``dr6_fill_queue_to_depth``
+     - A queue filled to exactly ``QUEUE_DEPTH``, further records dropped as
+       FULL, the full queue drained. Repeated with the head moved, so that the
+       slots wrap in both hold SRAMs.
+   * - ``stale_and_duplicate``
+     - Duplicates, older records, stale snapshots and gap-fills, both edges of
+       the serial compare (``d = 2^23`` stale, ``d = 2^23 - 1`` a gap), and
+       duplicates held while suspect and dropped by the drain.
+   * - ``statistics_unchecked``
+     - Statistics records of not-valid, normal and suspect instruments leave
+       at once with status bit 2 and change no entry. One also carries a
+       channel gap.
+   * - ``reserved_types_as_updates``
+     - Types 4 to 7 are released, held and appended like updates.
+
+Ordering under back-pressure and throughput:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Test
+     - What it checks
+   * - ``dr1_lockstep_backpressure``
+     - One instrument on both streams, in one cycle and across consecutive
+       cycles on alternate streams, among records for its own congested bank,
+       for another congested bank, and with the egress stopped for 600
+       cycles. No record is held or reordered.
+   * - ``dr9_long_backpressure``
+     - Full load over 384 instruments with gaps, gap-fills, snapshots,
+       duplicates, statistics, reserved types and channel gaps, for 7,000
+       cycles, with ``out_ready`` low for 150 to 900 cycles at a time. Nothing
+       is lost or duplicated, and STALLED matches.
+   * - ``dr9_workload_throughput``
+     - The throughput figure, at least 1.99 records per cycle.
+   * - ``latency_low_load``
+     - At least 16 records meet the latency rule, and none is later than 12.
+
+Re-baseline and sequence wrap:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Test
+     - What it checks
+   * - ``rebaseline_command``
+     - After an exchange's sequence reset, records are stale until the
+       re-baseline, then released as a new baseline. A suspect instrument
+       loses its held records into DISCARDED and its queue. A command among
+       live records of the bank.
+   * - ``rebaseline_suspect_frees_queue``
+     - ``HOLD_QUEUES + 8`` re-baselines of suspect instruments on one bank,
+       then ``HOLD_QUEUES`` new gaps are all held and drained.
+   * - ``dr5_sequence_wrap``
+     - Instrument sequences and channel sequences across 2^24 without a loss,
+       and a snapshot across the wrap.
+   * - ``dr5_sequence_wrap_with_loss``
+     - A lost record at the wrap is held for and filled. A snapshot across
+       the wrap drains the queue. A record from before the wrap is stale. A
+       channel gap across the wrap is flagged and the late record is not.
+
+Channel tracker and registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Test
+     - What it checks
+   * - ``channel_gaps``
+     - Channel gaps set status bit 0, GAP_STICKY and GAP_COUNT.
+   * - ``channel_duplicate_no_false_gap``
+     - A duplicate or late channel sequence raises no gap and leaves the
+       expected value alone. A retransmitted gap-fill with its original
+       channel sequence neither, and its held record keeps bit 0 when drained.
+   * - ``channel_same_cycle_both_streams``
+     - One channel on both streams in one cycle: in order, stream 1 a gap,
+       stream 0 a gap, stream 0 older, both equal, stream 1 older.
+   * - ``channel_invalid_data_ignored``
+     - Random data on a stream with valid low flags nothing.
+   * - ``gap_sticky_w1c``
+     - Writing 0 changes nothing, writing 1 clears the bit, and any write
+       clears GAP_COUNT and ACCEPTED.
+   * - ``apb_register_map``
+     - ID, with ``paddr[1:0]`` ignored, read-only registers unchanged by
+       writes, unlisted bank and merger offsets read 0 and ignore writes, any
+       write clears a counter, unlisted top offsets complete without
+       ``pslverr``.
+   * - ``apb_unmapped_pslverr``
+     - Reads and writes from 0x600 to 0xFFF complete with ``pslverr`` after at
+       most one wait cycle and change no register.
+   * - ``counter_write_same_cycle_count``
+     - ACCEPTED, GAP_COUNT, a bank's RELEASED and STALLED are cleared while they
+       count in every cycle. The value read afterwards must lie between the
+       counts since the completion and since the setup phase of the write
+       (plus the counter's own lag of 1 to 12 cycles).
+
+Resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Test
+     - What it checks
+   * - ``dr7_reset_no_false_gaps``
+     - ``rst_n`` alone for 4 cycles in mid-traffic, at a random point of the
+       cycle. GAP_COUNT and GAP_STICKY read 0 before and after, and the
+       channels continue at sequences that the unit has not seen since reset
+       without a gap. All counters match the model after more traffic.
+   * - ``core_reset_first_access``
+     - Records are offered through the reset and are taken when ready rises.
+       An APB read in the first ``pclk`` cycle after ``rst_n`` rises ends with
+       ``pslverr`` (the banks are clearing).
+   * - ``apb_during_core_reset_pslverr``
+     - Reads and writes of top, bank, merger and unmapped addresses while
+       ``rst_n`` is low, and a read during the clear, end with ``pslverr``.
+   * - ``core_reset_minimum_length``
+     - ``rst_n`` for exactly 4 cycles with records held in queues. Nothing from
+       before the reset leaves, and the unit restarts from not-valid entries.
+   * - ``apb_reset_mid_traffic``
+     - ``presetn`` alone for 4 ``pclk`` cycles with traffic, random
+       back-pressure and background APB reads. No record is lost, and a read
+       in the first ``pclk`` cycle after the reset returns the ID.
+   * - ``apb_reset_first_access``
+     - A write in the first ``pclk`` cycle after ``presetn`` takes effect.
+   * - ``apb_reset_minimum_length``
+     - ``presetn`` for 4 ``pclk`` cycles in the middle of a slow bank read or a
+       command. The first access after it returns its own data, not the
+       discarded answer.
+   * - ``both_resets_minimum_length``
+     - Both resets asserted together at their minimum lengths in mid-traffic.
+       The first access after ``presetn`` ends with ``pslverr``, and the DR-7
+       checks hold.
+   * - ``core_reset_sweep_apb_handshake``
+     - An APB read or write is started, and ``rst_n`` (4 cycles) is asserted
+       at each ``clk`` cycle from the setup phase to 2 cycles past the end of
+       an undisturbed access (67 cycles). The access completes, a read
+       without ``pslverr`` returns the ID, and records flow after the clear.
+   * - ``apb_reset_sweep_apb_handshake``
+     - The same sweep with ``presetn`` (4 ``pclk`` cycles) over a bank read or
+       a command, with light traffic running. The read in the first cycle
+       after each reset returns the ID without ``pslverr``, and no record is
+       lost.
+   * - ``random_start_core_reset``, ``random_start_apb_reset``,
+       ``random_start_both_resets``
+     - Three iterations each from random traffic, random back-pressure, a
+       random background APB access and a random ``pclk`` phase, then the
+       reset at its minimum length at a random point of the cycle, the first
+       access, more traffic and a check of the registers.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Finding
+     - Tests
+   * - DR-1
+     - ``dr1_lockstep_backpressure``, ``stream_reorder_false_gap``
+   * - DR-2
+     - ``dr2_gap_fill_with_live_traffic``, ``live_append_during_drain``,
+       ``drain_command_after_rebaseline``
+   * - DR-3
+     - ``dr3_two_holes_back_to_back_gap_fills``, ``dr3_snapshot_during_drain``,
+       ``two_holes_back_to_back_gap_fills``, ``snapshot_during_engine_drain``
+   * - DR-4
+     - ``dr4_gap_burst_one_bank``, ``gaps_on_two_instruments_back_to_back``,
+       ``free_then_two_allocations``
+   * - DR-5
+     - ``dr5_sequence_wrap``, ``dr5_sequence_wrap_with_loss``,
+       ``rebaseline_command``
+   * - DR-6
+     - ``dr6_fill_queue_to_depth``
+   * - DR-7
+     - ``dr7_reset_no_false_gaps``, ``both_resets_minimum_length``
+   * - DR-9
+     - ``dr9_workload_throughput``, ``dr9_long_backpressure``
+
+Protocol model counterexamples
+------------------------------
+
+Each counterexample listed in Protocol models, section Counterexamples, is a
+test of the same name in the ``models`` run. It sends the trace at the ports
+with the cycle spacing of the trace and checks the expected outcome given
+there. Most also sweep the spacing of the critical records over a few cycles.
+
+- ``free_then_two_allocations`` runs first, on a bank with every queue free,
+  then repeats with the gap-fill 0 to 11 cycles ahead of two allocations.
+- ``rebaseline_with_queue`` repeats the case on ``HOLD_QUEUES`` instruments
+  of one bank and then checks that as many new gaps are held.
+- ``rebaseline_during_drain`` moves the gap-fill across the command in steps
+  of 3 ``clk`` cycles over 72 cycles, because the command cannot be placed on
+  a bank cycle from the ports. For each step it accepts either
+  outcome that the specification allows, held record drained or discarded
+  and counted, never both, and fails if the sweep does not reach both.
+- ``back_to_back_same_instrument`` adds the second pair that the trace
+  reasons about, at 0 to 3 cycles behind the first.
+
+The other tests are ``stream_reorder_false_gap``,
+``drain_command_after_rebaseline``, ``live_append_during_drain`` (both
+traces), ``two_holes_back_to_back_gap_fills``,
+``snapshot_during_engine_drain``, ``gaps_on_two_instruments_back_to_back``,
+``refused_record_overtaken``, ``drain_stop_keeps_flag``,
+``stale_replay_behind_stop`` and ``gap_fill_for_later_hole_first``.
+
+Results
+-------
+
+Measured with Verilator 5.046 on the RTL with ``HOLD_QUEUES`` = 64 in the
+package, and repeated with 32, and with four other seeds for every run. Every
+run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Run
+     - Cycles
+     - Seconds
+     - Figures
+   * - ``workload``
+     - 7,863
+     - 0.42
+     - 1.998 records per cycle
+   * - ``gaps``
+     - 11,666
+     - 0.60
+     - latency 11 on 16 records
+   * - ``queues``
+     - 10,026
+     - 0.56
+     -
+   * - ``backpressure``
+     - 13,952
+     - 0.61
+     -
+   * - ``rebaseline``
+     - 15,528
+     - 0.61
+     -
+   * - ``channels``
+     - 18,578
+     - 0.73
+     -
+   * - ``core_reset``
+     - 21,604
+     - 0.83
+     - latency 11 on 16 records
+   * - ``apb_reset``
+     - 16,656
+     - 0.65
+     -
+   * - ``core_reset_sweep``
+     - 28,457
+     - 1.09
+     -
+   * - ``apb_reset_sweep``
+     - 20,314
+     - 0.81
+     -
+   * - ``random_reset``
+     - 26,350
+     - 1.13
+     -
+   * - ``models``
+     - 26,967
+     - 1.19
+     - latency 11 on 16 records
+   * - all
+     - 217,959
+     - 9.2
+     -
+
+Not tested
+----------
+
+- The credit protocol between the crossbar and the banks, and between the
+  banks and the merger, is inside the design, so the bench cannot see a
+  record sent without a credit. Such a record would show as a lost or
+  duplicated record.
+- ``counter_write_same_cycle_count`` cannot see the exact core cycle of an
+  APB write from the ports, so it bounds the result. It catches a write that
+  loses against a count, but not a count lost in the cycle of the write (one
+  less). The same holds for a GAP_STICKY set meeting its write.
+- BYPASSED is checked only against RECORDS.
+- The value of unlisted top offsets is not specified and not checked.
+- Only the package's own ``HOLD_QUEUES`` is simulated, because the bench
+  sets no parameter.
+- ``scan_en`` and ``test_mode`` stay 0. Scan shift is covered by its own
+  script.
+- After an APB reset that meets a write, the bench does not check whether
+  the write took effect, because the specification leaves it to the timing.
+  The interrupted writes are commands on local index 1,023, which change
+  nothing.
+- The order of a channel's records at the egress is free across instruments
+  and is not checked.
