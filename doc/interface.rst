@@ -250,8 +250,8 @@ Further rules:
 Hold queues
 ~~~~~~~~~~~
 
-There are ``HOLD_QUEUES`` queues (32 in this design; 16, 32 or 64 are legal),
-each ``512 / HOLD_QUEUES`` records deep (16). Slot ``k`` of queue ``q`` lies in
+There are ``HOLD_QUEUES`` queues (64 in this design; 16, 32 or 64 are legal),
+each ``512 / HOLD_QUEUES`` records deep (8). Slot ``k`` of queue ``q`` lies in
 hold SRAM ``k mod 2`` at word ``q * depth / 2 + k / 2``. A queue has a head slot,
 a count of ``log2(depth) + 1`` bits, an owner (the local index) and draining and
 full flags. An append writes slot ``(head + count) mod depth``.

@@ -33,7 +33,7 @@ package release_pkg;
 
   // HOLD QUEUES
   // 16, 32 or 64 only, so that every queue depth is even
-  localparam int HOLD_QUEUES = 32;
+  localparam int HOLD_QUEUES = 64;
   localparam int QUEUE_DEPTH = 512 / HOLD_QUEUES;
   localparam int QUEUE_INDEX_WIDTH = $clog2(HOLD_QUEUES);
   localparam int SLOT_WIDTH = $clog2(QUEUE_DEPTH);
