@@ -3,8 +3,8 @@ Choice of HOLD_QUEUES
 
 The number of hold queues a bank is set from the first synthesis so that a
 bank comes nearest the planned 20,000 cells. The three legal values were
-synthesized from the RTL of commit 0097d9e plus the merger fixes up to
-the commit that sets the value, with the same Yosys script: slang front
+synthesized from the RTL of commit 131be80, with only the package value
+changed, using the same Yosys script: slang front
 end, flat synthesis, ``abc`` with the flow's ``abc_speed`` script at 889 ps,
 ASAP7 LVT SS, the flow's dont-use list, tie cells mapped. The counts
 include tie cells and no buffers from repair.
