@@ -1,6 +1,9 @@
-include = "signoff/release_unit.limits.toml"
+include = ["signoff/release_unit.limits.toml", "signoff/release_unit-$partitions.toml"]
 design = "designs/release_unit.json"
 patience = 3
+
+[vars]
+partitions = "views"                # "rtl" before the partitions have views
 
 [files]
 synth = "build/release_unit/1_synth.v"
@@ -22,18 +25,6 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "hazard_bank"
-lef = "build/hazard_bank/hazard_bank.lef"
-gds = "build/hazard_bank/6_final.gds"
-lib = { slow = "build/hazard_bank/hazard_bank_slow.lib", fast = "build/hazard_bank/hazard_bank_fast.lib" }
-
-[[macro]]
-name = "merger"
-lef = "build/merger/merger.lef"
-gds = "build/merger/6_final.gds"
-lib = { slow = "build/merger/merger_slow.lib", fast = "build/merger/merger_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,5 @@
+[[macro]]
+name = "hazard_bank"
+
+[[macro]]
+name = "merger"
