@@ -49,7 +49,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/release_unit_ref.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {

@@ -33,6 +33,10 @@ sdc = ["constraints/merger/shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+[[macro]]                         # in the banks of the testbench's design only
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
