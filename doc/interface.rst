@@ -130,23 +130,24 @@ Latency
 Latency is counted in rising edges of ``clk``. The edge that accepts a record at
 the ingress port is edge 1. A record of a non-suspect instrument, with no
 contention for its bank, the merger or the egress port, must first be presented
-on ``out_*`` after edge 12 at the latest. The planned pipeline presents it after
-edge 10:
+on ``out_*`` after edge 12 at the latest. The pipeline presents it after
+edge 11:
 
-=====  ==================================
+=====  ==================================================
 Edge   Register that captures the record
-=====  ==================================
+=====  ==================================================
 1      top ingress register
-2      channel tracker register
-3      crossbar register (bank input pins)
-4      bank input buffer
-5      bank stage B1
-6      bank stage B2 (hazard read data)
-7      bank output register (``rel_*``)
-8      merger input register
-9      merger lane or bypass register
-10     merger egress register (``out_*``)
-=====  ==================================
+2      channel tracker read register (expected values)
+3      channel tracker compare register
+4      crossbar register (bank input pins)
+5      bank input buffer
+6      bank stage B1
+7      bank stage B2 (hazard read data)
+8      bank output register (``rel_*``)
+9      merger input register
+10     merger lane or bypass register
+11     merger egress register (``out_*``)
+=====  ==================================================
 
 Egress
 ~~~~~~

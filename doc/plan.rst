@@ -40,20 +40,25 @@ flow control across every partition port is by credits.
 Pipeline and latency
 --------------------
 
-A record of a non-suspect instrument passes ten registers when nothing
+A record of a non-suspect instrument passes eleven registers when nothing
 contends for its bank, the merger or the egress port.
 
 ==============  ===============================================  ======
 Level           Registers                                        Cycles
 ==============  ===============================================  ======
-release_unit    ingress register, channel tracker, crossbar      3
+release_unit    ingress register, tracker read, tracker compare, 4
+                crossbar
 hazard_bank     input buffer, B1, B2, output register            4
 merger          input register, lane or bypass, egress register  3
-Total                                                            10
+Total                                                            11
 ==============  ===============================================  ======
 
 The limit is 12 cycles, counted as in the Release unit interface
-specification, section Latency. Two cycles are therefore left for wire
+specification, section Latency. The plan had ten, with the channel tracker in
+one stage. The first top placement missed 889 ps by 351 ps in the tracker,
+whose 768 expected-value flops spread over about 300 um of the west strip, so
+the tracker now reads the expected values in one stage and compares in the
+next, with a forward of the previous pair's update. One cycle is left for wire
 pipelining if placement asks for it, most likely on the crossbar run to bank 0
 (about 280 um from the ingress pins) or on the route from bank 3 to the merger
 (about 110 um). A register added on a credit link lengthens its round trip, so
@@ -65,13 +70,13 @@ Credit loops
 Each credit loop must cover its round trip at the rate the receiver can
 serve, or the sender starves under a burst.
 
-- Top to bank: a record on the bank pins after edge 3 is freed in B2, its
-  credit leaves the bank after edge 7 and can send the next record at edge 8.
+- Top to bank: a record on the bank pins after edge 4 is freed in B2, its
+  credit leaves the bank after edge 8 and can send the next record at edge 9.
   That is five cycles, so eight credits allow 1.6 records a cycle into one
   bank, which serves one.
 - Bank to merger: the bank reserves a merger credit when a record moves from
   B1 to B2, because the decision may not wait. The record reaches the merger
-  pins after edge 7, leaves the input buffer at edge 9 at the earliest, and its
+  pins after edge 8, leaves the input buffer at edge 10 at the earliest, and its
   credit can move the next record into B2 five cycles after the first. With
   the planned four records a bank could release only 0.8 records a cycle, and
   the workload run measured 1.968 records a cycle at the ingress. With eight
