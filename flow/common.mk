@@ -1,0 +1,58 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_ROOT
+
+# PLATFORM AND TOOLS
+export PLATFORM = asap7
+export NUM_CORES = 6
+export BUILD_DIR = $(PROJECT_ROOT)/build/$(DESIGN_NAME)
+export DESIGN_LIST ?= $(PROJECT_ROOT)/designs/$(DESIGN_NAME).json
+
+# SYNTHESIS
+export VERILOG_FILES = $(filter-out $(PROJECT_ROOT)/rtl/models/%,$(shell $(PYTHON_EXE) $(PROJECT_ROOT)/flow/scripts/design_files.py $(DESIGN_LIST) $(PROJECT_ROOT)))
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/$(DESIGN_NAME)/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# The platform sets DONT_USE_CELLS after this file is read, so the flow passes
+# SYNTH_DONT_USE on make's command line. DFFHQx4 has no scan twin, and SLVT
+# is left to timing repair.
+export PLATFORM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+export PNR_DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4_ASAP7*
+export SYNTH_DONT_USE = $(PNR_DONT_USE) *_ASAP7_75t_SL
+
+# MACROS
+MACRO_DIR = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(MACRO_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(MACRO_DIR)/lib/NLDM/$(macro).lib)
+
+# CORNERS
+# The SRAMs have a typical view only, so it serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export TAP_DISTANCE = 25
+export UTILIZATION_BAND = 6
+export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx2
+
+# POWER GRID
+export STRAP_WIDTH = 0.12
+export STRAP_SPACING = 0.072
+export STRAP_PITCH = 2.976
+export STRAP_OFFSET = 1.5
+export MACRO_POWER_MW = fakeregfile_128x64 3.0 fakeram_256x128 5.0
+
+# PLACEMENT
+export SETUP_SLACK_MARGIN = 0
+export SLVT_LIMIT_PCT = 32
+export PLACE_MAX_UTILIZATION = 70
+export ROUTING_LAYER_ADJUSTMENT = 0.25

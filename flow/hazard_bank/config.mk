@@ -1,0 +1,26 @@
+export DESIGN_NAME = hazard_bank
+export DESIGN_NICKNAME = hazard_bank
+MACROS = fakeregfile_128x64 fakeram_256x128
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# FLOORPLAN
+export CORE_WIDTH = 92.0
+export CORE_HEIGHT = 147.0
+export CORE_MARGIN = 1.08
+export UTILIZATION_TARGET = 52
+export FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/hazard_bank/floorplan.tcl
+export MACRO_HALO = 2.0
+export MACRO_CHANNEL = 12.0
+export HOLD_SOUTH_GAP = 5.0
+export SPARE_REGION_DENSITY = 30
+export STRAP_PITCH = 1.488
+export PIN_SIDES = in0_* west in1_* west in_credit west rel_* east clk west rst_n west \
+  scan_* west test_mode west cfg_* west
+
+# PLACEMENT
+export PLACE_DENSITY = 0.45
+export SPARE_GATES = INVx2 16 INVx4 8 BUFx2 10 NAND2x1 16 NOR2x1 16 AND2x2 10 OR2x2 10 XOR2x1 8 \
+  XNOR2x1 8 AOI21x1 10 OAI21x1 10 AOI22x1 8 OAI22x1 8 NAND3x1 6 NOR3x1 6
+export SPARE_FLOPS = 4
+export SPARE_TIE_FANOUT = 6

@@ -1,0 +1,19 @@
+export DESIGN_NAME = merger
+export DESIGN_NICKNAME = merger
+MACROS = fakeregfile_128x64
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# FLOORPLAN
+export CORE_WIDTH = 43.2
+export CORE_HEIGHT = 245.0
+export CORE_MARGIN = 1.08
+export UTILIZATION_TARGET = 54
+export FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/merger/floorplan.tcl
+export MACRO_HALO = 2.0
+export MACRO_CHANNEL = 12.0
+export PIN_SIDES = rel* west out_* east clk west rst_n west scan_* west \
+  test_mode west cfg_* west
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60

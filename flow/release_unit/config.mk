@@ -1,0 +1,74 @@
+export DESIGN_NAME = release_unit
+export DESIGN_NICKNAME = release_unit
+MACROS =
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export NUM_CORES = 4
+
+# PARTITIONS
+# The banks and the merger are read as black boxes, from the abstract and
+# the timing views written from their own databases.
+PARTITIONS = hazard_bank merger
+export VERILOG_FILES := $(filter-out $(PROJECT_ROOT)/rtl/hazard_bank% $(PROJECT_ROOT)/rtl/merger%,$(VERILOG_FILES))
+export ADDITIONAL_LEFS = $(foreach partition,$(PARTITIONS),$(PROJECT_ROOT)/build/$(partition)/$(partition).lef)
+export ADDITIONAL_LIBS = $(foreach partition,$(PARTITIONS),$(PROJECT_ROOT)/build/$(partition)/$(partition)_slow.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach partition,$(PARTITIONS),$(PROJECT_ROOT)/build/$(partition)/$(partition)_fast.lib)
+
+# FLOORPLAN
+# The die follows from the partition outlines in their abstracts: the west
+# strip, a bank, the channel to the merger, the merger and the egress strip
+# across, and the south strip, four banks with their spacing and the north
+# strip up.
+export CORE_MARGIN = 1.08
+export WEST_STRIP = 10.0
+export SOUTH_STRIP = 10.0
+export NORTH_STRIP = 10.0
+export BANK_SPACING = 5.0
+export MERGER_CHANNEL = 10.0
+export EGRESS_STRIP = 3.0
+partition_size = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(filter %/$(1).lef,$(ADDITIONAL_LEFS)) 2>/dev/null)
+sum = $(if $(call partition_size,hazard_bank),$(if $(call partition_size,merger),$(shell awk 'BEGIN {printf "%.3f", $(1)}' 2>/dev/null)))
+export CORE_WIDTH = $(call sum,$(WEST_STRIP) + $(word 1,$(call partition_size,hazard_bank)) + $(MERGER_CHANNEL) \
+  + $(word 1,$(call partition_size,merger)) + $(EGRESS_STRIP) - 2 * $(CORE_MARGIN))
+export CORE_HEIGHT = $(call sum,$(SOUTH_STRIP) + 4 * $(word 2,$(call partition_size,hazard_bank)) + 3 * $(BANK_SPACING) \
+  + $(NORTH_STRIP) - 2 * $(CORE_MARGIN))
+export MAX_ROUTING_LAYER = M7
+export FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/release_unit/floorplan.tcl
+export MACRO_HALO = 2.0
+export PIN_SIDES = in0_* west in1_* west out_* east clk south rst_n south scan_* south \
+  test_mode south pclk north presetn north p* north
+
+# The partitions' scan outputs have no timing arcs until their chains are
+# stitched, so the top's scan_out[9:0] stay unconstrained until then.
+export UNSTITCHED_SCAN_OUTPUTS = scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
+  scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+
+# POWER GRID
+# M6 and M7 carry straps and via stacks down to the partitions' M5 straps,
+# and M8 and M9 are the top's own grid (layer, width, pitch).
+export UPPER_STRAPS = M6 0.288 10.8 M7 0.544 10.8 M8 1.6 10.8 M9 1.6 10.8
+export LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
+
+# PORT BUFFERS
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
+
+# STATIC IR DROP
+# Bumps of both rails alternate along columns 50 um apart, with a pair over
+# each hot spot: the hazard block of every bank and each pair of merger SRAMs
+# (centres from the partitions' floorplans). This bump map is an assumption
+# until chip integration confirms it.
+export BUMP_PITCH = 50.0
+export BUMP_PAD = 16.0
+export BUMP_PAIR_OFFSET = 12.0
+export HOT_SPOTS = hazard_bank 15.44 107.48 merger 21.9 34.68 merger 21.9 391.48
+export MACRO_POWER_MW = hazard_bank 35.0 merger 24.0
+export PIN_PIECE = 10.0
+export IR_LIMIT_PCT = 2.0
+
+# PLACEMENT
+# The partitions count into the utilization that bounds timing repair, so
+# the bound is set for the top's share of the free area.
+export PLACE_DENSITY = 0.70
+export PLACE_MAX_UTILIZATION = 95

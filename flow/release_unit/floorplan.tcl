@@ -1,0 +1,90 @@
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_right [expr {double([$die xMax]) / $units}]
+set die_top [expr {double([$die yMax]) / $units}]
+set pin_pitch [expr {double([[[ord::get_db_tech] findLayer $::env(PIN_LAYER_HORIZONTAL)] getPitch]) / $units}]
+
+proc outline {inst} {
+  set box [$inst getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($edge) / $units}}]
+}
+
+# BANK COLUMN
+# Bank 0 in the south, the others stacked above it, all unmirrored so that
+# every ingress edge faces the west strip.
+set banks {}
+foreach index {0 1 2 3} {
+  set inst [$block findInst u_bank$index]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "hazard_bank"} {
+    utl::error FLW 201 "u_bank$index is not a hazard_bank"
+  }
+  lappend banks $inst
+}
+lassign [size_of [lindex $banks 0]] bank_width bank_height
+set column_left $::env(WEST_STRIP)
+set column_bottom $::env(SOUTH_STRIP)
+foreach inst $banks index {0 1 2 3} {
+  place_macro_at $inst $column_left [expr {$column_bottom + $index * ($bank_height + $::env(BANK_SPACING))}] R0
+}
+lassign [outline [lindex $banks 0]] column_left column_bottom column_right
+set column_top [lindex [outline [lindex $banks 3]] 3]
+set column_centre [expr {($column_bottom + $column_top) / 2}]
+
+# MERGER
+# On the east side, centred on banks 1 and 2, with room for the egress
+# buffers between it and the die edge.
+set merger [$block findInst u_merger]
+if {$merger eq "NULL" || [[$merger getMaster] getName] ne "merger"} {
+  utl::error FLW 202 "u_merger is not a merger"
+}
+lassign [size_of $merger] merger_width merger_height
+set merger_left [expr {$die_right - $::env(EGRESS_STRIP) - $merger_width}]
+place_macro_at $merger $merger_left [expr {$column_centre - $merger_height / 2}] R0
+lassign [outline $merger] merger_left merger_bottom merger_right merger_top
+
+# CHANNELS
+# Snapping to the site grid may widen a channel by one site (0.054 um).
+set channels [list \
+  "west strip" $column_left \
+  "south strip" $column_bottom \
+  "north strip" [expr {$die_top - $column_top}] \
+  "bank column to merger" [expr {$merger_left - $column_right}] \
+  "merger to east edge" [expr {$die_right - $merger_right}]]
+foreach lower [lrange $banks 0 2] upper [lrange $banks 1 3] {
+  lappend channels "[$lower getName] to [$upper getName]" [expr {[lindex [outline $upper] 1] - [lindex [outline $lower] 3]}]
+}
+foreach {name width} $channels {
+  puts "Channel $name: [format %.2f $width] um"
+  if {$width > 10.0 + 0.06 || $width < 0} {
+    utl::error FLW 203 "channel $name is [format %.2f $width] um wide"
+  }
+}
+
+# BLOCKAGES
+# Nothing of the top sits between two banks, since no pin faces that gap.
+foreach lower [lrange $banks 0 2] upper [lrange $banks 1 3] {
+  create_blockage -region [list $column_left [lindex [outline $lower] 3] $column_right [lindex [outline $upper] 1]]
+}
+
+# PINS
+# Pins sit on every third track, in the order of the specification. Ingress
+# enters the west edge at mid-height, egress leaves the east edge beside
+# the merger's own egress pins, APB comes down over the north-east area and
+# the clock and reset enter near the south-west corner.
+proc centred_start {count centre} {
+  global pin_pitch
+  return [expr {$centre - $count * 3 * $pin_pitch / 2}]
+}
+set ingress [concat in0_valid [port_names in0_data*] in0_ready in1_valid [port_names in1_data*] in1_ready]
+place_pin_row $ingress west [centred_start [llength $ingress] [expr {$die_top / 2}]] 3
+
+set egress [concat out_valid [port_names out_keep*] [port_names out_data*] out_ready]
+place_pin_row $egress east [centred_start [llength $egress] [expr {($merger_bottom + $merger_top) / 2}]] 3
+
+set apb [concat pclk presetn [port_names paddr*] psel penable pwrite [port_names pwdata*] [port_names prdata*] pready pslverr]
+place_pin_row $apb north [centred_start [llength $apb] [expr {($column_right + $die_right) / 2}]] 3
+
+set control [concat clk rst_n scan_en test_mode [port_names scan_in*] [port_names scan_out*]]
+place_pin_row $control south 2.0 3

@@ -1,0 +1,23 @@
+Runs
+====
+
+Timing at the slow corner with ideal clocks; hold at the fast corner with
+ideal clocks; overflow from the global route after placement; area is cell
+and tap area without macros. DRC is not run before routing.
+
+======  ===========  ==============  ========  ===========  ========  ========  ====  =========  =======
+Run     Level        Stage reached   WNS (ps)  TNS (ps)     Hold      Overflow  DRC   Area um2   Commit
+======  ===========  ==============  ========  ===========  ========  ========  ====  =========  =======
+001     hazard_bank  synthesis       -         -            -         -         -     1,970      f0472e8
+001     merger       synthesis       -         -            -         -         -     3,779      f0472e8
+002 A   hazard_bank  placement       -55.5     -50,642      -9.9      1,972     -     2,328      198a6fc
+002 B   hazard_bank  placement       -7.7      -607         -8.8      0         -     2,353      198a6fc
+002 C   hazard_bank  placement       -0.2      -0.8         -8.1      0         -     2,360      f0472e8
+003 A   merger       floorplan       -         -            -         -         -     4,018      f0472e8
+003 B   merger       placement       +4.5      0            -19.0     34,975    -     4,402      f0472e8
+003 C   merger       placement       +10.7     0            -19.5     20,129    -     4,291      f0472e8
+003 D   merger       placement       +2.6      0            -19.1     0         -     4,276      f0472e8
+======  ===========  ==============  ========  ===========  ========  ========  ====  =========  =======
+
+The commit is that of the RTL; the flow scripts of runs 002 to 005 were not
+yet committed when they ran.
