@@ -175,7 +175,7 @@ part of the Release unit interface specification and of the plan.
      - B2 takes the lower precomputed candidate that is not the queue
        allocated in the previous cycle.
      - ``free_then_two_allocations``
-     - fix specified, test not yet run
+     - passes (signoff bench, commit 9c3ee4e)
    * - R2-2
      - medium
      - A re-baseline of a suspect instrument with a queue only set its entry
@@ -185,7 +185,7 @@ part of the Release unit interface specification and of the plan.
      - The command also frees the queue in B2, clears its count and flags,
        and adds the records it held to the discarded counter.
      - ``rebaseline_suspect_frees_queue``
-     - fix specified, test not yet run
+     - passes (signoff bench, commit 9c3ee4e)
    * - R2-3
      - high
      - Record X of instrument I is refused in B2 because I's queue is
@@ -196,7 +196,7 @@ part of the Release unit interface specification and of the plan.
        the pipeline, and the input buffer restarts in order from the refused
        record.
      - ``refused_live_not_overtaken``
-     - fix specified, test not yet run
+     - passes (signoff bench, commit 9c3ee4e)
    * - R2-4
      - medium
      - Channel c expects 101 when a duplicate of 95 arrives. It is flagged as
@@ -206,7 +206,7 @@ part of the Release unit interface specification and of the plan.
        flags nor updates it. Stream 1 in the same cycle follows the same rule
        against stream 0's result.
      - ``channel_duplicate_no_false_gap``
-     - fix specified, test not yet run
+     - passes (signoff bench, commit 9c3ee4e)
    * - R2-5
      - high
      - The top balances the five partition clock pins, but a bank and the

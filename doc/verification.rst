@@ -146,10 +146,12 @@ Each run is one plusargs entry. The signoff bench appends ``+period_ns``.
        ``refused_live_not_overtaken``, ``dr4_gap_burst_one_bank``
    * - ``+test=queues +seed=3 +pclk_phase_ps=2718``
      - ``no_free_queue``, ``suspect_without_queue_snapshot``,
-       ``dr6_fill_queue_to_depth``, ``stale_and_duplicate``,
+       ``dr6_fill_queue_to_depth``, ``moved_heads_full_drains``,
+       ``stale_and_duplicate``,
        ``statistics_unchecked``, ``reserved_types_as_updates``
    * - ``+test=backpressure +seed=4 +pclk_phase_ps=3141``
-     - ``dr1_lockstep_backpressure``, ``dr9_long_backpressure``
+     - ``dr1_lockstep_backpressure``, ``dr9_long_backpressure``,
+       ``merger_status_half_full``
    * - ``+test=rebaseline +seed=5 +pclk_phase_ps=4669``
      - ``rebaseline_command``, ``rebaseline_suspect_frees_queue``,
        ``dr5_sequence_wrap``, ``dr5_sequence_wrap_with_loss``
@@ -234,6 +236,13 @@ Gaps, drains and queues:
      - A queue filled to exactly ``QUEUE_DEPTH``, further records dropped as
        FULL, the full queue drained. Repeated with the head moved, so that the
        slots wrap in both hold SRAMs.
+   * - ``moved_heads_full_drains``
+     - ``HOLD_QUEUES`` instruments on each bank take every queue. A first
+       gap-fill on each pops 1 to 4 records and stops at a second hole, which
+       leaves the heads at different slots. Appends then fill every queue to
+       ``QUEUE_DEPTH``, and the second gap-fills follow back to back, so that
+       all but the first queue of a bank wait for the drain engine with a
+       full count. Every record leaves in order and the bank registers match.
    * - ``stale_and_duplicate``
      - Duplicates, older records, stale snapshots and gap-fills, both edges of
        the serial compare (``d = 2^23`` stale, ``d = 2^23 - 1`` a gap), and
@@ -265,6 +274,12 @@ Ordering under back-pressure and throughput:
        is lost or duplicated, and STALLED matches.
    * - ``dr9_workload_throughput``
      - The throughput figure, at least 1.99 records per cycle.
+   * - ``merger_status_half_full``
+     - With ``out_ready`` low, 112 statistics records are sent and then 32
+       more one at a time, with merger STATUS read after each. Bit 0 must
+       read 0 every time. The egress register and its slots hold at most
+       six records, so one of the reads sees exactly 128 records in the
+       lanes. Bit 0 reads 1 once the egress has drained.
    * - ``latency_low_load``
      - At least 16 records meet the latency rule, and none is later than 12.
 
@@ -456,55 +471,55 @@ run passes.
      - Figures
    * - ``workload``
      - 7,863
-     - 0.42
+     - 0.50
      - 1.998 records per cycle
    * - ``gaps``
      - 11,666
-     - 0.60
+     - 0.71
      - latency 11 on 16 records
    * - ``queues``
-     - 10,026
-     - 0.56
+     - 18,912
+     - 1.25
      -
    * - ``backpressure``
-     - 13,952
-     - 0.61
+     - 17,146
+     - 1.09
      -
    * - ``rebaseline``
      - 15,528
-     - 0.61
+     - 1.06
      -
    * - ``channels``
      - 18,578
-     - 0.73
+     - 1.22
      -
    * - ``core_reset``
      - 21,604
-     - 0.83
+     - 1.42
      - latency 11 on 16 records
    * - ``apb_reset``
      - 16,656
-     - 0.65
+     - 1.09
      -
    * - ``core_reset_sweep``
      - 28,457
-     - 1.09
+     - 1.84
      -
    * - ``apb_reset_sweep``
      - 20,314
-     - 0.81
+     - 1.24
      -
    * - ``random_reset``
      - 26,350
-     - 1.13
+     - 1.50
      -
    * - ``models``
      - 26,967
-     - 1.19
+     - 1.26
      - latency 11 on 16 records
    * - all
-     - 217,959
-     - 9.2
+     - 230,041
+     - 14.2
      -
 
 Not tested
@@ -530,3 +545,56 @@ Not tested
   nothing.
 - The order of a channel's records at the egress is free across instruments
   and is not checked.
+
+Mutant survivors
+----------------
+
+The mutant run of the sign-off left seven survivors on the previous bench.
+Four of them change port behaviour and are now caught. They were missed
+because the scripted drains used only a few queues of one bank each, while
+these mutants act on one queue or one bank:
+
+- ``u_bank0.u_queues`` head register of queue 3 loaded on the wrong
+  condition, ``u_bank3.u_queues`` head register of queue 17 held in reset,
+  and bit 3 of the stored drain count of queue 61 in ``u_bank2``. All three
+  are caught by ``moved_heads_full_drains``, which gives every queue of every
+  bank a moved head and a drain that starts from the stored count.
+- Bit 7 of the lane count in the merger's buffer-empty flag. The flag reads
+  empty with exactly 128 records stored. It is caught by
+  ``merger_status_half_full``.
+
+With these tests the mutant run catches 28 of the 30 mutants drawn over all
+modules and 19 of the 20 in control logic.
+
+We conclude that the other three change nothing at the ports. This is our
+reasoning from the RTL, not a proof.
+
+``merger_egress.sv``, ``available[0]`` stuck at 1 in ``load_data``.
+``load_data`` only enables the clock gates of the egress data register. The
+mutant differs from the design only when the egress register is loaded with
+nothing to present (``load`` high and ``available`` 0). In that cycle
+``out_valid`` becomes 0 in both, and the mutant also loads ``out_data`` with
+the lane read data in the lower half and 0 in the upper half. The next beat
+loads the data register again in both. So the change is only seen on
+``out_data`` while ``out_valid`` is low, where the specification defines no
+value. We do not check ``out_data`` in those cycles, because a check there
+would test a property that the specification does not give.
+
+``ram_2p_128x64.sv``, ``write_enable`` of hazard SRAM 2 of bank 0 stuck at 1.
+In ``hazard_bank_entries`` the mask of each SRAM is the field mask gated by
+that SRAM's select, and the pipeline drives the enable as the same select
+gated by the OR of the field enables. Whenever the real enable is 0, either
+the select is 0 or no field is written, and the mask is then all zero. During
+the clear the enable is forced to 1 in both. A write with an all-zero mask
+leaves the word as it was, and a read of that word in the same cycle returns
+the old word in both cases, so no read and no output can differ.
+
+``hazard_bank_queues.sv``, ``pending_valid`` stuck at 1 in ``pending_here``
+of bank 2. The B3 register loads in every cycle, also when B2 changes no
+queue. In such a cycle it holds the state of the queue that B2 selected, as
+B2 read it through the view one cycle earlier. No queue changes in that
+cycle, because B2 is the only writer of queue state, so the register holds
+that queue's current state. Treating it as valid writes the same values back
+and presents the same values through the view. ``pending_allocate`` is 0 in
+such a cycle, so no owner changes. After reset the register holds the reset
+state of queue 0, which is what queue 0 holds.

@@ -993,9 +993,85 @@ module release_unit_tb;
       end_test();
     endtask
 
+    // Every queue of every bank gets its head moved to one of four slots, is refilled to the
+    // full depth and is drained back to back with the others, so that all but the first
+    // wait for the drain engine with a full count. Allocation is in order, because the
+    // bank has all its queues free when the test starts.
+    task automatic moved_heads_full_drains();
+      int a[4][HOLD_QUEUES];
+      int popped;
+      int k;
+      begin_test("moved_heads_full_drains");
+      for (int bank = 0; bank < 4; bank++)
+        for (int q = 0; q < HOLD_QUEUES; q++) begin
+          a[bank][q] = fresh(bank);
+          send(a[bank][q], 24'd100);
+        end
+      wait_idle(16);
+
+      // a first hole, 1 to 4 records, a second hole and two records
+      for (int bank = 0; bank < 4; bank++)
+        for (int q = 0; q < HOLD_QUEUES; q++) begin
+          popped = 1 + q % 4;
+          for (int s = 102; s < 102 + popped; s++)
+            send(a[bank][q], 24'(s));
+          send(a[bank][q], 24'(103 + popped));
+          send(a[bank][q], 24'(104 + popped));
+        end
+      wait_idle(16);
+
+      // the first fill pops the records ahead of the second hole
+      for (int bank = 0; bank < 4; bank++)
+        for (int q = 0; q < HOLD_QUEUES; q += 2)
+          push_pair(1'b1, make_record(a[bank][q], 24'd101, TYPE_GAP_FILL),
+                    1'b1, make_record(a[bank][q + 1], 24'd101, TYPE_GAP_FILL));
+      wait_idle(16);
+      for (int bank = 0; bank < 4; bank++)
+        for (int q = 0; q < HOLD_QUEUES; q++) begin
+          expect_state(a[bank][q], ENTRY_SUSPECT_QUEUE, "drain stopped");
+          if (model.held_of(a[bank][q]) != 2)
+            bench_error($sformatf("scenario holds %0d records of %0d, not 2", model.held_of(a[bank][q]),
+                                  a[bank][q]));
+        end
+
+      // appends behind the moved heads up to the depth
+      for (int q = 0; q < HOLD_QUEUES; q++)
+        for (int bank = 0; bank < 4; bank++) begin
+          popped = 1 + q % 4;
+          for (int s = 105 + popped; s < 103 + popped + QUEUE_DEPTH; s++)
+            send(a[bank][q], 24'(s));
+        end
+      wait_idle(16);
+      for (int bank = 0; bank < 4; bank++)
+        for (int q = 0; q < HOLD_QUEUES; q++)
+          if (model.held_of(a[bank][q]) != QUEUE_DEPTH)
+            bench_error($sformatf("scenario holds %0d records of %0d, not %0d", model.held_of(a[bank][q]),
+                                  a[bank][q], QUEUE_DEPTH));
+
+      // second fills back to back, the highest queue first on odd banks
+      for (int bank = 0; bank < 4; bank++)
+        for (int i = 0; i < HOLD_QUEUES; i += 2) begin
+          k = bank % 2 == 0 ? i : HOLD_QUEUES - 2 - i;
+          push_pair(1'b1, make_record(a[bank][k], 24'(103 + k % 4), TYPE_GAP_FILL),
+                    1'b1, make_record(a[bank][k + 1], 24'(103 + (k + 1) % 4), TYPE_GAP_FILL));
+        end
+      wait_idle(16);
+      for (int bank = 0; bank < 4; bank++)
+        for (int q = 0; q < HOLD_QUEUES; q++) begin
+          popped = 1 + q % 4;
+          expect_state(a[bank][q], ENTRY_NORMAL, "full queues drained");
+          send(a[bank][q], 24'(103 + popped + QUEUE_DEPTH));
+        end
+      wait_idle(16);
+      for (int bank = 0; bank < 4; bank++)
+        check_bank_registers(bank);
+      end_test();
+    endtask
+
     task automatic run_queues();
       no_free_queue();
       dr6_fill_queue_to_depth();
+      moved_heads_full_drains();
       stale_and_duplicate();
       statistics_unchecked();
       reserved_types_as_updates();
@@ -1112,9 +1188,36 @@ module release_unit_tb;
       end_test();
     endtask
 
+    // Merger STATUS read after every record while the lanes fill past half their depth
+    // with the egress stopped. Statistics records are used because they are always released.
+    task automatic merger_status_half_full();
+      int instrument;
+      begin_test("merger_status_half_full");
+      wait_idle(16);
+      ready_mode = READY_MANUAL;
+      manual_ready = 1'b0;
+      for (int n = 0; n < 112; n += 2)
+        push_pair(1'b1, make_record(fresh(n % 4), 24'(n), TYPE_STATISTICS),
+                  1'b1, make_record(fresh((n + 1) % 4), 24'(n + 1), TYPE_STATISTICS));
+      wait_ingress();
+      wait_cycles(64);
+      for (int n = 112; n < 144; n++) begin
+        instrument = fresh(n % 4);
+        send(instrument, 24'(n), TYPE_STATISTICS);
+        wait_ingress();
+        wait_cycles(32);
+        expect_register(12'h500 + 12'(MERGER_STATUS), 32'd0, 32'd1);
+      end
+      manual_ready = 1'b1;
+      wait_idle(16);
+      expect_register(12'h500 + 12'(MERGER_STATUS), 32'd1, 32'd1);
+      end_test();
+    endtask
+
     task automatic run_backpressure();
       dr1_lockstep_backpressure();
       dr9_long_backpressure();
+      merger_status_half_full();
       end_of_run_registers();
     endtask
 
