@@ -296,11 +296,23 @@ module hazard_bank_queues
   assign drain_head = drain_hit ? pending_head : stored_drain_head;
   assign drain_count = drain_hit ? pending_count : stored_drain_count;
 
+  logic [6:0] free_count;
+
   // FREE QUEUE COUNT
+  // Registered for STATUS, because the count of 64 flags after the B3 bypass
+  // was the bank's longest path into the register read data.
   always_comb begin
-    free_queues = '0;
+    free_count = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      free_queues = free_queues + {6'd0, free_view[q]};
+      free_count = free_count + {6'd0, free_view[q]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_queues <= '0;
+    end else begin
+      free_queues <= free_count;
     end
   end
 
