@@ -84,9 +84,10 @@ $(1)-check-floorplan:
 	  CHECK_DB=$$(or $$(CHECK_DB),$$(if $$(wildcard $(FLOW_ROOT)/build/$(1)/5_place.odb),$(FLOW_ROOT)/build/$(1)/5_place.odb,$(FLOW_ROOT)/build/$(1)/4_gpl.odb)) \
 	  CHECK_TRANSFORM=$$(CHECK_TRANSFORM)
 
+# Keep-outs hold only after legalization, so the check reads the placed database.
 .PHONY: $(1)-ci
-$(1)-ci: $(1)-gpl
-	$$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(1)-check-floorplan CHECK_DB=$(FLOW_ROOT)/build/$(1)/4_gpl.odb
+$(1)-ci: $(1)-place
+	$$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(1)-check-floorplan CHECK_DB=$(FLOW_ROOT)/build/$(1)/5_place.odb
 
 # The GUI renders off screen, so the picture needs no display.
 .PHONY: $(1)-image

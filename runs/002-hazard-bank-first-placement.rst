@@ -7,11 +7,13 @@ IR drop, timing-driven global placement with the spare cells, then port
 buffers, ``repair_design``, ``repair_timing -setup``, detailed placement and a
 global route for the congestion map. Timing is at the slow corner with the
 committed ``constraints/hazard_bank/func.sdc`` (5% OCV, 10% on the SRAMs, 27 ps
-setup uncertainty), ideal clocks, scan flops and clock gates in. Six threads.
-Command: ``make hazard_bank-place``.
+setup uncertainty), ideal clocks, scan flops and clock gates in. Six threads
+unless noted. Command: ``make hazard_bank-place``.
 
-Three runs decided the floorplan and the placement script. Runs A and B
-placed the RTL of commit 198a6fc, run C that of f0472e8.
+Runs A to C decided the floorplan and the placement script with 32 hold
+queues; runs D to G placed the bank at 64 queues, the value the package now
+sets. Runs A and B placed the RTL of commit 198a6fc, run C that of f0472e8,
+runs D to G that of ced0077.
 
 Run A: core 90 x 135 um, hold SRAMs on the south edge
 ------------------------------------------------------
@@ -77,34 +79,100 @@ same or the neighbouring SRAM (``gen_ram[3]`` to ``gen_ram[3]`` and
 repair is left to the clock tree stage, and the plan's 63 ps of hold on the
 SRAM write pins will cost setup on this loop (DR-10).
 
-==========================  =========  =========  =========
-Figure                      Run A      Run B      Run C
-==========================  =========  =========  =========
-core (um)                   90 x 135   90 x 140   90 x 140
-WNS at SS (ps)              -55.5      -7.7       -0.2
-TNS at SS (ps)              -50,642    -607       -0.8
-hold WNS at FF, ideal (ps)  -9.9       -8.8       -8.1
-cells (taps excluded)       15,543     16,006     16,064
-cell and tap area (um2)     2,328      2,353      2,360
-utilization                 51.5%      50.0%      50.0%
-SLVT share                  5.5%       1.8%       1.5%
-global route overflow       1,972      0          0
-IR drop VDD / VSS           0.55% /    0.69% /    0.55% /
-                            0.94%      0.80%      0.54%
-==========================  =========  =========  =========
+Run D: 64 hold queues, same floorplan
+-------------------------------------
+
+At 64 queues the bank has 18,956 cells after synthesis (run 001). In the
+90 x 140 um core it placed at 54.7%, timing missed by 77 ps and the static
+IR drop rose above the partition's 1%::
+
+    Setup WNS (slow): -76.7 ps
+    Setup TNS (slow): -22180.0 ps
+    Cells: 20459 (buffers 3399, flops 3442, scan flops 3440, clock gates 76, taps and endcaps 2530)
+    Area: cells and taps 2952.8 um2, macros 3932.5 um2, core 12582.4 um2, utilization 54.7 %
+    SLVT: 1845 cells, 9.0 %
+    Percentage drop  : 1.34 %    (VDD)
+    Percentage drop  : 1.15 %    (VSS)
+
+The worst drop sat on the cell rails in the dense queue logic of the north
+band (x = 42 um, y = 132 um), and the same figure came with sources on every
+strap node (``-source_type FULL``), so the drop is in the rails and the via
+stacks between straps, not along the straps. On the same placement, straps
+of 0.216 um at the same pitch read 1.04%, and straps of 0.12 um at
+1.488 um read 0.78% (run E, with the full flow: 0.89% and 0.71%).
+
+Runs F and G: core 92 x 147 um, straps at 1.488 and 0.992 um
+--------------------------------------------------------------
+
+The core grew by 7.4% to bring the placed utilization back to about 51%,
+which leaves room for the clock tree and hold buffers below the 52% target
+at routing. Run F kept the straps at 1.488 um and read 0.98% on VDD, so run G
+set them at 0.992 um for the bank (``STRAP_PITCH`` in its settings). Timing is
+the same in both, because the straps do not enter placement::
+
+    Setup WNS (slow): -78.0 ps
+    Setup TNS (slow): -9754.7 ps
+    Hold WNS (fast, ideal clock): -8.3 ps
+    Cells: 20583 (buffers 3523, flops 3442, scan flops 3440, clock gates 76, taps and endcaps 2621)
+    Area: cells and taps 2967.8 um2, macros 3932.5 um2, core 13507.4 um2, utilization 51.1 %
+    SLVT: 1317 cells, 6.4 %
+    Percentage drop  : 0.62 %    (VDD, run G)
+    Percentage drop  : 0.63 %    (VSS, run G)
+
+Failing endpoints of run G, grouped by start and end (worst slack in ps,
+count):
+
+=====  =====  =============================================================
+Slack  Count  Paths
+=====  =====  =============================================================
+-78.0  6      ``u_queues.pending_queue`` to ``u_registers.cfg_rdata``
+-48.1  256    hazard SRAM ``rdata_out`` to hazard SRAM ``wmask_in``
+-43.7  4      hazard SRAM ``rdata_out`` to ``u_pipeline.credit_available``
+-37.4  14     hazard SRAM ``rdata_out`` to hazard SRAM ``wdata_in``
+-29.6  1      hazard SRAM ``rdata_out`` to ``u_queues.pending_draining``
+-29.4  4      hazard SRAM ``rdata_out`` to hazard SRAM ``wen_in``
+-28.0  6      hazard SRAM ``rdata_out`` to ``u_queues.pending_queue``
+-24.2  6      hazard SRAM ``rdata_out`` to ``u_pipeline.forward_entry``
+-12.6  1      ``u_registers.event_valid`` to ``u_registers.counter``
+=====  =====  =============================================================
+
+The milestone's -45 ps is missed by the register read of the pending queue
+state, which the 64-queue logic lengthened, and by 3 ps on the hazard loop.
+Both are for the RTL: the read data of ``cfg_rdata`` can take a register stage
+of its own, and the loop's decision reaches the write masks of all four
+SRAMs through one buffer tree.
+
+==========================  ========  ========  ========  ========  ========  ========
+Figure                      Run A     Run B     Run C     Run D     Run F     Run G
+==========================  ========  ========  ========  ========  ========  ========
+hold queues                 32        32        32        64        64        64
+core (um)                   90x135    90x140    90x140    90x140    92x147    92x147
+M5 strap pitch (um)         2.976     2.976     2.976     2.976     1.488     0.992
+WNS at SS (ps)              -55.5     -7.7      -0.2      -76.7     -78.0     -78.0
+TNS at SS (ps)              -50,642   -607      -0.8      -22,180   -9,755    -9,755
+hold WNS at FF, ideal (ps)  -9.9      -8.8      -8.1      -8.3      -8.3      -8.3
+cells (taps excluded)       15,543    16,006    16,064    20,459    20,583    20,583
+cell and tap area (um2)     2,328     2,353     2,360     2,953     2,968     2,968
+utilization                 51.5%     50.0%     50.0%     54.7%     51.1%     51.1%
+SLVT share                  5.5%      1.8%      1.5%      9.0%      6.4%      6.4%
+global route overflow       1,972     0         0         0         0         0
+IR drop VDD                 0.55%     0.69%     0.55%     1.34%     0.98%     0.62%
+IR drop VSS                 0.94%     0.80%     0.54%     1.15%     0.81%     0.63%
+==========================  ========  ========  ========  ========  ========  ========
 
 Power grid and IR drop
 ----------------------
 
-M1 and M2 rails, M5 straps 0.12 um wide at a 2.976 um pitch over the whole
-core, the SRAMs joined from their M4 rails to the straps. ``check_power_grid``
+M1 and M2 rails, M5 straps 0.12 um wide over the whole core (at 2.976 um in
+runs A to D, 0.992 um in run G), the SRAMs joined from their M4 rails to the
+straps. ``check_power_grid``
 passed on VDD and VSS. Static IR drop comes from ``analyze_power_grid`` at the
 slow corner (0.63 V) with sources on the M5 straps (``-source_type STRAPS``),
 3 mW on each 128x64 SRAM and 5 mW on each 256x128 SRAM. At the floorplan,
 with the SRAMs alone (22 mW), the worst drop was 1.96 mV on VDD (0.31%) and
-1.86 mV on VSS (0.29%). After placement, with the cells at the tool's default
-activity (34.6 mW in all), run C reads 0.55% on VDD and 0.54% on VSS against
-the partition's 1%. These are estimates: the SRAM powers are fixed figures,
+1.86 mV on VSS (0.29%) in run A, and 0.16% and 0.15% in run G. After
+placement, with the cells at the tool's default activity, run G reads 0.62%
+on VDD and 0.63% on VSS against the partition's 1%. These are estimates: the SRAM powers are fixed figures,
 the cell activity is not the workload's, and the sources stand for the top's
 grid, whose straps are not drawn yet.
 
@@ -114,14 +182,18 @@ Spare cells and floorplan check
 150 spare gates of 15 kinds, 4 scan flops on ``clk`` and 26 tie cells are
 placed after global placement in the hazard channel, whose placement density
 is capped at 30% during global placement. ``scripts/check_floorplan.tcl``
-passed on run C (report in run 004).
+passed on runs C and G (run 004); in run G the spare region holds 16.2% cell
+density against 35.2% over the bank.
 
-Run times of run C, six threads on a shared machine: synthesis 94 s,
-floorplan 26 s, power grid with IR 69 s, global placement 96 s, placement
-with repair 61 s and 167 s with IR and the congestion route. Synthesis to
-global placement took 4.8 minutes.
+Run times, six threads on a shared machine. Run C: synthesis 94 s, floorplan
+26 s, power grid with IR 69 s, global placement 96 s, placement with repair
+61 s and 167 s with IR and the congestion route; synthesis to global
+placement 4.8 minutes. Run G: synthesis 95 s, floorplan 20 s, power grid
+64 s, global placement 128 s, placement with repair 256 s and 386 s with IR
+and the congestion route; synthesis to global placement 5.1 minutes. Runs D
+and F went through the top Makefile, which passes ``THREADS`` = 8.
 
-Layout picture: ``build/hazard_bank/hazard_bank_place.png``.
+Layout picture of run G: ``build/hazard_bank/hazard_bank_place.png``.
 
 Not run: clock tree, routing, hold repair, sign-off timing with parasitics.
 Every figure rests on the SRAMs' typical-only views and is an estimate.

@@ -1,11 +1,12 @@
 First placement of the merger
 =============================
 
-The merger took the same stages as the bank (run 002) on the RTL of commit
-f0472e8, with ``constraints/merger/func.sdc`` at the slow corner, ideal
-clocks, scan flops and clock gates in, six threads. Command:
-``make merger-place``. Four floorplans were tried, because the first
-synthesis (run 001) came out at 1.7 times the planned cell area.
+The merger took the same stages as the bank (run 002), runs A to D on the
+RTL of commit f0472e8 and run E on 131be80, with
+``constraints/merger/func.sdc`` at the slow corner, ideal clocks, scan flops
+and clock gates in. Command: ``make merger-place``. Four floorplans were
+tried, because the first synthesis (run 001) came out at 1.7 times the
+planned cell area.
 
 Run A: 25 x 245 um, as planned
 ------------------------------
@@ -57,38 +58,51 @@ whose pins leave the east edge there. Overflow fell to zero::
     Area: cells and taps 4276.1 um2, macros 1123.6 um2, core 10579.2 um2, utilization 51.0 %
     SLVT: 1 cells, 0.0 %
 
-=========================  =========  =========  =========  =========
-Figure                     Run A      Run B      Run C      Run D
-=========================  =========  =========  =========  =========
-core (um)                  25 x 245   25 x 424   43.2x245   43.2x245
-utilization                84% (fp)   52.2%      51.2%      51.0%
-WNS at SS (ps)             not run    +4.5       +10.7      +2.6
-hold WNS at FF, ideal      not run    -19.0      -19.5      -19.1
-global route overflow      not run    34,975     20,129     0
-IR drop VDD / VSS          not run    0.43% /    0.59% /    0.52% /
-                                      0.59%      0.48%      0.38%
-=========================  =========  =========  =========  =========
+Run E: floorplan of run D, RTL of 131be80
+------------------------------------------
 
-The worst setup path of run D starts at ``out_ready`` (60% of the period
+The input FIFO's fill compare at full width changed little::
+
+    Setup WNS (slow): 3.6 ps
+    Setup TNS (slow): 0.0 ps
+    Hold WNS (fast, ideal clock): -19.3 ps
+    Cells: 28275 (buffers 2160, flops 5430, scan flops 5428, clock gates 40, taps and endcaps 2664)
+    Area: cells and taps 4289.3 um2, macros 1123.6 um2, core 10579.2 um2, utilization 51.2 %
+
+=========================  ========  ========  ========  ========  ========
+Figure                     Run A     Run B     Run C     Run D     Run E
+=========================  ========  ========  ========  ========  ========
+core (um)                  25x245    25x424    43.2x245  43.2x245  43.2x245
+utilization                84% (fp)  52.2%     51.2%     51.0%     51.2%
+WNS at SS (ps)             not run   +4.5      +10.7     +2.6      +3.6
+hold WNS at FF, ideal      not run   -19.0     -19.5     -19.1     -19.3
+global route overflow      not run   34,975    20,129    0         0
+IR drop VDD                not run   0.43%     0.59%     0.52%     0.45%
+IR drop VSS                not run   0.59%     0.48%     0.38%     0.35%
+=========================  ========  ========  ========  ========  ========
+
+The worst setup path of runs D and E starts at ``out_ready`` (60% of the period
 outside) and passes nine gates of the egress slot logic before
 ``u_egress.slot_fill[2]``, so this port is not captured next to its pin as
 the plan has it. The next paths, from the input FIFO heads to the lane and
 egress registers, have 48 ps or more.
 
 Static IR drop at the floorplan, with the four SRAMs alone (12 mW), was
-0.35% on each rail; after placement, with the cells at the default activity,
-0.52% on VDD and 0.38% on VSS against the partition's 1%. These are
+0.35% on each rail; after placement in run E, with the cells at the default
+activity, 0.45% on VDD and 0.35% on VSS against the partition's 1%. These are
 estimates, for the reasons given in run 002.
 
-Run times of run D: floorplan 28 s, power grid with IR 92 s, global
-placement 203 s, placement with repair 63 s and 250 s with IR and the
-congestion route. Synthesis took 117 s.
+Run times of run D, six threads: floorplan 28 s, power grid with IR 92 s,
+global placement 203 s, placement with repair 63 s and 250 s with IR and the
+congestion route. Synthesis took 117 s. Run E went through the top
+Makefile, which passes ``THREADS`` = 8: floorplan 30 s, power grid 95 s,
+global placement 179 s, placement 53 s and 204 s with the congestion route.
 
 Consequences for the top: the merger is 45.4 um wide (die) instead of about
 27, so the top grows by about 18 um in width, or the merger's input buffers
 shrink in the RTL. The rel pins sit in the four quarters of the west edge,
 not yet at the heights of the banks' release pins.
 
-Layout picture: ``build/merger/merger_place.png``.
+Layout picture of run E: ``build/merger/merger_place.png``.
 
 Not run: clock tree, routing, hold repair, sign-off timing with parasitics.

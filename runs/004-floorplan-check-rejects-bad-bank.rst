@@ -43,6 +43,11 @@ with an error, which ``floorplan-check-selftest`` requires::
     [ERROR FLW-0151] 2 floorplan checks failed
     floorplan check rejected the damaged floorplan
 
+The same three commands on the bank of run 002 G (64 queues, 92 x 147 um)
+and the merger of run 003 E gave the same verdicts; the bank then read
+``PASS utilization: 51.1 % against 52 +/- 6 %`` and
+``PASS spare-cells: ... region density 16.2 % against 35.2 % average``.
+
 The first attempt at the damaged case showed a fault in the case itself: it
 read the macro's box after turning it, so the SRAM moved by its width and
 the keep-out check failed instead. The case now reads the corner first.

@@ -54,7 +54,7 @@ for level in hazard_bank merger release_unit; do
 done
 collect function-hazard_bank function-merger function-release_unit
 
-# FLOW OF THE BANK THROUGH GLOBAL PLACEMENT, AND NETLISTS OF THE OTHER LEVELS
+# FLOW OF THE BANK THROUGH PLACEMENT, AND NETLISTS OF THE OTHER LEVELS
 start flow-hazard_bank make -s hazard_bank-ci THREADS=8
 start synth-merger make -s merger-synth THREADS=4
 start synth-release_unit env TMPDIR=/tmp yosys -q -c scripts/synth_top_early.tcl
@@ -62,7 +62,7 @@ collect flow-hazard_bank synth-merger synth-release_unit
 
 # FLOORPLAN CHECK ON A DAMAGED BANK, AND CONSTRAINTS BEFORE ROUTING
 start floorplan-check-rejects-bad-input make -s floorplan-check-selftest
-start early-hazard_bank signoff_ok signoff/hazard_bank.toml -j 4 --early build/hazard_bank/4_gpl.odb --out build/ci/early-hazard_bank
+start early-hazard_bank signoff_ok signoff/hazard_bank.toml -j 4 --early build/hazard_bank/5_place.odb --out build/ci/early-hazard_bank
 start early-merger signoff_ok signoff/merger.toml -j 4 --early build/merger/results/asap7/merger/base/1_2_yosys.v --out build/ci/early-merger
 start early-release_unit signoff_ok signoff/release_unit.toml -D partitions=rtl -j 4 --early build/release_unit_early/1_synth.v --out build/ci/early-release_unit
 collect floorplan-check-rejects-bad-input early-hazard_bank early-merger early-release_unit

@@ -14,7 +14,7 @@ export MACRO_HALO = 2.0
 export MACRO_CHANNEL = 12.0
 export HOLD_SOUTH_GAP = 5.0
 export SPARE_REGION_DENSITY = 30
-export STRAP_PITCH = 1.488
+export STRAP_PITCH = 0.992
 export PIN_SIDES = in0_* west in1_* west in_credit west rel_* east clk west rst_n west \
   scan_* west test_mode west cfg_* west
 
