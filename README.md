@@ -17,22 +17,26 @@ clock trees and sign-off follow.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`), on
-the RTL of the commit named there. Figures that rest on the fake SRAMs'
-typical-only views are estimates.
+Figures come from the runs named in the last column (records in `runs/`,
+rows in `runs/table.rst`), on the RTL of the commit given there. Placement
+figures are at the SS corner with ideal clocks, before clock trees and
+routing. Figures that rest on the fake SRAMs' typical-only views are
+estimates. Figures below are from commit 19d7d5d and earlier.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed, hazard_bank | WNS no worse than -45 ps at placement, 0 at sign-off | see runs/table.rst | 002 |
-| Core clock at SS, placed, merger | as above | see runs/table.rst | 003 |
-| Core clock at SS, placed, release_unit | as above | see runs/table.rst | top-first-placement |
+| Setup at SS, placed, hazard_bank | WNS no worse than -45 ps before routing | -78.0 ps (STATUS count, now registered); -48 ps on the hazard loop | 002 G |
+| Setup at SS, placed, merger | as above | +3.6 ps | 003 E |
+| Setup at SS, placed, release_unit | as above | -351.3 ps in the one-stage channel tracker; tracker split in two since, not placed again | top-first-placement |
 | Throughput, workload run | at least 1.99 records a cycle | 1.998 | signoff bench, test=workload |
-| Latency of a non-suspect record | at most 12 cycles | 10 (every uncontended record of the gaps run) | signoff bench, test=gaps |
-| Bank cells | about 20,000 | 18,401 at 64 hold queues (yosys, before placement) | 001 |
-| Merger cells | about 18,000 | 25,801 logic cells (eight-record inputs) | 001 |
-| Utilization | bank 52%, merger 54% | placed, see runs/ | 002, 003 |
-| SLVT share | at most 32% | see runs/ | 002, 003 |
-| Static IR drop | 1% per partition, 2% top | first floorplan runs | 002, 003, top-first-placement |
+| Latency of a non-suspect record | at most 12 cycles | 11, on every uncontended record | signoff bench |
+| Bank cells | about 20,000 | 20,583 placed at 64 hold queues | 002 G |
+| Merger cells | about 18,000 | 28,275 placed (eight-record inputs, 5,428 flops) | 003 E |
+| Top cells (own logic) | about 12,000 | 10,395 synthesized | top-first-placement |
+| Utilization | bank 52%, merger 54% (routed) | 51.1% and 51.2% placed | 002 G, 003 E |
+| SLVT share | at most 32% | 6.4% bank, 0.0% merger, 5.1% top | 002 G, 003 E, top-first-placement |
+| Static IR drop | 1% a partition, 2% the top | 0.62% bank, 0.45% merger, 1.63% top (assumed bumps) | 002 G, 003 E, top-first-placement |
+| Mutants, top level | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | signoff mutants |
 
 ## Layout of the repository
 
@@ -70,17 +74,26 @@ is redone when the content of its inputs changes.
 
 ## Status
 
-Closed in this commit:
+The design is not signed off. Closed:
 
-- Specification of ports, registers and decisions, implementation plan,
-  review table with the second review's cases, integration notes.
-- Murphi models of the message rules and the bank pipeline.
-- Reference model, RTL of every unit, self-checking testbench.
-- Constraints by mode for every level.
-- Synthesis, floorplan, power grid and placement of every level.
+- Specification of ports, registers and decisions, implementation plan with
+  its derived budgets, review table with the second review's cases,
+  integration notes, verification plan.
+- Murphi models of the message rules and the bank pipeline (`make model`).
+- Reference model, RTL of every unit, self-checking testbench of twelve runs.
+  The bench passes on every level, and mutants meet their bars.
+- Constraints by mode for every level, held by `signoff run --early` in CI.
+- Synthesis, floorplan, power grid with static IR, and placement of every
+  level at 889 ps. The merger meets -45 ps.
 
 Open (each is a row in `signoff/pending` with its figure):
 
-- Bench runs that still fail are listed there.
-- Scan chains, clock trees, routing, GDS and sign-off of every level.
-- Coverage and mutants in CI.
+- The bank misses -45 ps at placement (-78.0 ps in run 002 G). Its worst
+  path is now registered in the RTL, and the hazard loop (-48 ps) is next.
+- The top missed by 351 ps in the channel tracker. The tracker is now two
+  stages in the RTL, but the top has not been placed again, and its
+  floorplan must follow the merger's new outline (43.2 by 245 um).
+- Scan chains, clock trees, routing, GDS and sign-off of every level, and
+  the project's own flat timing, insertion and skew, scan shift and
+  four-state scripts.
+- Coverage joins CI at RTL freeze.
