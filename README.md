@@ -64,7 +64,7 @@ Rumur for `make model`.
 
 ```
 bash .ci/run          # what CI runs: make ci
-make ci               # function of every level, bank flow to global placement, early sign-off, floorplan check
+make ci               # function and mutants of every level, bank flow through placement, early sign-off, floorplan check
 make model            # Murphi models, outside CI (about ten minutes)
 make hazard_bank-place merger-place release_unit-place
 ```
