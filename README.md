@@ -21,11 +21,11 @@ Figures come from the runs named in the last column (records in `runs/`,
 rows in `runs/table.rst`), on the RTL of the commit given there. Placement
 figures are at the SS corner with ideal clocks, before clock trees and
 routing. Figures that rest on the fake SRAMs' typical-only views are
-estimates. Figures below are from commit 19d7d5d and earlier.
+estimates. 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, placed, hazard_bank | WNS no worse than -45 ps before routing | -78.0 ps (STATUS count, now registered); -48 ps on the hazard loop | 002 G |
+| Setup at SS, placed, hazard_bank | WNS no worse than -45 ps before routing | -29.1 ps | 007 |
 | Setup at SS, placed, merger | as above | +3.6 ps | 003 E |
 | Setup at SS, placed, release_unit | as above | -351.3 ps in the one-stage channel tracker; tracker split in two since, not placed again | top-first-placement |
 | Throughput, workload run | at least 1.99 records a cycle | 1.998 | signoff bench, test=workload |
@@ -33,9 +33,9 @@ estimates. Figures below are from commit 19d7d5d and earlier.
 | Bank cells | about 20,000 | 20,583 placed at 64 hold queues | 002 G |
 | Merger cells | about 18,000 | 28,275 placed (eight-record inputs, 5,428 flops) | 003 E |
 | Top cells (own logic) | about 12,000 | 10,395 synthesized | top-first-placement |
-| Utilization | bank 52%, merger 54% (routed) | 51.1% and 51.2% placed | 002 G, 003 E |
-| SLVT share | at most 32% | 6.4% bank, 0.0% merger, 5.1% top | 002 G, 003 E, top-first-placement |
-| Static IR drop | 1% a partition, 2% the top | 0.62% bank, 0.45% merger, 1.63% top (assumed bumps) | 002 G, 003 E, top-first-placement |
+| Utilization | bank 52%, merger 54% (routed) | 51.0% and 51.2% placed | 007, 003 E |
+| SLVT share | at most 32% | 4.7% bank, 0.0% merger, 5.1% top | 007, 003 E, top-first-placement |
+| Static IR drop | 1% a partition, 2% the top | 0.55% bank, 0.45% merger, 1.63% top (assumed bumps) | 007, 003 E, top-first-placement |
 | Mutants, top level | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | signoff mutants |
 
 ## Layout of the repository
@@ -84,12 +84,12 @@ The design is not signed off. Closed:
   The bench passes on every level, and mutants meet their bars.
 - Constraints by mode for every level, held by `signoff run --early` in CI.
 - Synthesis, floorplan, power grid with static IR, and placement of every
-  level at 889 ps. The merger meets -45 ps.
+  level at 889 ps. The bank and the merger meet -45 ps.
 
 Open (each is a row in `signoff/pending` with its figure):
 
-- The bank misses -45 ps at placement (-78.0 ps in run 002 G). Its worst
-  path is now registered in the RTL, and the hazard loop (-48 ps) is next.
+- The bank meets -45 ps at placement (-29.1 ps, run 007) but has no margin
+  on the hazard loop for the hold buffers that its SRAM write pins will need.
 - The top missed by 351 ps in the channel tracker. The tracker is now two
   stages in the RTL, but the top has not been placed again, and its
   floorplan must follow the merger's new outline (43.2 by 245 um).
