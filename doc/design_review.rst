@@ -97,8 +97,9 @@ testbench, and the Murphi models run with ``make model``.
        repeaters in the south-east. Every channel between partitions, and
        between a partition and the die edge, stays at most 10 um, and the two
        areas are reported as wider than 10 um.
-     - First top floorplan run record in runs/, floorplan check in CI,
-       layout picture in the README
+     - Run record "First placement of the top" (channels of 3 to 10 um, east
+       areas about 40 by 89 um, reported as top logic), layout picture in
+       runs/, bank floorplan check in CI
    * - DR-9
      - high
      - A ready registered at the receiver and again at the sender's pin forms
@@ -121,8 +122,10 @@ testbench, and the Murphi models run with ``make model``.
        candidate entries and masks, so the decision drives only selects and
        enables. Each queue keeps a full flag, and SLVT goes on this loop
        first.
-     - First bank placement run record in runs/ (setup at SS and hold at FF
-       on the loop)
+     - Runs 002 and 007: the loop was the worst path at -7.7 ps (002 B) and
+       -48 ps (002 G); the bank placed at -29.1 ps (007); hold at FF with
+       ideal clocks -8.2 ps. Hold on the SRAM write pins is judged after the
+       clock tree
    * - DR-11
      - medium
      - The four SRAMs of a hazard block put 12 mW into 29 by 67 um, about
@@ -131,8 +134,10 @@ testbench, and the Murphi models run with ``make model``.
      - A VDD and VSS bump pair over each hazard block and over the merger's
        SRAMs, denser M8 and M9 straps there, and static IR from the first
        floorplan.
-     - First static IR run record in runs/, ``signoff`` IR check at every
-       level
+     - Static IR at the first floorplan and at placement in runs 002, 003
+       and "First placement of the top" (top 1.63% VDD on the assumed bumps,
+       bank 0.55%, merger 0.45%); the ``signoff`` IR check follows the
+       routed levels
    * - DR-12
      - low
      - With the ingress pins on the west edge in the north half, facing the
@@ -140,11 +145,12 @@ testbench, and the Murphi models run with ``make model``.
        the hazard block and the hold SRAMs.
      - Ingress pins and input buffer in the south-west, below the hazard
        block. The hold SRAMs face each other across one channel.
-     - First bank placement run record in runs/ (global-route congestion
-       map)
+     - Run 002: with the hold SRAMs on the south edge the global route
+       overflowed 1,972 times over them (002 A); lifted 5 um it had none
+       (002 B to 007)
 
 The same check found these parts of the plan sound: the one-cycle forward for
-back-to-back records of one instrument, the 10-cycle latency count, the pin
+back-to-back records of one instrument, the 10-cycle latency count (11 since the tracker was split), the pin
 counts at every edge, a clock insertion of about 550 ps against 595 ps, freedom
 from deadlock under long DMA back-pressure, and the alternation of hold SRAM
 slots.
