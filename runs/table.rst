@@ -19,6 +19,8 @@ Run     Level        Stage reached   WNS (ps)  TNS (ps)     Hold      Overflow  
 002 F   hazard_bank  placement       -78.0     -9,755       -8.3      0         -     2,968      ced0077
 002 G   hazard_bank  placement       -78.0     -9,755       -8.3      0         -     2,968      ced0077
 007     hazard_bank  placement       -29.1     -811         -8.2      0         -     2,959      e000ba6
+top 1   top          placement       -351.3    -243,640     +1.9      5,437     -     -          f0472e8
+008     top          placement       -134.7    -1,529       +6.0      not read  -     2,579      e000ba6
 003 A   merger       floorplan       -         -            -         -         -     4,018      f0472e8
 003 B   merger       placement       +4.5      0            -19.0     34,975    -     4,402      f0472e8
 003 C   merger       placement       +10.7     0            -19.5     20,129    -     4,291      f0472e8

@@ -9,7 +9,7 @@ DMA as one 256-bit stream. It is built in ASAP7 at 1.125 GHz (889 ps at SS),
 with two hardened partitions (`hazard_bank`, placed four times, and `merger`)
 under the top `release_unit`, and 28 SRAMs.
 
-![Placed hazard bank](runs/hazard_bank_place.png)
+![Placed top with its four banks and the merger](runs/release_unit_place.png)
 
 The design is **not signed off**. This is the trial netlist: specification,
 models, RTL, testbench, constraints and every level placed at 889 ps. Routing,
@@ -27,15 +27,15 @@ estimates.
 |---|---|---|---|
 | Setup at SS, placed, hazard_bank | WNS no worse than -45 ps before routing | -29.1 ps | 007 |
 | Setup at SS, placed, merger | as above | +3.6 ps | 003 E |
-| Setup at SS, placed, release_unit | as above | -351.3 ps in the one-stage channel tracker; tracker split in two since, not placed again | top-first-placement |
+| Setup at SS, placed, release_unit | as above | -134.7 ps in the crossbar's advance decision (-351.3 ps before the tracker was split) | 008 |
 | Throughput, workload run | at least 1.99 records a cycle | 1.998 | signoff bench, test=workload |
 | Latency of a non-suspect record | at most 12 cycles | 11, on every uncontended record | signoff bench |
 | Bank cells | about 20,000 | 20,583 placed at 64 hold queues | 002 G |
 | Merger cells | about 18,000 | 28,275 placed (eight-record inputs, 5,428 flops) | 003 E |
 | Top cells (own logic) | about 12,000 | 10,395 synthesized | top-first-placement |
 | Utilization | bank 52%, merger 54% (routed) | 51.0% and 51.2% placed | 007, 003 E |
-| SLVT share | at most 32% | 4.7% bank, 0.0% merger, 5.1% top | 007, 003 E, top-first-placement |
-| Static IR drop | 1% a partition, 2% the top | 0.55% bank, 0.45% merger, 1.63% top (assumed bumps) | 007, 003 E, top-first-placement |
+| SLVT share | at most 32% | 4.7% bank, 0.0% merger, 1.6% top | 007, 003 E, 008 |
+| Static IR drop | 1% a partition, 2% the top | 0.55% bank, 0.45% merger, 0.54% top at its power grid stage, 1.63% top after its first placement (assumed bumps) | 007, 003 E, 008, top-first-placement |
 | Mutants, top level | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | signoff mutants |
 
 ## Layout of the repository
@@ -90,9 +90,10 @@ Open (each is a row in `signoff/pending` with its figure):
 
 - The bank meets -45 ps at placement (-29.1 ps, run 007) but has no margin
   on the hazard loop for the hold buffers that its SRAM write pins will need.
-- The top missed by 351 ps in the channel tracker. The tracker is now two
-  stages in the RTL, but the top has not been placed again, and its
-  floorplan must follow the merger's new outline (43.2 by 245 um).
+- The top misses -45 ps at placement (-134.7 ps, run 008). The channel
+  tracker, which missed by 351 ps in one stage, now passes in two. The worst
+  paths run from the crossbar's credit counters to the pipeline enables, and
+  the next RTL change registers each bank's credit flags beside the crossbar.
 - Scan chains, clock trees, routing, GDS and sign-off of every level, and
   the project's own flat timing, insertion and skew, scan shift and
   four-state scripts.
