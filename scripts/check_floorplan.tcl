@@ -255,6 +255,11 @@ if {[info exists ::env(SPARE_GATES)]} {
     "$gates of $expected dont_touch gates, $flops of $::env(SPARE_FLOPS) flops, region density [format %.1f $local] % against [format %.1f $average] % average"
 }
 
+# SCAN CHAINS
+source $::env(PROJECT_ROOT)/flow/scripts/scan_check.tcl
+catch {check_scan_chains}
+verdict scan-chains $scan::passed $scan::summary
+
 if {$failures > 0} {
   utl::error FLW 151 "$failures floorplan checks failed"
 }
