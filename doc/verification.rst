@@ -115,6 +115,26 @@ Records that meet the rule come from ``latency_low_load``, which sends one
 record every 32 to 40 cycles and fails if fewer than 16 records qualify. It
 runs in the ``gaps``, ``core_reset`` (after the resets) and ``models`` runs.
 
+``scripts/latency.py`` checks the same limit from outside the bench. It reads
+the ``FIGURE latency_cycles_max`` line and the spread line of each log that it
+is given, or with ``--run`` it builds the bench with Verilator and runs
+``gaps``, ``core_reset`` and ``models`` first. It fails when the highest
+latency exceeds 12, and when a log has no figure or counted no record, so a
+log of the wrong run cannot pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Input
+     - Result
+   * - ``--run`` (``gaps``, ``core_reset``, ``models``)
+     - at most 11 cycles over 48 records, exit 0
+   * - ``tests/cases/latency/latency_13.log``
+     - 13 cycles over the limit of 12, exit 1
+   * - ``tests/cases/latency/no_figure.log`` (a ``workload`` log)
+     - no latency figure, exit 1
+
 Throughput
 ----------
 
@@ -521,6 +541,132 @@ run passes.
      - 230,041
      - 14.2
      -
+
+Coverage
+--------
+
+The sign-off ``coverage`` check merges all twelve runs and asks for 90% of
+the RTL's lines and branches at each level. The partitions are measured where
+they stand in the top's bench (``dut.u_bank0`` to ``u_bank3`` and
+``dut.u_merger``), and the four banks count as one module. CI runs it with
+the other function checks at every level, with
+``--only lock,design,bench,coverage,mutants``. The top gives the same figures
+with the partition views and with ``-D partitions=rtl``. With four threads,
+lock, design, bench and coverage take 84 to 89 seconds of wall time a level,
+with bench and coverage running side by side. The twelve runs themselves take
+14 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Lines
+     - Branches
+     - Missed
+   * - ``release_unit``
+     - 99.8% (841 of 843)
+     - 99.5% (378 of 380)
+     - 2 lines, 2 branches
+   * - ``hazard_bank``
+     - 100% (342 of 342)
+     - 99.4% (153 of 154)
+     - 1 branch
+   * - ``merger``
+     - 100% (203 of 203)
+     - 99.0% (97 of 98)
+     - 1 branch
+
+Without ``apb_reset_during_stalled_command`` the top also missed the request
+withdrawn in the ``WAIT`` state of ``release_unit_registers`` (four lines and
+two branches). No exclusion is written. What is still missed cannot be
+reached in functional operation:
+
+- ``reset_sync``, the ``test_mode`` arm of the bypass. ``test_mode`` is 0
+  except in scan shift. It is the one branch missed in each partition.
+- ``release_unit_registers``, a request withdrawn in the ``ACCESS`` state.
+  That state lasts one ``clk`` cycle, and a request seen by the core lasts at
+  least one ``pclk`` period (11 ``clk`` cycles). The core leaves ``IDLE`` in
+  the first cycle with the request high and ``alive``. After a core reset
+  the APB side drops its request at least 70 ns before the clear ends, so
+  the request cannot fall in that one cycle.
+
+``apb_reset_during_stalled_command`` was added to the ``apb_reset`` run for the
+withdrawn access in ``WAIT``. With ``out_ready`` held low, 320 statistics
+records to bank 0 fill the merger until bank 0 stops in B1 and ingress ready
+falls. A re-baseline write to bank 0 then waits in the core, and ``presetn`` is
+asserted for 4 ``pclk`` cycles. The test checks that the access is cut by the
+reset, that the first access after it (a read of ID) completes only after
+the egress restarts and returns the ID, and that the command took effect (an
+older sequence is then released as a new baseline). The test takes 2,430
+cycles, and the run grows from 16,656 to 19,232 cycles. A copy of
+``release_unit_registers`` that acknowledges the withdrawn access fails this
+test and passes every other test of the run.
+
+Four-state reset simulation
+---------------------------
+
+``scripts/four_state_reset.py`` simulates the top with the partitions as RTL
+in Icarus (``iverilog -g2012``). It checks that no control output of the top,
+of the four banks or of the merger is unknown once reset has acted. Icarus 13
+reads the RTL as it is with ``-gsupported-assertions``, which leaves out the
+concurrent assertions, so no netlist conversion is needed. The two ASAP7
+cells are modelled from their Liberty functions in ``tests/four_state/cells.v``.
+The SRAM models are ``rtl/models``, with unknown contents until written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Level
+     - Control outputs
+   * - ``release_unit``
+     - ``in0_ready``, ``in1_ready``, ``out_valid``, ``out_keep``, ``pready``,
+       ``pslverr``, ``scan_out``
+   * - ``hazard_bank`` (each of four)
+     - ``in_credit``, ``rel_valid``, ``cfg_ack``, ``scan_out``
+   * - ``merger``
+     - ``rel0_credit`` to ``rel3_credit``, ``out_valid``, ``out_keep``,
+       ``cfg_ack``, ``scan_out``
+
+The testbench ``tests/four_state/release_unit_reset_tb.sv`` works as follows:
+
+- Both resets are held for 60 ns with both clocks running, and ``scan_en``
+  and ``test_mode`` are 0.
+- Checking starts 160 ``clk`` cycles after ``rst_n`` rises, past the
+  synchronizer and the 128-cycle clear. Every output above is then sampled at
+  every falling edge of ``clk`` until the end.
+- 400 idle cycles follow, with both valids and ``psel`` low and all ingress
+  and APB data unknown.
+- Then 798 records are offered with a random ``out_ready``. They include
+  pairs, statistics records, and a gap on one instrument that is held and
+  then filled. Eight APB accesses run at the same time. They read ID,
+  ACCEPTED, a bank counter, merger STATUS and an unmapped address, and write
+  GAP_STICKY, a bank counter and a re-baseline command.
+- The run fails if any control output is unknown in any sample, if any
+  record offered does not leave or if an APB access does not complete.
+
+The script prints ``four_state: 31 control outputs, 0 unknown after reset``
+on the current RTL. Passing ``--case tests/cases/four_state/release_unit_apb.sv``
+replaces the APB slave with a copy whose ``pready`` is left out of reset.
+The run then reports ``release_unit.pready`` unknown from the first checked
+cycle and ends with ``four_state: 31 control outputs, 1 unknown after
+reset``, exit 1.
+
+The idle half of a one-record offer carries random data, as in the sign-off
+bench. The tracker decodes the bank of each record as
+``{3'b000, valid} << bank``, and a shift by an unknown amount gives an unknown
+result in simulation even when the shifted valid is 0. With ``--unknown-data``
+that half is unknown as well. The outputs stay known, but the crossbar credit
+counts become unknown and only 2 of the 798 records leave, so that run fails.
+A silicon shift of 0 is 0, so this is a simulation artifact. It is kept as an
+option, because it shows where an unknown on an unused stream reaches control
+state.
+
+Note that an RTL simulation is optimistic at an unknown ``if`` or ``case``
+condition, which takes one arm. This run therefore finds control flops that
+are left out of reset, not every path by which an unknown could reach
+control.
 
 Not tested
 ----------

@@ -1962,6 +1962,77 @@ module release_unit_tb;
       end_test();
     endtask
 
+    // A re-baseline command waits in the core behind a bank that the stopped egress
+    // has stalled, and presetn withdraws its request. The core completes the command
+    // without answering, and the first access after the reset waits for that.
+    task automatic apb_reset_during_stalled_command();
+      logic [31:0] data;
+      bit error;
+      bit aborted;
+      int target;
+      longint egress_restart;
+      longint first_done;
+      begin_test("apb_reset_during_stalled_command");
+      wait_idle(16);
+      target = fresh(0);
+      send(target, 24'd500);
+      send(target, 24'd501);
+      wait_idle(16);
+
+      // bank 0 stalled behind the stopped egress
+      set_flood(0);
+      ready_mode = READY_MANUAL;
+      manual_ready = 1'b0;
+      for (int n = 0; n < 320; n++)
+        send(flood[n % 8], 24'(n), TYPE_STATISTICS);
+      wait_cycles(600);
+      if (in0_ready !== 1'b0 || ingress_queue.size() == 0)
+        bench_error("bank 0 does not stall with the egress stopped");
+
+      // command cut by presetn while the core waits
+      command_in_flight = 1'b1;
+      @(negedge pclk);
+      fork
+        apb_access(bank_address(0, BANK_REBASELINE), 1'b1, 32'(target / 4), 1'b1, data, error, aborted);
+        begin
+          repeat (6)
+            @(posedge pclk);
+          #($urandom_range(9000, 100) * 1ps);
+          apb_reset_minimum(1'b0);
+        end
+      join
+      if (!aborted)
+        bench_error("the stalled command completed before presetn");
+
+      // first access after the reset
+      egress_restart = 0;
+      first_done = 0;
+      fork
+        begin
+          first_access_after_apb_reset(1'b0);
+          first_done = cycle;
+        end
+        begin
+          wait_cycles(300);
+          egress_restart = cycle;
+          manual_ready = 1'b1;
+        end
+      join
+      if (first_done <= egress_restart)
+        bench_error("the first access after presetn completed while the command was still stalled");
+      wait_idle(16);
+      command_in_flight = 1'b0;
+
+      // the command took effect
+      model.apb_write(bank_address(0, BANK_REBASELINE), 32'(target / 4), cycle);
+      send(target, 24'd7);
+      wait_idle(16);
+      expect_state(target, ENTRY_NORMAL, "re-baselined by the withdrawn command");
+      check_bank_registers(0);
+      check_top_registers();
+      end_test();
+    endtask
+
     task automatic both_resets_minimum_length();
       begin_test("both_resets_minimum_length");
       mid_traffic_settings();
@@ -1984,6 +2055,7 @@ module release_unit_tb;
       apb_reset_mid_traffic();
       apb_reset_first_access();
       apb_reset_minimum_length();
+      apb_reset_during_stalled_command();
       both_resets_minimum_length();
       end_of_run_registers();
     endtask
