@@ -6,7 +6,21 @@ export TMPDIR ?= /tmp
 
 .PHONY: all ci model bench early signoff handoff clean-signoff
 
-all: hazard_bank-place merger-place release_unit-place
+# PROJECT CHECKS
+# What the sign-off command does not measure, one command line each.
+PROJECT_SCRIPTS = \
+  "env THREADS=4 bash scripts/flat_timing.sh" \
+  "env FLAT_CORNER=slow sta -no_init -no_splash -threads 4 -exit scripts/clock_tree.tcl" \
+  "env FLAT_CORNER=fast sta -no_init -no_splash -threads 4 -exit scripts/clock_tree.tcl" \
+  "openroad -python -no_init -no_splash scripts/utilization.py" \
+  "openroad -python -no_init -no_splash scripts/vt_share.py" \
+  "python3 scripts/four_state_reset.py" \
+  "python3 scripts/latency.py --run" \
+  "make -s hazard_bank-scan-shift" \
+  "make -s merger-scan-shift" \
+  "make -s release_unit-scan-shift"
+
+all: handoff
 
 -include flow/flow.mk
 -include flow/release_unit.mk
@@ -25,8 +39,35 @@ bench:
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-bench-$$level || exit 1; \
 	done
 
-# SIGN-OFF OF EVERY LEVEL
-signoff: hazard_bank-final merger-final release_unit-final
+# HAND-OFF VIEWS
+# GDS, abstract, timing views at three corners, netlist, parasitics and the
+# constraints of both modes, for every level.
+HANDOFF = build/handoff
+handoff: $(foreach level,$(LEVELS),$(level)-abstract $(level)-gds)
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || true; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/9_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/$$level.lef build/$$level/$${level}_slow.lib build/$$level/$${level}_typical.lib \
+	    build/$$level/$${level}_fast.lib $(HANDOFF)/$$level/; \
+	  cp build/$$level/9_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/9_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$$level/func.sdc $(HANDOFF)/$$level/$${level}_func.sdc; \
+	  cp constraints/$$level/shift.sdc $(HANDOFF)/$$level/$${level}_shift.sdc; \
 	done
+	@echo "hand-off views in $(HANDOFF)"
+
+# SIGN-OFF OF EVERY LEVEL
+# Every level is rebuilt to GDS, then judged by the sign-off command and the
+# project's own scripts. A miss does not stop the others, and the target
+# fails at the end if any run did not pass.
+signoff: handoff
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff-$$level.log 2>&1; \
+	  tail -n 1 build/signoff-$$level.log; \
+	  grep -q "SIGNOFF PASS" build/signoff-$$level.log || failed=1; \
+	done; \
+	for script in $(PROJECT_SCRIPTS); do \
+	  eval $$script || failed=1; \
+	done; \
+	exit $$failed

@@ -28,12 +28,15 @@ export SYNTH_DONT_USE = $(PNR_DONT_USE) *_ASAP7_75t_SL
 MACRO_DIR = $(FLOW_HOME)/platforms/asap7
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(MACRO_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(MACRO_DIR)/lib/NLDM/$(macro).lib)
+# The SRAMs have no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fake.*
 
 # CORNERS
 # The SRAMs have a typical view only, so it serves both corners.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 export MIN_ROUTING_LAYER = M2
@@ -56,3 +59,20 @@ export SETUP_SLACK_MARGIN = 0
 export SLVT_LIMIT_PCT = 32
 export PLACE_MAX_UTILIZATION = 70
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# CLOCK TREE
+# The tree is estimated and routed on M4 and M5. SRAM clock pins join a
+# register leaf after the tree is built.
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_MIN_LAYER = M4
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 60
+export SRAM_CLOCK_PINS = fakeregfile_128x64 rclk fakeregfile_128x64 wclk fakeram_256x128 clk
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+# After repair, the bank's incremental route failed at 25% (GRT-0232), so
+# routing derates the layers a little less than the placement's map does.
+export GRT_LAYER_ADJUSTMENT = 0.20

@@ -30,8 +30,15 @@ flow_text_synth = echo '$(call flow_rtl,$(1))'; sed '/^\# FLOORPLAN/,$$d' $(FLOW
 flow_inputs_floorplan = $(FLOW_ROOT)/build/$(1)/synth.sha256 $(call flow_settings,$(1)) \
   $(call flow_scripts,floorplan) $(FLOW_ROOT)/flow/$(1)/floorplan.tcl
 flow_inputs_pdn = $(FLOW_ROOT)/build/$(1)/floorplan.sha256 $(call flow_settings,$(1)) $(call flow_scripts,pdn)
-flow_inputs_gpl = $(FLOW_ROOT)/build/$(1)/pdn.sha256 $(call flow_settings,$(1)) $(call flow_scripts,global_place)
+flow_inputs_gpl = $(FLOW_ROOT)/build/$(1)/pdn.sha256 $(call flow_settings,$(1)) $(call flow_scripts,global_place) \
+  $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl $(FLOW_ROOT)/flow/scripts/scan_check.tcl
 flow_inputs_place = $(FLOW_ROOT)/build/$(1)/gpl.sha256 $(call flow_settings,$(1)) $(call flow_scripts,place)
+
+flow_inputs_cts = $(FLOW_ROOT)/build/$(1)/place.sha256 $(call flow_settings,$(1)) $(call flow_scripts,cts)
+flow_inputs_grt = $(FLOW_ROOT)/build/$(1)/cts.sha256 $(call flow_settings,$(1)) $(call flow_scripts,grt)
+flow_inputs_route = $(FLOW_ROOT)/build/$(1)/grt.sha256 $(call flow_settings,$(1)) $(call flow_scripts,route)
+flow_inputs_final = $(FLOW_ROOT)/build/$(1)/route.sha256 $(call flow_settings,$(1)) $(call flow_scripts,final)
+flow_inputs_gds = $(FLOW_ROOT)/build/$(1)/final.sha256 $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$(1)/config.mk
 
 flow_output_synth = $(FLOW_ROOT)/build/$(1)/1_synth.v
 flow_output_floorplan = $(FLOW_ROOT)/build/$(1)/2_floorplan.odb
@@ -39,11 +46,26 @@ flow_output_pdn = $(FLOW_ROOT)/build/$(1)/3_pdn.odb
 flow_output_gpl = $(FLOW_ROOT)/build/$(1)/4_gpl.odb
 flow_output_place = $(FLOW_ROOT)/build/$(1)/5_place.odb
 
+flow_output_cts = $(FLOW_ROOT)/build/$(1)/6_cts.odb
+flow_output_grt = $(FLOW_ROOT)/build/$(1)/7_grt.odb
+flow_output_route = $(FLOW_ROOT)/build/$(1)/8_route.odb
+flow_output_final = $(FLOW_ROOT)/build/$(1)/9_final.odb
+flow_output_gds = $(FLOW_ROOT)/build/$(1)/9_final.gds
+
 flow_command_synth = $(call flow_synth,$(1))
 flow_command_floorplan = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/floorplan.tcl,2_floorplan)
 flow_command_pdn = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/pdn.tcl,3_pdn)
 flow_command_gpl = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/global_place.tcl,4_gpl)
 flow_command_place = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/place.tcl,5_place)
+
+# From the clock tree on, scan enable and test mode are left free, so that
+# repair also sees the shift paths and the reset bypass.
+flow_command_cts = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/cts.tcl,6_cts) SDC_SCAN_FREE=1
+flow_command_grt = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/grt.tcl,7_grt) SDC_SCAN_FREE=1
+flow_command_route = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/route.tcl,8_route) SDC_SCAN_FREE=1
+flow_command_final = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/final.tcl,9_final) SDC_SCAN_FREE=1
+flow_command_gds = $(call flow_orfs,$(1)) do-gds > $(FLOW_ROOT)/build/$(1)/9_gds.log 2>&1 && \
+  cp $(FLOW_ROOT)/build/$(1)/results/asap7/$(1)/base/6_final.gds $(FLOW_ROOT)/build/$(1)/9_final.gds
 
 # STAGE RULES
 # A stage runs again when the hash of its inputs differs from the one stored
@@ -74,6 +96,11 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),floorplan,synth
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),pdn,floorplan)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),gpl,pdn)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),place,gpl)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),cts,place)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),grt,cts)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),route,grt)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),final,route)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),gds,final)))
 
 # FLOORPLAN CHECK
 # Runs on the latest placed database, or on CHECK_DB.
@@ -113,3 +140,27 @@ floorplan-check-selftest:
 	@grep -q "FAIL macro-orientation" $(FLOW_ROOT)/build/hazard_bank/check_floorplan_selftest.log
 	@grep -q "FAIL pin-sides" $(FLOW_ROOT)/build/hazard_bank/check_floorplan_selftest.log
 	@echo "floorplan check rejected the damaged floorplan"
+
+# The scan check must reject the damaged chains kept in tests/cases.
+.PHONY: scan-check-selftest
+scan-check-selftest:
+	@if $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk hazard_bank-check-floorplan \
+	  CHECK_TRANSFORM=$(FLOW_ROOT)/tests/cases/scan/bad_chain.tcl \
+	  > $(FLOW_ROOT)/build/hazard_bank/scan_check_selftest.log 2>&1; then \
+	  echo "scan check accepted the damaged chains"; exit 1; \
+	fi
+	@grep -q "FAIL scan-chains" $(FLOW_ROOT)/build/hazard_bank/scan_check_selftest.log
+	@echo "scan check rejected the damaged chains"
+
+# SCAN SHIFT
+# Flushes a pattern through every chain of the final netlists. The top's run
+# reads the partitions' netlists too, so its chains 0 to 9 cross them.
+scan_shift_inputs = --netlist $(FLOW_ROOT)/build/$(1)/9_final.v --chains $(FLOW_ROOT)/build/$(1)/scan_chains.rpt
+.PHONY: hazard_bank-scan-shift merger-scan-shift release_unit-scan-shift
+hazard_bank-scan-shift merger-scan-shift:
+	python3 $(FLOW_ROOT)/scripts/scan_shift.py --top $(@:-scan-shift=) $(call scan_shift_inputs,$(@:-scan-shift=)) \
+	  --work $(FLOW_ROOT)/build/$(@:-scan-shift=)/scan_shift
+release_unit-scan-shift:
+	python3 $(FLOW_ROOT)/scripts/scan_shift.py --top release_unit \
+	  $(foreach level,release_unit hazard_bank merger,$(call scan_shift_inputs,$(level))) \
+	  --work $(FLOW_ROOT)/build/release_unit/scan_shift

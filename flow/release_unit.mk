@@ -9,13 +9,16 @@ TOP_THREADS = 4
 # PARTITION ABSTRACTS
 # One session a corner, from an SDC without the clock port's driving cell,
 # because write_timing_model would count that driver into every arc.
-ABSTRACT_SOURCE_STAGE = 5_place
+# The views come from the routed database and its extracted parasitics.
 abstract_run = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/abstract.tcl,abstract_$(2)) \
   NUM_CORES=$(TOP_THREADS) CORNERS=$(2) SDC_NO_CLOCK_DRIVER=1 \
-  ABSTRACT_SOURCE=$(FLOW_ROOT)/build/$(1)/$(ABSTRACT_SOURCE_STAGE).odb
-flow_inputs_abstract = $(FLOW_ROOT)/build/$(1)/place.sha256 $(call flow_settings,$(1)) $(call flow_scripts,abstract)
-flow_output_abstract = $(FLOW_ROOT)/build/$(1)/$(1).lef $(FLOW_ROOT)/build/$(1)/$(1)_slow.lib $(FLOW_ROOT)/build/$(1)/$(1)_fast.lib
-flow_command_abstract = $(call abstract_run,$(1),slow) ABSTRACT_LEF=1 && $(call abstract_run,$(1),fast)
+  ABSTRACT_SOURCE=$(FLOW_ROOT)/build/$(1)/9_final.odb ABSTRACT_SPEF=$(FLOW_ROOT)/build/$(1)/9_final.spef \
+  $(if $(filter $(TOP),$(1)),SET_RC_TCL=$(FLOW_ROOT)/flow/$(TOP)/set_rc.tcl)
+flow_inputs_abstract = $(FLOW_ROOT)/build/$(1)/final.sha256 $(call flow_settings,$(1)) $(call flow_scripts,abstract)
+flow_output_abstract = $(FLOW_ROOT)/build/$(1)/$(1).lef $(FLOW_ROOT)/build/$(1)/$(1)_slow.lib \
+  $(FLOW_ROOT)/build/$(1)/$(1)_typical.lib $(FLOW_ROOT)/build/$(1)/$(1)_fast.lib
+flow_command_abstract = $(call abstract_run,$(1),slow) ABSTRACT_LEF=1 && $(call abstract_run,$(1),typical) && \
+  $(call abstract_run,$(1),fast)
 
 # TOP INPUTS BY STAGE
 # The partitions' own RTL is left out, since synthesis reads them as black
@@ -31,15 +34,32 @@ flow_inputs_top_floorplan = $(FLOW_ROOT)/build/$(TOP)/synth.sha256 $(call flow_s
 flow_inputs_top_pdn = $(FLOW_ROOT)/build/$(TOP)/floorplan.sha256 $(call flow_settings,$(TOP)) \
   $(call top_scripts,$(FLOW_ROOT)/flow/$(TOP)/pdn.tcl) $(FLOW_ROOT)/flow/$(TOP)/ir.tcl
 flow_inputs_top_gpl = $(FLOW_ROOT)/build/$(TOP)/pdn.sha256 $(call flow_settings,$(TOP)) \
-  $(call top_scripts,$(FLOW_ROOT)/flow/scripts/global_place.tcl)
+  $(call top_scripts,$(FLOW_ROOT)/flow/scripts/global_place.tcl) \
+  $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl $(FLOW_ROOT)/flow/scripts/scan_check.tcl
 flow_inputs_top_place = $(FLOW_ROOT)/build/$(TOP)/gpl.sha256 $(call flow_settings,$(TOP)) \
   $(call top_scripts,$(FLOW_ROOT)/flow/scripts/place.tcl)
+
+flow_inputs_top_cts = $(FLOW_ROOT)/build/$(TOP)/place.sha256 $(call flow_settings,$(TOP)) \
+  $(call top_scripts,$(FLOW_ROOT)/flow/scripts/cts.tcl)
+flow_inputs_top_grt = $(FLOW_ROOT)/build/$(TOP)/cts.sha256 $(call flow_settings,$(TOP)) \
+  $(call top_scripts,$(FLOW_ROOT)/flow/scripts/grt.tcl)
+flow_inputs_top_route = $(FLOW_ROOT)/build/$(TOP)/grt.sha256 $(call flow_settings,$(TOP)) \
+  $(call top_scripts,$(FLOW_ROOT)/flow/scripts/route.tcl)
+flow_inputs_top_final = $(FLOW_ROOT)/build/$(TOP)/route.sha256 $(call flow_settings,$(TOP)) \
+  $(call top_scripts,$(FLOW_ROOT)/flow/scripts/final.tcl)
+flow_inputs_top_gds = $(FLOW_ROOT)/build/$(TOP)/final.sha256 $(call flow_settings,$(TOP)) \
+  $(foreach partition,$(TOP_PARTITIONS),$(FLOW_ROOT)/build/$(partition)/9_final.gds)
 
 flow_output_top_synth = $(call flow_output_synth,$(TOP))
 flow_output_top_floorplan = $(call flow_output_floorplan,$(TOP))
 flow_output_top_pdn = $(call flow_output_pdn,$(TOP))
 flow_output_top_gpl = $(call flow_output_gpl,$(TOP))
 flow_output_top_place = $(call flow_output_place,$(TOP))
+flow_output_top_cts = $(call flow_output_cts,$(TOP))
+flow_output_top_grt = $(call flow_output_grt,$(TOP))
+flow_output_top_route = $(call flow_output_route,$(TOP))
+flow_output_top_final = $(call flow_output_final,$(TOP))
+flow_output_top_gds = $(call flow_output_gds,$(TOP))
 
 # The platform sets SET_RC_TCL after the design's settings, so the top's own
 # file, which adds M8 and M9, goes on the command line.
@@ -49,6 +69,12 @@ flow_command_top_floorplan = $(call top_run,$(FLOW_ROOT)/flow/scripts/floorplan.
 flow_command_top_pdn = $(call top_run,$(FLOW_ROOT)/flow/$(TOP)/pdn.tcl,3_pdn)
 flow_command_top_gpl = $(call top_run,$(FLOW_ROOT)/flow/scripts/global_place.tcl,4_gpl)
 flow_command_top_place = $(call top_run,$(FLOW_ROOT)/flow/scripts/place.tcl,5_place)
+flow_command_top_cts = $(call top_run,$(FLOW_ROOT)/flow/scripts/cts.tcl,6_cts) SDC_SCAN_FREE=1
+flow_command_top_grt = $(call top_run,$(FLOW_ROOT)/flow/scripts/grt.tcl,7_grt) SDC_SCAN_FREE=1
+flow_command_top_route = $(call top_run,$(FLOW_ROOT)/flow/scripts/route.tcl,8_route) SDC_SCAN_FREE=1
+flow_command_top_final = $(call top_run,$(FLOW_ROOT)/flow/scripts/final.tcl,9_final) SDC_SCAN_FREE=1
+flow_command_top_gds = $(call flow_orfs,$(TOP)) SET_RC_TCL=$(FLOW_ROOT)/flow/$(TOP)/set_rc.tcl do-gds > $(FLOW_ROOT)/build/$(TOP)/9_gds.log 2>&1 && \
+  cp $(FLOW_ROOT)/build/$(TOP)/results/asap7/$(TOP)/base/6_final.gds $(FLOW_ROOT)/build/$(TOP)/9_final.gds
 
 # STAGE RULES
 # As for the partitions, a stage runs again when the hash of its inputs
@@ -73,12 +99,18 @@ $(1)-$(2): $(3)
 	fi
 endef
 
-$(foreach partition,$(TOP_PARTITIONS),$(eval $(call top_stage,$(partition),abstract,$(partition)-place,abstract)))
+$(foreach partition,$(TOP_PARTITIONS),$(eval $(call top_stage,$(partition),abstract,$(partition)-final,abstract)))
+$(eval $(call top_stage,$(TOP),abstract,$(TOP)-final,abstract))
 $(eval $(call top_stage,$(TOP),synth,$(foreach partition,$(TOP_PARTITIONS),$(partition)-abstract),top_synth))
 $(eval $(call top_stage,$(TOP),floorplan,$(TOP)-synth,top_floorplan))
 $(eval $(call top_stage,$(TOP),pdn,$(TOP)-floorplan,top_pdn))
 $(eval $(call top_stage,$(TOP),gpl,$(TOP)-pdn,top_gpl))
 $(eval $(call top_stage,$(TOP),place,$(TOP)-gpl,top_place))
+$(eval $(call top_stage,$(TOP),cts,$(TOP)-place,top_cts))
+$(eval $(call top_stage,$(TOP),grt,$(TOP)-cts,top_grt))
+$(eval $(call top_stage,$(TOP),route,$(TOP)-grt,top_route))
+$(eval $(call top_stage,$(TOP),final,$(TOP)-route,top_final))
+$(eval $(call top_stage,$(TOP),gds,$(TOP)-final $(foreach partition,$(TOP_PARTITIONS),$(partition)-gds),top_gds))
 
 # PICTURE
 .PHONY: $(TOP)-image

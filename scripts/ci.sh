@@ -48,11 +48,17 @@ signoff_ok() {
 
 rm -f build/ci/*.status
 
-# FUNCTION: LOCK, DESIGN, BENCH AND MUTANTS OF EVERY LEVEL
+# a project check passes only where it fails on its bad input
+rejects() {
+  ! "$@"
+}
+
+# FUNCTION: LOCK, DESIGN, BENCH, COVERAGE AND MUTANTS OF EVERY LEVEL
 for level in hazard_bank merger release_unit; do
-  start "function-$level" signoff_ok "signoff/$level.toml" -j 5 --only lock,design,bench,mutants --out "build/ci/signoff-$level"
+  start "function-$level" signoff_ok "signoff/$level.toml" -j 5 --only lock,design,bench,coverage,mutants --out "build/ci/signoff-$level"
 done
-collect function-hazard_bank function-merger function-release_unit
+start four-state-reset python3 scripts/four_state_reset.py
+collect function-hazard_bank function-merger function-release_unit four-state-reset
 
 # FLOW OF THE BANK THROUGH PLACEMENT, AND NETLISTS OF THE OTHER LEVELS
 start flow-hazard_bank make -s hazard_bank-ci THREADS=8
@@ -62,10 +68,15 @@ collect flow-hazard_bank synth-merger synth-release_unit
 
 # FLOORPLAN CHECK ON A DAMAGED BANK, AND CONSTRAINTS BEFORE ROUTING
 start floorplan-check-rejects-bad-input make -s floorplan-check-selftest
+# after the floorplan self-test, because both read the bank's database in one run folder
+start scan-check-rejects-bad-input bash -c "sleep 1; while [ ! -f build/ci/floorplan-check-rejects-bad-input.status ]; do sleep 5; done; make -s scan-check-selftest"
+start four-state-rejects-bad-input rejects python3 scripts/four_state_reset.py --case tests/cases/four_state/release_unit_apb.sv
+start latency-rejects-bad-input rejects python3 scripts/latency.py tests/cases/latency/latency_13.log
+start latency-rejects-missing-figure rejects python3 scripts/latency.py tests/cases/latency/no_figure.log
 start early-hazard_bank signoff_ok signoff/hazard_bank.toml -j 4 --early build/hazard_bank/5_place.odb --out build/ci/early-hazard_bank
 start early-merger signoff_ok signoff/merger.toml -j 4 --early build/merger/results/asap7/merger/base/1_2_yosys.v --out build/ci/early-merger
 start early-release_unit signoff_ok signoff/release_unit.toml -D partitions=rtl -j 4 --early build/release_unit_early/1_synth.v --out build/ci/early-release_unit
-collect floorplan-check-rejects-bad-input early-hazard_bank early-merger early-release_unit
+collect floorplan-check-rejects-bad-input scan-check-rejects-bad-input four-state-rejects-bad-input latency-rejects-bad-input latency-rejects-missing-figure early-hazard_bank early-merger early-release_unit
 
 echo
 if ((failed)); then

@@ -3,8 +3,8 @@ design = "designs/hazard_bank.json"
 
 [files]
 synth = "build/hazard_bank/1_synth.v"
-odb = "build/hazard_bank/6_final.odb"
-gds = "build/hazard_bank/6_final.gds"
+odb = "build/hazard_bank/9_final.odb"
+gds = "build/hazard_bank/9_final.gds"
 
 [[timing.port]]                   # partition ports: a flop at each pin, 60% of the period outside for inputs, 65% for outputs
 name = ["in0_*", "in1_*", "in_credit", "rel_*", "cfg_*"]

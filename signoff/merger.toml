@@ -3,8 +3,8 @@ design = "designs/merger.json"
 
 [files]
 synth = "build/merger/1_synth.v"
-odb = "build/merger/6_final.odb"
-gds = "build/merger/6_final.gds"
+odb = "build/merger/9_final.odb"
+gds = "build/merger/9_final.gds"
 
 [[timing.port]]                   # partition ports: a flop at each pin, 60% of the period outside for inputs, 65% for outputs
 name = ["rel*", "out_*", "cfg_*"]

@@ -7,8 +7,8 @@ partitions = "views"                # "rtl" before the partitions have views
 
 [files]
 synth = "build/release_unit/1_synth.v"
-odb = "build/release_unit/6_final.odb"
-gds = "build/release_unit/6_final.gds"
+odb = "build/release_unit/9_final.odb"
+gds = "build/release_unit/9_final.gds"
 
 [[mode]]
 name = "func"

@@ -19,8 +19,14 @@ export PIN_SIDES = in0_* west in1_* west in_credit west rel_* east clk west rst_
   scan_* west test_mode west cfg_* west
 
 # PLACEMENT
+export SCAN_CHAINS = 0 clk 1 clk
 export PLACE_DENSITY = 0.45
 export SPARE_GATES = INVx2 16 INVx4 8 BUFx2 10 NAND2x1 16 NOR2x1 16 AND2x2 10 OR2x2 10 XOR2x1 8 \
   XNOR2x1 8 AOI21x1 10 OAI21x1 10 AOI22x1 8 OAI22x1 8 NAND3x1 6 NOR3x1 6
 export SPARE_FLOPS = 4
 export SPARE_TIE_FANOUT = 6
+
+# CLOCK TREE
+# All eight clock pins of the hazard SRAMs share one leaf, so that the hazard
+# loop sees no skew between their read and write clocks.
+export SHARED_LEAF_MACROS = fakeregfile_128x64

@@ -16,4 +16,5 @@ export PIN_SIDES = rel* west out_* east clk west rst_n west scan_* west \
   test_mode west cfg_* west
 
 # PLACEMENT
+export SCAN_CHAINS = 0 clk 1 clk
 export PLACE_DENSITY = 0.60

@@ -15,6 +15,8 @@ export ADDITIONAL_LEFS = $(foreach partition,$(PARTITIONS),$(PROJECT_ROOT)/build
 export ADDITIONAL_LIBS = $(foreach partition,$(PARTITIONS),$(PROJECT_ROOT)/build/$(partition)/$(partition)_slow.lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach partition,$(PARTITIONS),$(PROJECT_ROOT)/build/$(partition)/$(partition)_fast.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach partition,$(PARTITIONS),$(PROJECT_ROOT)/build/$(partition)/$(partition)_typical.lib)
+export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),$(PROJECT_ROOT)/build/$(partition)/9_final.gds)
 
 # FLOORPLAN
 # The die follows from the partition outlines in their abstracts: the west
@@ -40,11 +42,6 @@ export MACRO_HALO = 2.0
 export PIN_SIDES = in0_* west in1_* west out_* east clk south rst_n south scan_* south \
   test_mode south pclk north presetn north p* north
 
-# The partitions' scan outputs have no timing arcs until their chains are
-# stitched, so the top's scan_out[9:0] stay unconstrained until then.
-export UNSTITCHED_SCAN_OUTPUTS = scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
-  scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
-
 # POWER GRID
 # M6 and M7 carry straps and via stacks down to the partitions' M5 straps,
 # and M8 and M9 are the top's own grid (layer, width, pitch).
@@ -68,6 +65,7 @@ export PIN_PIECE = 10.0
 export IR_LIMIT_PCT = 2.0
 
 # PLACEMENT
+export SCAN_CHAINS = 10 clk 11 pclk
 # The partitions count into the utilization that bounds timing repair, so
 # the bound is set for the top's share of the free area.
 export PLACE_DENSITY = 0.70

@@ -1,13 +1,14 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 
-open_stage $::env(ABSTRACT_SOURCE)
-set block [ord::get_db_block]
-set name [$block getName]
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   utl::error FLW 151 "a timing view is written with one corner loaded, not $corner"
 }
-estimate_parasitics -placement
+set ::clock_tree_built 1
+open_stage $::env(ABSTRACT_SOURCE)
+set block [ord::get_db_block]
+set name [$block getName]
+read_spef $::env(ABSTRACT_SPEF)
 
 # TIMING VIEW
 # The model would otherwise carry the clock's source latency in every arc.

@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 
 open_stage $::env(BUILD_DIR)/3_pdn.odb
 set block [ord::get_db_block]
@@ -58,7 +59,7 @@ if {[info exists ::env(SPARE_GATES)]} {
     set x [expr {$left + ($index % $columns + 0.5) * $width / $columns}]
     set y [expr {$bottom + ($index / $columns + 0.5) * $height / $rows}]
     if {$index % $::env(SPARE_TIE_FANOUT) == 0} {
-      set tie_net [odb::dbNet_create $block spare_tie_$ties]
+      set tie_net [odb::dbNet_create $block spare_tie_net_$ties]
       set tie [odb::dbInst_create $block $tie_master spare_tie_$ties]
       [$tie findITerm $tie_port] connect $tie_net
       $tie setLocation [expr {round(($x - 0.6) * $units)}] [expr {round($y * $units)}]
@@ -95,6 +96,11 @@ if {[info exists untouchable]} {
     $inst setDoNotTouch 1
   }
 }
+
+# SCAN CHAINS
+# Once the spare flops exist, so that they join the chains, and before
+# repair, so that the scan nets are buffered.
+stitch_scan_chains
 
 # REPORTS
 estimate_parasitics -placement

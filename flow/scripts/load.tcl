@@ -41,6 +41,13 @@ proc read_constraints {sdc} {
   if {[llength $warnings] > 0} {
     utl::error FLW 101 "[llength $warnings] warnings while reading $sdc"
   }
+
+  # With scan left free, setup from scan enable and test mode is not timed in
+  # the flow. In mission mode both are constant, and the shift mode runs at
+  # 5 ns, so only their hold paths are repaired here.
+  if {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)} {
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+  }
 }
 
 # A level may name outputs that stay unconstrained until its partitions' scan

@@ -1,0 +1,194 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+
+open_stage $::env(BUILD_DIR)/5_place.odb
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# SRAM CLOCK PINS
+# The tree builder puts SRAMs on a macro tree of their own, clocked well ahead
+# of the flops, which costs hold buffers on every SRAM input. Their clock pins
+# leave the tree here and join a register leaf once it is built. Each SRAM
+# keeps the flops of its own clock net as candidates for that leaf.
+set detached {}
+if {[info exists ::env(SRAM_CLOCK_PINS)]} {
+  foreach inst [macro_instances] {
+    set master [[$inst getMaster] getName]
+    foreach {kind pin} $::env(SRAM_CLOCK_PINS) {
+      if {$kind ne $master} {
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      set flops {}
+      foreach sink [$net getITerms] {
+        set sink_inst [$sink getInst]
+        if {[string match SDFH* [[$sink_inst getMaster] getName]] && [[$sink getMTerm] getName] eq "CLK"} {
+          lappend flops $sink_inst
+        }
+      }
+      if {[llength $flops] == 0} {
+        utl::error FLW 161 "[$inst getName]/$pin shares its clock net with no scan flop"
+      }
+      $iterm disconnect
+      lappend detached [list $inst $pin $flops]
+    }
+  }
+}
+puts "SRAM clock pins detached: [llength $detached]"
+
+# CLOCK TREE
+# Clock wires are estimated on M5, which the tree is routed on, instead of the
+# platform's average of the lower layers.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUF_LIST) \
+  -root_buf $::env(CTS_ROOT_BUF) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets
+
+# SRAMS ON REGISTER LEAVES
+# Each SRAM gets a clock buffer of its own beside its clock pins, driven from
+# the register leaf nearest its group. Hung on a leaf directly, four SRAMs
+# loaded one leaf with 145 fF and their pins saw 460 ps of slew. The masters
+# named in SHARED_LEAF_MACROS form one group, so that their read and write
+# clocks see no skew between them. Every other SRAM is a group of its own.
+proc pin_center {inst pin} {
+  set box [[$inst findITerm $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_leaf {flops x y} {
+  set best ""
+  set best_distance inf
+  foreach flop $flops {
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $flop
+    }
+  }
+  return [[$best findITerm CLK] getNet]
+}
+
+set shared {}
+if {[info exists ::env(SHARED_LEAF_MACROS)]} {
+  set shared $::env(SHARED_LEAF_MACROS)
+}
+set groups [dict create]
+foreach entry $detached {
+  lassign $entry inst pin flops
+  if {[[$inst getMaster] getName] in $shared} {
+    dict lappend groups shared $entry
+  } else {
+    dict lappend groups [$inst getName] $entry
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set index 0
+dict for {group entries} $groups {
+  set sum_x 0
+  set sum_y 0
+  set candidates {}
+  set pins_of [dict create]
+  foreach entry $entries {
+    lassign $entry inst pin flops
+    lassign [pin_center $inst $pin] x y
+    incr sum_x $x
+    incr sum_y $y
+    set candidates [concat $candidates $flops]
+    dict lappend pins_of $inst $pin
+  }
+  set leaf [nearest_leaf [lsort -unique $candidates] [expr {$sum_x / [llength $entries]}] \
+    [expr {$sum_y / [llength $entries]}]]
+
+  # The SRAM buffers take the net that drives the leaf buffer, so that they
+  # stand one stage above the leaf as the leaf buffer does. On the leaf net
+  # itself they arrived 86 ps after the flops.
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  if {[[$leaf_driver getMaster] getName] eq [$buffer_master getName]} {
+    foreach iterm [$leaf_driver getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+        set leaf [$iterm getNet]
+      }
+    }
+  }
+  dict for {inst pins} $pins_of {
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+    set sram_net [odb::dbNet_create $block sram_clock_$index]
+    $sram_net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        $iterm connect $leaf
+      } else {
+        $iterm connect $sram_net
+      }
+    }
+    set pin_x 0
+    set pin_y 0
+    foreach pin $pins {
+      [$inst findITerm $pin] connect $sram_net
+      lassign [pin_center $inst $pin] x y
+      incr pin_x $x
+      incr pin_y $y
+    }
+    $buffer setLocation [expr {$pin_x / [llength $pins]}] [expr {$pin_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "SRAM clock group $group: [llength $entries] clock pins behind [dict size $pins_of] buffers on [$leaf getName]"
+}
+
+# PROPAGATED CLOCKS
+# The constraints are read again with the tree built, so that every clock is
+# propagated from here on.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_clock_nets
+
+# DESIGN REPAIR
+# Scan enable and test mode were constants up to placement. Free now, their
+# nets reach every flop and need their buffer trees.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+tee -quiet -file $reports/6_cts_skew.rpt {report_clock_skew -setup}
+tee -quiet -append -file $reports/6_cts_skew.rpt {report_clock_skew -hold}
+
+puts "Setup WNS before repair (slow): [format %.1f [sta::worst_slack -max -scene slow]] ps"
+puts "Hold WNS before repair (fast): [format %.1f [sta::worst_slack -min -scene fast]] ps"
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  -max_utilization $::env(PLACE_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_utilization $::env(PLACE_MAX_UTILIZATION)
+detailed_placement
+connect_supplies
+if {[catch {tee -quiet -variable messages {check_placement -verbose}}]} {
+  puts $messages
+  utl::error FLW 162 "placement after the clock tree is not legal"
+}
+check_constrained
+
+save_stage 6_cts
+
+# REPORTS
+estimate_parasitics -placement
+tee -quiet -file $reports/6_cts_setup.rpt {report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded}
+tee -quiet -file $reports/6_cts_hold.rpt {report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded}
+tee -quiet -file $reports/6_cts_electrical.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts "Setup WNS (slow): [format %.1f [sta::worst_slack -max -scene slow]] ps"
+puts "Setup TNS (slow): [format %.1f [sta::total_negative_slack -max -scene slow]] ps"
+puts "Hold WNS (slow): [format %.1f [sta::worst_slack -min -scene slow]] ps"
+puts "Hold WNS (fast): [format %.1f [sta::worst_slack -min -scene fast]] ps"
+report_design_area

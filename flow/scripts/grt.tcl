@@ -1,0 +1,50 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+
+set ::clock_tree_built 1
+open_stage $::env(BUILD_DIR)/6_cts.odb
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# GLOBAL ROUTE
+# The clock nets take the upper pair of layers, on which the tree was
+# estimated.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
+global_route -congestion_iterations 30 -congestion_report_file $reports/7_grt_congestion.rpt -verbose
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+puts "Setup WNS before repair (slow): [format %.1f [sta::worst_slack -max -scene slow]] ps"
+puts "Hold WNS before repair (fast): [format %.1f [sta::worst_slack -min -scene fast]] ps"
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  -max_utilization $::env(PLACE_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_utilization $::env(PLACE_MAX_UTILIZATION)
+detailed_placement
+
+# GLOBAL ROUTE AFTER REPAIR
+# The incremental router stopped on the bank with an edge usage of 65535
+# (GRT-0228), so the repaired design is routed again from scratch.
+global_route -congestion_iterations 30 -congestion_report_file $reports/7_grt_congestion_repair.rpt -verbose
+connect_supplies
+if {[catch {tee -quiet -variable messages {check_placement -verbose}}]} {
+  puts $messages
+  utl::error FLW 171 "placement after global-route repair is not legal"
+}
+check_constrained
+
+save_stage 7_grt
+
+# REPORTS
+estimate_parasitics -global_routing
+tee -quiet -file $reports/7_grt_setup.rpt {report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded}
+tee -quiet -file $reports/7_grt_hold.rpt {report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded}
+tee -quiet -file $reports/7_grt_electrical.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts "Setup WNS (slow): [format %.1f [sta::worst_slack -max -scene slow]] ps"
+puts "Setup TNS (slow): [format %.1f [sta::total_negative_slack -max -scene slow]] ps"
+puts "Hold WNS (slow): [format %.1f [sta::worst_slack -min -scene slow]] ps"
+puts "Hold WNS (fast): [format %.1f [sta::worst_slack -min -scene fast]] ps"
+report_design_area
