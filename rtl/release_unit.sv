@@ -54,7 +54,8 @@ module release_unit (
   logic [1:0]   accepted_records;
 
   logic         pair_full;
-  logic [1:0]   pair_valid;
+  logic [3:0]   pair_target0;
+  logic [3:0]   pair_target1;
   logic [127:0] pair_record0;
   logic [127:0] pair_record1;
   logic         pair_advance;
@@ -144,7 +145,8 @@ module release_unit (
     .head_channel1 (head_channel1),
     .head_take     (head_take),
     .pair_full     (pair_full),
-    .pair_valid    (pair_valid),
+    .pair_target0  (pair_target0),
+    .pair_target1  (pair_target1),
     .pair_record0  (pair_record0),
     .pair_record1  (pair_record1),
     .pair_advance  (pair_advance),
@@ -159,7 +161,8 @@ module release_unit (
     .reset_n       (core_reset_n),
     .scan_en       (scan_en),
     .pair_full     (pair_full),
-    .pair_valid    (pair_valid),
+    .pair_target0  (pair_target0),
+    .pair_target1  (pair_target1),
     .pair_record0  (pair_record0),
     .pair_record1  (pair_record1),
     .pair_advance  (pair_advance),

@@ -7,7 +7,8 @@ module release_unit_crossbar
   input  logic         scan_en,
 
   input  logic         pair_full,
-  input  logic [1:0]   pair_valid,
+  input  logic [3:0]   pair_target0,           // one-hot bank of each record
+  input  logic [3:0]   pair_target1,
   input  logic [127:0] pair_record0,
   input  logic [127:0] pair_record1,
   output logic         pair_advance,
@@ -23,43 +24,42 @@ module release_unit_crossbar
 
   localparam logic [3:0] FULL_CREDITS = 4'(BANK_BUFFER_DEPTH);
 
-  logic [1:0] bank0;
-  logic [1:0] bank1;
-  logic [3:0] hit0;
-  logic [3:0] hit1;
   logic [3:0] bank_ready;
   logic [3:0] credit_count [4];
+  logic [3:0] one_credit;                      // at least one credit in this cycle
+  logic [3:0] two_credits;                     // at least two credits in this cycle
   logic [3:0] bank_cleared;
   logic       bank_clock;
 
-  // DESTINATIONS
-  assign bank0 = pair_record0[INSTRUMENT_LSB+1:INSTRUMENT_LSB];
-  assign bank1 = pair_record1[INSTRUMENT_LSB+1:INSTRUMENT_LSB];
-
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic [1:0] taken;
-    logic       has_one;
-    logic       has_two;
-
-    assign hit0[bank] = pair_valid[0] & (bank0 == 2'(bank));
-    assign hit1[bank] = pair_valid[1] & (bank1 == 2'(bank));
+    logic [1:0] demand;
+    logic [3:0] count_kept;
+    logic [3:0] count_sent;
+    logic [3:0] count_next;
 
     // CREDIT CHECK
-    assign has_one = credit_count[bank] != 4'd0;
-    assign has_two = credit_count[bank] > 4'd1;
-
-    assign bank_ready[bank] = (hit0[bank] & hit1[bank]) ? has_two : ((hit0[bank] | hit1[bank]) ? has_one : 1'b1);
+    assign bank_ready[bank] = (pair_target0[bank] & pair_target1[bank]) ? two_credits[bank]
+                            : ((pair_target0[bank] | pair_target1[bank]) ? one_credit[bank] : 1'b1);
 
     // CREDIT COUNT
-    // A returned credit is added at once but is usable from the next cycle.
-    assign taken = pair_advance ? {1'b0, hit0[bank]} + {1'b0, hit1[bank]} : 2'd0;
+    // The flags are registered from the count after this cycle's sends and returns, so the
+    // advance decision starts at flops beside the crossbar and not at the counters, which the
+    // returns of the far banks pull away. A returned credit is usable from the next cycle.
+    assign demand = {1'b0, pair_target0[bank]} + {1'b0, pair_target1[bank]};
+    assign count_kept = credit_count[bank] + {3'b000, bank_credit[bank]};
+    assign count_sent = count_kept - {2'b00, demand};
+    assign count_next = pair_advance ? count_sent : count_kept;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         credit_count[bank] <= 4'd0;
+        one_credit[bank] <= 1'b0;
+        two_credits[bank] <= 1'b0;
         bank_cleared[bank] <= 1'b0;
       end else begin
-        credit_count[bank] <= credit_count[bank] - {2'b00, taken} + {3'b000, bank_credit[bank]};
+        credit_count[bank] <= count_next;
+        one_credit[bank] <= count_next != 4'd0;
+        two_credits[bank] <= count_next > 4'd1;
         if (credit_count[bank] == FULL_CREDITS) begin
           bank_cleared[bank] <= 1'b1;
         end
@@ -72,8 +72,8 @@ module release_unit_crossbar
         bank_valid0[bank] <= 1'b0;
         bank_valid1[bank] <= 1'b0;
       end else begin
-        bank_valid0[bank] <= pair_advance & hit0[bank];
-        bank_valid1[bank] <= pair_advance & hit1[bank];
+        bank_valid0[bank] <= pair_advance & pair_target0[bank];
+        bank_valid1[bank] <= pair_advance & pair_target1[bank];
       end
     end
   end

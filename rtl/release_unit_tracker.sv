@@ -15,7 +15,8 @@ module release_unit_tracker
   output logic         head_take,
 
   output logic         pair_full,
-  output logic [1:0]   pair_valid,
+  output logic [3:0]   pair_target0,           // bank of each record, one-hot, zero without a record
+  output logic [3:0]   pair_target1,
   output logic [127:0] pair_record0,
   output logic [127:0] pair_record1,
   input  logic         pair_advance,
@@ -93,6 +94,8 @@ module release_unit_tracker
   logic       update1;
   logic       gap0;
   logic       gap1;
+  logic [3:0] target0;
+  logic [3:0] target1;
   logic       pair_clock;
 
   // HANDSHAKE
@@ -283,16 +286,25 @@ module release_unit_tracker
     end
   end
 
+  // DESTINATION BANKS
+  // The bank of each record is decoded before the pair register, so the crossbar's
+  // credit check starts at flops and not behind a decoder. The valid selects the
+  // decode, so that the data of an empty slot never reaches the target.
+  assign target0 = read_valid[0] ? 4'b0001 << read_record0[INSTRUMENT_LSB+1:INSTRUMENT_LSB] : 4'b0000;
+  assign target1 = read_valid[1] ? 4'b0001 << read_record1[INSTRUMENT_LSB+1:INSTRUMENT_LSB] : 4'b0000;
+
   // PAIR CONTROL
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pair_full <= 1'b0;
-      pair_valid <= 2'b00;
+      pair_target0 <= 4'b0000;
+      pair_target1 <= 4'b0000;
       gap_pulse <= 2'b00;
     end else begin
       if (read_take) begin
         pair_full <= 1'b1;
-        pair_valid <= read_valid;
+        pair_target0 <= target0;
+        pair_target1 <= target1;
       end else if (pair_advance) begin
         pair_full <= 1'b0;
       end
