@@ -71,6 +71,7 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 60
 export SRAM_CLOCK_PINS = fakeregfile_128x64 rclk fakeregfile_128x64 wclk fakeram_256x128 clk
 export HOLD_SLACK_MARGIN = 10
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 
 # GLOBAL ROUTE
 # After repair, the bank's incremental route failed at 25% (GRT-0232), so

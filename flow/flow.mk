@@ -30,11 +30,11 @@ flow_text_synth = echo '$(call flow_rtl,$(1))'; sed '/^\# FLOORPLAN/,$$d' $(FLOW
 flow_inputs_floorplan = $(FLOW_ROOT)/build/$(1)/synth.sha256 $(call flow_settings,$(1)) \
   $(call flow_scripts,floorplan) $(FLOW_ROOT)/flow/$(1)/floorplan.tcl
 flow_inputs_pdn = $(FLOW_ROOT)/build/$(1)/floorplan.sha256 $(call flow_settings,$(1)) $(call flow_scripts,pdn)
-flow_inputs_gpl = $(FLOW_ROOT)/build/$(1)/pdn.sha256 $(call flow_settings,$(1)) $(call flow_scripts,global_place) \
-  $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl $(FLOW_ROOT)/flow/scripts/scan_check.tcl
+flow_inputs_gpl = $(FLOW_ROOT)/build/$(1)/pdn.sha256 $(call flow_settings,$(1)) $(call flow_scripts,global_place)
 flow_inputs_place = $(FLOW_ROOT)/build/$(1)/gpl.sha256 $(call flow_settings,$(1)) $(call flow_scripts,place)
 
-flow_inputs_cts = $(FLOW_ROOT)/build/$(1)/place.sha256 $(call flow_settings,$(1)) $(call flow_scripts,cts)
+flow_inputs_cts = $(FLOW_ROOT)/build/$(1)/place.sha256 $(call flow_settings,$(1)) $(call flow_scripts,cts) \
+  $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl $(FLOW_ROOT)/flow/scripts/scan_check.tcl
 flow_inputs_grt = $(FLOW_ROOT)/build/$(1)/cts.sha256 $(call flow_settings,$(1)) $(call flow_scripts,grt)
 flow_inputs_route = $(FLOW_ROOT)/build/$(1)/grt.sha256 $(call flow_settings,$(1)) $(call flow_scripts,route)
 flow_inputs_final = $(FLOW_ROOT)/build/$(1)/route.sha256 $(call flow_settings,$(1)) $(call flow_scripts,final)
@@ -103,18 +103,19 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),final,route)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),gds,final)))
 
 # FLOORPLAN CHECK
-# Runs on the latest placed database, or on CHECK_DB.
+# Runs on the database after the clock tree, or on CHECK_DB.
 define flow_check
 .PHONY: $(1)-check-floorplan
 $(1)-check-floorplan:
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DB=$$(or $$(CHECK_DB),$$(if $$(wildcard $(FLOW_ROOT)/build/$(1)/5_place.odb),$(FLOW_ROOT)/build/$(1)/5_place.odb,$(FLOW_ROOT)/build/$(1)/4_gpl.odb)) \
+	  CHECK_DB=$$(or $$(CHECK_DB),$(FLOW_ROOT)/build/$(1)/6_cts.odb) \
 	  CHECK_TRANSFORM=$$(CHECK_TRANSFORM)
 
-# Keep-outs hold only after legalization, so the check reads the placed database.
+# Keep-outs hold only after legalization, and the scan chains exist only once
+# the tree is built, so the check reads the database after the clock tree.
 .PHONY: $(1)-ci
-$(1)-ci: $(1)-place
-	$$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(1)-check-floorplan CHECK_DB=$(FLOW_ROOT)/build/$(1)/5_place.odb
+$(1)-ci: $(1)-cts
+	$$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(1)-check-floorplan CHECK_DB=$(FLOW_ROOT)/build/$(1)/6_cts.odb
 
 # The GUI renders off screen, so the picture needs no display.
 .PHONY: $(1)-image

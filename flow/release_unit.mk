@@ -34,13 +34,13 @@ flow_inputs_top_floorplan = $(FLOW_ROOT)/build/$(TOP)/synth.sha256 $(call flow_s
 flow_inputs_top_pdn = $(FLOW_ROOT)/build/$(TOP)/floorplan.sha256 $(call flow_settings,$(TOP)) \
   $(call top_scripts,$(FLOW_ROOT)/flow/$(TOP)/pdn.tcl) $(FLOW_ROOT)/flow/$(TOP)/ir.tcl
 flow_inputs_top_gpl = $(FLOW_ROOT)/build/$(TOP)/pdn.sha256 $(call flow_settings,$(TOP)) \
-  $(call top_scripts,$(FLOW_ROOT)/flow/scripts/global_place.tcl) \
-  $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl $(FLOW_ROOT)/flow/scripts/scan_check.tcl
+  $(call top_scripts,$(FLOW_ROOT)/flow/scripts/global_place.tcl)
 flow_inputs_top_place = $(FLOW_ROOT)/build/$(TOP)/gpl.sha256 $(call flow_settings,$(TOP)) \
   $(call top_scripts,$(FLOW_ROOT)/flow/scripts/place.tcl)
 
 flow_inputs_top_cts = $(FLOW_ROOT)/build/$(TOP)/place.sha256 $(call flow_settings,$(TOP)) \
-  $(call top_scripts,$(FLOW_ROOT)/flow/scripts/cts.tcl)
+  $(call top_scripts,$(FLOW_ROOT)/flow/scripts/cts.tcl) \
+  $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl $(FLOW_ROOT)/flow/scripts/scan_check.tcl
 flow_inputs_top_grt = $(FLOW_ROOT)/build/$(TOP)/cts.sha256 $(call flow_settings,$(TOP)) \
   $(call top_scripts,$(FLOW_ROOT)/flow/scripts/grt.tcl)
 flow_inputs_top_route = $(FLOW_ROOT)/build/$(TOP)/grt.sha256 $(call flow_settings,$(TOP)) \

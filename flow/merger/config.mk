@@ -18,3 +18,12 @@ export PIN_SIDES = rel* west out_* east clk west rst_n west scan_* west \
 # PLACEMENT
 export SCAN_CHAINS = 0 clk 1 clk
 export PLACE_DENSITY = 0.60
+
+# ROUTING
+# The first detailed route left 16,371 violations after its first pass, most
+# of them on M2 and M3 (eolKeepOut, shorts and spacing), where global routing
+# had seen no overflow. Global placement spreads for routability, and global
+# routing derates the lower layers more, so that its guides match what the
+# detailed router can use.
+export GPL_ROUTABILITY = 1
+export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.25 M5 0.20

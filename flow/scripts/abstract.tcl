@@ -8,7 +8,11 @@ set ::clock_tree_built 1
 open_stage $::env(ABSTRACT_SOURCE)
 set block [ord::get_db_block]
 set name [$block getName]
-read_spef $::env(ABSTRACT_SPEF)
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 # The model would otherwise carry the clock's source latency in every arc.

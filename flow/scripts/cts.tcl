@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 
 open_stage $::env(BUILD_DIR)/5_place.odb
 set block [ord::get_db_block]
@@ -146,6 +147,40 @@ dict for {group entries} $groups {
   }
   puts "SRAM clock group $group: [llength $entries] clock pins behind [dict size $pins_of] buffers on [$leaf getName]"
 }
+
+# SCAN CHAINS
+# Stitched once the tree is built, so that the flops of each leaf follow one
+# another and only the steps between leaves need hold buffers.
+stitch_scan_chains
+
+# The scan ports lost their port buffers with the placeholder nets, so each
+# gets a buffer of its own beside its pin.
+set port_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+foreach {index clock} $::env(SCAN_CHAINS) {
+  foreach name [list scan_in\[$index\] scan_out\[$index\]] {
+    set bterm [$block findBTerm $name]
+    set port_net [$bterm getNet]
+    set inner_net [odb::dbNet_create $block ${name}_buffered]
+    set buffer [odb::dbInst_create $block $port_buffer scan_port_buffer_$name]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner_net
+      }
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $inner_net
+    } else {
+      $bterm disconnect
+      $bterm connect $inner_net
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $inner_net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+connect_supplies
 
 # PROPAGATED CLOCKS
 # The constraints are read again with the tree built, so that every clock is

@@ -1,5 +1,4 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
-source $::env(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 
 open_stage $::env(BUILD_DIR)/3_pdn.odb
 set block [ord::get_db_block]
@@ -9,7 +8,11 @@ check_macros
 # GLOBAL PLACEMENT
 # Routability mode runs the global router at every step and is left to the
 # congestion map after placement.
-global_placement -density $::env(PLACE_DENSITY) -timing_driven
+if {[info exists ::env(GPL_ROUTABILITY)] && $::env(GPL_ROUTABILITY)} {
+  global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+} else {
+  global_placement -density $::env(PLACE_DENSITY) -timing_driven
+}
 
 # TIE CELLS
 foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
@@ -96,11 +99,6 @@ if {[info exists untouchable]} {
     $inst setDoNotTouch 1
   }
 }
-
-# SCAN CHAINS
-# Once the spare flops exist, so that they join the chains, and before
-# repair, so that the scan nets are buffered.
-stitch_scan_chains
 
 # REPORTS
 estimate_parasitics -placement

@@ -293,7 +293,30 @@ proc stitch_scan_chains {} {
       }
     }
 
-    set units [scan::curve_order $points $pin_x $pin_y]
+    # Once the clock tree is built, the flops of one leaf stay together and the
+    # leaves follow the curve by their centres, so that a scan path crosses
+    # between leaves only at a leaf's end. Ordered by location alone, 4,776
+    # of the merger's scan inputs missed hold and 6,500 buffers did not mend
+    # them.
+    set leaves [dict create]
+    foreach point $points {
+      lassign $point x y unit
+      dict lappend leaves [[[lindex $unit 0] findITerm CLK] getNet] $point
+    }
+    set centres {}
+    dict for {leaf members} $leaves {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $members {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $leaf]
+    }
+    set units {}
+    foreach leaf [scan::curve_order $centres $pin_x $pin_y] {
+      lappend units {*}[scan::curve_order [dict get $leaves $leaf] $pin_x $pin_y]
+    }
     set cuts [scan::balanced_cut $units [llength $indexes] [llength [dict get $domains $clock]]]
     foreach index $indexes flops $cuts {
       scan::connect_chain $index $flops
