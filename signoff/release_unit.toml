@@ -31,3 +31,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains are stitched by the flow after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_registers.acknowledge", "u_crossbar.banks_cleared"]
+reason = "levels of the register handshake and the alive flag, each through a two-flop sync_bit in the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_wdata", "u_registers.answer_data"]
+reason = "held by the sending side while its synchronized request or acknowledge is high, and loaded only behind it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-flop reset synchronizer in its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and both resets are held inactive while the chains shift"

@@ -26,4 +26,4 @@ export PLACE_DENSITY = 0.60
 # routing derates the lower layers more, so that its guides match what the
 # detailed router can use.
 export GPL_ROUTABILITY = 1
-export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.25 M5 0.20
+export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.30 M4 0.25 M5 0.20

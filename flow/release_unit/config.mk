@@ -70,3 +70,9 @@ export SCAN_CHAINS = 10 clk 11 pclk
 # the bound is set for the top's share of the free area.
 export PLACE_DENSITY = 0.70
 export PLACE_MAX_UTILIZATION = 95
+
+# CLOCK TREE
+# The partitions' pins get their own tree, and a chain ahead of the top's own
+# tree holds its flops back by the partitions' inner insertion.
+export PARTITION_TRUNK = 1
+export TRUNK_BALANCE_STEP = 20

@@ -38,17 +38,83 @@ if {[info exists ::env(SRAM_CLOCK_PINS)]} {
 }
 puts "SRAM clock pins detached: [llength $detached]"
 
+# PARTITION TRUNK
+# At the top, the partitions' clock pins get a tree of their own, and the
+# top's own sinks hang behind a root buffer that a delay chain will later
+# hold back by the partitions' inner insertion. Balanced by the tree
+# builder from the views, the top's flops arrived 540 ps after the
+# partitions' pins.
+proc new_buffer {name input_net output_net location} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)] $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set cts_nets {}
+if {[info exists ::env(PARTITION_TRUNK)] && $::env(PARTITION_TRUNK)} {
+  set port_net [[$block findBTerm clk] getNet]
+  set port_box [[$block findBTerm clk] getBBox]
+  set port_location [list [$port_box xMin] [expr {[$port_box yMax] + 2000}]]
+  set partition_net [odb::dbNet_create $block clk_partitions]
+  set core_net [odb::dbNet_create $block clk_core]
+  foreach net [list $partition_net $core_net] {
+    $net setSigType CLOCK
+  }
+  set partition_pins {}
+  foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend partition_pins $iterm
+    }
+  }
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    $iterm disconnect
+    if {$iterm in $partition_pins} {
+      $iterm connect $partition_net
+    } else {
+      $iterm connect $core_net
+    }
+  }
+  new_buffer clock_trunk_root $port_net $partition_net $port_location
+  set core_root [new_buffer clock_core_root $port_net $core_net $port_location]
+  set pclk_net [[$block findBTerm pclk] getNet]
+  set cts_nets [list clk_partitions clk_core [$pclk_net getName]]
+
+  # A net behind a clock gate gets a tree only when it is listed too. Left
+  # out, the gated crossbar and ingress registers were clocked up to 1.5 ns
+  # late.
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend cts_nets [$gated getName]
+      }
+    }
+  }
+  puts "Partition trunk: [llength $partition_pins] partition clock pins on clk_partitions, trees on [llength $cts_nets] nets"
+}
+
 # CLOCK TREE
 # Clock wires are estimated on M5, which the tree is routed on, instead of the
 # platform's average of the lower layers.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set cts_options {}
+if {[llength $cts_nets] > 0} {
+  set cts_options [list -clk_nets $cts_nets -no_insertion_delay]
+}
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUF_LIST) \
   -root_buf $::env(CTS_ROOT_BUF) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -repair_clock_nets
+  -repair_clock_nets {*}$cts_options
 
 # SRAMS ON REGISTER LEAVES
 # Each SRAM gets a clock buffer of its own beside its clock pins, driven from
@@ -189,6 +255,92 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_clock_nets
+
+# PARTITION BALANCE
+# The chain ahead of the top's own tree grows one buffer at a time until the
+# top's flops arrive with the partitions' flops: the arrival at each
+# partition's clock pin plus the inner insertion that its slow view gives.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+if {[info exists ::env(PARTITION_TRUNK)] && $::env(PARTITION_TRUNK)} {
+  set inner [dict create]
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {![regexp {/([a-z_]+)_slow\.lib$} $file -> master]} {
+      continue
+    }
+    set text [read [set channel [open $file]]]
+    close $channel
+    if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> delay]} {
+      utl::error FLW 163 "$file gives no clock tree path for clk"
+    }
+    dict set inner $master $delay
+  }
+  # The tree builder left the partition pins up to 300 ps apart, so each
+  # early pin is first held back by buffers of its own to the latest one.
+  set latest 0.0
+  foreach inst [macro_instances] {
+    set latest [expr {max($latest, [get_property [get_pins [$inst getName]/clk] arrival_max_rise])}]
+  }
+  foreach inst [macro_instances] {
+    set pin [get_pins [$inst getName]/clk]
+    set iterm [$inst findITerm clk]
+    set added 0
+    while {[get_property $pin arrival_max_rise] < $latest - $::env(TRUNK_BALANCE_STEP) / 2.0 && $added < 40} {
+      set pin_net [odb::dbNet_create $block clock_pin_delay_[$inst getName]_$added]
+      $pin_net setSigType CLOCK
+      set feed [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $pin_net
+      set box [$iterm getBBox]
+      new_buffer clock_pin_delay_[$inst getName]_$added $feed $pin_net [list [expr {[$box xMin] - 3000}] [$box yMin]]
+      incr added
+      estimate_parasitics -placement
+    }
+    puts "Partition [$inst getName]: $added delay buffers ahead of its clock pin"
+  }
+
+  set partition_sum 0.0
+  set partition_count 0
+  foreach inst [macro_instances] {
+    set master [[$inst getMaster] getName]
+    set pin [get_pins [$inst getName]/clk]
+    set arrival [expr {[get_property $pin arrival_max_rise] + [dict get $inner $master]}]
+    puts "Partition [$inst getName]: clock pin [format %.1f [get_property $pin arrival_max_rise]] ps, flops about [format %.1f $arrival] ps"
+    set partition_sum [expr {$partition_sum + $arrival}]
+    incr partition_count
+  }
+  set target [expr {$partition_sum / $partition_count}]
+  set core_pins {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set pin [get_pins [$inst getName]/CLK]
+      foreach clock [get_property $pin clocks] {
+        if {[get_name $clock] eq "clk"} {
+          lappend core_pins $pin
+        }
+      }
+    }
+  }
+  set chain 0
+  set feed [[$core_root findITerm A] getNet]
+  while {[mean_arrival $core_pins] < $target - $::env(TRUNK_BALANCE_STEP) / 2.0 && $chain < 40} {
+    set chain_net [odb::dbNet_create $block clock_core_delay_$chain]
+    $chain_net setSigType CLOCK
+    [$core_root findITerm A] disconnect
+    [$core_root findITerm A] connect $chain_net
+    new_buffer clock_core_delay_$chain $feed $chain_net [$core_root getLocation]
+    set feed $chain_net
+    incr chain
+    estimate_parasitics -placement
+  }
+  puts "Partition balance: [format %.1f [mean_arrival $core_pins]] ps at the top's flops against [format %.1f $target] ps, $chain delay buffers"
+}
 
 # DESIGN REPAIR
 # Scan enable and test mode were constants up to placement. Free now, their

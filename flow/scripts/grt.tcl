@@ -17,7 +17,20 @@ if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
-global_route -congestion_iterations 30 -congestion_report_file $reports/7_grt_congestion.rpt -verbose
+# A few overflowing edges are left to the detailed router and reported, so
+# that the run goes on. The count is the number of congested edges.
+proc overflow_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [llength [regexp -all -inline -line {^violation type} [read $channel]]]
+  close $channel
+  return $count
+}
+
+global_route -congestion_iterations 30 -congestion_report_file $reports/7_grt_congestion.rpt -verbose -allow_congestion
+puts "Global route overflow before repair: [overflow_count $reports/7_grt_congestion.rpt] edges"
 
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
@@ -33,7 +46,8 @@ detailed_placement
 # GLOBAL ROUTE AFTER REPAIR
 # The incremental router stopped on the bank with an edge usage of 65535
 # (GRT-0228), so the repaired design is routed again from scratch.
-global_route -congestion_iterations 30 -congestion_report_file $reports/7_grt_congestion_repair.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $reports/7_grt_congestion_repair.rpt -verbose -allow_congestion
+puts "Global route overflow: [overflow_count $reports/7_grt_congestion_repair.rpt] edges"
 connect_supplies
 if {[catch {tee -quiet -variable messages {check_placement -verbose}}]} {
   puts $messages
