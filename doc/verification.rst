@@ -186,7 +186,8 @@ Each run is one plusargs entry. The signoff bench appends ``+period_ns``.
        ``latency_low_load``
    * - ``+test=apb_reset +seed=8 +pclk_phase_ps=7071``
      - ``apb_reset_mid_traffic``, ``apb_reset_first_access``,
-       ``apb_reset_minimum_length``, ``both_resets_minimum_length``
+       ``apb_reset_minimum_length``, ``both_resets_minimum_length``,
+       ``apb_reset_during_stalled_command``
    * - ``+test=core_reset_sweep +seed=9 +pclk_phase_ps=8414``
      - ``core_reset_sweep_apb_handshake``
    * - ``+test=apb_reset_sweep +seed=10 +pclk_phase_ps=9265``
@@ -398,6 +399,10 @@ Resets:
        discarded answer.
    * - ``both_resets_minimum_length``
      - Both resets asserted together at their minimum lengths in mid-traffic.
+   * - ``apb_reset_during_stalled_command``
+     - ``presetn`` withdraws a request while the core waits on a bank command
+       that a stopped egress has stalled. The withdrawn access is not
+       acknowledged, and the next access returns its own data.
        The first access after ``presetn`` ends with ``pslverr``, and the DR-7
        checks hold.
    * - ``core_reset_sweep_apb_handshake``
@@ -518,8 +523,8 @@ run passes.
      - 1.42
      - latency 11 on 16 records
    * - ``apb_reset``
-     - 16,656
-     - 1.09
+     - 19,232
+     - 1.17
      -
    * - ``core_reset_sweep``
      - 28,457
@@ -538,8 +543,8 @@ run passes.
      - 1.26
      - latency 11 on 16 records
    * - all
-     - 230,041
-     - 14.2
+     - 232,617
+     - 14.0
      -
 
 Coverage
@@ -687,6 +692,8 @@ Not tested
   script.
 - After an APB reset that meets a write, the bench does not check whether
   the write took effect, because the specification leaves it to the timing.
+  Only the case of a command stalled in the core is checked
+  (``apb_reset_during_stalled_command``).
   The interrupted writes are commands on local index 1,023, which change
   nothing.
 - The order of a channel's records at the egress is free across instruments

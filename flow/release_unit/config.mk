@@ -72,7 +72,10 @@ export PLACE_DENSITY = 0.70
 export PLACE_MAX_UTILIZATION = 95
 
 # CLOCK TREE
-# The partitions' pins get their own tree, and a chain ahead of the top's own
-# tree holds its flops back by the partitions' inner insertion.
+# Each partition's clock pin gets a repeater chain of its own from the port,
+# early pins are held back to the latest, and a chain ahead of the top's own
+# tree holds its flops back by the partitions' inner insertion (in steps of
+# about TRUNK_BALANCE_STEP ps).
 export PARTITION_TRUNK = 1
 export TRUNK_BALANCE_STEP = 20
+export TRUNK_SEGMENT = 60

@@ -39,11 +39,12 @@ if {[info exists ::env(SRAM_CLOCK_PINS)]} {
 puts "SRAM clock pins detached: [llength $detached]"
 
 # PARTITION TRUNK
-# At the top, the partitions' clock pins get a tree of their own, and the
-# top's own sinks hang behind a root buffer that a delay chain will later
-# hold back by the partitions' inner insertion. Balanced by the tree
-# builder from the views, the top's flops arrived 540 ps after the
-# partitions' pins.
+# At the top, the partitions' clock pins leave the clock net before the tree
+# is built, and each gets a chain of repeaters of its own from the clock
+# port after it. Balanced by the tree builder from the views, the top's
+# flops arrived 540 ps after the partition pins. Given the pins as a net of
+# their own (-clk_nets), the builder skipped that net and left 204 gated
+# flops without a clock.
 proc new_buffer {name input_net output_net location} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)] $name]
@@ -54,67 +55,73 @@ proc new_buffer {name input_net output_net location} {
   return $buffer
 }
 
-set cts_nets {}
-if {[info exists ::env(PARTITION_TRUNK)] && $::env(PARTITION_TRUNK)} {
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set trunk [expr {[info exists ::env(PARTITION_TRUNK)] && $::env(PARTITION_TRUNK)}]
+set partition_pins {}
+if {$trunk} {
   set port_net [[$block findBTerm clk] getNet]
-  set port_box [[$block findBTerm clk] getBBox]
-  set port_location [list [$port_box xMin] [expr {[$port_box yMax] + 2000}]]
-  set partition_net [odb::dbNet_create $block clk_partitions]
-  set core_net [odb::dbNet_create $block clk_core]
-  foreach net [list $partition_net $core_net] {
-    $net setSigType CLOCK
-  }
-  set partition_pins {}
   foreach iterm [$port_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       lappend partition_pins $iterm
     }
   }
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
+  foreach iterm $partition_pins {
     $iterm disconnect
-    if {$iterm in $partition_pins} {
-      $iterm connect $partition_net
-    } else {
-      $iterm connect $core_net
-    }
   }
-  new_buffer clock_trunk_root $port_net $partition_net $port_location
-  set core_root [new_buffer clock_core_root $port_net $core_net $port_location]
-  set pclk_net [[$block findBTerm pclk] getNet]
-  set cts_nets [list clk_partitions clk_core [$pclk_net getName]]
-
-  # A net behind a clock gate gets a tree only when it is listed too. Left
-  # out, the gated crossbar and ingress registers were clocked up to 1.5 ns
-  # late.
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set gated [[$inst findITerm GCLK] getNet]
-      if {$gated ne "NULL"} {
-        lappend cts_nets [$gated getName]
-      }
-    }
-  }
-  puts "Partition trunk: [llength $partition_pins] partition clock pins on clk_partitions, trees on [llength $cts_nets] nets"
+  puts "Partition trunk: [llength $partition_pins] partition clock pins detached"
 }
 
 # CLOCK TREE
 # Clock wires are estimated on M5, which the tree is routed on, instead of the
 # platform's average of the lower layers.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-set cts_options {}
-if {[llength $cts_nets] > 0} {
-  set cts_options [list -clk_nets $cts_nets -no_insertion_delay]
-}
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUF_LIST) \
   -root_buf $::env(CTS_ROOT_BUF) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -repair_clock_nets {*}$cts_options
+  -repair_clock_nets
+
+# TRUNK REPEATERS
+# One repeater every TRUNK_SEGMENT um on the straight line from the port to
+# each partition's clock pin. The top's own tree stays on the port net
+# behind its root buffers, where a chain is added later.
+if {$trunk} {
+  set units [$block getDbUnitsPerMicron]
+  set core_roots {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend core_roots $iterm
+    }
+  }
+  set port_box [[$block findBTerm clk] getBBox]
+  set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set start_y [expr {[$port_box yMax] + 2 * $units}]
+  foreach iterm $partition_pins {
+    set name [[$iterm getInst] getName]
+    set box [$iterm getBBox]
+    set end_x [expr {[$box xMin] - 2 * $units}]
+    set end_y [$box yMin]
+    set distance [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+    set stages [expr {max(1, int(ceil(double($distance) / ($::env(TRUNK_SEGMENT) * $units))))}]
+    set feed $port_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set fraction [expr {double($stage) / $stages}]
+      set location [list [expr {round($start_x + ($end_x - $start_x) * $fraction)}] [expr {round($start_y + ($end_y - $start_y) * $fraction)}]]
+      set net [new_clock_net clock_trunk_${name}_$stage]
+      new_buffer clock_trunk_${name}_$stage $feed $net $location
+      set feed $net
+    }
+    $iterm connect $feed
+    puts "Partition trunk to $name: $stages repeaters over [format %.0f [expr {double($distance) / $units}]] um"
+  }
+}
 
 # SRAMS ON REGISTER LEAVES
 # Each SRAM gets a clock buffer of its own beside its clock pins, driven from
@@ -261,14 +268,14 @@ repair_clock_nets
 # top's flops arrive with the partitions' flops: the arrival at each
 # partition's clock pin plus the inner insertion that its slow view gives.
 proc mean_arrival {pins} {
-  set sum 0.0
+  set arrivals {}
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
-  return [expr {$sum / [llength $pins]}]
+  return [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
 }
 
-if {[info exists ::env(PARTITION_TRUNK)] && $::env(PARTITION_TRUNK)} {
+if {$trunk} {
   set inner [dict create]
   foreach file $::env(SLOW_LIB_FILES) {
     if {![regexp {/([a-z_]+)_slow\.lib$} $file -> master]} {
@@ -281,8 +288,7 @@ if {[info exists ::env(PARTITION_TRUNK)] && $::env(PARTITION_TRUNK)} {
     }
     dict set inner $master $delay
   }
-  # The tree builder left the partition pins up to 300 ps apart, so each
-  # early pin is first held back by buffers of its own to the latest one.
+  # Each early pin is first held back by buffers of its own to the latest.
   set latest 0.0
   foreach inst [macro_instances] {
     set latest [expr {max($latest, [get_property [get_pins [$inst getName]/clk] arrival_max_rise])}]
@@ -327,19 +333,21 @@ if {[info exists ::env(PARTITION_TRUNK)] && $::env(PARTITION_TRUNK)} {
       }
     }
   }
+  # Each root buffer of the top's tree gets a chain of its own beside it, so
+  # that no chain buffer drives a wire across the die.
   set chain 0
-  set feed [[$core_root findITerm A] getNet]
   while {[mean_arrival $core_pins] < $target - $::env(TRUNK_BALANCE_STEP) / 2.0 && $chain < 40} {
-    set chain_net [odb::dbNet_create $block clock_core_delay_$chain]
-    $chain_net setSigType CLOCK
-    [$core_root findITerm A] disconnect
-    [$core_root findITerm A] connect $chain_net
-    new_buffer clock_core_delay_$chain $feed $chain_net [$core_root getLocation]
-    set feed $chain_net
+    foreach iterm $core_roots index [lsearch -all $core_roots *] {
+      set feed [$iterm getNet]
+      set chain_net [new_clock_net clock_core_delay_${index}_$chain]
+      $iterm disconnect
+      $iterm connect $chain_net
+      new_buffer clock_core_delay_${index}_$chain $feed $chain_net [[$iterm getInst] getLocation]
+    }
     incr chain
     estimate_parasitics -placement
   }
-  puts "Partition balance: [format %.1f [mean_arrival $core_pins]] ps at the top's flops against [format %.1f $target] ps, $chain delay buffers"
+  puts "Partition balance: median [format %.1f [mean_arrival $core_pins]] ps at the top's flops against [format %.1f $target] ps, $chain delay buffers on each of [llength $core_roots] roots"
 }
 
 # DESIGN REPAIR

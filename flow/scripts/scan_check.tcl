@@ -78,6 +78,18 @@ proc scan::clock_root {inst} {
     }
     set net [[scan::pin_of $cell INPUT] getNet]
   }
+
+  # Where the netlist walk stops (a cell of the tree that is neither a buffer,
+  # an inverter nor a clock gate), the timer names the clock, whose name is
+  # that of its port.
+  set names {}
+  foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
+    lappend names [get_name $clock]
+  }
+  if {[llength $names] == 1 && [[ord::get_db_block] findBTerm [lindex $names 0]] ne "NULL"} {
+    puts "Scan clock of [$inst getName] taken from the timer: [lindex $names 0]"
+    return [lindex $names 0]
+  }
   return ""
 }
 
