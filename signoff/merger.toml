@@ -54,3 +54,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizer, and the reset is held inactive while the chains shift"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata"]
+reason = "a write to a merger counter clears it whatever the data, so the write data is not read; it stays on the port so that every partition has the same register port"

@@ -114,7 +114,7 @@ if {$trunk} {
     for {set stage 0} {$stage < $stages} {incr stage} {
       set fraction [expr {double($stage) / $stages}]
       set location [list [expr {round($start_x + ($end_x - $start_x) * $fraction)}] [expr {round($start_y + ($end_y - $start_y) * $fraction)}]]
-      set net [new_clock_net clock_trunk_${name}_$stage]
+      set net [new_clock_net clock_trunk_net_${name}_$stage]
       new_buffer clock_trunk_${name}_$stage $feed $net $location
       set feed $net
     }
@@ -298,7 +298,7 @@ if {$trunk} {
     set iterm [$inst findITerm clk]
     set added 0
     while {[get_property $pin arrival_max_rise] < $latest - $::env(TRUNK_BALANCE_STEP) / 2.0 && $added < 40} {
-      set pin_net [odb::dbNet_create $block clock_pin_delay_[$inst getName]_$added]
+      set pin_net [odb::dbNet_create $block clock_pin_delay_net_[$inst getName]_$added]
       $pin_net setSigType CLOCK
       set feed [$iterm getNet]
       $iterm disconnect
@@ -339,7 +339,7 @@ if {$trunk} {
   while {[mean_arrival $core_pins] < $target - $::env(TRUNK_BALANCE_STEP) / 2.0 && $chain < 40} {
     foreach iterm $core_roots index [lsearch -all $core_roots *] {
       set feed [$iterm getNet]
-      set chain_net [new_clock_net clock_core_delay_${index}_$chain]
+      set chain_net [new_clock_net clock_core_delay_net_${index}_$chain]
       $iterm disconnect
       $iterm connect $chain_net
       new_buffer clock_core_delay_${index}_$chain $feed $chain_net [[$iterm getInst] getLocation]

@@ -2,9 +2,25 @@ source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set ::clock_tree_built 1
-open_stage $::env(BUILD_DIR)/8_route.odb
+
+# A run that must be judged before its detailed route ends may name an
+# earlier stage (FINAL_SOURCE=7_grt): its GDS then has no signal wires.
+set source 8_route
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source $::env(FINAL_SOURCE)
+}
+open_stage $::env(BUILD_DIR)/$source.odb
+puts "Final stage from $source"
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
+
+# A net that shares its name with a cell reads in SPEF as a pin of that
+# cell, so such a net is renamed before the database and views are written.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
 connect_supplies
 save_stage 9_final
 
@@ -17,11 +33,22 @@ write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(BUILD_DIR)/9_final.v -remove_cells [find_physical_only_masters]
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/9_final.spef
+# Without detailed wires there is nothing to extract, so such a run writes
+# the placement estimate of each corner instead (9_final_CORNER.spef).
+if {$source eq "8_route"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(BUILD_DIR)/9_final.spef
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  estimate_parasitics -placement -spef_file $::env(BUILD_DIR)/9_final.spef
+}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BUILD_DIR)/9_final.spef
+  set spef $::env(BUILD_DIR)/9_final_$corner.spef
+  if {$source eq "8_route"} {
+    set spef $::env(BUILD_DIR)/9_final.spef
+  }
+  read_spef -corner $corner $spef
 }
 
 # TIMING
