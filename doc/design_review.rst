@@ -123,9 +123,10 @@ testbench, and the Murphi models run with ``make model``.
        enables. Each queue keeps a full flag, and SLVT goes on this loop
        first.
      - Runs 002 and 007: the loop was the worst path at -7.7 ps (002 B) and
-       -48 ps (002 G); the bank placed at -29.1 ps (007); hold at FF with
-       ideal clocks -8.2 ps. Hold on the SRAM write pins is judged after the
-       clock tree
+       -48 ps (002 G); the bank placed at -29.1 ps (007). Run 009: the SRAM
+       clock pins on their own buffers above a register leaf. Run 012: the
+       routed bank reads -56.0 ps setup and +0.7 ps hold at FF in the flow's
+       extraction, after 3,388 hold buffers; the sign-off slack is in run 012
    * - DR-11
      - medium
      - The four SRAMs of a hazard block put 12 mW into 29 by 67 um, about
@@ -224,5 +225,9 @@ part of the Release unit interface specification and of the plan.
        each corner, or trunk taps offset by each partition's extracted
        insertion delay. The arrival at every flop and SRAM is held within
        595 ps and the skew within 100 ps.
-     - Flat insertion and skew script of the clock tree stage
-     - not built yet
+     - ``scripts/clock_tree.tcl``, flat over all five netlists; the top's
+       trunk of run 013 (each partition pin on its own repeater chain, held
+       to the latest pin, the top's tree delayed to the partitions' inner
+       insertion)
+     - built, and missed: insertion 651.4 to 1,035.2 ps and skew 383.8 ps
+       at SS (run 013)

@@ -109,17 +109,20 @@ Release unit interface specification, section APB and register map.
 What the block delivers
 -----------------------
 
-``make handoff`` builds the hand-off views from the routed top database into
-``build/handoff/``:
+``make handoff`` builds every level to GDS and copies its views into
+``build/handoff/LEVEL/``, for ``release_unit``, ``hazard_bank`` and
+``merger``:
 
 ========  ============================================================
 View      Content
 ========  ============================================================
-GDS       layout of ``release_unit`` with both partitions merged in
-LEF       abstract of ``release_unit``: outline, pins and blockages
-Liberty   timing model of the ports at SS and FF, ``func`` mode
-Netlist   gate-level Verilog of the top and both partitions, with scan
-SPEF      parasitics of the top and both partitions at each corner
+GDS       layout of the level, partitions and SRAM cells merged in
+LEF       abstract of the level: outline, pins and blockages
+Liberty   timing model of the ports at SS, TT and FF, ``func`` mode,
+          each written in a session with that corner alone
+Netlist   gate-level Verilog of the level, with scan
+SPEF      parasitics of the level, from the one set of ASAP7 extraction
+          rules, which serves both corners
 SDC       constraints of the ``func`` and ``shift`` modes
 ========  ============================================================
 

@@ -28,10 +28,12 @@ inverted.
 Stitching
 ---------
 
-``flow/scripts/scan_stitch.tcl`` defines ``stitch_scan_chains``. Global
-placement calls it after the spare cells are placed, so that the spare flops
-join the chains, and before repair, so that the scan nets are buffered and
-repaired like every other net. The proc works as follows:
+``flow/scripts/scan_stitch.tcl`` defines ``stitch_scan_chains``. The
+clock-tree stage calls it once the tree is built, before timing repair, so
+that the scan nets are buffered and repaired like every other net. Stitched
+at global placement instead, 4,776 of the merger's scan inputs missed hold
+after the tree (runs table, run 010). The scan ports then get a port buffer
+each. The proc works as follows:
 
 - The clock of each SDFH flop is traced from ``CLK`` back through buffers,
   inverters and clock gates to an input port. A flop whose clock does not
@@ -45,11 +47,14 @@ repaired like every other net. The proc works as follows:
   ``u_sync_alive``. Each first stage is kept with its second stage, so its
   ``QN`` reaches only ``D`` and ``SI`` of the second stage, and no chain ends
   on a first stage.
-- The flops of one clock are ordered along a Moore curve laid over their
-  bounding box. This closed Hilbert curve keeps neighbours on the curve near
-  each other on the die, and its two ends are placed on the side of the box
-  that faces the scan ports. The order is then cut into as many chains as the
-  clock has ports, with lengths within one flop.
+- The flops of one clock are grouped by clock leaf. The leaves are ordered
+  along a Moore curve laid over their centres, and the flops of each leaf
+  along the same kind of curve over their own positions, so that a scan path
+  crosses between leaves only at a leaf's end. This closed Hilbert curve
+  keeps neighbours on the curve near each other on the die, and its two ends
+  are placed on the side of the box that faces the scan ports. The order is
+  then cut into as many chains as the clock has ports, with lengths within
+  one flop.
 - Each ``SI`` joins the previous flop's ``QN``, and the first joins
   ``scan_in``. ``scan_out`` leaves the tie cell that the RTL gave it for the
   last flop's ``QN``, and the tie cell is removed.
@@ -111,7 +116,7 @@ with no Liberty entry and no connection (taps, fill) become empty modules.
 
 ::
 
-  scripts/scan_shift.py --top hazard_bank --netlist build/hazard_bank/6_final.v \
+  scripts/scan_shift.py --top hazard_bank --netlist build/hazard_bank/9_final.v \
     --chains build/hazard_bank/scan_chains.rpt --work build/hazard_bank/scan_shift
 
 At the top, the netlists and reports of ``hazard_bank`` and ``merger`` are
@@ -144,6 +149,23 @@ The simulation of the flat top, with four banks and the merger, passed on all
 and ``repair_design`` as placement does. The check then traced both chains
 through the new port buffers, and the simulation of that netlist passed. The check failed on ``bad_chain.tcl`` at all three
 levels and the simulation failed on ``short_chain.awk``.
+
+On the final netlists of this pass (``make LEVEL-scan-shift``), the bank's
+chains stitched at global placement (run 012) and the merger's and top's
+stitched after the tree (runs 011 B and 013), every chain of every level
+shifted its pattern through:
+
+=============  ======================  ==========================  ========
+Level          Chains                  Lengths                     Shift
+=============  ======================  ==========================  ========
+hazard_bank    0, 1                    1724, 1723                  pass
+merger         0, 1                    2714, 2714                  pass
+release_unit   0 to 11, flat           partitions' chains, 2867,   pass
+                                       85
+=============  ======================  ==========================  ========
+
+The merger's and the top's final netlists come from databases before
+detailed routing, which adds no cell that a chain passes through.
 
 Two figures limit the shift:
 
