@@ -136,7 +136,7 @@ Slack  Count  Paths
 -12.6  1      ``u_registers.event_valid`` to ``u_registers.counter``
 =====  =====  =============================================================
 
-The milestone's -45 ps is missed by the register read of the pending queue
+The placement bar of -45 ps is missed by the register read of the pending queue
 state, which the 64-queue logic lengthened, and by 3 ps on the hazard loop.
 Both are for the RTL: the read data of ``cfg_rdata`` can take a register stage
 of its own, and the loop's decision reaches the write masks of all four

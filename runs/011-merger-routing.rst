@@ -40,5 +40,12 @@ global route overflow           0                1 edge
 M3 use in global routing        not read         68.2%
 setup at global route (SS)      -23.0 ps         -84.2 ps
 hold at global route (FF)       +9.9 ps          +4.4 ps
-detailed route, first pass      16,371           see run table
+detailed route, first pass      16,371           21,236
 ==============================  ===============  ===============
+
+The detailed route of run 011 B was stopped after its first pass, with
+21,236 violations (15,304 at the end of the pass's last tile), more than
+run 011 A's. The derated layers did not help the detailed router, so the
+congestion is the merger's own: its narrow core, its 5,025 hold buffers and
+its scan wires. The next pass needs a wider merger or fewer hold buffers,
+not another layer setting.

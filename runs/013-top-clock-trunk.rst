@@ -86,3 +86,19 @@ flat skew (SS / FF)         -                   383.8 / 400.9 ps
 flat setup, func (SS)       -                   -225.1 ps
 flat hold, func (FF)        -                   -158.2 ps
 ==========================  ==================  ==================
+
+Sign-off
+--------
+
+``signoff run signoff/release_unit.toml`` judged that GDS with the interim
+partition views (``build/signoff/release_unit``). The checks that read the
+netlist passed: design, bench, coverage, size, gatesim on the final
+netlist, equiv, rtl, crossings with the handshake synchronizers, the
+qualified request and answer words and both resets listed, placement,
+macros, grid and antenna. Structure found 10 unread ingress inputs
+(``in0_data[0]`` to ``[3]``, ``in1_data[0]`` and five more) that have no
+written reason yet. Routing, LVS and every check that needs extraction
+could not judge a layout without signal wires (``error run: extraction
+found no routed net``). A first attempt stopped in the gate simulation,
+because the final netlist declared the trunk's chain names twice (a net
+and a cell of the same name); the final stage now renames such nets.

@@ -40,6 +40,7 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 011 B   merger       placement       -         -            -         -         -       4,293      0eb3660
 011 B   merger       clock tree      -2.7      -            +9.8      -         -       -          0eb3660
 011 B   merger       global route    -84.2     -            +4.4      1         -       5,005      158dbd9
+011 B   merger       detailed route  -         -            -         1         21,236  -          158dbd9
 013     top          placement       -73.4     -            +5.2      -         -       2,576      98afdaf
 013     top          clock tree      -236.7    -            +10.0     -         -       -          dee70fa
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======

@@ -76,8 +76,9 @@ utilization targets:
 The `signoff` command installed on the machine is the project's sign-off and
 is needed to run the checks. Only its verdict SIGNOFF PASS counts as signed
 off. The flow needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
-platform, OpenROAD, Yosys with its built-in slang front end, Verilator, and
-Rumur for `make model`.
+platform, OpenROAD, OpenSTA (`sta`), KLayout, Yosys with its built-in slang
+front end, Verilator, Icarus Verilog (four-state and scan shift
+simulations), and Rumur for `make model`.
 
 ## Use
 
@@ -133,7 +134,9 @@ Open (each is a row in `signoff/pending` with its figure):
 - The merger's final netlist drives `out_valid` twice (the port shares a
   net with `out_keep[0]` from synthesis), so equiv, rtl and structure fail
   there.
-- Detailed routing of the merger and the top. Their GDS of this pass has no
+- Detailed routing of the merger and the top. The merger's first pass left
+  21,236 violations (run 011 B), so its outline or its hold buffering must
+  change first; the top was not routed. Their GDS of this pass has no
   signal wires, so the sign-off command could not extract them and their
   timing, routing, DRC and LVS checks are open.
 - Setup misses at every level (figures above).
