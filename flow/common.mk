@@ -67,10 +67,15 @@ export CLOCK_WIRE_LAYER = M5
 export CLOCK_MIN_LAYER = M4
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 60
+# A leaf of 18 flops over 60 um was routed on M2 and M3, 120 um long with
+# 4.6 kOhm, and its clock pins saw 170 ps of slew at TT against 60.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
+export GATE_GROUP_SIZE = 12
+export GATE_CLONE_MASTER = ICGx3_ASAP7_75t_L
 export SRAM_CLOCK_PINS = fakeregfile_128x64 rclk fakeregfile_128x64 wclk fakeram_256x128 clk
 export HOLD_SLACK_MARGIN = 10
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 
 # GLOBAL ROUTE

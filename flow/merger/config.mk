@@ -5,7 +5,9 @@ MACROS = fakeregfile_128x64
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # FLOORPLAN
-export CORE_WIDTH = 43.2
+# At 43.2 um the merger reached 60% after its clock tree, against 54%
+# (run 014), and its first detailed route did not converge (run 011 B).
+export CORE_WIDTH = 48.6
 export CORE_HEIGHT = 245.0
 export CORE_MARGIN = 1.08
 export UTILIZATION_TARGET = 54

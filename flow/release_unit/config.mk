@@ -59,7 +59,7 @@ export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export BUMP_PITCH = 50.0
 export BUMP_PAD = 16.0
 export BUMP_PAIR_OFFSET = 12.0
-export HOT_SPOTS = hazard_bank 15.44 107.48 merger 21.9 34.68 merger 21.9 391.48
+export HOT_SPOTS = hazard_bank 15.44 107.48 merger 35.3 17.9 merger 35.3 229.3
 export MACRO_POWER_MW = hazard_bank 35.0 merger 24.0
 export PIN_PIECE = 10.0
 export IR_LIMIT_PCT = 2.0
@@ -78,4 +78,9 @@ export PLACE_MAX_UTILIZATION = 95
 # about TRUNK_BALANCE_STEP ps).
 export PARTITION_TRUNK = 1
 export TRUNK_BALANCE_STEP = 20
-export TRUNK_SEGMENT = 60
+# The trunk and the top's own tree run on M6 and M7, at about 12 ohm/um
+# against 19 on M5, so the repeaters stand 120 um apart. Routed on M4 and
+# M5, the top's flops were clocked 865 to 1035 ps after the port.
+export CLOCK_WIRE_LAYER = M7
+export CLOCK_MIN_LAYER = M6
+export TRUNK_SEGMENT = 120

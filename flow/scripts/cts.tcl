@@ -38,6 +38,84 @@ if {[info exists ::env(SRAM_CLOCK_PINS)]} {
 }
 puts "SRAM clock pins detached: [llength $detached]"
 
+# CLOCK GATE CLONES
+# A gate that drives a large group becomes one sink near the root of the
+# tree, with a subtree of its own below it, so its clock arrived 300 ps ahead
+# of the flops that launch its enable (run 015, in0_valid to the ingress
+# gates at -228 ps). Each gate is cloned for every group of at most
+# GATE_GROUP_SIZE of its flops, split by location, so that each copy is a
+# sink beside its own flops. The copies take a stronger cell, since each
+# drives its group without a buffer.
+proc split_by_location {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+set gate_master [[ord::get_db] findMaster $::env(GATE_CLONE_MASTER)]
+set gates_split 0
+set gate_clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] eq $gate} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  $gate swapMaster $gate_master
+  if {[llength $sinks] <= $::env(GATE_GROUP_SIZE)} {
+    continue
+  }
+  set groups [split_by_location $sinks $::env(GATE_GROUP_SIZE)]
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    if {$index == 0} {
+      $gate setLocation {*}$location
+    } else {
+      set clone [odb::dbInst_create $block $gate_master [$gate getName]_$index]
+      set clone_net [odb::dbNet_create $block [$gated_net getName]_$index]
+      $clone_net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $clone_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      $clone setLocation {*}$location
+      $clone setPlacementStatus PLACED
+      incr gate_clones
+    }
+    incr index
+  }
+  incr gates_split
+}
+puts "Clock gates: $gates_split split into groups, $gate_clones copies added"
+
 # PARTITION TRUNK
 # At the top, the partitions' clock pins leave the clock net before the tree
 # is built, and each gets a chain of repeaters of its own from the clock
@@ -365,8 +443,7 @@ puts "Hold WNS before repair (fast): [format %.1f [sta::worst_slack -min -scene 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -max_utilization $::env(PLACE_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_utilization $::env(PLACE_MAX_UTILIZATION)
+repair_hold
 detailed_placement
 connect_supplies
 if {[catch {tee -quiet -variable messages {check_placement -verbose}}]} {

@@ -69,7 +69,26 @@ tapcell \
 
 # NETLIST CLEAN-UP
 # Synthesis buffers are taken out here, because repair after global placement
-# buffers by distance.
-remove_buffers
+# buffers by distance. A buffer between two ports stays, because removing it
+# leaves two output ports on one net and the netlist drives the signal twice.
+set removable {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore] || ![regexp {^BUFx} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port_nets 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      incr port_nets
+    }
+  }
+  if {$port_nets < 2} {
+    lappend removable [$inst getName]
+  }
+}
+if {[llength $removable] > 0} {
+  remove_buffers {*}$removable
+}
 report_design_area
 save_stage 2_floorplan

@@ -39,8 +39,7 @@ puts "Hold WNS before repair (fast): [format %.1f [sta::worst_slack -min -scene 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -max_utilization $::env(PLACE_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_utilization $::env(PLACE_MAX_UTILIZATION)
+repair_hold
 detailed_placement
 
 # GLOBAL ROUTE AFTER REPAIR

@@ -18,6 +18,17 @@ proc open_stage {odb} {
   set_dont_use $::env(PNR_DONT_USE)
 }
 
+# HOLD REPAIR
+# The platform bars the HB delay cells with the other xp cells. Hold repair
+# alone may use them, because one HB cell stands for several buffers on the
+# SRAM write pins, which need about 60 ps at FF.
+proc repair_hold {} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_utilization $::env(PLACE_MAX_UTILIZATION)
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+}
+
 proc save_stage {name} {
   write_db $::env(BUILD_DIR)/$name.odb
   puts "Stage $name took [expr {[clock seconds] - $::stage_start}] s"
@@ -44,9 +55,11 @@ proc read_constraints {sdc} {
 
   # With scan left free, setup from scan enable and test mode is not timed in
   # the flow. In mission mode both are constant, and the shift mode runs at
-  # 5 ns, so only their hold paths are repaired here.
+  # 5 ns, so only their hold paths are repaired here. The reset port goes too,
+  # because with test mode free its bypass reaches every reset pin within the
+  # mission period, a path that exists only in the shift mode.
   if {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)} {
-    set_false_path -setup -from [get_ports {scan_en test_mode}]
+    set_false_path -setup -from [get_ports {scan_en test_mode rst_n}]
   }
 }
 
