@@ -27,7 +27,6 @@ module hazard_bank_input_buffer
   logic [POINTER_WIDTH-1:0] second_pointer;
   logic [DEPTH-1:0]         entry_load;
   logic [DEPTH-1:0]         entry_clock;
-  logic [RECORD_WIDTH-1:0]  first_data;
   logic [RECORD_WIDTH-1:0]  entry [DEPTH];
   logic [POINTER_WIDTH:0]   credits_owed;
   logic [POINTER_WIDTH+1:0] credits_due;
@@ -35,15 +34,18 @@ module hazard_bank_input_buffer
 
   // ENTRY WRITE
   // The first record of a cycle goes to the write pointer, a second one to the next entry.
+  // Each entry selects in0_data only when it takes the first record and in0 has one, so the
+  // valid from the pin passes one gate before the data select of 128 flops.
   assign second_pointer = write_pointer[POINTER_WIDTH-1:0] + 1'b1;
-  assign first_data = in0_valid ? in0_data : in1_data;
 
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     logic first_here;
     logic second_here;
+    logic take_in0;
 
     assign first_here = (write_pointer[POINTER_WIDTH-1:0] == i) && (in0_valid || in1_valid);
     assign second_here = (second_pointer == i) && in0_valid && in1_valid;
+    assign take_in0 = (write_pointer[POINTER_WIDTH-1:0] == i) && in0_valid;
     assign entry_load[i] = first_here || second_here;
 
     clock_gate u_clock_gate (
@@ -56,7 +58,7 @@ module hazard_bank_input_buffer
     logic [RECORD_WIDTH-1:0] stored;
 
     always_ff @(posedge entry_clock[i]) begin
-      stored <= first_here ? first_data : in1_data;
+      stored <= take_in0 ? in0_data : in1_data;
     end
 
     assign entry[i] = stored;

@@ -81,6 +81,38 @@ hold at 53%, with one overflowing edge at the west pins (capacity 10, usage
 took 200 s instead of 71 minutes.
 
 The bank's tree stage with the same flow inserted 628 hold cells (3,388 in
-run 012) and left -60.7 ps of setup at 54%. Its worst endpoints are the input
-buffer's entries, 1,020 of 1,535 failing ones, reached from ``in0_valid``
-through the write select with 60% of the period outside.
+run 012) and left -60.7 ps of setup at 54% (TNS -38,428 ps). Its worst
+endpoints are the input buffer's entries, 1,020 of 1,535 failing ones,
+reached from ``in0_valid`` through two data selects with 60% of the period
+outside, and the copies of the entries' clock gates::
+
+    533.40  824.67 v input external delay
+     15.20 1055.82 v u_input_buffer.gen_entry[4].u_clock_gate.u_icg_7/ENA (ICGx3_ASAP7_75t_L)
+      0.52 1067.37 ^ u_input_buffer.gen_entry[4].u_clock_gate.u_icg_7/CLK (ICGx3_ASAP7_75t_L)
+    -60.67   slack (VIOLATED)
+
+Gated groups
+------------
+
+Even over a dozen flops the tree builder put a root buffer and one branch
+level below each copy, so the copy's clock pin still stood about 70 ps ahead
+of its flops. Those buffers and their dummy loads are now removed after the
+tree is built, and the tree is built without insertion delays, so that no
+delay buffers stand in for the removed levels. On the bank's placed database
+of this run (RTL of e000ba6), 879 buffers and 74 dummy loads went::
+
+    Clock gates: 12 split into groups, 229 copies added
+    Gated groups: 879 buffers and 74 dummy loads removed
+    Setup WNS (slow): -37.8 ps
+    Setup TNS (slow): -3887.5 ps
+    Hold WNS (fast): 10.1 ps
+
+The worst path is the hazard loop again (``gen_ram[0]`` read to
+``gen_ram[1]`` write). The price is skew inside the bank: the gated flops
+now arrive up to 120 ps after the ungated ones (200.5 to 322.0 ps at SS),
+against 40 ps planned.
+
+The bank's RTL takes one select off the entry write path as well: each
+entry selects ``in0_data`` only when it takes the first record and ``in0``
+has one, so ``in0_valid`` passes one gate before the select of each entry's
+128 flops, instead of a shared select and then the entry's own.

@@ -41,27 +41,28 @@ puts "SRAM clock pins detached: [llength $detached]"
 # CLOCK GATE CLONES
 # A gate that drives a large group becomes one sink near the root of the
 # tree, with a subtree of its own below it, so its clock arrived 300 ps ahead
-# of the flops that launch its enable (run 015, in0_valid to the ingress
-# gates at -228 ps). Each gate is cloned for every group of at most
-# GATE_GROUP_SIZE of its flops, split by location, so that each copy is a
-# sink beside its own flops. The copies take a stronger cell, since each
-# drives its group without a buffer.
-proc split_by_location {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+# of the flops that launch its enable (run 014, in0_valid to the ingress
+# gates at -228 ps). Each gate is copied for every group of at most
+# GATE_GROUP_SIZE of its flops within CTS_CLUSTER_DIAMETER, split by
+# location, so that each copy is a sink beside its own flops. The copies take
+# a stronger cell, since each drives its group without a buffer.
+proc split_by_location {sinks size span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && $width + $height <= $span)} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_by_location [lrange $sorted $half end] $size]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_by_location [lrange $sorted $half end] $size $span]]
 }
 
 set gate_master [[ord::get_db] findMaster $::env(GATE_CLONE_MASTER)]
+set gate_span [expr {$::env(CTS_CLUSTER_DIAMETER) * [$block getDbUnitsPerMicron]}]
 set gates_split 0
 set gate_clones 0
 foreach gate [$block getInsts] {
@@ -78,10 +79,10 @@ foreach gate [$block getInsts] {
     lappend sinks [list $iterm $x $y]
   }
   $gate swapMaster $gate_master
-  if {[llength $sinks] <= $::env(GATE_GROUP_SIZE)} {
+  set groups [split_by_location $sinks $::env(GATE_GROUP_SIZE) $gate_span]
+  if {[llength $groups] == 1} {
     continue
   }
-  set groups [split_by_location $sinks $::env(GATE_GROUP_SIZE)]
   set index 0
   foreach group $groups {
     set sum_x 0
@@ -164,7 +165,45 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -no_insertion_delay \
   -repair_clock_nets
+
+# GATED GROUPS
+# The tree builder puts a root buffer and a branch level below every gate,
+# even over a dozen flops, so a gate's clock pin stood about 70 ps ahead of
+# its flops and its enable lost that time (run 014, bank input buffer). Those
+# buffers and their dummy loads are taken out, and each gate drives its group
+# directly. The tree is built without insertion delays for the same reason,
+# so that no delay buffers stand in for the removed levels.
+proc gated_cells {net buffers_name loads_name} {
+  upvar $buffers_name buffers $loads_name loads
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      lappend loads $inst
+    } elseif {[string match clkbuf* [$inst getName]]} {
+      lappend buffers [$inst getName]
+      gated_cells [[$inst getFirstOutput] getNet] buffers loads
+    }
+  }
+}
+set gated_buffers {}
+set gated_loads {}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    gated_cells [[$gate findITerm GCLK] getNet] gated_buffers gated_loads
+  }
+}
+foreach load $gated_loads {
+  odb::dbInst_destroy $load
+}
+if {[llength $gated_buffers] > 0} {
+  remove_buffers {*}$gated_buffers
+}
+puts "Gated groups: [llength $gated_buffers] buffers and [llength $gated_loads] dummy loads removed"
 
 # TRUNK REPEATERS
 # One repeater every TRUNK_SEGMENT um on the straight line from the port to
