@@ -191,6 +191,11 @@ The bank stands upright because its hold SRAMs are 84 um tall and keep their
 pins on a vertical edge. The merger width is one SRAM with its halos
 (8.36 + 2 x 2 = 12.4 um) plus a 12.6 um column of logic.
 
+These sizes were corrected from the first synthesis and placement. The bank's
+core is 92 x 147 um (outline 94.16 x 149.16 um) and the merger's 48.6 x 245
+um (50.76 x 247.16 um), with the merger's SRAMs side by side at each end
+(run 014). The README records each level's routed utilization.
+
 Bank
 ~~~~
 
@@ -226,42 +231,45 @@ North band          32.7 to 90      88 to 135       B3, output register, release
 Merger
 ~~~~~~
 
-The four SRAMs stand against the east side of the core, unmirrored, so that
-their pins face west. Lane 0's pair is stacked at the north end and lane 1's
-at the south end, each pair 2 x 33.6 + 2 x 2 = 71.2 um tall with halos. The
-west column of 12.6 um holds the four input buffers and the arbiter over the
-whole height. The middle 245 - 2 x 71.2 = 102.6 um is free over the whole
-width for the lane control, the bypass and the egress register, and the egress
-pins sit on the east edge there.
+The merger's core is 48.6 um wide and 245 um tall. At each end one lane's
+two SRAMs stand side by side against the east side, the low half mirrored,
+so that both pin edges face a 12 um channel that opens towards the middle.
+The west column of 48.6 - 2 x 8.36 - 12 = 19.9 um holds the four input
+buffers and the arbiter over the whole height. The middle 245 - 2 x 33.6 =
+177.8 um is free over the whole width for the lane control, the bypass and
+the egress register, and the egress pins sit on the east edge there. The
+first cut was 43.2 um wide; with the clock gate copies and hold cells it
+reached 60% after its tree, so it was widened (run 014).
 
 Top
 ~~~
 
-Die coordinates in um, origin at the southwest corner.
+Die coordinates in um, origin at the southwest corner, from the partitions'
+abstracts of run 014.
 
 =====================  ================  ================  ==================================================
 Region                 x                 y                 Contents
 =====================  ================  ================  ==================================================
-South strip            0 to 142.32       0 to 10           clock entry, reset synchronizers, test control
-West strip             0 to 10           10 to 573.64      ingress registers, channel tracker, crossbar
-``u_bank0``            10 to 102.16      10 to 147.16      bank
-``u_bank1``            10 to 102.16      152.16 to 289.32  bank
-``u_bank2``            10 to 102.16      294.32 to 431.48  bank
-``u_bank3``            10 to 102.16      436.48 to 573.64  bank
-``u_merger``           112.16 to 139.32  168.24 to 415.40  merger
-South-east area        102.16 to 142.32  10 to 168.24      repeaters from bank 0 to the merger
-North-east area        102.16 to 142.32  415.40 to 583.64  APB slave, register block, repeaters from bank 3
-North strip            0 to 102.16       573.64 to 583.64  top routing
+South strip            0 to 167.92       0 to 10           clock entry, reset synchronizers, test control
+West strip             0 to 10           10 to 621.62      ingress registers, channel tracker, crossbar
+``u_bank0``            10 to 104.15      10 to 159.14      bank
+``u_bank1``            10 to 104.15      164.16 to 313.32  bank
+``u_bank2``            10 to 104.15      318.34 to 467.50  bank
+``u_bank3``            10 to 104.15      472.46 to 621.62  bank
+``u_merger``           114.16 to 164.92  192.24 to 439.40  merger
+South-east area        104.15 to 167.92  10 to 192.24      repeaters from bank 0 to the merger
+North-east area        104.15 to 167.92  439.40 to 621.62  APB slave, register block, repeaters from bank 3
+North strip            0 to 167.92       621.62 to 631.64  top routing
 =====================  ================  ================  ==================================================
 
 The outline follows from the partitions and channels:
 
-- Width: 10 (west strip) + 92.16 (bank) + 10 (channel) + 27.16 (merger) + 3
-  (egress buffers) = 142.32 um.
-- Height: 10 (south strip) + 4 x 137.16 + 3 x 5 (bank spacing) + 10 (north
-  strip) = 583.64 um.
-- The bank column spans 10 to 573.64 um, centre 291.82 um. The merger is
-  centred there, on banks 1 and 2, so it spans 291.82 +/- 123.58 um.
+- Width: 10 (west strip) + 94.16 (bank) + 10 (channel) + 50.76 (merger) + 3
+  (egress buffers) = 167.92 um.
+- Height: 10 (south strip) + 4 x 149.16 + 3 x 5 (bank spacing) + 10 (north
+  strip) = 631.64 um.
+- The bank column spans 10 to 621.62 um, centre 315.8 um. The merger is
+  centred there, on banks 1 and 2, so it spans 315.8 +/- 123.58 um.
 
 The channels are all at most 10 um wide:
 
@@ -276,13 +284,13 @@ South die edge and bank 0     10     clock entry, reset and test control
 Bank 3 and north die edge     10     top routing
 ============================  =====  ==============================================
 
-At 54% the merger cannot span the bank column, since 6,080 / 563.64 = 10.8 um
-is narrower than one SRAM with its halos (12.4 um). The east side above and
-below it is therefore top logic area, not channel. Each east area is
-142.32 - 102.16 = 40.2 um wide and 168.2 um tall, and both are reported as
-areas wider than 10 um. Bank 0's release band (die y 99 to 146) lies about
-22 um below the merger, and bank 3's (die y 526 to 573) about 110 um above it,
-so their repeaters stand in the south-east and north-east areas.
+Stretched along the 611.6 um column at 54%, the merger would be about
+6,360 / 0.54 / 611.6 = 19.3 um wide, less than one lane's SRAM pair side by
+side (28.7 um). The east side above and below it is therefore top logic
+area, not channel. Each east area is 167.92 - 104.15 = 63.8 um wide, and
+both are reported as areas wider than 10 um. Bank 0's release band lies
+below the merger and bank 3's above it, so their repeaters stand in the
+south-east and north-east areas.
 
 The top routes signals up to M7 and crosses the partitions on M6 and M7. The
 partitions route on M1 to M5.
@@ -302,10 +310,10 @@ hazard_bank   west   342   49.2          137.16       below the hazard block (63
 hazard_bank   east   130   18.7          137.16       north band (47 um)
 merger        west   603   86.8          247.16       spread in bank order from south to north
 merger        east   260   37.4          247.16       middle 102.6 um, between the SRAM pairs
-release_unit  west   260   37.4          583.64       centred at mid-height
-release_unit  east   260   37.4          583.64       beside the merger's egress pins
-release_unit  north  83    12.0          142.32       over the north-east area (40.2 um)
-release_unit  south  28    4.0           142.32       clock and reset at the west corner
+release_unit  west   260   37.4          631.64       centred at mid-height
+release_unit  east   260   37.4          631.64       beside the merger's egress pins
+release_unit  north  83    12.0          167.92       over the north-east area (63.8 um)
+release_unit  south  28    4.0           167.92       clock and reset at the west corner
 ============  =====  ====  ============  ===========  ===============================================
 
 A bank's west edge carries 259 record and credit pins and 83 for clock,
@@ -372,8 +380,8 @@ Margin                                              10
 Skew limit                                          100
 ==================================================  ======
 
-The farthest partition pin is bank 3's, about 480 um up the west strip from
-the corner. Insertion and skew are measured flat, at the flops and SRAMs, by
+The farthest partition pin is bank 3's, about 520 um from the clock port
+(run 014). Insertion and skew are measured flat, at the flops and SRAMs, by
 the project's own script, which is written with the clock tree stage.
 
 Timing budgets

@@ -74,6 +74,9 @@ export CTS_CLUSTER_DIAMETER = 20
 export GATE_GROUP_SIZE = 12
 export GATE_CLONE_MASTER = ICGx3_ASAP7_75t_L
 export SRAM_CLOCK_PINS = fakeregfile_128x64 rclk fakeregfile_128x64 wclk fakeram_256x128 clk
+# Two SRAM clock pins load a buffer with 50 fF, and a BUFx12 took 87 ps there
+# against 32 ps for a leaf buffer, which the SRAM read paths lost (run 015).
+export SRAM_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
@@ -82,3 +85,8 @@ export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 # After repair, the bank's incremental route failed at 25% (GRT-0232), so
 # routing derates the layers a little less than the placement's map does.
 export GRT_LAYER_ADJUSTMENT = 0.20
+export GRT_CONGESTION_ITERATIONS = 30
+export GRT_SETUP_REPAIR = 1
+
+# DETAILED ROUTE
+export ROUTE_ITERATIONS = 64

@@ -53,3 +53,8 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and both resets are held inactive while the chains shift"
+
+[[allow]]
+what = "unread_input"
+names = ["in0_data[0]", "in0_data[1]", "in0_data[2]", "in0_data[3]", "in1_data[0]", "in1_data[1]", "in1_data[2]", "in1_data[3]", "paddr[0]", "paddr[1]"]
+reason = "record status bits 3:0 are ignored and cleared at ingress, and APB accesses are word-aligned"

@@ -84,3 +84,14 @@ export TRUNK_BALANCE_STEP = 20
 export CLOCK_WIRE_LAYER = M7
 export CLOCK_MIN_LAYER = M6
 export TRUNK_SEGMENT = 120
+
+# GLOBAL AND DETAILED ROUTE
+# The west strip carries the ingress, tracker and crossbar and all records to
+# the banks' west pins, and its first global route was still overflowing
+# after 15 of 30 congestion passes, at about 100 s a pass. Its setup misses
+# come from wires along the 10 um strip (run 015), which gate sizing at
+# global route cannot mend, so only slew, capacitance and hold are repaired
+# there, with 10 passes, and detailed routing stops after 12 iterations.
+export GRT_CONGESTION_ITERATIONS = 10
+export GRT_SETUP_REPAIR = 0
+export ROUTE_ITERATIONS = 12

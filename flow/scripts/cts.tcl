@@ -279,7 +279,7 @@ foreach entry $detached {
   }
 }
 
-set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set index 0
 dict for {group entries} $groups {
   set sum_x 0
@@ -301,7 +301,7 @@ dict for {group entries} $groups {
   # stand one stage above the leaf as the leaf buffer does. On the leaf net
   # itself they arrived 86 ps after the flops.
   set leaf_driver [[$leaf getFirstOutput] getInst]
-  if {[[$leaf_driver getMaster] getName] eq [$buffer_master getName]} {
+  if {[[$leaf_driver getMaster] getName] eq [lindex $::env(CTS_BUF_LIST) end]} {
     foreach iterm [$leaf_driver getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
         set leaf [$iterm getNet]

@@ -29,7 +29,7 @@ proc overflow_count {report} {
   return $count
 }
 
-global_route -congestion_iterations 30 -congestion_report_file $reports/7_grt_congestion.rpt -verbose -allow_congestion
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $reports/7_grt_congestion.rpt -verbose -allow_congestion
 puts "Global route overflow before repair: [overflow_count $reports/7_grt_congestion.rpt] edges"
 
 # REPAIR ON ROUTED PARASITICS
@@ -37,15 +37,17 @@ estimate_parasitics -global_routing
 puts "Setup WNS before repair (slow): [format %.1f [sta::worst_slack -max -scene slow]] ps"
 puts "Hold WNS before repair (fast): [format %.1f [sta::worst_slack -min -scene fast]] ps"
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-  -max_utilization $::env(PLACE_MAX_UTILIZATION)
+if {$::env(GRT_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -max_utilization $::env(PLACE_MAX_UTILIZATION)
+}
 repair_hold
 detailed_placement
 
 # GLOBAL ROUTE AFTER REPAIR
 # The incremental router stopped on the bank with an edge usage of 65535
 # (GRT-0228), so the repaired design is routed again from scratch.
-global_route -congestion_iterations 30 -congestion_report_file $reports/7_grt_congestion_repair.rpt -verbose -allow_congestion
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $reports/7_grt_congestion_repair.rpt -verbose -allow_congestion
 puts "Global route overflow: [overflow_count $reports/7_grt_congestion_repair.rpt] edges"
 connect_supplies
 if {[catch {tee -quiet -variable messages {check_placement -verbose}}]} {

@@ -10,7 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
   -output_drc $reports/8_route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -verbose 1
 set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/8_route_drc.rpt]]]]
 puts "Routing violations: $violations"
