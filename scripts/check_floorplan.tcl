@@ -176,7 +176,8 @@ verdict routing-layers [expr {[llength $high] == 0 && [$block getMaxRoutingLayer
 
 # SCAN FLOPS
 # Every flop is a scan flop, except the reset synchronizer's stages, which
-# have an asynchronous set and no scan twin. Each SE reaches scan_en.
+# have an asynchronous set and no scan twin. Each SE reaches scan_en, through
+# buffers and the HB delay cells of hold repair.
 set plain {}
 set scan_flops 0
 set loose_enable {}
@@ -191,7 +192,7 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm SE] getNet]
     while {$net ne "NULL" && $net ne $scan_enable} {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
         set net NULL
         break
       }

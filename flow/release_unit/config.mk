@@ -91,7 +91,8 @@ export TRUNK_SEGMENT = 120
 # after 15 of 30 congestion passes, at about 100 s a pass. Its setup misses
 # come from wires along the 10 um strip (run 015), which gate sizing at
 # global route cannot mend, so only slew, capacitance and hold are repaired
-# there, with 10 passes, and detailed routing stops after 12 iterations.
+# there, with 10 passes, and detailed routing stops after its first
+# iteration, so that the top reaches GDS with its violations counted.
 export GRT_CONGESTION_ITERATIONS = 10
 export GRT_SETUP_REPAIR = 0
-export ROUTE_ITERATIONS = 12
+export ROUTE_ITERATIONS = 1
