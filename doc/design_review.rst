@@ -126,7 +126,9 @@ testbench, and the Murphi models run with ``make model``.
        -48 ps (002 G); the bank placed at -29.1 ps (007). Run 009: the SRAM
        clock pins on their own buffers above a register leaf. Run 012: the
        routed bank reads -56.0 ps setup and +0.7 ps hold at FF in the flow's
-       extraction, after 3,388 hold buffers; the sign-off slack is in run 012
+       extraction, after 3,388 hold buffers; the sign-off slack is in run 012.
+       Run 017: 656 hold cells with HB delay cells, the loop at -93.9 ps at
+       global route, the SRAMs launching after their leaf (not routed)
    * - DR-11
      - medium
      - The four SRAMs of a hazard block put 12 mW into 29 by 67 um, about
@@ -230,4 +232,6 @@ part of the Release unit interface specification and of the plan.
        to the latest pin, the top's tree delayed to the partitions' inner
        insertion)
      - built, and missed: insertion 651.4 to 1,035.2 ps and skew 383.8 ps
-       at SS (run 013)
+       at SS (run 013); trunk on M6 and M7 in run 015, partition pins at
+       347 to 360 ps and flops about 690 ps in the flow's estimate (not
+       routed, not measured flat)

@@ -42,9 +42,16 @@ Global route
 
 The first global route was still overflowing after 15 of 30 congestion
 passes, at about 100 s a pass. Sizing at global route cannot shorten the
-strip's wires, so the top now takes 10 passes and repairs only slew,
-capacitance and hold there (``GRT_SETUP_REPAIR = 0``), and its detailed route
-stops after 12 iterations.
+strip's wires, so the top was started again with 10 passes, repairing only
+slew, capacitance and hold there (``GRT_SETUP_REPAIR = 0``). That route did
+not end either: the router kept lifting the non-default rules of clock nets
+in the ingress and tracker (GRT-0273) and starting new rounds of passes, and
+it had run 155 of them in 2.5 hours when it was stopped at the end of the
+session. The top has no routed database from this pass::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_tracker.read_clock_38
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_ingress.g_skid\[1\].u_skid_gate.gated_clk_21
+    [INFO GRT-0101] Running extra iterations to remove overflow.
 
 Not done in this pass: a floorplan that gives the ingress and tracker a
 compact region at mid-height instead of the 10 um strip, which is where the

@@ -25,9 +25,12 @@ traffic::
 
 The second iteration had worked through a fifth of the block after 27
 minutes, so the run was stopped: at that pace the route would not end within
-a working session. The pass that was kept stops after the first iteration
-(``ROUTE_ITERATIONS = 1``), so that the merger reaches GDS with wires and its
-violations are counted by the sign-off command.
+a working session. A rerun that stops after the first iteration
+(``ROUTE_ITERATIONS = 1``, commit 12e6a89) was meant to bring the merger to
+GDS with its violations counted, but beside the bank's route it had reached
+only half of that iteration (13,152 violations) after 2 hours 10 minutes,
+and it was stopped at the end of the session. The merger has no routed
+database or GDS from this pass.
 
 ==================================  =============  ==============
 Figure                              run 011 B      run 016

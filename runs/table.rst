@@ -43,6 +43,17 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 011 B   merger       detailed route  -         -            -         1         21,236  -          158dbd9
 013     top          placement       -73.4     -            +5.2      -         -       2,576      98afdaf
 013     top          clock tree      -236.7    -            +10.0     -         -       -          dee70fa
+014 A   merger       clock tree      -27.0     -            +10.0     -         -       4,792      2d88255
+014 B   merger       clock tree      -5.2      -7.4         +9.8      -         -       5,241      2d88255
+014 C   merger       clock tree      +2.1      0            +10.0     -         -       5,233      2d88255
+014 C   merger       global route    -20.5     -148.0       +8.7      1         -       5,238      2d88255
+014 D   hazard_bank  clock tree      -37.8     -3,888       +10.1     -         -       3,375      054037a
+015     top          clock tree      -338.2    -66,920      +10.0     -         -       2,934      054037a
+015     top          global route    -         -            -         not done  -       -          09333cf
+016     merger       detailed route  -         -            -         1         16,965  -          2d88255
+017     hazard_bank  clock tree      -69.2     -17,234      +10.0     -         -       3,314      09333cf
+017     hazard_bank  global route    -103.9    -29,607      +8.2      0         -       3,351      09333cf
+017     hazard_bank  detailed route  -         -            -         0         1,511   -          09333cf
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -51,3 +62,12 @@ commit whose flow ran the stage. The RTL of runs 009 to 012 is that of
 e000ba6 for the partitions; the top of run 013 has the crossbar fix of
 98afdaf. Runs 011 B and 013 ran their late stages one by one outside make's
 stamps, with the settings committed in the commit given.
+
+Runs 014 A and B ran with parts of the flow of 2d88255 (014 A without the
+clock gate copies, 014 B at the old core width). Run 014 D is the bank's
+placed database of run 012's RTL with the flow of 054037a. Run 017's third
+iteration did not end: it was stopped at the end of the working session,
+and the count is that of its last finished iteration. Run 016's count is that of its first iteration,
+which ended; its second iteration, and a rerun stopping after one iteration
+(12e6a89), did not end. Run 015's global route was still in its
+congestion passes (155 of them) when it was stopped.
