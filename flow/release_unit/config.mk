@@ -94,5 +94,9 @@ export TRUNK_SEGMENT = 120
 # there, with 10 passes, and detailed routing stops after its first
 # iteration, so that the top reaches GDS with its violations counted.
 export GRT_CONGESTION_ITERATIONS = 10
+# The router kept lifting the clock nets' double-spacing rule one net at a
+# time and starting its passes again (GRT-0273, run 015). Without the rule on
+# any clock net the route of the same database ended in 25 minutes (run 018).
+export CLOCK_NDR = none
 export GRT_SETUP_REPAIR = 0
 export ROUTE_ITERATIONS = 1

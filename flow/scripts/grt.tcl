@@ -17,6 +17,32 @@ if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+
+# CLOCK NET RULES
+# A clock gate copy drives its dozen flops directly, so its net is a leaf, yet
+# it kept the tree's double-spacing rule. At the top about 250 such nets in
+# the 10 um west strip, held to the clock layers with that rule, kept global
+# routing in its congestion passes for hours (GRT-0273, run 015). With
+# CLOCK_NDR = branches the leaf nets lose the rule, with none every clock net.
+proc clock_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|CKINV|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+if {[info exists ::env(CLOCK_NDR)] && $::env(CLOCK_NDR) ne "all"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ($::env(CLOCK_NDR) eq "none" || [clock_leaf $net])} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "Clock net rules: $cleared nets lose the double-spacing rule"
+}
+
 # A few overflowing edges are left to the detailed router and reported, so
 # that the run goes on. The count is the number of congested edges.
 proc overflow_count {report} {
