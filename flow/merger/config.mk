@@ -33,7 +33,7 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.30 M4 0.25 M5 0.20
 # DETAILED ROUTE
 # The first iteration left 16,965 violations after 70 minutes on six
 # threads, and the second had done a fifth of the block after 27 minutes
-# (run 016). This pass stops after the first iteration, so that the merger
-# reaches GDS with its violations counted; its floorplan must change before
-# a clean route.
-export ROUTE_ITERATIONS = 1
+# (run 016), and again after 30 minutes in run 018. This pass stops after the
+# first iteration (iteration 0), so that the merger reaches GDS with its
+# violations counted; its floorplan must change before a clean route.
+export ROUTE_ITERATIONS = 0

@@ -92,11 +92,12 @@ export TRUNK_SEGMENT = 120
 # come from wires along the 10 um strip (run 015), which gate sizing at
 # global route cannot mend, so only slew, capacitance and hold are repaired
 # there, with 10 passes, and detailed routing stops after its first
-# iteration, so that the top reaches GDS with its violations counted.
+# iteration (iteration 0), so that the top reaches GDS with its violations
+# counted.
 export GRT_CONGESTION_ITERATIONS = 10
 # The router kept lifting the clock nets' double-spacing rule one net at a
 # time and starting its passes again (GRT-0273, run 015). Without the rule on
 # any clock net the route of the same database ended in 25 minutes (run 018).
 export CLOCK_NDR = none
 export GRT_SETUP_REPAIR = 0
-export ROUTE_ITERATIONS = 1
+export ROUTE_ITERATIONS = 0
