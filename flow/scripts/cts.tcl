@@ -344,14 +344,16 @@ dict for {group entries} $groups {
 stitch_scan_chains
 
 # The scan ports lost their port buffers with the placeholder nets, so each
-# gets a buffer of its own beside its pin.
+# gets a buffer of its own beside its pin. Their names carry no brackets,
+# which the SPEF would read as a bus bit (run 018).
 set port_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
 foreach {index clock} $::env(SCAN_CHAINS) {
   foreach name [list scan_in\[$index\] scan_out\[$index\]] {
     set bterm [$block findBTerm $name]
     set port_net [$bterm getNet]
-    set inner_net [odb::dbNet_create $block ${name}_buffered]
-    set buffer [odb::dbInst_create $block $port_buffer scan_port_buffer_$name]
+    set plain [string map {[ _ ] {}} $name]
+    set inner_net [odb::dbNet_create $block ${plain}_buffered]
+    set buffer [odb::dbInst_create $block $port_buffer scan_port_buffer_$plain]
     if {[$bterm getIoType] eq "INPUT"} {
       foreach iterm [$port_net getITerms] {
         $iterm disconnect

@@ -21,6 +21,17 @@ foreach net [$block getNets] {
     $net rename [$net getName]_net
   }
 }
+
+# Scan port buffers from a tree stage older than run 018 carry the port's
+# bit in brackets inside their names (scan_in[0]_buffered), which
+# sign-off reads from the SPEF as a bus bit, so their nets had no parasitics
+# and the power run stopped (run 018). They take the names the tree stage
+# now gives them.
+foreach object [concat [$block getNets] [$block getInsts]] {
+  if {[regexp {^(scan_port_buffer_)?(scan_(in|out))\[(\d+)\](_buffered)?$} [$object getName] -> prefix port direction bit suffix]} {
+    $object rename ${prefix}${port}_${bit}${suffix}
+  }
+}
 connect_supplies
 save_stage 9_final
 
@@ -39,6 +50,12 @@ if {$source eq "8_route"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(BUILD_DIR)/9_final.spef
+
+  # An estimate left by an earlier unrouted run would be read in place of
+  # this extraction by the flat timing scripts (run 018).
+  foreach corner $::env(CORNERS) {
+    file delete $::env(BUILD_DIR)/9_final_$corner.spef
+  }
 } else {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   estimate_parasitics -placement -spef_file $::env(BUILD_DIR)/9_final.spef
