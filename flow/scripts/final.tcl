@@ -28,7 +28,8 @@ foreach net [$block getNets] {
 # and the power run stopped (run 018). They take the names the tree stage
 # now gives them.
 foreach object [concat [$block getNets] [$block getInsts]] {
-  if {[regexp {^(scan_port_buffer_)?(scan_(in|out))\[(\d+)\](_buffered)?$} [$object getName] -> prefix port direction bit suffix]} {
+  if {[regexp {^(scan_port_buffer_)?(scan_(in|out))\[(\d+)\](_buffered)?$} [$object getName] -> prefix port direction bit suffix]
+      && "$prefix$suffix" ne ""} {
     $object rename ${prefix}${port}_${bit}${suffix}
   }
 }
