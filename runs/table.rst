@@ -54,6 +54,10 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 017     hazard_bank  clock tree      -69.2     -17,234      +10.0     -         -       3,314      09333cf
 017     hazard_bank  global route    -103.9    -29,607      +8.2      0         -       3,351      09333cf
 017     hazard_bank  detailed route  -         -            -         0         1,511   -          09333cf
+018     hazard_bank  detailed route  -86.7     -27,088      +0.7      0         0         3,275      33d27b5
+018     merger       detailed route  -67.7     -3,727       -28.4     1         16,965    5,161      079ecef
+018     top          global route    -522.0    -            -67.3     11,298    -         -          86e2736
+018     top          detailed route  -709.5    -392,246     -197.2    11,298    20,383    -          079ecef
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -71,3 +75,9 @@ and the count is that of its last finished iteration. Run 016's count is that of
 which ended; its second iteration, and a rerun stopping after one iteration
 (12e6a89), did not end. Run 015's global route was still in its
 congestion passes (155 of them) when it was stopped.
+
+Run 018's bank and merger rows give sign-off's figures (setup at SS, hold
+at the worst corner, cell area without macros); the merger's rest on a
+route of one iteration. The top's rows are the flow's own figures, with
+hold at FF. The bank and merger routes started from the global routes of runs 017
+and 014 C.
