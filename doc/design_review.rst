@@ -128,7 +128,9 @@ testbench, and the Murphi models run with ``make model``.
        routed bank reads -56.0 ps setup and +0.7 ps hold at FF in the flow's
        extraction, after 3,388 hold buffers; the sign-off slack is in run 012.
        Run 017: 656 hold cells with HB delay cells, the loop at -93.9 ps at
-       global route, the SRAMs launching after their leaf (not routed)
+       global route, the SRAMs launching after their leaf. Run 018: routed
+       clean, sign-off setup -86.7 ps at SS on the hazard SRAM read paths,
+       hold +4.8 ps at FF (018 B)
    * - DR-11
      - medium
      - The four SRAMs of a hazard block put 12 mW into 29 by 67 um, about
@@ -139,8 +141,8 @@ testbench, and the Murphi models run with ``make model``.
        floorplan.
      - Static IR at the first floorplan and at placement in runs 002, 003
        and "First placement of the top" (top 1.63% VDD on the assumed bumps,
-       bank 0.55%, merger 0.45%); the ``signoff`` IR check follows the
-       routed levels
+       bank 0.55%, merger 0.45%); run 018 B: the ``signoff`` IR check
+       passes the routed bank at 0.15% and the merger; the top's is open
    * - DR-12
      - low
      - With the ingress pins on the west edge in the north half, facing the
@@ -150,7 +152,7 @@ testbench, and the Murphi models run with ``make model``.
        block. The hold SRAMs face each other across one channel.
      - Run 002: with the hold SRAMs on the south edge the global route
        overflowed 1,972 times over them (002 A); lifted 5 um it had none
-       (002 B to 007)
+       (002 B to 007). Run 018: the bank routed with no violations
 
 The same check found these parts of the plan sound: the one-cycle forward for
 back-to-back records of one instrument, the 10-cycle latency count (11 since the tracker was split), the pin
@@ -233,5 +235,6 @@ part of the Release unit interface specification and of the plan.
        insertion)
      - built, and missed: insertion 651.4 to 1,035.2 ps and skew 383.8 ps
        at SS (run 013); trunk on M6 and M7 in run 015, partition pins at
-       347 to 360 ps and flops about 690 ps in the flow's estimate (not
-       routed, not measured flat)
+       347 to 360 ps and flops about 690 ps in the flow's estimate. Run
+       018, flat over the routed levels: 531.0 to 1,021.9 ps and skew
+       490.9 ps at SS, missed

@@ -118,3 +118,50 @@ so that the records enter the strip where each bank's crossbar register
 stands, and the tracker's read and compare stages kept together beside
 them. Both change the top's floorplan and placement, which take about an
 hour before the tree.
+
+Sign-off and the project's scripts
+----------------------------------
+
+Each partition was judged in full (``signoff run``, both modes, every check,
+``--record``) on the databases of this run. The bank and merger were judged
+again (run 018 B) on the parasitics, power, IR, slack, electrical and clock
+checks after the final stage renamed their scan port buffers (commits
+c7dccd1 and the fix after it). The first renaming also took the port net
+``scan_in[0]`` to ``scan_in_0``, which the flat timing script reported as
+an unread design, and was corrected before 018 B.
+
+===========  ===========================================  =================================
+Level        run 018                                      run 018 B
+===========  ===========================================  =================================
+hazard_bank  21 passed; failed power, ir, parasitics      parasitics, power, IR pass (0.15%,
+             (port buffer names); open slack, clocks,     60.2 mW); hold +4.8 ps at FF;
+             electrical                                   setup -86.7 ps
+merger       equiv, rtl, structure pass; failed drc;      parasitics, power, IR pass; hold
+             open routing, lvs, power, ir, parasitics,    passes; setup -67.7 ps
+             slack, clocks, electrical
+===========  ===========================================  =================================
+
+The project's scripts on the routed databases of this run:
+
+=====================  ====================================================  =======
+Script                 Result                                                Verdict
+=====================  ====================================================  =======
+flat timing            func setup -1,121.0 ps at SS, hold -174.4 ps at SS    FAIL
+                       and -202.8 ps at FF; shift setup +439.0 ps, hold
+                       -134.0 ps at SS and -202.8 ps at FF
+flat clock tree        clk 531.0 to 1,021.9 ps at SS, skew 490.9 ps;         FAIL
+                       313.9 to 748.4 ps at FF, skew 434.5 ps
+utilization            bank 53.9% against 52% +/- 1, merger 53.5%            FAIL
+SLVT share             8.2%, 0.2%, 10.3% a level, 6.6% overall               PASS
+scan shift             bank, merger and flat unit, every chain               PASS
+four-state reset       no control output unknown                             PASS
+latency                11 cycles                                             PASS
+=====================  ====================================================  =======
+
+The flat clock tree's latest sinks are the top's register block in the
+north-east (``u_registers.gap_count``), fed from the south-west corner, and
+its earliest are bank 0's flops. The flat setup misses come from the top's
+unfinished route between the crossbar and the banks. The first runs of the
+flat scripts read per-corner estimates that an earlier unrouted final stage
+had left beside the new extraction; the final stage now deletes them, and
+the figures above are from the rerun.

@@ -11,11 +11,11 @@ under the top `release_unit`, and 28 SRAMs.
 
 ![Placed top with its four banks and the merger](runs/release_unit_place.png)
 
-The design is **not signed off**. Every level has a clock tree, scan chains
-and a GDS from the first full pass, and the sign-off command has been run on
-each in `func` and `shift`. Only the bank finished detailed routing (run
-012). The second pass (runs 014 to 017) rebuilt the clock tree stage and
-the merger's outline; it did not reach a routed merger or top (see Status).
+The design is **not signed off**. In the third pass (run 018) every level
+reached a routed database and a GDS, and the sign-off command judged each
+in `func` and `shift`. The bank routed clean. The merger and the top stopped
+after one detailed-route iteration and keep thousands of violations (see
+Status).
 
 ![Routed bank](runs/hazard_bank_final.png)
 
@@ -24,39 +24,40 @@ the merger's outline; it did not reach a routed merger or top (see Status).
 Figures come from the runs named in the last column (records in `runs/`,
 rows in `runs/table.rst`). Timing is at SS for setup and FF for hold, with
 5% OCV. Figures that rest on the fake SRAMs' typical-only views, or on
-partition views, are estimates. The bank of run 012 and the merger ran the
-RTL of commit e000ba6, the top that of 98afdaf; the bank's RTL changed in
-054037a (run 017). The flow commit of each
-stage is given in `runs/table.rst`.
+partition views, are estimates. Run 018 ran the RTL of commit 054037a at
+every level, with the flow of commits 33d27b5 to 079ecef; its sign-off
+runs read the databases of that run, and run 018 B the same databases after
+the final stage's renaming of c7dccd1 and its fix.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, hazard_bank | no negative slack | -56.0 ps at SS after routing (sign-off and flow agree), on the hazard loop; -29.2 ps placed | 012 |
-| Setup, merger | as above | +2.1 ps after the tree, -20.5 ps at global route (core 48.6 um); not routed | 014 C |
-| Setup, release_unit | as above | -73.4 ps placed in run 013; -338.2 ps after the tree in run 015, along the west strip; not routed | 013, 015 |
-| Hold | no negative slack | bank meets at every corner in both modes after routing (sign-off); merger +4.4 ps at global route, top +10.0 ps after the tree (flow) | 012, 011 B, 013 |
-| Flat timing | no negative slack | func setup -225.1 ps at SS, hold -158.2 ps at FF | 013 |
-| Clock insertion, flat | at most 595 ps | 651.4 to 1,035.2 ps at SS, 393.4 to 794.3 ps at FF | 013 |
-| Clock skew, flat | at most 100 ps | 383.8 ps at SS, 400.9 ps at FF | 013 |
+| Setup, hazard_bank | no negative slack | -86.7 ps at SS (sign-off), on the hazard SRAMs' read paths | 018 |
+| Setup, merger | as above | -67.7 ps at SS (sign-off), on a route of one iteration | 018 |
+| Setup, release_unit | as above | -709.5 ps at SS (flow), on a route of one iteration after 11,298 congested edges | 018 |
+| Hold | no negative slack | bank +4.8 ps at FF and merger passes (sign-off); top -197.2 ps at FF (flow) | 018 B, 018 |
+| Flat timing | no negative slack | func setup -1,121.0 ps at SS, hold -174.4 ps at SS and -202.8 ps at FF; shift setup passes, hold -202.8 ps at FF | 018 |
+| Clock insertion, flat | at most 595 ps | 531.0 to 1,021.9 ps at SS, 313.9 to 748.4 ps at FF | 018 |
+| Clock skew, flat | at most 100 ps | 490.9 ps at SS, 434.5 ps at FF | 018 |
 | Throughput, workload run | at least 1.99 records a cycle | 1.998 | signoff bench, test=workload |
 | Latency of a non-suspect record | at most 12 cycles | 11 on every uncontended record (`scripts/latency.py`) | signoff bench |
-| Utilization (routed) | bank 52%, merger 54% | bank 54.8% routed (run 012), 54% at global route (run 017); merger 53% at global route | 012, 017, 014 C |
-| Scan shift | every chain | all 12 chains of the flat unit and the partitions' own chains pass | `doc/scan.rst` |
-| SLVT share | at most 32% a level and overall | 10.0% bank, 1.8% merger, 3.1% top, 7.3% overall | 012 |
-| Coverage | 90% of lines and branches | top 99.76% and 99.47%, bank 100% and 99.35%, merger 100% and 98.98% | signoff coverage |
-| Mutants, top level | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | signoff mutants |
-| Four-state reset | no control output unknown | 31 control outputs, none unknown | `scripts/four_state_reset.py` |
+| Utilization (routed) | bank 52%, merger 54% | bank 53.9%, merger 53.5% | 018 |
+| Scan shift | every chain | all chains of the bank, the merger and the flat unit pass | 018 |
+| SLVT share | at most 32% a level and overall | 8.2% bank, 0.2% merger, 10.3% top, 6.6% overall | 018 |
+| Static IR drop | 1% a partition, 2% the top | bank 0.15% (sign-off); top not judged | 018 B |
+| Coverage | 90% of lines and branches | passes on every level (sign-off coverage) | 018 |
+| Mutants, top level | 85% of 30, 70% of 20 control | passes on every level (sign-off mutants) | 018 |
+| Four-state reset | no control output unknown | 31 control outputs, none unknown | `scripts/four_state_reset.py`, 018 |
 
 ## Outlines
 
-Outlines of this pass, from which the outline is to be fixed against the
-utilization targets:
+Routed outlines of run 018, from which the outline is to be fixed against
+the utilization targets:
 
 | Level | Die (um) | Core (um) | Utilization | Stage |
 |---|---|---|---|---|
-| hazard_bank | 94.16 x 149.16 | 92.0 x 147.0 | 54.8% (target 52%) | routed, run 012 |
-| merger | 50.76 x 247.16 | 48.6 x 245.0 | 53% (target 54%) | global route, run 014 C |
-| release_unit | 167.92 x 631.64 | 165.76 x 629.48 | 69% with the partitions | clock tree, run 015 |
+| hazard_bank | 94.16 x 149.16 | 92.0 x 147.0 | 53.9% (target 52%) | routed clean |
+| merger | 50.76 x 247.16 | 48.6 x 245.0 | 53.5% (target 54%) | one route iteration |
+| release_unit | 167.92 x 631.64 | 165.76 x 629.48 | 69% with the partitions | one route iteration |
 
 ## Layout of the repository
 
@@ -100,10 +101,9 @@ route, final (extraction and views) and gds.
 
 ## Status
 
-The design is not signed off, and RTL freeze is not declared: the merger and
-the top have no routed database yet, so the runs that could call for the
-last RTL changes are not complete. The RTL last changed in commit 054037a
-(the bank's entry write select, called for by run 014).
+The design is not signed off. RTL freeze is declared at commit 054037a
+(below). From here an RTL change needs a reason from a report, a review or
+a failing test, named in its commit.
 
 Closed:
 
@@ -113,45 +113,45 @@ Closed:
   Bench, coverage (90% lines and branches) and mutants pass on every level,
   and coverage is in CI.
 - Scan chains on every level, stitched after the clock tree, leaf by leaf,
-  never mixing `clk` and `pclk`, with synchronizer stages kept in pairs. The
-  chain check runs in CI and rejects a damaged chain.
-- Clock tree stage (runs 014 and 015): hold repair may use the HB delay
-  cells, leaves hold at most 12 flops within 20 um, every large clock gate is
-  copied for each group of its flops and drives it directly, SRAM clock pins
-  sit on BUFx24 buffers one stage above a register leaf, and the top's trunk
-  runs on M6 and M7. The merger's hold cells fell from 5,052 to 1,601, and
-  its setup after the tree went from -2.7 ps to +2.1 ps at 53%.
-- The merger's core is 48.6 x 245 um (was 43.2), and its final netlist
-  keeps `out_valid` and `out_keep[0]` on nets of their own (the netlist
-  clean-up keeps a buffer between two ports). Neither has been judged by the
-  sign-off command yet.
-- GDS of every level and `signoff run` of every level in `func` and `shift`
-  from the first full pass (runs 012 and 013).
-- The project's own scripts exist and have each been seen to fail on a bad
-  input: flat timing, flat insertion and skew, utilization, Vt share,
-  latency, scan shift and four-state reset (`doc/checks.rst`,
-  `doc/scan.rst`, `doc/verification.rst`).
+  never mixing `clk` and `pclk`. Scan shift passes through every chain.
+- Every level routed and streamed to GDS (run 018). The bank's detailed
+  route ended with no violations, and sign-off passes its routing, DRC, LVS,
+  equivalence, RTL, gate-level bench, crossings and constraints; after the
+  renaming of the scan port buffers (c7dccd1) its parasitics, power and IR
+  (0.15%) pass too (run 018 B).
+- The merger's equivalence, RTL and structure checks pass (the `out_valid`
+  fault of run 011 B is gone), and so do its parasitics, power and IR on the
+  renamed database.
+- The top's global route ends (it no longer lifts clock rules one net at a
+  time, commit 86e2736).
+- The project's own scripts ran on the routed databases of run 018: flat
+  timing, flat insertion and skew, utilization, Vt share, latency, scan
+  shift and four-state reset. Each has been seen to fail on a bad input
+  (`doc/checks.rst`, `doc/scan.rst`, `doc/verification.rst`).
 
 Open (each is a row in `signoff/pending` with its figure):
 
-- Merger detailed routing: the first iteration leaves 16,965 violations
-  after 70 minutes, and the second did not end within the session (run
-  016). Its floorplan must change before a clean route.
-- Top global routing: it did not converge within the session (155
-  congestion passes, run 015). The ingress, tracker and crossbar are spread
-  along the 10 um west strip, where the top's setup misses (-338.2 ps after
-  the tree) also lie. A compact region for that logic is the next work.
-- The bank rebuilt with the new tree stage (run 017) was stopped in its
-  fourth detailed-route iteration (1,511 violations left). Its setup at
-  global route is -103.9 ps, on the hazard loop and the hazard SRAMs' read
-  paths. The bank of record is still run 012: setup -56.0 ps, slew at 47
-  pins and clock slew at 181 clock pins.
-- Setup misses at every level, flat timing, flat insertion (the partition
-  pins arrive about 355 ps after the port and a bank's tree adds about
-  330 ps) and skew over 100 ps (figures above).
-- Utilization of the bank of record over target (54.8% against 52%).
-- The merger's sign-off rows of the first pass (equiv, rtl, structure on
-  `out_valid`) stand until a routed merger is judged again.
+- Merger routing: one iteration leaves 16,965 violations, 932 shorts in
+  LVS and DRC errors, and a second iteration takes over two hours. Its
+  floorplan must change (vertical buses in a strip under 50 um wide).
+- Top routing: global route leaves 11,298 congested edges where the 260
+  ingress pins enter the 10 um west strip at mid-height; one detailed
+  iteration leaves 20,383 violations. The next floorplan spreads the
+  ingress pins along the west edge and keeps the tracker together beside
+  them.
+- Setup at every level: bank -86.7 ps on the hazard SRAM read paths,
+  merger -67.7 ps, top -709.5 ps; flat func setup -1,121 ps and hold
+  -202.8 ps at FF.
+- Flat clock insertion up to 1,021.9 ps and skew of 490.9 ps at SS,
+  against 595 ps and 100 ps. The latest sinks are the top's register block
+  in the north-east.
+- Bank utilization 53.9% against 52% +/- 1, bank slew at 44 pins and port
+  register skew at 45 port registers.
+- The top's sign-off rows (table above and `signoff/pending`).
 
-The figures in this README come from the runs named in the table, on the
-commits that `runs/table.rst` gives for each stage (flow up to 12e6a89).
+RTL freeze: the routed runs of run 018 call for no RTL change that could
+land now. The bank's hazard SRAM read paths (-86.7 ps) may call for one
+later, and it will name its report. The RTL last changed in commit 054037a.
+
+The figures in this README come from run 018 (flow up to commit c7dccd1),
+except where the table names another run.
