@@ -141,6 +141,17 @@ merger       equiv, rtl, structure pass; failed drc;      parasitics, power, IR 
              slack, clocks, electrical
 ===========  ===========================================  =================================
 
+The top's run (``signoff run``, both modes, ``--record``, patience 3) had
+not ended when the working session stopped: its DRC was still running
+after 90 minutes, so it gave no verdict and wrote no figures to
+runs/signoff.csv. Of its finished checks, lock, placement, size, design,
+crossings, equivalence, grid, macros, RTL and gate-level benches, coverage
+and mutants pass. Parasitics (396 nets open), electrical, slack, clocks,
+routing and LVS (503 shorts) miss on the unfinished route, and power and IR
+stopped on the scan port buffers' names, as at the partitions. Structure,
+corners, constraints, exceptions and SDC failed only because their old
+pending rows found nothing to fail, and those rows were removed.
+
 The project's scripts on the routed databases of this run:
 
 =====================  ====================================================  =======

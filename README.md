@@ -147,7 +147,9 @@ Open (each is a row in `signoff/pending` with its figure):
   in the north-east.
 - Bank utilization 53.9% against 52% +/- 1, bank slew at 44 pins and port
   register skew at 45 port registers.
-- The top's sign-off rows (table above and `signoff/pending`).
+- The top's sign-off run did not end within the session (its DRC was
+  still running), so it has no verdict or recorded figures; its finished
+  checks are listed in run 018.
 
 RTL freeze: the routed runs of run 018 call for no RTL change that could
 land now. The bank's hazard SRAM read paths (-86.7 ps) may call for one
