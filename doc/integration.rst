@@ -14,7 +14,7 @@ Placement and pins
 =====  ===============================================  ========================================
 Edge   Ports                                            Position
 =====  ===============================================  ========================================
-West   ``in0_*``, ``in1_*``                             centred at mid-height, facing the parser
+West   ``in0_*``, ``in1_*``                             along banks 1 and 2, facing the parser
 East   ``out_*``                                        beside the merger, near mid-height
 North  ``pclk``, ``presetn``, ``paddr`` to ``pslverr``  over the east 40 um of the edge
 South  ``clk``, ``rst_n``, then ``scan_en``,            ``clk`` and ``rst_n`` at the west corner

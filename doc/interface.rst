@@ -542,18 +542,22 @@ to east on the north edge. A bus is placed from bit 0 upward.
 =============  =====  ==================================================================
 Level          Edge   Order
 =============  =====  ==================================================================
-release_unit   west   in0_valid, in0_data, in0_ready, in1_valid, in1_data, in1_ready,
-                      at mid-height
+release_unit   west   in0_valid, in1_valid, then in0_data and in1_data alternating
+                      bit by bit (in0_data[0], in1_data[0], in0_data[1] and so on),
+                      then in0_ready, in1_ready, evenly spread along the west edges
+                      of banks 1 and 2
 release_unit   south  clk and rst_n near the west corner, then scan_en, test_mode,
                       scan_in, scan_out
 release_unit   north  pclk, presetn, paddr, psel, penable, pwrite, pwdata, prdata,
                       pready, pslverr
-release_unit   east   out_valid, out_keep, out_data, out_ready, beside the merger
+release_unit   east   out_valid, out_keep, out_data, out_ready, each facing the
+                      merger's pin of the same name
 hazard_bank    west   in0_valid, in0_data, in1_valid, in1_data, in_credit (south part),
                       then clk, rst_n, scan_en, test_mode, scan_in, scan_out, cfg_req,
                       cfg_write, cfg_addr, cfg_wdata, cfg_ack, cfg_rdata
 hazard_bank    east   rel_valid, rel_data, rel_credit (north band)
 merger         west   rel0_*, rel1_*, rel2_*, rel3_* (each valid, data, credit), then
                       clk, rst_n, scan_en, test_mode, scan_in, scan_out and cfg_*
-merger         east   out_valid, out_keep, out_data, out_ready
+merger         east   out_valid, out_keep, out_data, out_ready, on every eighth
+                      track, centred on the strip
 =============  =====  ==================================================================

@@ -192,8 +192,9 @@ pins on a vertical edge. The merger width is one SRAM with its halos
 (8.36 + 2 x 2 = 12.4 um) plus a 12.6 um column of logic.
 
 These sizes were corrected from the first synthesis and placement. The bank's
-core is 92 x 147 um (outline 94.16 x 149.16 um) and the merger's 48.6 x 245
-um (50.76 x 247.16 um), with the merger's SRAMs side by side at each end
+core is 92 x 152 um (outline 94.16 x 154.16 um), grown from 147 um after the
+routed bank of run 018 reached 53.9%, and the merger's 48.6 x 245 um
+(50.76 x 247.16 um), with the merger's SRAMs side by side at each end
 (run 014). The README records each level's routed utilization.
 
 Bank
@@ -300,7 +301,9 @@ Pins
 
 Pins sit on every third track, 0.144 um apart, of M4 on the west and east
 edges and of M5 on the north and south edges (both layers have a 0.048 um
-pitch). The order along each edge is given in the Release unit interface
+pitch). The record buses at the merger's east edge and the top's west and
+east edges are spread wider, because packed at that pitch the top's global
+route overflowed where they enter (run 018). The order along each edge is given in the Release unit interface
 specification, section Pin order.
 
 ============  =====  ====  ============  ===========  ===============================================
@@ -309,9 +312,9 @@ Level         Edge   Pins  Span (um)     Edge (um)    Position
 hazard_bank   west   342   49.2          137.16       below the hazard block (63.8 um free)
 hazard_bank   east   130   18.7          137.16       north band (47 um)
 merger        west   603   86.8          247.16       spread in bank order from south to north
-merger        east   260   37.4          247.16       middle 102.6 um, between the SRAM pairs
-release_unit  west   260   37.4          631.64       centred at mid-height
-release_unit  east   260   37.4          631.64       beside the merger's egress pins
+merger        east   260   99.8          247.16       every eighth track, between the SRAM pairs
+release_unit  west   260   312           about 647    every 25th track, along banks 1 and 2
+release_unit  east   260   99.8          about 647    each facing the merger's pin
 release_unit  north  83    12.0          167.92       over the north-east area (63.8 um)
 release_unit  south  28    4.0           167.92       clock and reset at the west corner
 ============  =====  ====  ============  ===========  ===============================================

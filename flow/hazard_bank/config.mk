@@ -5,8 +5,10 @@ MACROS = fakeregfile_128x64 fakeram_256x128
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # FLOORPLAN
+# At 147 um the routed bank was at 53.9% against 52% +/- 1 (run 018), so
+# the core grows by the same ratio.
 export CORE_WIDTH = 92.0
-export CORE_HEIGHT = 147.0
+export CORE_HEIGHT = 152.0
 export CORE_MARGIN = 1.08
 export UTILIZATION_TARGET = 52
 export FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/hazard_bank/floorplan.tcl

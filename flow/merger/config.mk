@@ -16,6 +16,7 @@ export MACRO_HALO = 2.0
 export MACRO_CHANNEL = 12.0
 export PIN_SIDES = rel* west out_* east clk west rst_n west scan_* west \
   test_mode west cfg_* west
+export EGRESS_PIN_STEP = 8
 
 # PLACEMENT
 export SCAN_CHAINS = 0 clk 1 clk

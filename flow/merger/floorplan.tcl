@@ -49,8 +49,17 @@ set control [concat clk rst_n scan_en test_mode [port_names scan_in*] [port_name
   cfg_req cfg_write [port_names cfg_addr*] [port_names cfg_wdata*] cfg_ack [port_names cfg_rdata*]]
 place_pin_row $control west [centred_start [llength $control] [expr {$core_bottom + $height / 2}]] 3
 
+# At every third track the 258 egress pins took 37 um, and the top's egress
+# buffers between them and the die edge overflowed global routing there
+# (run 018). They now take every EGRESS_PIN_STEP-th track, and the top lines
+# its own egress pins up with them.
 set egress [concat out_valid [port_names out_keep*] [port_names out_data*] out_ready]
-set position [place_pin_row $egress east [centred_start [llength $egress] [expr {$core_bottom + $height / 2}]] 3]
+set step $::env(EGRESS_PIN_STEP)
+set start [expr {$core_bottom + $height / 2 - [llength $egress] * $step * $pin_pitch / 2}]
+if {$start < $south_top + $halo} {
+  utl::error FLW 123 "egress pins reach the south buffer SRAMs"
+}
+set position [place_pin_row $egress east $start $step]
 if {$position > $north_bottom - $halo} {
-  utl::error FLW 122 "egress pins reach the buffer SRAMs"
+  utl::error FLW 122 "egress pins reach the north buffer SRAMs"
 }

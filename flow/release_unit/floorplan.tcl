@@ -69,19 +69,43 @@ foreach lower [lrange $banks 0 2] upper [lrange $banks 1 3] {
 }
 
 # PINS
-# Pins sit on every third track, in the order of the specification. Ingress
-# enters the west edge at mid-height, egress leaves the east edge beside
-# the merger's own egress pins, APB comes down over the north-east area and
-# the clock and reset enter near the south-west corner.
+# Pins follow the order of the specification. APB comes down over the
+# north-east area and the clock and reset enter near the south-west corner,
+# on every third track.
 proc centred_start {count centre} {
   global pin_pitch
   return [expr {$centre - $count * 3 * $pin_pitch / 2}]
 }
-set ingress [concat in0_valid [port_names in0_data*] in0_ready in1_valid [port_names in1_data*] in1_ready]
-place_pin_row $ingress west [centred_start [llength $ingress] [expr {$die_top / 2}]] 3
 
+# Packed on every third track at mid-height, the 260 ingress pins took 37 um
+# of the 10 um west strip, and global routing overflowed 11,298 edges there
+# (run 018). They are now spread along the west edges of banks 1 and 2, from
+# where the crossbar's records reach the farthest bank pins. The two streams
+# alternate bit by bit, so that both channel fields, which the tracker
+# compares with each other, enter next to each other.
+set ingress [list in0_valid in1_valid]
+foreach bit0 [port_names in0_data*] bit1 [port_names in1_data*] {
+  lappend ingress $bit0 $bit1
+}
+lappend ingress in0_ready in1_ready
+set ingress_bottom [lindex [outline [lindex $banks 1]] 1]
+set ingress_top [lindex [outline [lindex $banks 2]] 3]
+set step [expr {int(($ingress_top - $ingress_bottom) / ([llength $ingress] * $pin_pitch))}]
+place_pin_row $ingress west [expr {$column_centre - [llength $ingress] * $step * $pin_pitch / 2}] $step
+
+# Each egress pin faces the merger's own pin of the same name, so the egress
+# buffer between them needs no jog.
+set merger_y [expr {double([lindex [$merger getLocation] 1]) / $units}]
 set egress [concat out_valid [port_names out_keep*] [port_names out_data*] out_ready]
-place_pin_row $egress east [centred_start [llength $egress] [expr {($merger_bottom + $merger_top) / 2}]] 3
+foreach pin $egress {
+  set mterm [[$merger getMaster] findMTerm $pin]
+  if {$mterm eq "NULL"} {
+    utl::error FLW 204 "the merger has no pin $pin"
+  }
+  set box [$mterm getBBox]
+  set y [expr {$merger_y + double([$box yMin] + [$box yMax]) / 2 / $units}]
+  place_pin_row [list $pin] east $y 1
+}
 
 set apb [concat pclk presetn [port_names paddr*] psel penable pwrite [port_names pwdata*] [port_names prdata*] pready pslverr]
 place_pin_row $apb north [centred_start [llength $apb] [expr {($column_right + $die_right) / 2}]] 3
