@@ -78,7 +78,10 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
-  insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name port_buffer_[$bterm getName]
+  # No brackets in the name, which sign-off reads from the SPEF as a bus bit
+  # (run 019).
+  insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+    -buffer_name port_buffer_[string map {[ _ ] _} [$bterm getName]]
   incr inserted
 }
 puts "Port buffers: $inserted inputs"

@@ -27,10 +27,15 @@ foreach net [$block getNets] {
 # sign-off reads from the SPEF as a bus bit, so their nets had no parasitics
 # and the power run stopped (run 018). They take the names the tree stage
 # now gives them.
+# The top's input port buffers of the same databases (port_buffer_in1_data[104]
+# and its net port_buffer_in1_data[104]130) stopped the top's power run in the
+# same way (run 019), and lose their brackets too.
 foreach object [concat [$block getNets] [$block getInsts]] {
   if {[regexp {^(scan_port_buffer_)?(scan_(in|out))\[(\d+)\](_buffered)?$} [$object getName] -> prefix port direction bit suffix]
       && "$prefix$suffix" ne ""} {
     $object rename ${prefix}${port}_${bit}${suffix}
+  } elseif {[regexp {^port_buffer_.*[][]} [$object getName]]} {
+    $object rename [string map {[ _ ] _} [$object getName]]
   }
 }
 connect_supplies
