@@ -185,7 +185,7 @@ proc gated_cells {net buffers_name loads_name} {
     if {[string match clkload* [$inst getName]]} {
       lappend loads $inst
     } elseif {[string match clkbuf* [$inst getName]]} {
-      lappend buffers [$inst getName]
+      lappend buffers $inst
       gated_cells [[$inst getFirstOutput] getNet] buffers loads
     }
   }
@@ -200,8 +200,23 @@ foreach gate [$block getInsts] {
 foreach load $gated_loads {
   odb::dbInst_destroy $load
 }
-if {[llength $gated_buffers] > 0} {
-  remove_buffers {*}$gated_buffers
+
+# Buffers below a gate inside a generate loop carry its index in brackets,
+# which remove_buffers reads as a pattern: 621 of the bank's 861 were not
+# found and stayed, so those gated flops were clocked about 90 ps after the
+# others (run 019). Each buffer takes a plain name first.
+set plain_names {}
+foreach buffer $gated_buffers {
+  $buffer rename gated_group_buffer_[llength $plain_names]
+  lappend plain_names [$buffer getName]
+}
+if {[llength $plain_names] > 0} {
+  remove_buffers {*}$plain_names
+}
+foreach name $plain_names {
+  if {[$block findInst $name] ne "NULL"} {
+    utl::error FLW 164 "gated group buffer $name was not removed"
+  }
 }
 puts "Gated groups: [llength $gated_buffers] buffers and [llength $gated_loads] dummy loads removed"
 
