@@ -53,6 +53,9 @@ export STRAP_SPACING = 0.072
 export STRAP_PITCH = 2.976
 export STRAP_OFFSET = 1.5
 export MACRO_POWER_MW = fakeregfile_128x64 3.0 fakeram_256x128 5.0
+# Length of the supply pin pieces in a partition's abstract and in the top's
+# drop analysis (um).
+export PIN_PIECE = 10.0
 
 # PLACEMENT
 export SETUP_SLACK_MARGIN = 0

@@ -61,7 +61,6 @@ export BUMP_PAD = 16.0
 export BUMP_PAIR_OFFSET = 12.0
 export HOT_SPOTS = hazard_bank 15.44 107.48 merger 35.3 17.9 merger 35.3 229.3
 export MACRO_POWER_MW = hazard_bank 35.0 merger 24.0
-export PIN_PIECE = 10.0
 export IR_LIMIT_PCT = 2.0
 
 # PLACEMENT

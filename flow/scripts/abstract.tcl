@@ -33,6 +33,30 @@ if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF)} {
       odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     }
   }
+
+  # The top's drop analysis feeds each supply pin shape of a block at its
+  # centre, so sign-off took a partition's whole current into the middle of
+  # one M5 strap and read 65% of drop at the merger (run 019). Each strap is
+  # written as pieces of PIN_PIECE um, which cover the same metal.
+  set piece [expr {round($::env(PIN_PIECE) * [$block getDbUnitsPerMicron])}]
+  set pieces 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $piece} {
+          set part [odb::dbBPin_create $bterm]
+          odb::dbBox_create $part [$box getTechLayer] [$box xMin] $y [$box xMax] [expr {min($y + $piece, [$box yMax])}]
+          $part setPlacementStatus FIRM
+          incr pieces
+        }
+      }
+      odb::dbBPin_destroy $bpin
+    }
+  }
+  puts "Supply pins written as $pieces pieces"
   write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$name.lef
   puts "Abstract $name.lef written"
 }
