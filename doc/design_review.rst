@@ -130,7 +130,9 @@ testbench, and the Murphi models run with ``make model``.
        Run 017: 656 hold cells with HB delay cells, the loop at -93.9 ps at
        global route, the SRAMs launching after their leaf. Run 018: routed
        clean, sign-off setup -86.7 ps at SS on the hazard SRAM read paths,
-       hold +4.8 ps at FF (018 B)
+       hold +4.8 ps at FF (018 B). Run 019: routed clean at 52.3%, sign-off
+       setup -72.7 ps at SS on the loop (SRAM read to SRAM write mask), hold
+       +8.3 ps
    * - DR-11
      - medium
      - The four SRAMs of a hazard block put 12 mW into 29 by 67 um, about
@@ -142,7 +144,8 @@ testbench, and the Murphi models run with ``make model``.
      - Static IR at the first floorplan and at placement in runs 002, 003
        and "First placement of the top" (top 1.63% VDD on the assumed bumps,
        bank 0.55%, merger 0.45%); run 018 B: the ``signoff`` IR check
-       passes the routed bank at 0.15% and the merger; the top's is open
+       passes the routed bank at 0.15% and the merger; run 019: bank 0.14%,
+       merger 0.29%; the top's is open
    * - DR-12
      - low
      - With the ingress pins on the west edge in the north half, facing the
@@ -152,7 +155,7 @@ testbench, and the Murphi models run with ``make model``.
        block. The hold SRAMs face each other across one channel.
      - Run 002: with the hold SRAMs on the south edge the global route
        overflowed 1,972 times over them (002 A); lifted 5 um it had none
-       (002 B to 007). Run 018: the bank routed with no violations
+       (002 B to 007). Runs 018 and 019: the bank routed with no violations
 
 The same check found these parts of the plan sound: the one-cycle forward for
 back-to-back records of one instrument, the 10-cycle latency count (11 since the tracker was split), the pin
@@ -237,4 +240,7 @@ part of the Release unit interface specification and of the plan.
        at SS (run 013); trunk on M6 and M7 in run 015, partition pins at
        347 to 360 ps and flops about 690 ps in the flow's estimate. Run
        018, flat over the routed levels: 531.0 to 1,021.9 ps and skew
-       490.9 ps at SS, missed
+       490.9 ps at SS, missed. Run 019: partition pins within 13 ps of each
+       other (316.0 to 328.8 ps), flat 502.4 to 981.1 ps and skew 478.7 ps
+       at SS, missed; the bank's gated flops stood two buffer levels behind
+       the others, fixed in the tree stage after the run

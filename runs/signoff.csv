@@ -2,30 +2,47 @@ name,figure,value
 hazard_bank,bench_cycles,7863
 hazard_bank,bench_latency_cycles_max,11
 hazard_bank,bench_records_per_cycle,1.998
-hazard_bank,cell_area_um2,3275.44
-hazard_bank,core_area_um2,13507.4
-hazard_bank,die_area_um2,14044.9
+hazard_bank,cell_area_um2,3287.64
+hazard_bank,core_area_um2,13954.3
+hazard_bank,die_area_um2,14515.7
 hazard_bank,excepted_endpoints,8
 hazard_bank,exceptions,8
-hazard_bank,hold_slack_ns,0.000728
+hazard_bank,hold_slack_ns,0.008342
 hazard_bank,max_delays_ns,5.889
 hazard_bank,period_ns,0.889
-hazard_bank,setup_slack_ns,-0.086672
+hazard_bank,power_mw,60.0627
+hazard_bank,setup_slack_ns,-0.072656
 hazard_bank,synth_cells,18628
-hazard_bank,timed_endpoints,16432
-hazard_bank,wire_length_um,161475
+hazard_bank,timed_endpoints,16416
+hazard_bank,wire_length_um,163688
 merger,bench_cycles,7863
 merger,bench_latency_cycles_max,11
 merger,bench_records_per_cycle,1.998
-merger,cell_area_um2,5161.17
+merger,cell_area_um2,5109.78
 merger,core_area_um2,11901.7
 merger,die_area_um2,12545.8
 merger,excepted_endpoints,8
 merger,exceptions,8
-merger,hold_slack_ns,-0.028391
+merger,hold_slack_ns,0.001382
 merger,max_delays_ns,5.889
 merger,period_ns,0.889
-merger,setup_slack_ns,-0.067675
+merger,power_mw,45.9071
+merger,setup_slack_ns,-0.027172
 merger,synth_cells,28607
-merger,timed_endpoints,24234
-merger,wire_length_um,281586
+merger,timed_endpoints,24310
+merger,wire_length_um,277662
+release_unit,bench_cycles,7863
+release_unit,bench_latency_cycles_max,11
+release_unit,bench_records_per_cycle,1.998
+release_unit,cell_area_um2,2718.69
+release_unit,core_area_um2,107614
+release_unit,die_area_um2,109423
+release_unit,excepted_endpoints,338
+release_unit,exceptions,18
+release_unit,hold_slack_ns,-0.156995
+release_unit,max_delays_ns,15.889
+release_unit,period_ns,0.889
+release_unit,setup_slack_ns,-0.853037
+release_unit,synth_cells,12867
+release_unit,timed_endpoints,16172
+release_unit,wire_length_um,609686

@@ -58,6 +58,14 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 018     merger       detailed route  -67.7     -3,727       -28.4     1         16,965    5,161      079ecef
 018     top          global route    -522.0    -            -67.3     11,298    -         -          86e2736
 018     top          detailed route  -709.5    -392,246     -197.2    11,298    20,383    -          079ecef
+019     hazard_bank  global route    -85.5     -18,846      +9.2      0         -         3,366      ad81536
+019     hazard_bank  detailed route  -72.7     -15,830      +8.3      0         0         3,288      ad81536
+019     merger       global route    -35.4     -142         +1.4      0         -         5,187      ad81536
+019     merger       detailed route  -27.2     -221         +1.4      0         17,265    5,110      ad81536
+019     top          placement       -195.2    -139,983     +5.2      -         -         -          ad81536
+019     top          clock tree      -332.1    -208,553     +9.9      -         -         -          ad81536
+019     top          global route    -962.2    -448,547     -122.3    3,895     -         -          ad81536
+019     top          detailed route  -967.2    -512,990     -157.0    3,895     14,675    -          ad81536
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -81,3 +89,8 @@ at the worst corner, cell area without macros); the merger's rest on a
 route of one iteration. The top's rows are the flow's own figures, with
 hold at FF. The bank and merger routes started from the global routes of runs 017
 and 014 C.
+
+Run 019's partition rows at detailed route give sign-off's figures; the
+others, and the top's rows, are the flow's own. The top's placement row has
+ideal clocks. Run 019 rebuilt every level from synthesis; its top stages
+ran one by one outside make's stamps.

@@ -9,13 +9,13 @@ DMA as one 256-bit stream. It is built in ASAP7 at 1.125 GHz (889 ps at SS),
 with two hardened partitions (`hazard_bank`, placed four times, and `merger`)
 under the top `release_unit`, and 28 SRAMs.
 
-![Placed top with its four banks and the merger](runs/release_unit_place.png)
+![Routed top with its four banks and the merger](runs/release_unit_final.png)
 
-The design is **not signed off**. In the third pass (run 018) every level
-reached a routed database and a GDS, and the sign-off command judged each
-in `func` and `shift`. The bank routed clean. The merger and the top stopped
-after one detailed-route iteration and keep thousands of violations (see
-Status).
+The design is **not signed off**. In the fourth pass (run 019) every level
+was rebuilt from synthesis, routed and streamed to GDS, and the sign-off
+command judged each in `func` and `shift`. The bank routed clean. The
+merger and the top stopped after one detailed-route iteration and keep
+thousands of violations (see Status).
 
 ![Routed bank](runs/hazard_bank_final.png)
 
@@ -24,40 +24,40 @@ Status).
 Figures come from the runs named in the last column (records in `runs/`,
 rows in `runs/table.rst`). Timing is at SS for setup and FF for hold, with
 5% OCV. Figures that rest on the fake SRAMs' typical-only views, or on
-partition views, are estimates. Run 018 ran the RTL of commit 054037a at
-every level, with the flow of commits 33d27b5 to 079ecef; its sign-off
-runs read the databases of that run, and run 018 B the same databases after
-the final stage's renaming of c7dccd1 and its fix.
+partition views, are estimates. Run 019 ran the RTL of commit 054037a at
+every level, with the flow of commit ad81536, and its sign-off runs read
+the databases of that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, hazard_bank | no negative slack | -86.7 ps at SS (sign-off), on the hazard SRAMs' read paths | 018 |
-| Setup, merger | as above | -67.7 ps at SS (sign-off), on a route of one iteration | 018 |
-| Setup, release_unit | as above | -709.5 ps at SS (flow), on a route of one iteration after 11,298 congested edges | 018 |
-| Hold | no negative slack | bank +4.8 ps at FF and merger passes (sign-off); top -197.2 ps at FF (flow) | 018 B, 018 |
-| Flat timing | no negative slack | func setup -1,121.0 ps at SS, hold -174.4 ps at SS and -202.8 ps at FF; shift setup passes, hold -202.8 ps at FF | 018 |
-| Clock insertion, flat | at most 595 ps | 531.0 to 1,021.9 ps at SS, 313.9 to 748.4 ps at FF | 018 |
-| Clock skew, flat | at most 100 ps | 490.9 ps at SS, 434.5 ps at FF | 018 |
+| Setup, hazard_bank | no negative slack | -72.7 ps at SS (sign-off), on the hazard loop | 019 |
+| Setup, merger | as above | -27.2 ps at SS (sign-off), on a route of one iteration | 019 |
+| Setup, release_unit | as above | -853.0 ps at SS (sign-off), in0_valid to the ingress clock gates, on a route of one iteration | 019 |
+| Hold | no negative slack | bank +8.3 ps and merger +1.4 ps (sign-off); top -157.0 ps at FF (flow) | 019 |
+| Flat timing | no negative slack | func setup -1,397.4 ps at SS, hold -200.0 ps at SS and -188.9 ps at FF; shift setup passes, hold -165.1 ps at FF | 019 |
+| Clock insertion, flat | at most 595 ps | 502.4 to 981.1 ps at SS, 304.5 to 706.8 ps at FF | 019 |
+| Clock skew, flat | at most 100 ps | 478.7 ps at SS, 402.3 ps at FF | 019 |
 | Throughput, workload run | at least 1.99 records a cycle | 1.998 | signoff bench, test=workload |
-| Latency of a non-suspect record | at most 12 cycles | 11 on every uncontended record (`scripts/latency.py`) | signoff bench |
-| Utilization (routed) | bank 52%, merger 54% | bank 53.9%, merger 53.5% | 018 |
-| Scan shift | every chain | all chains of the bank, the merger and the flat unit pass | 018 |
-| SLVT share | at most 32% a level and overall | 8.2% bank, 0.2% merger, 10.3% top, 6.6% overall | 018 |
-| Static IR drop | 1% a partition, 2% the top | bank 0.15% (sign-off); top not judged | 018 B |
-| Coverage | 90% of lines and branches | passes on every level (sign-off coverage) | 018 |
-| Mutants, top level | 85% of 30, 70% of 20 control | passes on every level (sign-off mutants) | 018 |
-| Four-state reset | no control output unknown | 31 control outputs, none unknown | `scripts/four_state_reset.py`, 018 |
+| Latency of a non-suspect record | at most 12 cycles | 11 on every uncontended record (`scripts/latency.py`) | 019 |
+| Utilization (routed) | bank 52%, merger 54%, each +/- 1 | bank 52.3%, merger 53.0% | 019 |
+| Scan shift | every chain | all chains of the bank, the merger and the flat unit pass | 019 |
+| SLVT share | at most 32% a level and overall | 9.4% bank, 0.2% merger, 8.2% top, 7.1% overall | 019 |
+| Static IR drop | 1% a partition, 2% the top | bank 0.14%, merger 0.29% (sign-off); top 64.9% on VDD at the merger, where each partition's current enters at one strap centre; the flow's estimate is 0.46% | 019 B |
+| Power, workload run (TT) | none | bank 60.1 mW, merger 45.9 mW, whole unit 299.1 mW (sign-off) | 019, 019 B |
+| Coverage | 90% of lines and branches | passes on every level (sign-off coverage) | 019 |
+| Mutants, top level | 85% of 30, 70% of 20 control | passes on every level (sign-off mutants) | 019 |
+| Four-state reset | no control output unknown | 31 control outputs, none unknown | `scripts/four_state_reset.py`, 019 |
 
 ## Outlines
 
-Routed outlines of run 018, from which the outline is to be fixed against
+Routed outlines of run 019, from which the outline is to be fixed against
 the utilization targets:
 
 | Level | Die (um) | Core (um) | Utilization | Stage |
 |---|---|---|---|---|
-| hazard_bank | 94.16 x 149.16 | 92.0 x 147.0 | 53.9% (target 52%) | routed clean |
-| merger | 50.76 x 247.16 | 48.6 x 245.0 | 53.5% (target 54%) | one route iteration |
-| release_unit | 167.92 x 631.64 | 165.76 x 629.48 | 69% with the partitions | one route iteration |
+| hazard_bank | 94.16 x 154.16 | 92.0 x 152.0 | 52.3% (target 52%) | routed clean |
+| merger | 50.76 x 247.16 | 48.6 x 245.0 | 53.0% (target 54%) | one route iteration |
+| release_unit | 167.92 x 651.64 | 165.76 x 649.48 | 68% with the partitions | one route iteration |
 
 ## Layout of the repository
 
@@ -101,9 +101,9 @@ route, final (extraction and views) and gds.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 054037a
-(below). From here an RTL change needs a reason from a report, a review or
-a failing test, named in its commit.
+The design is not signed off. RTL freeze is declared at commit 054037a.
+From here an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
 Closed:
 
@@ -114,46 +114,55 @@ Closed:
   and coverage is in CI.
 - Scan chains on every level, stitched after the clock tree, leaf by leaf,
   never mixing `clk` and `pclk`. Scan shift passes through every chain.
-- Every level routed and streamed to GDS (run 018). The bank's detailed
-  route ended with no violations, and sign-off passes its routing, DRC, LVS,
-  equivalence, RTL, gate-level bench, crossings and constraints; after the
-  renaming of the scan port buffers (c7dccd1) its parasitics, power and IR
-  (0.15%) pass too (run 018 B).
-- The merger's equivalence, RTL and structure checks pass (the `out_valid`
-  fault of run 011 B is gone), and so do its parasitics, power and IR on the
-  renamed database.
-- The top's global route ends (it no longer lifts clock rules one net at a
-  time, commit 86e2736).
-- The project's own scripts ran on the routed databases of run 018: flat
+- Every level routed and streamed to GDS (run 019), and judged by the
+  sign-off command in both modes with `--record`. The bank's detailed route
+  ended with no violations, and sign-off passes 24 of its checks, among
+  them routing, DRC, LVS, equivalence, parasitics, power and IR. The merger
+  passes 21, among them equivalence, parasitics, power and IR.
+- Utilization of both partitions within 1 point of target (bank 52.3%,
+  merger 53.0%, run 019).
+- The project's own scripts ran on the routed databases of run 019: flat
   timing, flat insertion and skew, utilization, Vt share, latency, scan
   shift and four-state reset. Each has been seen to fail on a bad input
   (`doc/checks.rst`, `doc/scan.rst`, `doc/verification.rst`).
 
 Open (each is a row in `signoff/pending` with its figure):
 
-- Merger routing: one iteration leaves 16,965 violations, 932 shorts in
-  LVS and DRC errors, and a second iteration takes over two hours. Its
-  floorplan must change (vertical buses in a strip under 50 um wide).
-- Top routing: global route leaves 11,298 congested edges where the 260
-  ingress pins enter the 10 um west strip at mid-height; one detailed
-  iteration leaves 20,383 violations. The next floorplan spreads the
-  ingress pins along the west edge and keeps the tracker together beside
-  them.
-- Setup at every level: bank -86.7 ps on the hazard SRAM read paths,
-  merger -67.7 ps, top -709.5 ps; flat func setup -1,121 ps and hold
-  -202.8 ps at FF.
-- Flat clock insertion up to 1,021.9 ps and skew of 490.9 ps at SS,
-  against 595 ps and 100 ps. The latest sinks are the top's register block
-  in the north-east.
-- Bank utilization 53.9% against 52% +/- 1, bank slew at 44 pins and port
-  register skew at 45 port registers.
-- The top's sign-off run did not end within the session (its DRC was
-  still running), so it has no verdict or recorded figures; its finished
-  checks are listed in run 018.
+- The top's sign-off run (run 019) printed SIGNOFF FAIL, on a pending row
+  for its record that had nothing left to fail once the figures were
+  written (the row is removed). 19 checks pass, among them equivalence,
+  crossings, constraints, SDC, grid, macros and the benches; routing, DRC,
+  LVS, slack, clocks, electrical, IR and levels are open.
+  Parasitics and power pass on the renamed database (run 019 B).
+- Merger routing: one iteration leaves 17,265 violations, 847 shorts in
+  LVS and DRC errors. Spreading its egress pins did not help, and its
+  outline must change.
+- Top routing: global route leaves 3,895 congested edges (11,298 in run
+  018) in the middle of the west strip, where the tracker, the crossbar and
+  the pin bands of banks 2 and 3 meet; one detailed iteration leaves 14,675
+  violations.
+- Setup at every level: bank -72.7 ps on the hazard loop, merger -27.2 ps,
+  top -853.0 ps from `in0_valid` to the ingress clock gates, which now
+  stand along 312 um of pins; flat func setup -1,397.4 ps and hold
+  -200.0 ps at SS.
+- Flat clock insertion up to 981.1 ps and skew of 478.7 ps at SS, against
+  595 ps and 100 ps. The partitions' flops are balanced to about 630 ps,
+  above the limit. The bank's gated flops stood two buffer levels late
+  (fixed in the tree stage, commit de14c48, not yet routed).
+- Top static IR: 64.9% at the merger in sign-off, because each partition's
+  current enters at the centre of one supply strap of its abstract. The
+  abstracts now write their straps in pieces (commit 3a0bb1c), not yet
+  carried through a top run.
+- Port register skew and slew at every level, top recovery from `rst_n`
+  (-396.7 ps) and top hold (-157.0 ps).
 
-RTL freeze: the routed runs of run 018 call for no RTL change that could
-land now. The bank's hazard SRAM read paths (-86.7 ps) may call for one
-later, and it will name its report. The RTL last changed in commit 054037a.
+RTL freeze: run 019 calls for one RTL change that has not been
+made. The ingress valid reaches the clock gate of every ingress bit in the
+cycle it arrives, and with the pins spread along banks 1 and 2 that path
+misses by 853 ps. The RTL last changed in commit 054037a.
 
-The figures in this README come from run 018 (flow up to commit c7dccd1),
-except where the table names another run.
+The figures in this README come from run 019 (flow of commit ad81536),
+except where the table names another run. Run 019 B is the same routed top
+after the final stage of commit cdf1ba0. Commits de14c48 (buffers below
+clock gates) and 3a0bb1c (supply pin pieces in the abstracts) came after it
+and have not been carried through a routed run.
