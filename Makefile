@@ -56,11 +56,18 @@ handoff: $(foreach level,$(LEVELS),$(level)-abstract $(level)-gds)
 	done
 	@echo "hand-off views in $(HANDOFF)"
 
+# BUMP FEED POINTS
+# The top's sign-off is fed at the bumps of its grid stage's map, written as
+# sources into signoff/release_unit-bumps.toml.
+.PHONY: bump-sources
+bump-sources: release_unit-final
+	openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+
 # SIGN-OFF OF EVERY LEVEL
 # Every level is rebuilt to GDS, then judged by the sign-off command and the
 # project's own scripts. A miss does not stop the others, and the target
 # fails at the end if any run did not pass.
-signoff: handoff
+signoff: handoff bump-sources
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff-$$level.log 2>&1; \

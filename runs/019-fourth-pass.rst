@@ -174,8 +174,32 @@ cuts the straps into 10 um pieces, and read 0.46% on VDD and 0.53% on VSS.
 The partition abstracts now write their straps as such pieces (commit
 3a0bb1c). Sign-off compares the top's database with the LEF that it was
 built with, and a merger LEF with pieces written after the run failed that
-comparison, so the change waits for the top's next floorplan and the IR
-figure of the top stays open.
+comparison (run 019 C), so the change waits for the top's next floorplan.
+
+The IR check was also fed at the top's own supply pins, which stand at both
+ends of each M9 strap, 650 um apart, and not at the bumps. Its sources are
+now the bump map of the grid stage, one point on each M9 strap under a bump's
+pad (``scripts/bump_sources.tcl``, which writes
+``signoff/release_unit-bumps.toml``). Runs 019 D to F are sign-off's IR check
+alone on the routed top of 019 B; D and F read a trial copy of its database
+in which the partition masters' straps were cut into pieces, as the flow's
+analysis does, and the database was restored after each:
+
+=====  ===================  ===========  ============  ==============================
+Run    Feed                 Strap cuts   Drop VDD/VSS  Worst node
+=====  ===================  ===========  ============  ==============================
+019 B  top's pins (ends)    none         64.9 / 60.7%  u_merger, one strap centre
+019 D  top's pins (ends)    10 um        26.3 / 24.2%  u_merger, one piece centre
+019 E  bumps                none         11.5 / 12.0%  u_merger, one strap centre
+019 F  bumps                10 um        2.66 / 3.24%  top cells in the west strip
+                                                       beside bank 1 (7.6, 213.6)
+=====  ===================  ===========  ============  ==============================
+
+With both, the partitions read 0.689 to 0.691 V and the top's west strip is
+the worst, above the top's 2% share. Its cells are fed by rails and M5 straps
+inside the 10 um strip, and the nearest bump column stands 24 um east of it.
+The top's IR figure stays open until the top is built with the new
+abstracts and its west strip gets a denser feed.
 
 The project's scripts on the routed databases of this run:
 

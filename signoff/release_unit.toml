@@ -1,4 +1,4 @@
-include = ["signoff/release_unit.limits.toml", "signoff/release_unit-$partitions.toml"]
+include = ["signoff/release_unit.limits.toml", "signoff/release_unit-$partitions.toml", "signoff/release_unit-bumps.toml"]
 design = "designs/release_unit.json"
 patience = 3
 
