@@ -145,7 +145,9 @@ testbench, and the Murphi models run with ``make model``.
        and "First placement of the top" (top 1.63% VDD on the assumed bumps,
        bank 0.55%, merger 0.45%); run 018 B: the ``signoff`` IR check
        passes the routed bank at 0.15% and the merger; run 019: bank 0.14%,
-       merger 0.29%; the top's is open
+       merger 0.29%; the top's is open, 11.5% fed at the bumps with each
+       partition's current at one strap centre (019 E), 2.66% with the
+       straps in pieces (019 F)
    * - DR-12
      - low
      - With the ingress pins on the west edge in the north half, facing the

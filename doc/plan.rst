@@ -339,7 +339,10 @@ levels add, so the limit is divided between them:
 The top is fed at the NIC's flip-chip bump sites. We assume each rail's bumps
 about 50 um apart over the die, a VDD and VSS pair over each bank's hazard
 block and over the merger's SRAMs, and each source spread over the strap under
-a 16 um pad. This bump map is confirmed at chip integration.
+a 16 um pad. This bump map is confirmed at chip integration. The flow's
+analysis and the top's sign-off are both fed at these bumps. For sign-off,
+``scripts/bump_sources.tcl`` writes one feed point on each M9 strap under a
+bump's pad into ``signoff/release_unit-bumps.toml``.
 
 For IR analysis each 128x64 SRAM takes 3 mW and each 256x128 SRAM 5 mW, so
 the SRAMs take 16 x 3 + 8 x 5 + 4 x 3 = 100 mW (estimate). A hazard block puts
