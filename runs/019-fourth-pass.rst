@@ -249,8 +249,17 @@ cell area with macros       7,260 um2      7,094 um2
 setup / hold (FF)           -64.3 / +10.0  -64.3 / +9.8
 ==========================  =============  =============
 
-A route of that bank was started beside the sign-off runs and had not ended
-when this record was written.
+That bank went on through global route and detailed route in a scratch
+folder, on six threads beside the sign-off runs. Global route had no
+overflow, setup -85.0 ps and hold +10.1 ps at FF, at 51% (7,125 um2 with
+the macros). Its detailed route had not ended after 2 h 10 min, with 25
+violations left in its stubborn-tile iterations::
+
+    iteration   0       1      2      3    4   5   6   7
+    violations  12,987  3,010  2,656  263  70  26  25  25
+
+so this pass keeps the bank of run 019, and the tree stage's fix is
+carried through routing in the next pass.
 
 Not done in this pass: an RTL register for the ingress valid ahead of its
 clock gates, a tree whose insertion fits 595 ps (the partitions' flops sit
