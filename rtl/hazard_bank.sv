@@ -45,9 +45,6 @@ module hazard_bank
   logic [3:0]              entry_write_select;
   logic [6:0]              entry_write_address;
   logic                    entry_write_high;
-  logic                    entry_write_state;
-  logic                    entry_write_queue;
-  logic                    entry_write_last;
   logic [31:0]             entry_write_data;
 
   // queue state
@@ -164,9 +161,6 @@ module hazard_bank
     .write_select        (entry_write_select),
     .write_address       (entry_write_address),
     .write_high          (entry_write_high),
-    .write_state         (entry_write_state),
-    .write_queue         (entry_write_queue),
-    .write_last          (entry_write_last),
     .write_data          (entry_write_data)
   );
 
@@ -199,9 +193,6 @@ module hazard_bank
     .entry_write_select  (entry_write_select),
     .entry_write_address (entry_write_address),
     .entry_write_high    (entry_write_high),
-    .entry_write_state   (entry_write_state),
-    .entry_write_queue   (entry_write_queue),
-    .entry_write_last    (entry_write_last),
     .entry_write_data    (entry_write_data),
     .lookup_index        (lookup_index),
     .lookup_hit          (lookup_hit),

@@ -21,10 +21,12 @@ module hazard_bank_decide
   output logic                      refuse,
   output logic                      decided,
   output logic                      release_record,
-  output logic                      write_state,
-  output logic                      write_queue,
-  output logic                      write_last,
-  output logic [1:0]                new_state,
+  output logic                      class_stale,
+  output logic                      class_contiguous,
+  output logic [2:0]                class_write_state,   // contiguous, gap, stale
+  output logic [2:0]                class_write_queue,
+  output logic [2:0]                class_write_last,
+  output logic [2:0][1:0]           class_new_state,
   output logic                      allocate,
   output logic                      append,
   output logic                      set_draining,
@@ -64,7 +66,12 @@ module hazard_bank_decide
     logic       count_gaps;
   } outcome_t;
 
-  logic [SEQUENCE_WIDTH-1:0] distance;
+  localparam int LOW_BITS = SEQUENCE_WIDTH - 1;
+  localparam int LEVELS = $clog2(LOW_BITS);
+
+  (* keep *) logic [LOW_BITS-1:0] borrow_generate [LEVELS+1];
+  (* keep *) logic [LOW_BITS-1:0] borrow_propagate [LEVELS+1];
+  logic                      distance_top;
   logic                      contiguous;
   logic                      stale;
   logic                      not_valid;
@@ -79,9 +86,30 @@ module hazard_bank_decide
 
   // SEQUENCE COMPARE
   // The equality tests do not wait for the subtraction, only the gap limit uses its top bit.
-  assign distance = sequence_number - entry_last;
+  // That bit's borrow is built as a prefix tree and kept through synthesis, because the
+  // subtraction was mapped to a ripple chain on the hazard loop.
+  for (genvar position = 0; position < LOW_BITS; position++) begin : gen_borrow
+    assign borrow_generate[0][position] = !sequence_number[position] && entry_last[position];
+    assign borrow_propagate[0][position] = sequence_number[position] == entry_last[position];
+  end
+
+  for (genvar level = 0; level < LEVELS; level++) begin : gen_level
+    for (genvar position = 0; position < LOW_BITS; position++) begin : gen_bit
+      if (position >= (1 << level)) begin : gen_merge
+        assign borrow_generate[level+1][position] = borrow_generate[level][position]
+          || (borrow_propagate[level][position] && borrow_generate[level][position-(1<<level)]);
+        assign borrow_propagate[level+1][position] = borrow_propagate[level][position]
+          && borrow_propagate[level][position-(1<<level)];
+      end else begin : gen_pass
+        assign borrow_generate[level+1][position] = borrow_generate[level][position];
+        assign borrow_propagate[level+1][position] = borrow_propagate[level][position];
+      end
+    end
+  end
+
+  assign distance_top = sequence_number[LOW_BITS] ^ entry_last[LOW_BITS] ^ borrow_generate[LEVELS][LOW_BITS-1];
   assign contiguous = entry_last == sequence_before;
-  assign stale = (entry_last == sequence_number) || distance[SEQUENCE_WIDTH-1];
+  assign stale = (entry_last == sequence_number) || distance_top;
 
   assign not_valid = entry_state == ENTRY_NOT_VALID;
   assign normal = entry_state == ENTRY_NORMAL;
@@ -152,10 +180,16 @@ module hazard_bank_decide
 
   // OUTPUTS
   assign release_record = result.release_record;
-  assign write_state = result.write_state;
-  assign write_queue = result.write_queue;
-  assign write_last = result.write_last;
-  assign new_state = result.new_state;
+  assign class_stale = stale;
+  assign class_contiguous = contiguous;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_write
+    assign class_write_state[k] = outcome[k].write_state;
+    assign class_write_queue[k] = outcome[k].write_queue;
+    assign class_write_last[k] = outcome[k].write_last;
+    assign class_new_state[k] = outcome[k].new_state;
+  end
+
   assign allocate = result.allocate;
   assign append = result.append;
   assign set_draining = result.set_draining;

@@ -13,14 +13,10 @@ module hazard_bank_entries (
   input  logic [3:0]  write_select,
   input  logic [6:0]  write_address,
   input  logic        write_high,
-  input  logic        write_state,
-  input  logic        write_queue,
-  input  logic        write_last,
   input  logic [31:0] write_data
 );
 
   logic [6:0]  clear_address;
-  logic [31:0] field_mask;
   logic [63:0] stage_mask;
   logic [63:0] sram_mask [4];
   logic [63:0] sram_data;
@@ -43,13 +39,10 @@ module hazard_bank_entries (
   assign clear_last = !clear_done && (clear_address == 7'd127);
 
   // WRITE PORT
-  // Only the fields that change are written, so the other half word and the untouched
-  // fields keep their stored value.
-  assign field_mask = {{2{write_state}}, {6{write_queue}}, {24{write_last}}};
-  assign stage_mask = write_high ? {field_mask, 32'd0} : {32'd0, field_mask};
+  // The whole entry is written into its half word, so the mask comes from B2's index
+  // alone and the decision reaches only the write data and the write enables.
+  assign stage_mask = write_high ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
-  // Each SRAM gets its own copy of the mask, gated by its early select, so that a late
-  // field enable drives the mask pins of one SRAM only.
   for (genvar k = 0; k < 4; k++) begin : gen_mask
     assign sram_mask[k] = clear_done ? (stage_mask & {64{write_select[k]}}) : '1;
   end

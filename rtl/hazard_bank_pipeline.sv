@@ -29,9 +29,6 @@ module hazard_bank_pipeline
   output logic [3:0]                   entry_write_select,
   output logic [6:0]                   entry_write_address,
   output logic                         entry_write_high,
-  output logic                         entry_write_state,
-  output logic                         entry_write_queue,
-  output logic                         entry_write_last,
   output logic [31:0]                  entry_write_data,
   output logic [LOCAL_INDEX_WIDTH-1:0] lookup_index,
   input  logic                         lookup_hit,
@@ -108,6 +105,7 @@ module hazard_bank_pipeline
   logic                         stage2_statistics;
   logic                         stage2_gap_fill;
   logic                         stage2_forward;
+  (* keep *) logic              stage2_forward_queue;  // copy for the queue lookup
   logic                         stage2_lookup_hit;
   logic [QUEUE_INDEX_WIDTH-1:0] stage2_lookup_queue;
   logic [LOCAL_INDEX_WIDTH-1:0] stage2_index;
@@ -123,10 +121,15 @@ module hazard_bank_pipeline
   logic                         refuse;
   logic                         decided;
   logic                         release_decision;
-  logic                         write_state;
-  logic                         write_queue;
-  logic                         write_last;
-  logic [1:0]                   new_state;
+  (* keep *) logic              class_stale;
+  (* keep *) logic              class_contiguous;
+  logic [2:0]                   class_write_state;
+  logic [2:0]                   class_write_queue;
+  logic [2:0]                   class_write_last;
+  logic [2:0][1:0]              class_new_state;
+  (* keep *) logic [2:0][31:0]  class_entry;
+  (* keep *) logic [2:0]        class_write;
+  logic                         entry_write;
   logic                         allocate;
   logic                         append;
   logic                         set_draining;
@@ -240,6 +243,7 @@ module hazard_bank_pipeline
     stage2_statistics <= stage1_type == TYPE_STATISTICS;
     stage2_gap_fill <= stage1_type == TYPE_GAP_FILL;
     stage2_forward <= stage1_forward;
+    stage2_forward_queue <= stage1_forward;
     stage2_lookup_hit <= lookup_hit;
     stage2_lookup_queue <= lookup_queue;
   end
@@ -255,8 +259,10 @@ module hazard_bank_pipeline
   assign entry_select_high = stage2_index[0];
 
   assign current_entry = stage2_forward ? forward_entry : entry_read;
-  assign has_queue = stage2_forward ? forward_entry[31:30] == ENTRY_SUSPECT_QUEUE : stage2_lookup_hit;
-  assign select_queue = stage2_forward ? forward_entry[24 +: QUEUE_INDEX_WIDTH] : stage2_lookup_queue;
+  // The queue lookup takes its own copy of the forward flag, because the entry mux loads
+  // the first copy with 32 selects and its buffer tree sat on the refusal path (run 020).
+  assign has_queue = stage2_forward_queue ? forward_entry[31:30] == ENTRY_SUSPECT_QUEUE : stage2_lookup_hit;
+  assign select_queue = stage2_forward_queue ? forward_entry[24 +: QUEUE_INDEX_WIDTH] : stage2_lookup_queue;
   assign replay_match = stage2_replay_queue == select_queue && stage2_replay_slot == select_head;
 
   // B2 DECISION
@@ -280,10 +286,12 @@ module hazard_bank_pipeline
     .refuse          (refuse),
     .decided         (decided),
     .release_record  (release_decision),
-    .write_state     (write_state),
-    .write_queue     (write_queue),
-    .write_last      (write_last),
-    .new_state       (new_state),
+    .class_stale       (class_stale),
+    .class_contiguous  (class_contiguous),
+    .class_write_state (class_write_state),
+    .class_write_queue (class_write_queue),
+    .class_write_last  (class_write_last),
+    .class_new_state   (class_new_state),
     .allocate        (allocate),
     .append          (append),
     .set_draining    (set_draining),
@@ -302,20 +310,24 @@ module hazard_bank_pipeline
   );
 
   // B2 WRITE-BACK
-  // The write port is driven straight from B2, and the data is prepared, so the decision
-  // reaches only the enables and the field masks.
-  assign entry_write_enable = stage2_select & {4{write_state || write_queue || write_last}};
+  // The next entry is prepared for each sequence class from the entry state, and the
+  // compare result, which arrives last, selects one for the write port and the forward
+  // register. The whole entry is written, so fields that do not change are written back.
+  for (genvar k = 0; k < 3; k++) begin : gen_class_entry
+    assign class_entry[k][31:30] = class_write_state[k] ? class_new_state[k] : current_entry[31:30];
+    assign class_entry[k][29:24] = class_write_queue[k] ? QUEUE_FIELD'(allocate_queue) : current_entry[29:24];
+    assign class_entry[k][23:0] = class_write_last[k] ? stage2_sequence : current_entry[23:0];
+    assign class_write[k] = class_write_state[k] || class_write_queue[k] || class_write_last[k];
+  end
+
+  assign next_entry = class_stale ? class_entry[2] : (class_contiguous ? class_entry[0] : class_entry[1]);
+  assign entry_write = class_stale ? class_write[2] : (class_contiguous ? class_write[0] : class_write[1]);
+
+  assign entry_write_enable = stage2_select & {4{entry_write}};
   assign entry_write_select = stage2_select;
   assign entry_write_address = stage2_index[7:1];
   assign entry_write_high = stage2_index[0];
-  assign entry_write_state = write_state;
-  assign entry_write_queue = write_queue;
-  assign entry_write_last = write_last;
-  assign entry_write_data = {new_state, QUEUE_FIELD'(allocate_queue), stage2_sequence};
-
-  assign next_entry[31:30] = write_state ? new_state : current_entry[31:30];
-  assign next_entry[29:24] = write_queue ? QUEUE_FIELD'(allocate_queue) : current_entry[29:24];
-  assign next_entry[23:0] = write_last ? stage2_sequence : current_entry[23:0];
+  assign entry_write_data = next_entry;
 
   always_ff @(posedge clk) begin
     forward_entry <= next_entry;
