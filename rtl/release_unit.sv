@@ -65,8 +65,8 @@ module release_unit (
 
   logic [3:0]   bank_valid0;
   logic [3:0]   bank_valid1;
-  logic [127:0] bank_record0;
-  logic [127:0] bank_record1;
+  logic [127:0] bank_record0 [4];
+  logic [127:0] bank_record1 [4];
   logic [3:0]   bank_credit;
   logic         banks_cleared;
 
@@ -90,6 +90,13 @@ module release_unit (
   logic [31:0]        cfg_wdata;
   logic [4:0]         cfg_ack;
   logic [4:0][31:0]   cfg_rdata;
+
+  logic [4:0]         partition_req;
+  logic [4:0]         partition_write;
+  logic [4:0][7:0]    partition_addr;
+  logic [4:0][31:0]   partition_wdata;
+  logic [4:0]         partition_ack;
+  logic [4:0][31:0]   partition_rdata;
 
   // RESETS
   // The partitions take the top's synchronized core reset, so that every level
@@ -174,6 +181,29 @@ module release_unit (
     .banks_cleared (banks_cleared)
   );
 
+  // CONFIGURATION BUS STAGES
+  // The register block stands under the APB pins, up to 600 um from bank 0,
+  // so each partition's request and answer are registered once more on the
+  // way. Request and data move together, and so do acknowledge and read data.
+  for (genvar partition = 0; partition < 5; partition++) begin : g_cfg_stage
+    always_ff @(posedge clk) begin
+      if (!core_reset_n) begin
+        partition_req[partition] <= 1'b0;
+        cfg_ack[partition] <= 1'b0;
+      end else begin
+        partition_req[partition] <= cfg_req[partition];
+        cfg_ack[partition] <= partition_ack[partition];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      partition_write[partition] <= cfg_write;
+      partition_addr[partition] <= cfg_addr;
+      partition_wdata[partition] <= cfg_wdata;
+      cfg_rdata[partition] <= partition_rdata[partition];
+    end
+  end
+
   // HAZARD BANKS
   hazard_bank u_bank0 (
     .clk        (clk),
@@ -183,19 +213,19 @@ module release_unit (
     .scan_in    (scan_in[1:0]),
     .scan_out   (scan_out[1:0]),
     .in0_valid  (bank_valid0[0]),
-    .in0_data   (bank_record0),
+    .in0_data   (bank_record0[0]),
     .in1_valid  (bank_valid1[0]),
-    .in1_data   (bank_record1),
+    .in1_data   (bank_record1[0]),
     .in_credit  (bank_credit[0]),
     .rel_valid  (release_valid[0]),
     .rel_data   (release_data[0]),
     .rel_credit (release_credit[0]),
-    .cfg_req    (cfg_req[0]),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_ack    (cfg_ack[0]),
-    .cfg_rdata  (cfg_rdata[0])
+    .cfg_req    (partition_req[0]),
+    .cfg_write  (partition_write[0]),
+    .cfg_addr   (partition_addr[0]),
+    .cfg_wdata  (partition_wdata[0]),
+    .cfg_ack    (partition_ack[0]),
+    .cfg_rdata  (partition_rdata[0])
   );
 
   hazard_bank u_bank1 (
@@ -206,19 +236,19 @@ module release_unit (
     .scan_in    (scan_in[3:2]),
     .scan_out   (scan_out[3:2]),
     .in0_valid  (bank_valid0[1]),
-    .in0_data   (bank_record0),
+    .in0_data   (bank_record0[1]),
     .in1_valid  (bank_valid1[1]),
-    .in1_data   (bank_record1),
+    .in1_data   (bank_record1[1]),
     .in_credit  (bank_credit[1]),
     .rel_valid  (release_valid[1]),
     .rel_data   (release_data[1]),
     .rel_credit (release_credit[1]),
-    .cfg_req    (cfg_req[1]),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_ack    (cfg_ack[1]),
-    .cfg_rdata  (cfg_rdata[1])
+    .cfg_req    (partition_req[1]),
+    .cfg_write  (partition_write[1]),
+    .cfg_addr   (partition_addr[1]),
+    .cfg_wdata  (partition_wdata[1]),
+    .cfg_ack    (partition_ack[1]),
+    .cfg_rdata  (partition_rdata[1])
   );
 
   hazard_bank u_bank2 (
@@ -229,19 +259,19 @@ module release_unit (
     .scan_in    (scan_in[5:4]),
     .scan_out   (scan_out[5:4]),
     .in0_valid  (bank_valid0[2]),
-    .in0_data   (bank_record0),
+    .in0_data   (bank_record0[2]),
     .in1_valid  (bank_valid1[2]),
-    .in1_data   (bank_record1),
+    .in1_data   (bank_record1[2]),
     .in_credit  (bank_credit[2]),
     .rel_valid  (release_valid[2]),
     .rel_data   (release_data[2]),
     .rel_credit (release_credit[2]),
-    .cfg_req    (cfg_req[2]),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_ack    (cfg_ack[2]),
-    .cfg_rdata  (cfg_rdata[2])
+    .cfg_req    (partition_req[2]),
+    .cfg_write  (partition_write[2]),
+    .cfg_addr   (partition_addr[2]),
+    .cfg_wdata  (partition_wdata[2]),
+    .cfg_ack    (partition_ack[2]),
+    .cfg_rdata  (partition_rdata[2])
   );
 
   hazard_bank u_bank3 (
@@ -252,19 +282,19 @@ module release_unit (
     .scan_in    (scan_in[7:6]),
     .scan_out   (scan_out[7:6]),
     .in0_valid  (bank_valid0[3]),
-    .in0_data   (bank_record0),
+    .in0_data   (bank_record0[3]),
     .in1_valid  (bank_valid1[3]),
-    .in1_data   (bank_record1),
+    .in1_data   (bank_record1[3]),
     .in_credit  (bank_credit[3]),
     .rel_valid  (release_valid[3]),
     .rel_data   (release_data[3]),
     .rel_credit (release_credit[3]),
-    .cfg_req    (cfg_req[3]),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_ack    (cfg_ack[3]),
-    .cfg_rdata  (cfg_rdata[3])
+    .cfg_req    (partition_req[3]),
+    .cfg_write  (partition_write[3]),
+    .cfg_addr   (partition_addr[3]),
+    .cfg_wdata  (partition_wdata[3]),
+    .cfg_ack    (partition_ack[3]),
+    .cfg_rdata  (partition_rdata[3])
   );
 
   // MERGER
@@ -291,12 +321,12 @@ module release_unit (
     .out_data    (out_data),
     .out_keep    (out_keep),
     .out_ready   (out_ready),
-    .cfg_req     (cfg_req[4]),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_ack     (cfg_ack[4]),
-    .cfg_rdata   (cfg_rdata[4])
+    .cfg_req     (partition_req[4]),
+    .cfg_write   (partition_write[4]),
+    .cfg_addr    (partition_addr[4]),
+    .cfg_wdata   (partition_wdata[4]),
+    .cfg_ack     (partition_ack[4]),
+    .cfg_rdata   (partition_rdata[4])
   );
 
   // Chains 10 (clk) and 11 (pclk) of the top are stitched by the flow.

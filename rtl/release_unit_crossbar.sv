@@ -15,8 +15,8 @@ module release_unit_crossbar
 
   output logic [3:0]   bank_valid0,
   output logic [3:0]   bank_valid1,
-  output logic [127:0] bank_record0,
-  output logic [127:0] bank_record1,
+  output logic [127:0] bank_record0 [4],
+  output logic [127:0] bank_record1 [4],
   input  logic [3:0]   bank_credit,
 
   output logic         banks_cleared           // every bank has returned its first credits
@@ -29,7 +29,6 @@ module release_unit_crossbar
   logic [3:0] one_credit;                      // at least one credit in this cycle
   logic [3:0] two_credits;                     // at least two credits in this cycle
   logic [3:0] bank_cleared;
-  logic       bank_clock;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [1:0] demand;
@@ -89,16 +88,25 @@ module release_unit_crossbar
   end
 
   // BANK RECORDS
-  clock_gate u_bank_gate (
-    .clk         (clk),
-    .enable      (pair_advance),
-    .scan_enable (scan_en),
-    .gated_clk   (bank_clock)
-  );
+  // Each bank has its own copy beside its pins, so the broadcast to the far
+  // banks gets a whole cycle. A copy loads while a pair for its bank waits,
+  // whether or not the pair advances, so its clock gates need no credit
+  // decision. The bank reads it only in the cycle after the advance, and the
+  // waiting pair does not change until then.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_copy
+    logic copy_clock;
 
-  always_ff @(posedge bank_clock) begin
-    bank_record0 <= pair_record0;
-    bank_record1 <= pair_record1;
+    clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (pair_full & (pair_target0[bank] | pair_target1[bank])),
+      .scan_enable (scan_en),
+      .gated_clk   (copy_clock)
+    );
+
+    always_ff @(posedge copy_clock) begin
+      bank_record0[bank] <= pair_record0;
+      bank_record1[bank] <= pair_record1;
+    end
   end
 
 endmodule

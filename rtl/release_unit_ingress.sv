@@ -27,6 +27,8 @@ module release_unit_ingress
   logic       accept;
   logic       head_free;
   logic       head_load;
+  logic       head_capture;
+  logic       skid_capture;
   logic       skid_empty;
   logic       skid_push;
   logic       skid_pop;
@@ -50,6 +52,12 @@ module release_unit_ingress
   assign head_load = head_free & (~skid_empty | accept);
   assign skid_pop = head_free & ~skid_empty;
   assign skid_push = accept & ~(head_free & skid_empty);
+
+  // The record registers load whenever a pair could arrive, valid or not, so
+  // their clock gates never wait for the input valids. The valid bits and
+  // pointers below still follow the accepted pairs.
+  assign head_capture = head_free & (~skid_empty | in_ready);
+  assign skid_capture = in_ready & ~(head_free & skid_empty);
 
   always_comb begin
     skid_count_next = skid_count;
@@ -106,7 +114,7 @@ module release_unit_ingress
   // HEAD RECORDS
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_capture),
     .scan_enable (scan_en),
     .gated_clk   (head_clock)
   );
@@ -126,7 +134,7 @@ module release_unit_ingress
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
     clock_gate u_skid_gate (
       .clk         (clk),
-      .enable      (skid_push & (write_pointer == 1'(entry))),
+      .enable      (skid_capture & (write_pointer == 1'(entry))),
       .scan_enable (scan_en),
       .gated_clk   (skid_clock[entry])
     );
