@@ -58,10 +58,18 @@ export MACRO_POWER_MW = fakeregfile_128x64 3.0 fakeram_256x128 5.0
 export PIN_PIECE = 10.0
 
 # PLACEMENT
+# One free site each side of every cell. Without it the bank's detailed
+# route stalled on its last 25 violations, spacing on M2 and M3 beside cell
+# pins (run 019).
+export CELL_PAD_SITES = 1
 export SETUP_SLACK_MARGIN = 0
 export SLVT_LIMIT_PCT = 32
 export PLACE_MAX_UTILIZATION = 70
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+# Nets that met the slew limit on the global route's estimate reached 387 ps
+# against 320 ps once routed (run 019, the bank's 108-pin decode nets), so
+# design repair keeps this margin (%).
+export REPAIR_SLEW_MARGIN = 20
 
 # CLOCK TREE
 # The tree is estimated and routed on M4 and M5. SRAM clock pins join a
@@ -76,6 +84,7 @@ export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 20
 export GATE_GROUP_SIZE = 12
 export GATE_CLONE_MASTER = ICGx3_ASAP7_75t_L
+export SRAM_CLOCK_STAGES = 2
 export SRAM_CLOCK_PINS = fakeregfile_128x64 rclk fakeregfile_128x64 wclk fakeram_256x128 clk
 # Two SRAM clock pins load a buffer with 50 fF, and a BUFx12 took 87 ps there
 # against 32 ps for a leaf buffer, which the SRAM read paths lost (run 015).

@@ -20,7 +20,11 @@ export EGRESS_PIN_STEP = 8
 
 # PLACEMENT
 export SCAN_CHAINS = 0 clk 1 clk
+# Padding and a density of 0.52 spread the cells over the whole strip, and the
+# first detailed-route iteration left 22,486 violations against 17,265
+# (run 020), so the merger keeps its run 019 placement.
 export PLACE_DENSITY = 0.60
+export CELL_PAD_SITES = 0
 
 # ROUTING
 # The first detailed route left 16,371 violations after its first pass, most

@@ -312,11 +312,16 @@ dict for {group entries} $groups {
   set leaf [nearest_leaf [lsort -unique $candidates] [expr {$sum_x / [llength $entries]}] \
     [expr {$sum_y / [llength $entries]}]]
 
-  # The SRAM buffers take the net that drives the leaf buffer, so that they
-  # stand one stage above the leaf as the leaf buffer does. On the leaf net
-  # itself they arrived 86 ps after the flops.
-  set leaf_driver [[$leaf getFirstOutput] getInst]
-  if {[[$leaf_driver getMaster] getName] eq [lindex $::env(CTS_BUF_LIST) end]} {
+  # The SRAM buffers take a net SRAM_CLOCK_STAGES tree stages above the leaf.
+  # On the leaf net itself they arrived 86 ps after the flops, and one stage
+  # above it still 93 ps after them, because an SRAM buffer takes about twice
+  # as long as a leaf buffer (run 020, bank global route).
+  for {set stage 0} {$stage < $::env(SRAM_CLOCK_STAGES)} {incr stage} {
+    set driver_pin [$leaf getFirstOutput]
+    if {$driver_pin eq "NULL" || [[[$driver_pin getInst] getMaster] getName] ne [lindex $::env(CTS_BUF_LIST) end]} {
+      break
+    }
+    set leaf_driver [$driver_pin getInst]
     foreach iterm [$leaf_driver getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
         set leaf [$iterm getNet]
@@ -487,7 +492,7 @@ if {$trunk} {
 # DESIGN REPAIR
 # Scan enable and test mode were constants up to placement. Free now, their
 # nets reach every flop and need their buffer trees.
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 detailed_placement
 estimate_parasitics -placement
 tee -quiet -file $reports/6_cts_skew.rpt {report_clock_skew -setup}

@@ -8,10 +8,11 @@ check_macros
 # GLOBAL PLACEMENT
 # Routability mode runs the global router at every step and is left to the
 # congestion map after placement.
+set padding [list -pad_left $::env(CELL_PAD_SITES) -pad_right $::env(CELL_PAD_SITES)]
 if {[info exists ::env(GPL_ROUTABILITY)] && $::env(GPL_ROUTABILITY)} {
-  global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+  global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven {*}$padding
 } else {
-  global_placement -density $::env(PLACE_DENSITY) -timing_driven
+  global_placement -density $::env(PLACE_DENSITY) -timing_driven {*}$padding
 }
 
 # TIE CELLS

@@ -16,6 +16,7 @@ proc open_stage {odb} {
   read_constraints $::env(SDC_FILE)
   source $::env(SET_RC_TCL)
   set_dont_use $::env(PNR_DONT_USE)
+  set_placement_padding -global -left $::env(CELL_PAD_SITES) -right $::env(CELL_PAD_SITES)
 }
 
 # HOLD REPAIR
