@@ -65,10 +65,16 @@ export IR_LIMIT_PCT = 2.0
 
 # PLACEMENT
 export SCAN_CHAINS = 10 clk 11 pclk
+# The tracker state region ends this far below the merger, whose bank 0 and
+# bank 1 release pins face the column there (um).
+export TRACKER_REGION_GAP = 40.0
 # The partitions count into the utilization that bounds timing repair, so
 # the bound is set for the top's share of the free area.
 export PLACE_DENSITY = 0.70
 export PLACE_MAX_UTILIZATION = 95
+# The west strip is 10 um wide, and with a free site beside every cell its
+# tracker placed at -508 ps against -195 ps without (run 020).
+export CELL_PAD_SITES = 0
 
 # CLOCK TREE
 # Each partition's clock pin gets a repeater chain of its own from the port,
@@ -90,13 +96,14 @@ export TRUNK_SEGMENT = 120
 # after 15 of 30 congestion passes, at about 100 s a pass. Its setup misses
 # come from wires along the 10 um strip (run 015), which gate sizing at
 # global route cannot mend, so only slew, capacitance and hold are repaired
-# there, with 10 passes, and detailed routing stops after its first
-# iteration (iteration 0), so that the top reaches GDS with its violations
-# counted.
+# there, with 10 passes. With the tracker state out of the strip the global
+# route left 10 congested edges (run 020), and detailed routing stops after
+# its second iteration, so that the top reaches GDS and sign-off within a
+# working session with its violations counted.
 export GRT_CONGESTION_ITERATIONS = 10
 # The router kept lifting the clock nets' double-spacing rule one net at a
 # time and starting its passes again (GRT-0273, run 015). Without the rule on
 # any clock net the route of the same database ended in 25 minutes (run 018).
 export CLOCK_NDR = none
 export GRT_SETUP_REPAIR = 0
-export ROUTE_ITERATIONS = 0
+export ROUTE_ITERATIONS = 1

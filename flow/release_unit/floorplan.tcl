@@ -62,6 +62,32 @@ foreach {name width} $channels {
   }
 }
 
+# TRACKER STATE
+# The tracker's expected values and known bits, 800 flops, filled the west
+# strip along its whole length with the ingress, crossbar and repeater
+# cells, and global routing overflowed 5,924 edges there (run 020). They
+# stand in the south-east area instead, below the merger and clear of its
+# release pins, and reach the strip over bank 0 on M6 and M7.
+# Detailed placement keeps every other cell out of the region, so the
+# channel along the bank column stays outside it, for the repeaters of the
+# nets that cross to the region.
+set region_box [list $merger_left [expr {$column_bottom + 1.0}] \
+  [expr {$die_right - 1.0}] [expr {$merger_bottom - $::env(TRACKER_REGION_GAP)}]]
+set region [odb::dbRegion_create $block tracker_state]
+odb::dbBox_create $region {*}[lmap edge $region_box {expr {round($edge * $units)}}]
+set group [odb::dbGroup_create $region tracker_state]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_tracker\.(expected|channel_known)} [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  utl::error FLW 205 "no tracker state flops found for the south-east region"
+}
+puts "Tracker state: $members flops in ([join [lmap edge $region_box {format %.1f $edge}] {, }])"
+
 # BLOCKAGES
 # Nothing of the top sits between two banks, since no pin faces that gap.
 foreach lower [lrange $banks 0 2] upper [lrange $banks 1 3] {

@@ -38,11 +38,13 @@ foreach master [lsort -unique [lmap inst [macro_instances] {$inst getMaster}]] {
 }
 
 # BUMPS
-# Both rails share the bump columns, one pitch apart and centred on the die,
-# and alternate along each column, so each rail's bumps are one pitch apart
-# both ways. Every hot spot gets a VDD bump above its centre and a VSS bump
-# below it. A source spreads over the straps under its pad.
-set first_x [expr {$die_right / 2 - floor($die_right / 2 / $pitch) * $pitch}]
+# Both rails share the bump columns, one pitch apart, and alternate along each
+# column, so each rail's bumps are one pitch apart both ways. The first column
+# stands over the west strip, whose cells drew the top's worst drop with the
+# nearest column 24 um east of them (run 019 F). Every hot spot gets a VDD bump
+# above its centre and a VSS bump below it. A source spreads over the straps
+# under its pad.
+set first_x [expr {$::env(WEST_STRIP) / 2.0}]
 set first_y [expr {$die_top / 2 - floor($die_top / 2 / $pitch) * $pitch}]
 set bumps [dict create VDD {} VSS {}]
 for {set x $first_x} {$x < $die_right} {set x [expr {$x + $pitch}]} {
