@@ -72,8 +72,9 @@ export TRACKER_REGION_GAP = 40.0
 # the bound is set for the top's share of the free area.
 export PLACE_DENSITY = 0.70
 export PLACE_MAX_UTILIZATION = 95
-# The west strip is 10 um wide, and with a free site beside every cell its
-# tracker placed at -508 ps against -195 ps without (run 020).
+# The west strip is 10 um wide. With a free site beside every cell the top
+# placed at -508.3 ps, and at -337.5 ps without (run 020, before the
+# tracker region).
 export CELL_PAD_SITES = 0
 
 # CLOCK TREE
