@@ -94,12 +94,14 @@ testbench, and the Murphi models run with ``make model``.
        against the limit of 10 um on top channels.
      - The east areas are top logic, not channels: the APB slave, the
        register block and bank 3's repeaters in the north-east, bank 0's
-       repeaters in the south-east. Every channel between partitions, and
+       repeaters and the tracker's state in the south-east. Every channel
+       between partitions, and
        between a partition and the die edge, stays at most 10 um, and the two
        areas are reported as wider than 10 um.
      - Run record "First placement of the top" (channels of 3 to 10 um, east
        areas about 40 by 89 um, reported as top logic), layout picture in
-       runs/, bank floorplan check in CI
+       runs/, bank floorplan check in CI. Run 020: the tracker state in a
+       south-east region, top global route with 10 congested edges
    * - DR-9
      - high
      - A ready registered at the receiver and again at the sender's pin forms
@@ -118,10 +120,11 @@ testbench, and the Murphi models run with ``make model``.
        hazard SRAM clocks and about 45 ps of setup lost to hold buffers on
        the SRAM write pins at FF. About 480 ps remain for about 17 logic
        levels.
-     - The eight hazard SRAM clock pins share one leaf. B1 prepares the
-       candidate entries and masks, so the decision drives only selects and
-       enables. Each queue keeps a full flag, and SLVT goes on this loop
-       first.
+     - The eight hazard SRAM clock pins share one leaf. The candidate
+       entries are formed for each sequence class before the compare ends,
+       and the whole entry is written with a mask from the index, so the
+       decision drives only the last select and the write enables. Each
+       queue keeps a full flag, and SLVT goes on this loop first.
      - Runs 002 and 007: the loop was the worst path at -7.7 ps (002 B) and
        -48 ps (002 G); the bank placed at -29.1 ps (007). Run 009: the SRAM
        clock pins on their own buffers above a register leaf. Run 012: the

@@ -93,14 +93,33 @@ subtraction and two levels of select.
 
 In each bank:
 
-- B1 addresses the hazard SRAMs with the local index and prepares the
-  candidate entries and write masks of every outcome, together with the two
-  lowest free queues. Drain replays take B1 ahead of re-baseline commands,
-  which take it ahead of the input buffer.
+- B1 addresses the hazard SRAMs with the local index and registers what does
+  not depend on the read data (the sequence less one, the record class, the
+  SRAM select and the queue lookup), together with the two lowest free
+  queues. Drain replays take B1 ahead of re-baseline commands, which take it
+  ahead of the input buffer.
 - B2 is the hazard loop. It takes the SRAM read data, applies the one-cycle
-  forward, compares, decides and drives the masked write in the same cycle.
-  The decision drives only selects and write enables, and a full flag is kept
-  for each queue so that no count is compared in the loop.
+  forward, compares, decides and drives the write in the same cycle. The
+  next entry is formed for each of the three sequence classes (contiguous,
+  gap, stale or duplicate) from the entry state alone, and the compare result
+  selects one of them at the end. The whole 32-bit entry is written into its
+  half word, so the write mask depends only on B2's index, and the decision
+  reaches only that last select and the four write enables. The borrow of the
+  24-bit serial compare is a prefix tree. A full flag is kept for each queue
+  so that no count is compared in the loop.
+
+The crossbar keeps one copy of its record register for each bank, loaded
+only when one record of the pair goes to that bank, so that the run along
+the bank column to a far bank has a whole cycle and the last register stands
+beside the bank's pins. The configuration bus is registered once more
+between the register block, which stands under the APB pins, and each
+partition, in both directions. A register access to a partition takes two
+more core cycles than in the plan, which the APB handshake absorbs.
+
+The ingress registers load whenever the ingress is ready, whether or not a
+record arrives, so their clock gates are enabled by registered signals and
+never by the input valids. Only the valid bits and pointers follow the
+accepted pairs.
 - B3 loads the output register that drives ``rel_*``, or writes a held record
   into its hold queue.
 
@@ -252,13 +271,14 @@ abstracts of run 014.
 Region                 x                 y                 Contents
 =====================  ================  ================  ==================================================
 South strip            0 to 167.92       0 to 10           clock entry, reset synchronizers, test control
-West strip             0 to 10           10 to 621.62      ingress registers, channel tracker, crossbar
+West strip             0 to 10           10 to 621.62      ingress registers, tracker pipeline, crossbar
 ``u_bank0``            10 to 104.15      10 to 159.14      bank
 ``u_bank1``            10 to 104.15      164.16 to 313.32  bank
 ``u_bank2``            10 to 104.15      318.34 to 467.50  bank
 ``u_bank3``            10 to 104.15      472.46 to 621.62  bank
 ``u_merger``           114.16 to 164.92  192.24 to 439.40  merger
-South-east area        104.15 to 167.92  10 to 192.24      repeaters from bank 0 to the merger
+South-east area        104.15 to 167.92  10 to 192.24      tracker state (from x 114.16 to y 152.24),
+                                                           repeaters from bank 0 to the merger
 North-east area        104.15 to 167.92  439.40 to 621.62  APB slave, register block, repeaters from bank 3
 North strip            0 to 167.92       621.62 to 631.64  top routing
 =====================  ================  ================  ==================================================
@@ -277,7 +297,7 @@ The channels are all at most 10 um wide:
 ============================  =====  ==============================================
 Between                       Width  Use
 ============================  =====  ==============================================
-West die edge and banks       10     ingress, tracker and crossbar registers
+West die edge and banks       10     ingress, tracker pipeline and crossbar registers
 Bank and bank                 5      spacing, no pins face it
 Banks and merger              10     release nets of banks 1 and 2, credit returns
 Merger and east die edge      3      egress buffers
@@ -292,6 +312,18 @@ area, not channel. Each east area is 167.92 - 104.15 = 63.8 um wide, and
 both are reported as areas wider than 10 um. Bank 0's release band lies
 below the merger and bank 3's above it, so their repeaters stand in the
 south-east and north-east areas.
+
+The channel tracker's 768 expected-value flops and 32 known bits stand in a
+placement region in the south-east area, and only its record pipeline stays
+in the west strip. With all of the tracker in the strip, the strip held 220
+to 240 um2 of cells in every 50 um of its length and global routing
+overflowed 5,924 edges in its upper half (run 020). With the region, the
+top's global route left 10 congested edges and its placed setup came to
+-39.2 ps. The tracker reaches the strip over bank 0 on M6 and M7, within
+one cycle each way, because its state is read in one stage and compared in
+the next. The region ends 40 um below the merger, clear of the merger's bank
+0 and bank 1 release pins, and leaves the channel along the bank column to
+other cells.
 
 The top routes signals up to M7 and crosses the partitions on M6 and M7. The
 partitions route on M1 to M5.

@@ -717,10 +717,11 @@ these mutants act on one queue or one bank:
   ``merger_status_half_full``.
 
 With these tests the mutant run catches 28 of the 30 mutants drawn over all
-modules and 19 of the 20 in control logic.
+modules and 19 of the 20 in control logic. On the RTL of run 020 the draw
+changed with the design, and the run catches 29 of 30 and 18 of 20.
 
-We conclude that the other three change nothing at the ports. This is our
-reasoning from the RTL, not a proof.
+We conclude that the three survivors of that run change nothing at the
+ports. This is our reasoning from the RTL, not a proof.
 
 ``merger_egress.sv``, ``available[0]`` stuck at 1 in ``load_data``.
 ``load_data`` only enables the clock gates of the egress data register. The
@@ -733,14 +734,14 @@ loads the data register again in both. So the change is only seen on
 value. We do not check ``out_data`` in those cycles, because a check there
 would test a property that the specification does not give.
 
-``ram_2p_128x64.sv``, ``write_enable`` of hazard SRAM 2 of bank 0 stuck at 1.
-In ``hazard_bank_entries`` the mask of each SRAM is the field mask gated by
-that SRAM's select, and the pipeline drives the enable as the same select
-gated by the OR of the field enables. Whenever the real enable is 0, either
-the select is 0 or no field is written, and the mask is then all zero. During
-the clear the enable is forced to 1 in both. A write with an all-zero mask
-leaves the word as it was, and a read of that word in the same cycle returns
-the old word in both cases, so no read and no output can differ.
+``release_unit_registers.sv``, the load condition of ``cfg_write`` stuck at
+1. The register then loads ``write`` in every cycle instead of only in the
+access state. ``write`` changes only when the block is idle and takes a new
+request, and a partition reads ``cfg_write`` only with its ``cfg_req``
+pulse, which the access state raises in the same cycle as the load in the
+design. Both reach the partition through the same bus stage, so the
+partition reads the same value in both. Between accesses ``cfg_write`` may
+differ, but no partition reads it then.
 
 ``hazard_bank_queues.sv``, ``pending_valid`` stuck at 1 in ``pending_here``
 of bank 2. The B3 register loads in every cycle, also when B2 changes no

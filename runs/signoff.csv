@@ -2,35 +2,35 @@ name,figure,value
 hazard_bank,bench_cycles,7863
 hazard_bank,bench_latency_cycles_max,11
 hazard_bank,bench_records_per_cycle,1.998
-hazard_bank,cell_area_um2,3287.64
+hazard_bank,cell_area_um2,3152.01
 hazard_bank,core_area_um2,13954.3
 hazard_bank,die_area_um2,14515.7
 hazard_bank,excepted_endpoints,8
 hazard_bank,exceptions,8
-hazard_bank,hold_slack_ns,0.008342
+hazard_bank,hold_slack_ns,0.007253
 hazard_bank,max_delays_ns,5.889
 hazard_bank,period_ns,0.889
-hazard_bank,power_mw,60.0627
-hazard_bank,setup_slack_ns,-0.072656
-hazard_bank,synth_cells,18628
-hazard_bank,timed_endpoints,16416
-hazard_bank,wire_length_um,163688
+hazard_bank,power_mw,59.9791
+hazard_bank,setup_slack_ns,-0.050493
+hazard_bank,synth_cells,19001
+hazard_bank,timed_endpoints,16464
+hazard_bank,wire_length_um,171025
 merger,bench_cycles,7863
 merger,bench_latency_cycles_max,11
 merger,bench_records_per_cycle,1.998
-merger,cell_area_um2,5109.78
+merger,cell_area_um2,4634.22
 merger,core_area_um2,11901.7
 merger,die_area_um2,12545.8
 merger,excepted_endpoints,8
 merger,exceptions,8
-merger,hold_slack_ns,0.001382
+merger,hold_slack_ns,0.006895
 merger,max_delays_ns,5.889
 merger,period_ns,0.889
-merger,power_mw,45.9071
-merger,setup_slack_ns,-0.027172
+merger,power_mw,45.0233
+merger,setup_slack_ns,-0.017824
 merger,synth_cells,28607
 merger,timed_endpoints,24310
-merger,wire_length_um,277662
+merger,wire_length_um,273043
 release_unit,bench_cycles,7863
 release_unit,bench_latency_cycles_max,11
 release_unit,bench_records_per_cycle,1.998
