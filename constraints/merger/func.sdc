@@ -78,7 +78,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # Its delay counts from the clock edge, not from the tree, because the bound below is all that times it.
 set_input_delay -clock clk -max $other_outside [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
-set reset_synchronizer [get_cells -hierarchical -filter "ref_name == DFFASRHQNx1_ASAP7_75t_L"]
+# Timing repair may swap a synchronizer stage to another threshold voltage (run 020: SLVT).
+set reset_synchronizer [get_cells -hierarchical -filter "ref_name =~ DFFASRHQNx1_ASAP7_75t_*"]
 # Its release, counted from the clock edge, must reach both stages within one period
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n] -to $reset_synchronizer
 # The removal check is void on a synchronizer, which resolves a release in any phase

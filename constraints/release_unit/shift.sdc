@@ -108,7 +108,8 @@ set_input_delay {*}$outside -max $clk_other_outside [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_side -max $pclk_other_outside [get_ports presetn]
 set_input_delay {*}$apb_side -min 0 [get_ports presetn]
-set reset_synchronizers [get_cells -hierarchical -filter "ref_name == DFFASRHQNx1_ASAP7_75t_L"]
+# Timing repair may swap a synchronizer stage to another threshold voltage (run 020: SLVT).
+set reset_synchronizers [get_cells -hierarchical -filter "ref_name =~ DFFASRHQNx1_ASAP7_75t_*"]
 # A partition read as a timing view keeps its synchronizer inside, so the reset ends at its rst_n pin
 foreach partition [get_cells -quiet -filter "(ref_name == hazard_bank || ref_name == merger) && is_hierarchical == 0" *] {
     lappend reset_synchronizers {*}[get_pins [get_full_name $partition]/rst_n]
