@@ -123,9 +123,9 @@ T - u - (0.75T - 2u) = 0.25T + u, which is 249 ps. Flat timing must confirm it
 on the longest runs:
 
 - ``cfg_*`` from the register block in the north-east to bank 0 in the south,
-  about 500 um. This is the first run that we expect to need more, and since
-  the ``cfg_*`` bus is registered at both ends, a pipeline stage on it costs
-  nothing but one cycle of register access.
+  about 500 um. It missed by 628.5 ps in run 019, so the bus is now
+  registered once more between the register block and each partition, in
+  both directions, which costs two cycles of register access.
 - ``rel_*`` from banks 0 and 3 to the merger, through the repeater stages in
   the south-east area.
 - The egress path. The merger's ``out_*`` have 578 ps outside and the top's 445,

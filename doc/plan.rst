@@ -46,8 +46,8 @@ contends for its bank, the merger or the egress port.
 ==============  ===============================================  ======
 Level           Registers                                        Cycles
 ==============  ===============================================  ======
-release_unit    ingress register, tracker read, tracker compare, 4
-                crossbar
+release_unit    ingress register, tracker read, tracker          4
+                compare, crossbar
 hazard_bank     input buffer, B1, B2, output register            4
 merger          input register, lane or bypass, egress register  3
 Total                                                            11
@@ -107,11 +107,14 @@ In each bank:
   reaches only that last select and the four write enables. The borrow of the
   24-bit serial compare is a prefix tree. A full flag is kept for each queue
   so that no count is compared in the loop.
+- B3 loads the output register that drives ``rel_*``, or writes a held record
+  into its hold queue.
 
-The crossbar keeps one copy of its record register for each bank, loaded
-only when one record of the pair goes to that bank, so that the run along
-the bank column to a far bank has a whole cycle and the last register stands
-beside the bank's pins. The configuration bus is registered once more
+The crossbar keeps one copy of its record register for each bank, so that
+the run along the bank column to a far bank has a whole cycle and the last
+register stands beside the bank's pins. A copy loads while a pair for its
+bank waits, so its clock gates need no credit decision, and the bank reads
+it in the cycle after the pair advances. The configuration bus is registered once more
 between the register block, which stands under the APB pins, and each
 partition, in both directions. A register access to a partition takes two
 more core cycles than in the plan, which the APB handshake absorbs.
@@ -120,8 +123,6 @@ The ingress registers load whenever the ingress is ready, whether or not a
 record arrives, so their clock gates are enabled by registered signals and
 never by the input valids. Only the valid bits and pointers follow the
 accepted pairs.
-- B3 loads the output register that drives ``rel_*``, or writes a held record
-  into its hold queue.
 
 Memories
 --------

@@ -34,15 +34,16 @@ merger,wire_length_um,273043
 release_unit,bench_cycles,7863
 release_unit,bench_latency_cycles_max,11
 release_unit,bench_records_per_cycle,1.998
-release_unit,cell_area_um2,2718.69
+release_unit,cell_area_um2,2994.75
 release_unit,core_area_um2,107614
 release_unit,die_area_um2,109423
-release_unit,excepted_endpoints,338
+release_unit,excepted_endpoints,334
 release_unit,exceptions,18
-release_unit,hold_slack_ns,-0.156995
+release_unit,hold_slack_ns,-0.097499
 release_unit,max_delays_ns,15.889
 release_unit,period_ns,0.889
-release_unit,setup_slack_ns,-0.853037
-release_unit,synth_cells,12867
-release_unit,timed_endpoints,16172
-release_unit,wire_length_um,609686
+release_unit,power_mw,299.091
+release_unit,setup_slack_ns,-0.246777
+release_unit,synth_cells,14583
+release_unit,timed_endpoints,20238
+release_unit,wire_length_um,488521

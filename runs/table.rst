@@ -66,6 +66,18 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 019     top          clock tree      -332.1    -208,553     +9.9      -         -         -          ad81536
 019     top          global route    -962.2    -448,547     -122.3    3,895     -         -          ad81536
 019     top          detailed route  -967.2    -512,990     -157.0    3,895     14,675    -          ad81536
+020     hazard_bank  placement       -60.5     -1,942       -8.2      -         -         2,944      118b4db
+020     hazard_bank  clock tree      -32.7     -2,916       +9.4      -         -         -          118b4db
+020     hazard_bank  global route    -53.3     -9,594       +8.7      0         -         -          118b4db
+020     hazard_bank  detailed route  -50.5     -8,725       +7.3      0         0         3,152      118b4db
+020     merger       placement       +3.0      0            -19.2     -         -         4,279      118b4db
+020     merger       clock tree      +0.7      0            +9.6      -         -         -          118b4db
+020     merger       global route    -26.4     -30          +9.3      0         -         -          118b4db
+020     merger       detailed route  -17.8     -197         +6.9      0         24,949    4,634      118b4db
+020     top          placement       -39.2     -39          +4.8      -         -         2,911      4ef495e
+020     top          clock tree      -41.6     -111         +10.0     -         -         -          4ef495e
+020     top          global route    -130.9    -5,838       -40.6     10        -         -          4ef495e
+020     top          detailed route  -169.2    -6,844       -97.5     10        2,747     -          4ef495e
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -94,3 +106,9 @@ Run 019's partition rows at detailed route give sign-off's figures; the
 others, and the top's rows, are the flow's own. The top's placement row has
 ideal clocks. Run 019 rebuilt every level from synthesis; its top stages
 ran one by one outside make's stamps.
+
+Run 020's rows at detailed route give sign-off's figures, with hold at FF;
+the others are the flow's own. The merger's
+count is the flow's after one iteration (sign-off counts 14,999). The top's
+stages ran one by one outside make's stamps. Its trials before the tracker
+region are in the run record and not in this table.

@@ -11,11 +11,13 @@ under the top `release_unit`, and 28 SRAMs.
 
 ![Routed top with its four banks and the merger](runs/release_unit_final.png)
 
-The design is **not signed off**. In the fourth pass (run 019) every level
-was rebuilt from synthesis, routed and streamed to GDS, and the sign-off
-command judged each in `func` and `shift`. The bank routed clean. The
-merger and the top stopped after one detailed-route iteration and keep
-thousands of violations (see Status).
+The design is **not signed off**. In the fifth pass (run 020) every level
+was rebuilt with the RTL changes that run 019 called for, routed and
+streamed to GDS, and judged by the sign-off command in `func` and `shift`.
+The bank routed clean and is open on setup alone. The merger stops after one
+detailed-route iteration. The top, with the channel tracker's state moved
+out of the west strip, global-routed with 10 congested edges and was
+detail-routed for two iterations (see Status).
 
 ![Routed bank](runs/hazard_bank_final.png)
 
@@ -24,40 +26,43 @@ thousands of violations (see Status).
 Figures come from the runs named in the last column (records in `runs/`,
 rows in `runs/table.rst`). Timing is at SS for setup and FF for hold, with
 5% OCV. Figures that rest on the fake SRAMs' typical-only views, or on
-partition views, are estimates. Run 019 ran the RTL of commit 054037a at
-every level, with the flow of commit ad81536, and its sign-off runs read
-the databases of that run.
+partition views, are estimates. Run 020 ran the RTL of commit 831e747 at
+every level, with the flow of commit 118b4db for the partitions and 4ef495e
+for the top, and its sign-off runs read the databases of that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, hazard_bank | no negative slack | -72.7 ps at SS (sign-off), on the hazard loop | 019 |
-| Setup, merger | as above | -27.2 ps at SS (sign-off), on a route of one iteration | 019 |
-| Setup, release_unit | as above | -853.0 ps at SS (sign-off), in0_valid to the ingress clock gates, on a route of one iteration | 019 |
-| Hold | no negative slack | bank +8.3 ps and merger +1.4 ps (sign-off); top -157.0 ps at FF (flow) | 019 |
-| Flat timing | no negative slack | func setup -1,397.4 ps at SS, hold -200.0 ps at SS and -188.9 ps at FF; shift setup passes, hold -165.1 ps at FF | 019 |
-| Clock insertion, flat | at most 595 ps | 502.4 to 981.1 ps at SS, 304.5 to 706.8 ps at FF | 019 |
-| Clock skew, flat | at most 100 ps | 478.7 ps at SS, 402.3 ps at FF | 019 |
+| Setup, hazard_bank | no negative slack | -50.5 ps at SS (sign-off), forward flag to the hazard SRAM write data; output budget -15.2 ps | 020 |
+| Setup, merger | as above | -17.8 ps at SS (sign-off), on a route of one iteration | 020 |
+| Setup, release_unit | as above | -169.2 ps at SS (sign-off), `out_ready` to the merger's pin, on a route of two iterations; recovery -246.8 ps from `rst_n` | 020 |
+| Hold | no negative slack | bank +7.3 ps and merger +6.9 ps (sign-off, FF); top -74.6 ps at SS and -97.5 ps at FF | 020 |
+| Flat timing | no negative slack | func setup -246.8 ps at SS (`rst_n` recovery), hold -81.5 ps at SS and -102.1 ps at FF; shift setup passes, hold -102.1 ps at FF | 020 |
+| Clock insertion, flat | at most 595 ps | 480.1 to 807.6 ps at SS, 292.2 to 557.8 ps at FF | 020 |
+| Clock skew, flat | at most 100 ps | 327.5 ps at SS, 265.6 ps at FF | 020 |
 | Throughput, workload run | at least 1.99 records a cycle | 1.998 | signoff bench, test=workload |
-| Latency of a non-suspect record | at most 12 cycles | 11 on every uncontended record (`scripts/latency.py`) | 019 |
-| Utilization (routed) | bank 52%, merger 54%, each +/- 1 | bank 52.3%, merger 53.0% | 019 |
-| Scan shift | every chain | all chains of the bank, the merger and the flat unit pass | 019 |
-| SLVT share | at most 32% a level and overall | 9.4% bank, 0.2% merger, 8.2% top, 7.1% overall | 019 |
-| Static IR drop | 1% a partition, 2% the top | bank 0.14%, merger 0.29% (sign-off); top 11.5% on VDD fed at the assumed bumps, where each partition's current enters at one strap centre; 2.66% in a trial with the straps in pieces | 019 E, 019 F |
-| Power, workload run (TT) | none | bank 60.1 mW, merger 45.9 mW, whole unit 299.1 mW (sign-off) | 019, 019 B |
-| Coverage | 90% of lines and branches | passes on every level (sign-off coverage) | 019 |
-| Mutants, top level | 85% of 30, 70% of 20 control | passes on every level (sign-off mutants) | 019 |
-| Four-state reset | no control output unknown | 31 control outputs, none unknown | `scripts/four_state_reset.py`, 019 |
+| Latency of a non-suspect record | at most 12 cycles | 11 on every uncontended record (`scripts/latency.py`) | 020 |
+| Utilization (routed) | bank 52%, merger 54%, each +/- 1 | bank 51.3% (passes), merger 49.0% (fails) | 020 |
+| Scan shift | every chain | all chains of the bank, the merger and the flat unit pass | 020 |
+| SLVT share | at most 32% a level and overall | 12.2% bank, 0.3% merger, 1.4% top, 8.0% overall | 020 |
+| Static IR drop | 1% a partition, 2% the top | bank 0.14%, merger 0.29%; top passes on VDD and reads 2.04% on VSS, fed at the assumed bumps (sign-off) | 020 |
+| Power, workload run (TT) | none | bank 60.0 mW, merger 45.0 mW (sign-off) | 020 |
+| Coverage | 90% of lines and branches | passes on every level (sign-off coverage) | 020 |
+| Mutants | 85% of 30, 70% of 20 control | passes on every level; top 29 of 30 and 18 of 20 | 020 |
+| Four-state reset | no control output unknown | 31 control outputs, none unknown | `scripts/four_state_reset.py`, 020 |
 
 ## Outlines
 
-Routed outlines of run 019, from which the outline is to be fixed against
+Routed outlines of run 020, from which the outline is to be fixed against
 the utilization targets:
 
 | Level | Die (um) | Core (um) | Utilization | Stage |
 |---|---|---|---|---|
-| hazard_bank | 94.16 x 154.16 | 92.0 x 152.0 | 52.3% (target 52%) | routed clean |
-| merger | 50.76 x 247.16 | 48.6 x 245.0 | 53.0% (target 54%) | one route iteration |
-| release_unit | 167.92 x 651.64 | 165.76 x 649.48 | 68% with the partitions | one route iteration |
+| hazard_bank | 94.16 x 154.16 | 92.0 x 152.0 | 51.3% (target 52%) | routed clean |
+| merger | 50.76 x 247.16 | 48.6 x 245.0 | 49.0% (target 54%) | one route iteration |
+| release_unit | 167.92 x 651.64 | 165.76 x 649.48 | 68% with the partitions | two route iterations |
+
+The merger came out at 49.0% with fewer hold cells than in run 019
+(53.0%), so its core must shrink to about 44 um in width for its target.
 
 ## Layout of the repository
 
@@ -101,9 +106,11 @@ route, final (extraction and views) and gds.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 054037a.
-From here an RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+The design is not signed off. RTL freeze was declared at commit 054037a.
+Since then an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. Run 019's reports called for the changes
+of commits 71cc30f (the bank's hazard loop) and 831e747 (the top's ingress
+enables, crossbar copies and configuration bus stage).
 
 Closed:
 
@@ -114,58 +121,37 @@ Closed:
   and coverage is in CI.
 - Scan chains on every level, stitched after the clock tree, leaf by leaf,
   never mixing `clk` and `pclk`. Scan shift passes through every chain.
-- Every level routed and streamed to GDS (run 019), and judged by the
+- Every level routed and streamed to GDS (run 020), and judged by the
   sign-off command in both modes with `--record`. The bank's detailed route
   ended with no violations, and sign-off passes 24 of its checks, among
-  them routing, DRC, LVS, equivalence, parasitics, power and IR. The merger
-  passes 21, among them equivalence, parasitics, power and IR.
-- Utilization of both partitions within 1 point of target (bank 52.3%,
-  merger 53.0%, run 019).
-- The project's own scripts ran on the routed databases of run 019: flat
+  them routing, DRC, LVS, electrical, clocks, equivalence, power and IR;
+  only slack is open. The merger passes 21, among them clocks,
+  equivalence, parasitics, power and IR.
+- The top's global route left 10 congested edges (run 019: 3,895), with
+  the tracker's state in a placement region in the south-east area.
+- The project's own scripts ran on the routed databases of run 020: flat
   timing, flat insertion and skew, utilization, Vt share, latency, scan
   shift and four-state reset. Each has been seen to fail on a bad input
   (`doc/checks.rst`, `doc/scan.rst`, `doc/verification.rst`).
 
 Open (each is a row in `signoff/pending` with its figure):
 
-- The top's sign-off run (run 019) printed SIGNOFF FAIL, on a pending row
-  for its record that had nothing left to fail once the figures were
-  written (the row is removed). 19 checks pass, among them equivalence,
-  crossings, constraints, SDC, grid, macros and the benches; routing, DRC,
-  LVS, slack, clocks, electrical, IR and levels are open.
-  Parasitics and power pass on the renamed database (run 019 B).
-- Merger routing: one iteration leaves 17,265 violations, 847 shorts in
-  LVS and DRC errors. Spreading its egress pins did not help, and its
-  outline must change.
-- Top routing: global route leaves 3,895 congested edges (11,298 in run
-  018) in the middle of the west strip, where the tracker, the crossbar and
-  the pin bands of banks 2 and 3 meet; one detailed iteration leaves 14,675
-  violations.
-- Setup at every level: bank -72.7 ps on the hazard loop, merger -27.2 ps,
-  top -853.0 ps from `in0_valid` to the ingress clock gates, which now
-  stand along 312 um of pins; flat func setup -1,397.4 ps and hold
-  -200.0 ps at SS.
-- Flat clock insertion up to 981.1 ps and skew of 478.7 ps at SS, against
-  595 ps and 100 ps. The partitions' flops are balanced to about 630 ps,
-  above the limit. The bank's gated flops stood two buffer levels late
-  (fixed in the tree stage, commit de14c48, not yet routed).
-- Top static IR: 11.5% at the merger in sign-off, fed at the assumed bumps
-  (`signoff/release_unit-bumps.toml`, generated by
-  `scripts/bump_sources.tcl`), because each partition's current enters at
-  the centre of one supply strap of its abstract. The abstracts now write
-  their straps in pieces (commit 3a0bb1c), not yet carried through a top
-  run; a trial with pieces read 2.66% on VDD and 3.24% on VSS, worst in the
-  top's west strip, against 2%.
-- Port register skew and slew at every level, top recovery from `rst_n`
-  (-396.7 ps) and top hold (-157.0 ps).
+- Bank setup: -50.5 ps from the forward flag through the entry select to
+  the hazard SRAM write data, and -15.2 ps at the `rel_data` outputs.
+- Merger routing: one iteration leaves 24,949 violations (sign-off counts
+  14,999) and 634 shorts in LVS. None of the floorplans tried in run 020
+  did better than run 019's. Its utilization is 49.0% against 54%.
+- Top: two detailed-route iterations leave 2,747 violations and 99 shorts;
+  setup -169.2 ps at `out_ready`, recovery -246.8 ps from `rst_n`, hold
+  -74.6 ps at SS; port register skew 107.7 ps at 251 of 824 registers;
+  slew at 16 pins; static IR 2.04% on VSS against 2%. The SDC check failed
+  on `rst_n`, whose second synchronizer stage had become SLVT and left the
+  reset bound (constraints fixed in commit 30897ef, not yet rerun).
+- Flat timing: func setup -246.8 ps, hold -102.1 ps at FF.
+- Flat clock insertion up to 807.6 ps and skew 327.5 ps at SS, against
+  595 ps and 100 ps. The partitions' flops sit at about 617 ps by balance,
+  and the crossbar copies are clocked latest.
 
-RTL freeze: run 019 calls for one RTL change that has not been
-made. The ingress valid reaches the clock gate of every ingress bit in the
-cycle it arrives, and with the pins spread along banks 1 and 2 that path
-misses by 853 ps. The RTL last changed in commit 054037a.
-
-The figures in this README come from run 019 (flow of commit ad81536),
-except where the table names another run. Run 019 B is the same routed top
-after the final stage of commit cdf1ba0. Commits de14c48 (buffers below
-clock gates) and 3a0bb1c (supply pin pieces in the abstracts) came after it
-and have not been carried through a routed run.
+The figures in this README come from run 020 (RTL of commit 831e747, flow
+of commits 118b4db and 4ef495e), except where the table names another run.
+Commit 30897ef (reset synchronizer filter) came after it.
