@@ -24,3 +24,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]                          # outline at 52% utilization: 7,159 um2 of cells and macros (run 020) over a 13,767 um2 core
+figure = "die_area_um2"
+max = 14300

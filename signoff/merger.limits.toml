@@ -23,3 +23,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]                          # outline at 54% utilization: 5,832 um2 of cells and macros (run 020) over a 10,800 um2 core
+figure = "die_area_um2"
+max = 11450

@@ -75,3 +75,7 @@ load_ff = 10
 [[goal]]                          # sustained throughput of the workload run
 figure = "bench_records_per_cycle"
 min = 1.99
+
+[[goal]]                          # outline of four banks and the merger at their utilization, with channels of at most 10 um
+figure = "die_area_um2"
+max = 112650
