@@ -104,8 +104,7 @@ module hazard_bank_pipeline
   logic                         stage2_snapshot;
   logic                         stage2_statistics;
   logic                         stage2_gap_fill;
-  logic                         stage2_forward;
-  (* keep *) logic              stage2_forward_queue;  // copy for the queue lookup
+  logic                         stage2_forward_queue;  // copy for the queue lookup
   logic                         stage2_lookup_hit;
   logic [QUEUE_INDEX_WIDTH-1:0] stage2_lookup_queue;
   logic [LOCAL_INDEX_WIDTH-1:0] stage2_index;
@@ -144,6 +143,8 @@ module hazard_bank_pipeline
   logic                         credit_ok;
   logic                         credit_reserve;
   logic                         credit_unused;
+  logic [CREDIT_WIDTH-1:0]      credit_next;
+  logic [CREDIT_WIDTH-1:0]      credit_next_unused;
 
   // B1 LOAD
   // A replay takes B1 ahead of a re-baseline command, which takes it ahead of the input
@@ -242,8 +243,6 @@ module hazard_bank_pipeline
     stage2_snapshot <= stage1_type == TYPE_SNAPSHOT;
     stage2_statistics <= stage1_type == TYPE_STATISTICS;
     stage2_gap_fill <= stage1_type == TYPE_GAP_FILL;
-    stage2_forward <= stage1_forward;
-    stage2_forward_queue <= stage1_forward;
     stage2_lookup_hit <= lookup_hit;
     stage2_lookup_queue <= lookup_queue;
   end
@@ -252,13 +251,33 @@ module hazard_bank_pipeline
   // The previous B2 item wrote its entry at the edge that launched this read, so its
   // result replaces the SRAM data when the local index matches. Its queue ownership is
   // taken from the same forwarded entry.
+  // The forward flags sit on the free clock and each copy selects one byte of the entry,
+  // because one gated flag behind three buffer levels launched the hazard loop late
+  // (run 020). Their value matters only when B2 holds an item, which moved in from B1
+  // in the same edge. Each copy is a block of its own under keep, since synthesis merged
+  // copies kept only as wires.
   assign stage2_live = stage2_valid && !stage2_replay && !stage2_command;
   assign stage2_index = stage2_record[INSTRUMENT_MSB:INDEX_LSB];
   assign stage2_sequence = stage2_record[SEQUENCE_MSB:SEQUENCE_LSB];
   assign entry_select = stage2_select;
   assign entry_select_high = stage2_index[0];
 
-  assign current_entry = stage2_forward ? forward_entry : entry_read;
+  for (genvar k = 0; k < 4; k++) begin : gen_forward
+    logic forward_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      forward_copy <= stage1_forward;
+    end
+
+    assign current_entry[8*k +: 8] = forward_copy ? forward_entry[8*k +: 8] : entry_read[8*k +: 8];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stage2_forward_queue <= stage1_forward;
+  end
+
   // The queue lookup takes its own copy of the forward flag, because the entry mux loads
   // the first copy with 32 selects and its buffer tree sat on the refusal path (run 020).
   assign has_queue = stage2_forward_queue ? forward_entry[31:30] == ENTRY_SUSPECT_QUEUE : stage2_lookup_hit;
@@ -369,11 +388,16 @@ module hazard_bank_pipeline
   assign credit_reserve = stage1_advance && !stage1_command;
   assign credit_unused = stage2_valid && !stage2_command && !release_decision;
 
+  // Both sums are formed from early terms, and the release decision, which arrives from
+  // the hazard SRAM read, only selects one (run 021, -134 ps into the counter).
+  assign credit_next = credit_available + CREDIT_WIDTH'(release_credit) - CREDIT_WIDTH'(credit_reserve);
+  assign credit_next_unused = credit_next + 1'b1;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_available <= '0;
     end else begin
-      credit_available <= credit_available + CREDIT_WIDTH'(release_credit) + CREDIT_WIDTH'(credit_unused) - CREDIT_WIDTH'(credit_reserve);
+      credit_available <= credit_unused ? credit_next_unused : credit_next;
     end
   end
 

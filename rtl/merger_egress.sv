@@ -1,4 +1,4 @@
-// Bypass register, buffer steering and the egress register toward the DMA.
+// Bypass slots, buffer steering and the two-beat output stage toward the DMA.
 module merger_egress
   import release_pkg::*;
 (
@@ -32,6 +32,10 @@ module merger_egress
   localparam int SLOTS = 4;
   localparam int SLOT_WIDTH_BITS = $clog2(SLOTS);
   localparam int FILL_WIDTH = $clog2(SLOTS + 1);
+  localparam int BEAT_WIDTH = 2 * RECORD_WIDTH;
+  localparam int SELECT_BITS = 32;                            // data mux selects per head copy
+  localparam int DATA_COPIES = BEAT_WIDTH / SELECT_BITS;
+  localparam int CONTROL_COPY = DATA_COPIES;                  // selects out_valid and out_keep
 
   logic [RECORD_WIDTH-1:0]    slot_record [SLOTS];
   logic [SLOT_WIDTH_BITS-1:0] slot_head;
@@ -50,14 +54,15 @@ module merger_egress
   logic [1:0]                offered;
   logic [1:0]                read_limit;
 
-  logic                      load;
-  logic                      load_data;
-  logic                      low_clk;
-  logic                      high_clk;
+  logic                      tail;
+  logic                      refill;
+  logic [1:0]                fill_keep;
   logic [RECORD_WIDTH-1:0]   low_record;
   logic [RECORD_WIDTH-1:0]   high_record;
-  logic [RECORD_WIDTH-1:0]   out_low;
-  logic [RECORD_WIDTH-1:0]   out_high;
+  logic [BEAT_WIDTH-1:0]     beat_data [2];
+  logic [1:0][1:0]           beat_keep;
+  logic [1:0]                beat_valid;            // bit 0 of each beat's keep
+  logic [CONTROL_COPY:0]     head;
 
   // STEERING
   // Records bypass the lanes only while the lanes hold nothing and the slots have room after
@@ -90,8 +95,8 @@ module merger_egress
   assign read_count = buffer_empty ? 2'd0 : read_limit;
 
   // BYPASS SLOTS
-  // Read data always enters the slots behind the older records, even when the egress
-  // register takes it in the same cycle, so the slot writes never wait for out_ready.
+  // Read data always enters the slots behind the older records, even when the output
+  // stage takes it in the same cycle, so the slot writes never wait for the stage.
   assign incoming = FILL_WIDTH'(landing) + FILL_WIDTH'(bypass_count);
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
@@ -127,9 +132,12 @@ module merger_egress
     assign slot_record[slot] = slot_value;
   end
 
-  // EGRESS SELECT
-  assign load = !out_valid | out_ready;
-  assign taken = !load ? 2'd0 : ((available > FILL_WIDTH'(1)) ? 2'd2 : 2'(available));
+  // REFILL
+  // The output stage takes records only into its empty register at the tail, so the
+  // slots see registered state and never out_ready.
+  assign refill = !beat_valid[tail];
+  assign taken = !refill ? 2'd0 : ((available > FILL_WIDTH'(1)) ? 2'd2 : 2'(available));
+  assign fill_keep = {available > FILL_WIDTH'(1), available != '0};
 
   assign low_record = (slot_fill != '0) ? slot_record[slot_head] : landing_first;
 
@@ -151,50 +159,90 @@ module merger_egress
       slot_head <= '0;
       slot_tail <= '0;
       slot_fill <= '0;
+      tail <= 1'b0;
     end else begin
       slot_head <= slot_head + SLOT_WIDTH_BITS'(taken);
       slot_tail <= slot_tail + SLOT_WIDTH_BITS'(incoming);
       slot_fill <= slot_fill + incoming - FILL_WIDTH'(taken);
+      tail <= tail ^ (refill & (available != '0));
     end
   end
 
-  // EGRESS REGISTER
-  // out_ready reaches only the clock gates and a few control flops.
-  assign load_data = load & (available != '0);
+  // BEAT REGISTERS
+  // A beat register is emptied when the DMA takes its beat and refilled in the next
+  // cycle, while the other register holds the following beat.
+  for (genvar index = 0; index < 2; index++) begin : g_beat
+    logic                    fill;
+    logic                    low_clk;
+    logic                    high_clk;
+    logic [RECORD_WIDTH-1:0] low_value;
+    logic [RECORD_WIDTH-1:0] high_value;
 
-  clock_gate u_low_gate (
-    .clk         (clk),
-    .enable      (load_data),
-    .scan_enable (scan_en),
-    .gated_clk   (low_clk)
-  );
+    assign fill = (tail == 1'(index)) & !beat_valid[index] & (available != '0);
 
-  clock_gate u_high_gate (
-    .clk         (clk),
-    .enable      (load_data),
-    .scan_enable (scan_en),
-    .gated_clk   (high_clk)
-  );
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (fill),
+      .scan_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
 
-  always_ff @(posedge low_clk) begin
-    out_low <= low_record;
-  end
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (fill),
+      .scan_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
 
-  always_ff @(posedge high_clk) begin
-    out_high <= high_record;
-  end
+    always_ff @(posedge low_clk) begin
+      low_value <= low_record;
+    end
 
-  assign out_data = {out_high, out_low};
+    always_ff @(posedge high_clk) begin
+      high_value <= high_record;
+    end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      out_valid <= 1'b0;
-      out_keep <= 2'b00;
-    end else if (load) begin
-      out_valid <= available != '0;
-      out_keep <= {available > FILL_WIDTH'(1), available != '0};
+    assign beat_data[index] = {high_value, low_value};
+    assign beat_valid[index] = beat_keep[index][0];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        beat_keep[index] <= 2'b00;
+      end else if (fill) begin
+        beat_keep[index] <= fill_keep;
+      end else if ((head[CONTROL_COPY] == 1'(index)) & out_ready) begin
+        beat_keep[index] <= 2'b00;
+      end
     end
   end
+
+  // HEAD POINTER
+  // Each copy turns over on its own when the beat it points at is taken, and drives
+  // at most 32 output mux selects. out_ready reaches only these copies, the keep
+  // flops and the event flops, never a clock gate.
+  for (genvar copy = 0; copy <= CONTROL_COPY; copy++) begin : g_head
+    logic head_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        head_copy <= 1'b0;
+      end else if (out_ready & beat_valid[head_copy]) begin
+        head_copy <= !head_copy;
+      end
+    end
+
+    assign head[copy] = head_copy;
+  end
+
+  // OUTPUT SELECT
+  for (genvar part = 0; part < DATA_COPIES; part++) begin : g_select
+    assign out_data[part*SELECT_BITS +: SELECT_BITS] = head[part] ? beat_data[1][part*SELECT_BITS +: SELECT_BITS]
+                                                                  : beat_data[0][part*SELECT_BITS +: SELECT_BITS];
+  end
+
+  assign out_keep = head[CONTROL_COPY] ? beat_keep[1] : beat_keep[0];
+  assign out_valid = out_keep[0];
 
   // EVENTS
   always_ff @(posedge clk) begin

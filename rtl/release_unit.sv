@@ -40,8 +40,13 @@ module release_unit (
   output logic         pslverr
 );
 
-  logic core_reset_n;
-  logic apb_reset_n;
+  logic       core_reset_n;
+  logic       ingress_reset_n;
+  logic       tracker_reset_n;
+  logic       crossbar_reset_n;
+  logic       registers_reset_n;
+  logic [4:0] partition_reset_n;             // banks 0 to 3, then the merger
+  logic       apb_reset_n;
 
   logic         in_ready;
   logic         head_full;
@@ -99,13 +104,78 @@ module release_unit (
   logic [4:0][31:0]   partition_rdata;
 
   // RESETS
-  // The partitions take the top's synchronized core reset, so that every level
-  // leaves reset in the same cycle and no credit reaches a level still in reset.
+  // One synchronizer at the rst_n port feeds a registered copy for each region and
+  // each partition pin, so that no single reset net crosses the die. The copies have
+  // equal depth, so the partitions still leave reset together and no credit reaches
+  // a level still in reset.
   reset_sync u_reset_core (
     .clk         (clk),
     .reset_n_in  (rst_n),
     .test_mode   (test_mode),
     .reset_n_out (core_reset_n)
+  );
+
+  release_unit_reset_copy u_reset_core_copy_ingress (
+    .clk         (clk),
+    .reset_n_in  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_n_out (ingress_reset_n)
+  );
+
+  release_unit_reset_copy u_reset_core_copy_tracker (
+    .clk         (clk),
+    .reset_n_in  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_n_out (tracker_reset_n)
+  );
+
+  release_unit_reset_copy u_reset_core_copy_crossbar (
+    .clk         (clk),
+    .reset_n_in  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_n_out (crossbar_reset_n)
+  );
+
+  release_unit_reset_copy u_reset_core_copy_registers (
+    .clk         (clk),
+    .reset_n_in  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_n_out (registers_reset_n)
+  );
+
+  release_unit_reset_copy u_reset_core_copy_bank0 (
+    .clk         (clk),
+    .reset_n_in  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_n_out (partition_reset_n[0])
+  );
+
+  release_unit_reset_copy u_reset_core_copy_bank1 (
+    .clk         (clk),
+    .reset_n_in  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_n_out (partition_reset_n[1])
+  );
+
+  release_unit_reset_copy u_reset_core_copy_bank2 (
+    .clk         (clk),
+    .reset_n_in  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_n_out (partition_reset_n[2])
+  );
+
+  release_unit_reset_copy u_reset_core_copy_bank3 (
+    .clk         (clk),
+    .reset_n_in  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_n_out (partition_reset_n[3])
+  );
+
+  release_unit_reset_copy u_reset_core_copy_merger (
+    .clk         (clk),
+    .reset_n_in  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_n_out (partition_reset_n[4])
   );
 
   reset_sync u_reset_apb (
@@ -118,7 +188,7 @@ module release_unit (
   // INGRESS
   release_unit_ingress u_ingress (
     .clk              (clk),
-    .reset_n          (core_reset_n),
+    .reset_n          (ingress_reset_n),
     .scan_en          (scan_en),
     .enable           (banks_cleared),
     .in0_valid        (in0_valid),
@@ -142,7 +212,7 @@ module release_unit (
   // CHANNEL TRACKER
   release_unit_tracker u_tracker (
     .clk           (clk),
-    .reset_n       (core_reset_n),
+    .reset_n       (tracker_reset_n),
     .scan_en       (scan_en),
     .head_full     (head_full),
     .head_valid    (head_valid),
@@ -165,7 +235,7 @@ module release_unit (
   // CROSSBAR
   release_unit_crossbar u_crossbar (
     .clk           (clk),
-    .reset_n       (core_reset_n),
+    .reset_n       (crossbar_reset_n),
     .scan_en       (scan_en),
     .pair_full     (pair_full),
     .pair_target0  (pair_target0),
@@ -187,7 +257,7 @@ module release_unit (
   // way. Request and data move together, and so do acknowledge and read data.
   for (genvar partition = 0; partition < 5; partition++) begin : g_cfg_stage
     always_ff @(posedge clk) begin
-      if (!core_reset_n) begin
+      if (!partition_reset_n[partition]) begin
         partition_req[partition] <= 1'b0;
         cfg_ack[partition] <= 1'b0;
       end else begin
@@ -207,7 +277,7 @@ module release_unit (
   // HAZARD BANKS
   hazard_bank u_bank0 (
     .clk        (clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (partition_reset_n[0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[1:0]),
@@ -230,7 +300,7 @@ module release_unit (
 
   hazard_bank u_bank1 (
     .clk        (clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (partition_reset_n[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[3:2]),
@@ -253,7 +323,7 @@ module release_unit (
 
   hazard_bank u_bank2 (
     .clk        (clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (partition_reset_n[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[5:4]),
@@ -276,7 +346,7 @@ module release_unit (
 
   hazard_bank u_bank3 (
     .clk        (clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (partition_reset_n[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[7:6]),
@@ -300,7 +370,7 @@ module release_unit (
   // MERGER
   merger u_merger (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (partition_reset_n[4]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[9:8]),
@@ -377,7 +447,7 @@ module release_unit (
   // REGISTER BLOCK
   release_unit_registers u_registers (
     .clk              (clk),
-    .reset_n          (core_reset_n),
+    .reset_n          (registers_reset_n),
     .alive            (banks_cleared),
     .request          (core_request),
     .request_address  (request_address),

@@ -122,3 +122,12 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $res
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn] -to $reset_synchronizers
 # The removal check is void on a synchronizer, which resolves a release in any phase
 set_false_path -hold -from [get_ports {rst_n presetn}] -to $reset_synchronizers
+# The core reset reaches each region of the top and each partition's rst_n pin through an AND of the synchronizer's output
+# with that region's registered copy (u_reset_core_copy_*), which rises one cycle after the synchronizer. A release of the
+# synchronizer therefore acts through the copy, and its direct path to a region has two cycles (the copy module asserts it).
+set core_reset_release [get_cells {u_reset_core.u_stage2}]
+set core_reset_copies [get_cells -quiet u_reset_core_copy_*]
+set core_reset_regions [concat [delete_from_list [all_registers] $core_reset_copies] \
+  [get_pins -quiet {u_bank*/rst_n u_merger/rst_n}]]
+set_multicycle_path 2 -setup -from $core_reset_release -to $core_reset_regions
+set_multicycle_path 1 -hold -from $core_reset_release -to $core_reset_regions
