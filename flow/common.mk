@@ -84,7 +84,15 @@ export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 20
 export GATE_GROUP_SIZE = 12
 export GATE_CLONE_MASTER = ICGx3_ASAP7_75t_L
-export SRAM_CLOCK_STAGES = 2
+# One move up the tree a gate: with four rounds the moved gates loaded the
+# upper nets, and the gated flops arrived at 712 to 1,454 ps against 214 ps
+# for the free ones (run 021). One round gave 207 to 325 ps.
+export GATE_BALANCE_ROUNDS = 1
+# SRAM clock buffers one stage above the leaf. Two stages above it clocked
+# the bank's hazard SRAMs 88 ps ahead of the flops that feed their write data
+# (-159.6 ps after the tree), one stage 95 ps after them (-103.8 ps, the worst
+# path now into the credit counter; run 021).
+export SRAM_CLOCK_STAGES = 1
 export SRAM_CLOCK_PINS = fakeregfile_128x64 rclk fakeregfile_128x64 wclk fakeram_256x128 clk
 # Two SRAM clock pins load a buffer with 50 fF, and a BUFx12 took 87 ps there
 # against 32 ps for a leaf buffer, which the SRAM read paths lost (run 015).

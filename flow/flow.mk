@@ -26,7 +26,7 @@ flow_scripts = $(FLOW_ROOT)/flow/scripts/load.tcl $(FLOW_ROOT)/flow/scripts/$(1)
 # Synthesis reads only the file list of the design list, and the settings
 # above the floorplan section of each settings file.
 flow_inputs_synth = $(call flow_rtl,$(1))
-flow_text_synth = echo '$(call flow_rtl,$(1))'; sed '/^\# FLOORPLAN/,$$d' $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$(1)/config.mk
+flow_text_synth = echo '$(call flow_rtl,$(1))'; sed -s '/^\# FLOORPLAN/,$$d' $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$(1)/config.mk
 flow_inputs_floorplan = $(FLOW_ROOT)/build/$(1)/synth.sha256 $(call flow_settings,$(1)) \
   $(call flow_scripts,floorplan) $(FLOW_ROOT)/flow/$(1)/floorplan.tcl
 flow_inputs_pdn = $(FLOW_ROOT)/build/$(1)/floorplan.sha256 $(call flow_settings,$(1)) $(call flow_scripts,pdn)

@@ -1,14 +1,19 @@
 export DESIGN_NAME = hazard_bank
 export DESIGN_NICKNAME = hazard_bank
 MACROS = fakeregfile_128x64 fakeram_256x128
+# The decision stage keeps its own module in the netlist (under the name
+# that the slang front end gives it), so that the statistics-record ECO
+# finds its inputs and outputs as nets of their own on the routed database.
+export SYNTH_KEEP_MODULES = hazard_bank_decide$$hazard_bank.u_pipeline.u_decide
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # FLOORPLAN
-# At 147 um the routed bank was at 53.9% against 52% +/- 1 (run 018), so
-# the core grows by the same ratio.
-export CORE_WIDTH = 92.0
-export CORE_HEIGHT = 152.0
+# The die is held under 14,300 um2, the outline of 7,159 um2 of cells and
+# macros (run 020) at 52%, and taken to 1.51:1, near the specification's
+# 1.5:1 (run 020 stood at 1.64:1 with 14,516 um2).
+export CORE_WIDTH = 95.3
+export CORE_HEIGHT = 144.1
 export CORE_MARGIN = 1.08
 export UTILIZATION_TARGET = 52
 export FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/hazard_bank/floorplan.tcl

@@ -5,9 +5,11 @@ MACROS = fakeregfile_128x64
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # FLOORPLAN
-# At 43.2 um the merger reached 60% after its clock tree, against 54%
-# (run 014), and its first detailed route did not converge (run 011 B).
-export CORE_WIDTH = 48.6
+# The die is held under 11,450 um2, the outline of 5,832 um2 of cells and
+# macros (run 020) at 54%. A taller and narrower strip of the same area
+# (32.6 um by 325 um) placed with 21% more wire and overflowed M3 and M5 on
+# the placement's congestion map, where this one had none (run 021).
+export CORE_WIDTH = 44.0
 export CORE_HEIGHT = 245.0
 export CORE_MARGIN = 1.08
 export UTILIZATION_TARGET = 54
@@ -34,11 +36,3 @@ export CELL_PAD_SITES = 0
 # detailed router can use.
 export GPL_ROUTABILITY = 1
 export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.30 M4 0.25 M5 0.20
-
-# DETAILED ROUTE
-# The first iteration left 16,965 violations after 70 minutes on six
-# threads, and the second had done a fifth of the block after 27 minutes
-# (run 016), and again after 30 minutes in run 018. This pass stops after the
-# first iteration (iteration 0), so that the merger reaches GDS with its
-# violations counted; its floorplan must change before a clean route.
-export ROUTE_ITERATIONS = 0

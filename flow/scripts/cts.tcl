@@ -312,10 +312,9 @@ dict for {group entries} $groups {
   set leaf [nearest_leaf [lsort -unique $candidates] [expr {$sum_x / [llength $entries]}] \
     [expr {$sum_y / [llength $entries]}]]
 
-  # The SRAM buffers take a net SRAM_CLOCK_STAGES tree stages above the leaf.
-  # On the leaf net itself they arrived 86 ps after the flops, and one stage
-  # above it still 93 ps after them, because an SRAM buffer takes about twice
-  # as long as a leaf buffer (run 020, bank global route).
+  # The SRAM buffers take a net SRAM_CLOCK_STAGES tree stages above the leaf,
+  # because an SRAM buffer with its two clock pins takes about twice as long
+  # as a leaf buffer.
   for {set stage 0} {$stage < $::env(SRAM_CLOCK_STAGES)} {incr stage} {
     set driver_pin [$leaf getFirstOutput]
     if {$driver_pin eq "NULL" || [[[$driver_pin getInst] getMaster] getName] ne [lindex $::env(CTS_BUF_LIST) end]} {
@@ -401,6 +400,89 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_clock_nets
+
+# GATE BALANCE
+# A gate is a sink of the tree like a flop, so its flops arrived one gate
+# delay after the free flops: 233 ps against up to 346 ps in the bank (run
+# 020). Each gate whose flops arrive late moves its clock pin up the tree,
+# one buffer level at a time, while that brings its flops nearer the free
+# flops' median.
+proc clock_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+proc gate_flop_arrival {gate} {
+  set sum 0.0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $gate && [$iterm isInputSignal] && [string match SDFH* [[$inst getMaster] getName]]} {
+      set sum [expr {$sum + [clock_arrival $inst CLK]}]
+      incr count
+    }
+  }
+  return [expr {$count == 0 ? "" : $sum / $count}]
+}
+
+proc parent_clock_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni [concat $::env(CTS_BUF_LIST) $::env(CTS_ROOT_BUF)]} {
+    return ""
+  }
+  set input [[$driver getInst] findITerm A]
+  return [list [$input getNet] [$driver getInst]]
+}
+
+set free_arrivals {}
+set gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    lappend gates $inst
+  } elseif {[string match SDFH* $master]} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend free_arrivals [clock_arrival $inst CLK]
+    }
+  }
+}
+set free_median [lindex [lsort -real $free_arrivals] [expr {[llength $free_arrivals] / 2}]]
+# Each round reads every arrival first and moves the gates after, so that
+# the timer updates once a round.
+set lifted 0
+for {set round 0} {$round < $::env(GATE_BALANCE_ROUNDS)} {incr round} {
+  set moves {}
+  foreach gate $gates {
+    set late [gate_flop_arrival $gate]
+    if {$late eq ""} {
+      continue
+    }
+    set late [expr {$late - $free_median}]
+    set clock_pin [$gate findITerm CLK]
+    set parent [parent_clock_net [$clock_pin getNet]]
+    if {$parent eq ""} {
+      continue
+    }
+    lassign $parent parent_net parent_buffer
+    set gain [expr {[clock_arrival $gate CLK] - [clock_arrival $parent_buffer A]}]
+    if {abs($late - $gain) < abs($late)} {
+      lappend moves $clock_pin $parent_net
+    }
+  }
+  foreach {clock_pin parent_net} $moves {
+    $clock_pin disconnect
+    $clock_pin connect $parent_net
+  }
+  incr lifted [expr {[llength $moves] / 2}]
+  estimate_parasitics -placement
+  if {[llength $moves] == 0} {
+    break
+  }
+}
+set gated_arrivals [lmap gate $gates {gate_flop_arrival $gate}]
+set gated_arrivals [lsort -real [lsearch -all -inline -not $gated_arrivals {}]]
+puts "Gate balance: free flops median [format %.1f $free_median] ps, $lifted gate moves,\
+  gated flops [format %.1f [lindex $gated_arrivals 0]] to [format %.1f [lindex $gated_arrivals end]] ps"
 
 # PARTITION BALANCE
 # The chain ahead of the top's own tree grows one buffer at a time until the
