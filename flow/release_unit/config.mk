@@ -54,12 +54,14 @@ export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 # STATIC IR DROP
 # Bumps of both rails alternate along columns 50 um apart, with a pair over
 # each hot spot: the hazard block of every bank and each pair of merger SRAMs
-# (centres from the partitions' floorplans). This bump map is an assumption
-# until chip integration confirms it.
+# (centres from the partitions' floorplans), and one more pair over the
+# clock entry and reset stage in the south-west corner, where VSS read 2.04%
+# (run 020, at 7.2 um, 25.4 um). This bump map is an assumption until chip
+# integration confirms it.
 export BUMP_PITCH = 50.0
 export BUMP_PAD = 16.0
 export BUMP_PAIR_OFFSET = 12.0
-export HOT_SPOTS = hazard_bank 15.44 107.48 merger 35.3 17.9 merger 35.3 229.3
+export HOT_SPOTS = hazard_bank 15.44 111.6 merger 30.7 17.9 merger 30.7 229.3 die 5.0 25.0
 export MACRO_POWER_MW = hazard_bank 35.0 merger 24.0
 export IR_LIMIT_PCT = 2.0
 
@@ -67,7 +69,8 @@ export IR_LIMIT_PCT = 2.0
 export SCAN_CHAINS = 10 clk 11 pclk
 # The tracker state region ends this far below the merger, whose bank 0 and
 # bank 1 release pins face the column there (um).
-export TRACKER_REGION_GAP = 40.0
+export TRACKER_REGION_GAP = 20.0
+export RESET_REGION_HEIGHT = 40.0
 # The partitions count into the utilization that bounds timing repair, so
 # the bound is set for the top's share of the free area.
 export PLACE_DENSITY = 0.70

@@ -70,8 +70,10 @@ foreach {name width} $channels {
 # release pins, and reach the strip over bank 0 on M6 and M7.
 # Detailed placement keeps every other cell out of the region, so the
 # channel along the bank column stays outside it, for the repeaters of the
-# nets that cross to the region.
-set region_box [list $merger_left [expr {$column_bottom + 1.0}] \
+# nets that cross to the region. Its routes crowded the region's north edge
+# (run 020), so it now reaches down into the south strip and up to 20 um
+# below the merger.
+set region_box [list $merger_left 1.0 \
   [expr {$die_right - 1.0}] [expr {$merger_bottom - $::env(TRACKER_REGION_GAP)}]]
 set region [odb::dbRegion_create $block tracker_state]
 odb::dbBox_create $region {*}[lmap edge $region_box {expr {round($edge * $units)}}]
@@ -87,6 +89,25 @@ if {$members == 0} {
   utl::error FLW 205 "no tracker state flops found for the south-east region"
 }
 puts "Tracker state: $members flops in ([join [lmap edge $region_box {format %.1f $edge}] {, }])"
+
+# RESET SYNCHRONIZER
+# The core reset synchronizer stands at the foot of the west strip beside
+# the rst_n pin. Placed with its loads, it was 247 ps late for recovery from
+# the pin (run 020). Its registered copies carry the reset to each region.
+set reset_box [list 1.0 1.0 [expr {$::env(WEST_STRIP) - 1.0}] $::env(RESET_REGION_HEIGHT)]
+set region [odb::dbRegion_create $block reset_synchronizer]
+odb::dbBox_create $region {*}[lmap edge $reset_box {expr {round($edge * $units)}}]
+set group [odb::dbGroup_create $region reset_synchronizer]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_reset_core\.u_stage[12]$} [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members != 2} {
+  utl::error FLW 206 "expected the two core reset synchronizer stages, found $members"
+}
 
 # BLOCKAGES
 # Nothing of the top sits between two banks, since no pin faces that gap.

@@ -55,6 +55,13 @@ for {set x $first_x} {$x < $die_right} {set x [expr {$x + $pitch}]} {
     }
   }
 }
+# A spot named die stands at die coordinates, not in a partition.
+foreach {spot_master spot_x spot_y} $::env(HOT_SPOTS) {
+  if {$spot_master eq "die"} {
+    dict lappend bumps VDD [list $spot_x [expr {$spot_y + $::env(BUMP_PAIR_OFFSET)}]]
+    dict lappend bumps VSS [list $spot_x [expr {$spot_y - $::env(BUMP_PAIR_OFFSET)}]]
+  }
+}
 foreach inst [macro_instances] {
   set master [[$inst getMaster] getName]
   lassign [$inst getLocation] origin_x origin_y
