@@ -24,6 +24,8 @@ all: handoff
 
 -include flow/flow.mk
 -include flow/release_unit.mk
+-include eco/eco.mk
+-include eco/database.mk
 
 # CHECKS RUN BY CI
 ci:

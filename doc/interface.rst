@@ -87,8 +87,8 @@ is always accepted, so the parser never has to hold data after a ready cycle.
 Ready falls only when the ingress queue could not take two more pairs, and it
 is low:
 
-- while ``rst_n`` is low and for as long as the core reset synchronizer holds
-  the core in reset,
+- while ``rst_n`` is low and for as long as the core reset synchronizer and
+  its registered copies hold the core in reset,
 - until every bank has finished clearing its hazard SRAMs and returned its
   first eight credits,
 - whenever the crossbar is stalled for credits long enough to fill the ingress
@@ -146,14 +146,15 @@ Edge   Register that captures the record
 8      bank output register (``rel_*``)
 9      merger input register
 10     merger lane or bypass register
-11     merger egress register (``out_*``)
+11     merger output stage, beat register (``out_*``)
 =====  ==================================================
 
 Egress
 ~~~~~~
 
-``out_valid``, ``out_data`` and ``out_keep`` are driven by the merger's egress
-register through buffers. A beat is transferred at a rising edge where
+``out_valid``, ``out_data`` and ``out_keep`` are driven through buffers by the
+merger's output stage, a 2:1 multiplexer of two beat registers whose select is
+itself a register. ``out_ready`` reaches only flops at the merger's pin. A beat is transferred at a rising edge where
 ``out_valid`` and ``out_ready`` are both high. While ``out_valid`` is high and
 ``out_ready`` is low, the beat does not change. ``out_keep`` is 01 for one
 record in bits 127:0 and 11 for two records, with the older record in bits
@@ -323,8 +324,13 @@ host DMA as one 256-bit stream.
   the banks. The records of one bank leave in arrival order.
 - Records are written alternately into two lanes of 128 records each, so the
   buffer holds 256 records, and read two a cycle in arrival order.
-- When the buffer is empty and the egress register can take them, records
-  bypass the buffer.
+- When the buffer is empty and the bypass slots have room, records bypass the
+  buffer.
+- The output stage has two beat registers, loaded in order with up to two
+  records each and shown in order. A register emptied by a transfer is loaded
+  again at the next edge while the other one is shown, so the stage passes one
+  beat a cycle. A record that finds the stage empty is shown at the edge that
+  loads it.
 
 Credits and reset
 -----------------
@@ -336,10 +342,13 @@ records: the bank after its clear, the merger as soon as its reset ends. Every
 credit counter is 0 after reset. A sender counts credits while it is still
 clearing, so the bank keeps the merger's credits that arrive during its clear.
 
-The top synchronizes ``rst_n`` and drives its synchronized reset to the
-``rst_n`` pins of the partitions, which synchronize it again. Every partition
-therefore leaves reset in the same cycle, and no credit pulse reaches a
-partition that is still in reset. In ``test_mode`` the synchronizers are
+The top synchronizes ``rst_n`` once, beside its port. Each region of the top
+(ingress, channel tracker, crossbar, register block) and each partition's
+``rst_n`` pin takes its own registered copy of that synchronized reset, which
+asserts at once and releases one cycle after the synchronizer. The partitions
+synchronize their pin again. Every copy has the same depth, so every partition
+leaves reset in the same cycle, and no credit pulse reaches a partition that
+is still in reset. In ``test_mode`` the synchronizers and the copies are
 bypassed and every level sees ``rst_n`` directly.
 
 Configuration bus
@@ -382,60 +391,93 @@ paddr            Target      cfg_addr
 ===============  ==========  =========================================
 
 An access completes with ``pslverr`` set and no effect when the address is not
-mapped, or when the core is in reset or still clearing its banks. Every counter
-is 32 bits wide, wraps, and is cleared by any write. When a write and a count
-meet in one cycle, the write clears first and the count is then added, so the
-counter reads 1. A sticky bit written with 1 is cleared, and a set in the same
-cycle wins.
+mapped, or when the core is in reset or still clearing its banks. Within the
+mapped ranges every offset completes without ``pslverr``, and offsets that no
+table below lists read 0 and ignore writes. Every register is 32 bits wide and
+lives in the core domain, so ``rst_n`` sets it to the value in the Reset
+column and ``presetn`` leaves it alone. These are the values that the first
+access after the bank clear reads, because no access completes before.
 
-Top registers (other offsets of the top read 0 and ignore writes):
+The access types behave as follows.
 
-=======  ==============  ======  ============================================
-Offset   Name            Access  Contents
-=======  ==============  ======  ============================================
-0x000    ID              RO      0x52550001
-0x004    STATUS          RO      bit 0: every bank has finished clearing (an
-                                 access during the clear ends with pslverr, so
-                                 software reads 1 here)
-0x008    GAP_STICKY      W1C     bit c: channel c has seen a gap
-0x00C    GAP_COUNT       RC      channel gaps flagged
-0x010    ACCEPTED        RC      records accepted at the ingress ports
-=======  ==============  ======  ============================================
+======  ==========================================  ============================================
+Access  Read                                        Write
+======  ==========================================  ============================================
+RO      returns the value                           ignored
+RC      returns the count, a read never clears it   clears the counter, whatever the data
+W1C     returns the bits                            clears each bit written with 1, keeps the
+                                                    others
+WO      returns 0                                   starts the command (see below)
+======  ==========================================  ============================================
 
-Bank registers (offsets in ``cfg_addr``):
+Every counter is 32 bits wide and wraps. When a clearing write and a count
+meet in one cycle, the write clears first and that cycle's count is then
+added, so the counter holds what was counted in that cycle (1 for a single
+event). A sticky bit written with 1 is cleared, and a set in the same cycle
+wins.
 
-=======  ==============  ======  ============================================
-Offset   Name            Access  Contents
-=======  ==============  ======  ============================================
-0x00     STATUS          RO      bit 0 clear done, bit 1 a drain is active,
-                                 bits 14:8 free queues
-0x04     RELEASED        RC      records released, live, drained and unchecked
-0x08     HELD            RC      records appended to a hold queue
-0x0C     DRAINED         RC      records released from a hold queue
-0x10     STALE           RC      stale and duplicate records dropped, live or
-                                 replayed
-0x14     FULL            RC      records dropped on a full queue
-0x18     NO_QUEUE        RC      records dropped with no queue (no free queue,
-                                 or suspect without queue)
-0x1C     DISCARDED       RC      held records discarded by re-baseline
-0x20     UNCHECKED       RC      statistics records released unchecked
-0x24     GAPS            RC      instruments turned suspect with a queue
-0x40     REBASELINE      WO      bits 9:0 local index; starts the command
-=======  ==============  ======  ============================================
+Top registers, at ``paddr`` 0x000 to 0x0FF:
 
-Merger registers:
+=======  ==============  ======  ===========  =======================================
+Offset   Name            Access  Reset        Contents
+=======  ==============  ======  ===========  =======================================
+0x000    ID              RO      0x52550001   constant
+0x004    STATUS          RO      0x00000001   bit 0: every bank has finished clearing
+                                              (an access during the clear ends with
+                                              pslverr, so software reads 1 here),
+                                              bits 31:1 are 0
+0x008    GAP_STICKY      W1C     0x00000000   bit c: channel c has seen a gap
+0x00C    GAP_COUNT       RC      0x00000000   channel gaps flagged, up to 2 a cycle
+0x010    ACCEPTED        RC      0x00000000   records accepted at the ingress ports,
+                                              up to 2 a cycle
+=======  ==============  ======  ===========  =======================================
 
-=======  ==============  ======  ============================================
-Offset   Name            Access  Contents
-=======  ==============  ======  ============================================
-0x00     STATUS          RO      bit 0 buffer empty
-0x04     RECORDS         RC      records sent on out_data
-0x08     BEATS           RC      beats transferred
-0x0C     BYPASSED        RC      records that bypassed the buffer
-0x10     STALLED         RC      cycles with out_valid high and out_ready low
-=======  ==============  ======  ============================================
+Bank registers, at ``paddr`` 0x100 (bank 0), 0x200, 0x300 and 0x400 (bank 3)
+plus the offset, which is the ``cfg_addr`` seen by the bank:
 
-RC means read, and cleared by any write.
+=======  ==============  ======  ===========  =======================================
+Offset   Name            Access  Reset        Contents
+=======  ==============  ======  ===========  =======================================
+0x00     STATUS          RO      0x00004001   bit 0 clear done, bit 1 a drain is
+                                              active, bits 14:8 free queues (0 to
+                                              ``HOLD_QUEUES``), other bits 0
+0x04     RELEASED        RC      0x00000000   records released, live, drained and
+                                              unchecked
+0x08     HELD            RC      0x00000000   records appended to a hold queue
+0x0C     DRAINED         RC      0x00000000   records released from a hold queue
+0x10     STALE           RC      0x00000000   stale and duplicate records dropped, live
+                                              or replayed
+0x14     FULL            RC      0x00000000   records dropped on a full queue
+0x18     NO_QUEUE        RC      0x00000000   records dropped with no queue (no free
+                                              queue, or suspect without queue)
+0x1C     DISCARDED       RC      0x00000000   held records discarded by re-baseline,
+                                              the queue's count at once
+0x20     UNCHECKED       RC      0x00000000   statistics records released unchecked
+0x24     GAPS            RC      0x00000000   instruments turned suspect with a queue
+0x40     REBASELINE      WO      0x00000000   bits 9:0 local index, other bits ignored
+=======  ==============  ======  ===========  =======================================
+
+The bank counters other than DISCARDED count at most one a cycle. A write to
+``REBASELINE`` completes only when B2 has executed the command, and a read of
+it starts nothing.
+
+Merger registers, at ``paddr`` 0x500 plus the offset:
+
+=======  ==============  ======  ===========  =======================================
+Offset   Name            Access  Reset        Contents
+=======  ==============  ======  ===========  =======================================
+0x00     STATUS          RO      0x00000001   bit 0 buffer empty, bits 31:1 are 0
+0x04     RECORDS         RC      0x00000000   records sent on out_data, 1 or 2 a beat
+0x08     BEATS           RC      0x00000000   beats transferred
+0x0C     BYPASSED        RC      0x00000000   records that bypassed the buffer, up to
+                                              2 a cycle
+0x10     STALLED         RC      0x00000000   cycles with out_valid high and out_ready
+                                              low
+=======  ==============  ======  ===========  =======================================
+
+The statistics hold revision keeps every address, width, access type and reset
+value, and widens the meaning of some bank counters (see Statistics hold
+revision).
 
 Resets
 ------
@@ -443,14 +485,25 @@ Resets
 ``rst_n`` resets the core domain of every level, and ``presetn`` the APB
 domain of the top. Each asserts asynchronously and is released through a
 two-flop synchronizer in its own domain, so every other flop sees a synchronous
-reset.
+reset. The core reset passes one more register on its way to each region of
+the top and to each partition, which synchronizes it again (see Credits and
+reset).
+
+Counted in rising edges of ``clk``, with edge 1 the first at which the top's
+synchronizer samples ``rst_n`` high, the top's core registers are last reset at
+edge 3 and the partitions' at edge 5. The banks then clear their hazard SRAMs
+and return their credits, and ``in0_ready`` is first high at edge 146, the
+first edge that can accept a record.
 
 =========  ========================================  ====================================
 Reset      Minimum length                            Why
 =========  ========================================  ====================================
-rst_n      4 cycles of clk, with clk running         two synchronizer stages and one
+rst_n      4 cycles of clk, with clk running         asserts every flop at once, the
+                                                     first edge may be missed, and the
+                                                     synchronizer and region copy hold
+                                                     it three edges past the release
+presetn    4 cycles of pclk, with pclk running       two synchronizer stages and one
                                                      cycle of synchronous reset
-presetn    4 cycles of pclk, with pclk running       the same in the APB domain
 =========  ========================================  ====================================
 
 Core reset alone. Every core register returns to its reset value, every record
@@ -476,8 +529,8 @@ its SRAMs.
 Test control
 ------------
 
-``test_mode`` bypasses every reset synchronizer, so ``rst_n`` and ``presetn``
-reach the flops directly, and ``scan_en`` opens every clock gate. Both are 0 in
+``test_mode`` bypasses every reset synchronizer and every registered copy of the
+core reset, so ``rst_n`` and ``presetn`` reach the flops directly, and ``scan_en`` opens every clock gate. Both are 0 in
 functional operation. In the ``shift`` mode both are 1 and both clocks run at
 200 MHz.
 
@@ -561,3 +614,144 @@ merger         west   rel0_*, rel1_*, rel2_*, rel3_* (each valid, data, credit),
 merger         east   out_valid, out_keep, out_data, out_ready, on every eighth
                       track, centred on the strip
 =============  =====  ==================================================================
+
+Statistics hold revision
+------------------------
+
+The exchange's next feed revision sends statistics records (type 3) that carry
+no instrument sequence. The base revision releases every statistics record at
+once, unchecked. The statistics hold revision (the ECO revision) holds a
+statistics record of a suspect instrument in that instrument's hold queue and
+releases it when the queue drains, still without a sequence compare. Only the
+bank's decision for statistics records changes. Everything else in this
+document holds for both revisions, and the ports, the record format, the
+register map and every counter width are the same.
+
+In both revisions the sequence field of a statistics record may hold any value.
+It is never compared and never written to ``L``, so no sequence class is formed
+for it, and a value that would read as contiguous, gap or stale makes no
+difference. A statistics record never allocates a queue, never changes the
+state, queue or ``L`` of its entry, and never starts or stops a drain. It is
+never counted in STALE or GAPS.
+
+Statistics decision
+~~~~~~~~~~~~~~~~~~~
+
+A live statistics record is decided as follows. "Count" names the bank counters
+that the statistics hold revision increments. The base revision counts
+RELEASED and UNCHECKED in every row but the last.
+
+=====================  =======================  ================================  ====================
+Entry                  Base revision            Statistics hold revision          Count
+=====================  =======================  ================================  ====================
+not valid              release unchecked        release unchecked                 RELEASED, UNCHECKED
+normal                 release unchecked        release unchecked                 RELEASED, UNCHECKED
+suspect with queue,    release unchecked        append                            HELD
+queue not full
+suspect with queue,    release unchecked        drop, the entry stays suspect     FULL
+queue full                                      with its queue
+suspect without queue  release unchecked        drop, the entry stays suspect     NO_QUEUE
+                                                without queue
+queue draining         refused                  refused                           none while refused
+=====================  =======================  ================================  ====================
+
+"Release unchecked" sets status bit 2 and changes no entry, in both revisions.
+A statistics record of a draining instrument is refused like every live record
+and waits in the input buffer. Once the drain has ended it is decided by the
+table against the entry as the drain left it. If the drain emptied the queue,
+the entry is normal and the record is released unchecked with status bit 2 and
+without bit 1. If the drain stopped, the entry is still suspect with its queue
+and the record is appended.
+
+Held statistics records in a drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the statistics hold revision the drain engine replays held statistics
+records in queue order with the other held records. B2 decides a replayed
+statistics record at the head slot without a compare:
+
+- it is released with status bits 1 and 2 set, ``L`` is not changed, and the
+  slot is popped (count released, drained and unchecked),
+- if it was the last record of the queue, the queue is freed and the entry
+  becomes normal, as for any released last record.
+
+A held statistics record is therefore never stale, never dropped by a drain
+and never stops one, also in a drain that a snapshot starts and that drops
+every held update. Status bit 0, when the tracker set it, is kept in the hold
+queue, so such a record leaves with bits 0, 1 and 2.
+
+A replayed update or gap-fill behind a statistics record is decided against
+the current ``L``, which is the sequence of the last update, gap-fill or
+snapshot released for the instrument, because the statistics record did not
+change it. When a later held
+record has a gap, the drain stops at that record exactly as in the base
+revision. The record stays at the head, and the statistics records queued
+behind it stay in the queue, in their order, until the next gap-fill or
+snapshot drains it. A live statistics record decided while the drain is
+stopped is appended behind them.
+
+Every queue is allocated by an update or gap-fill with a gap, and a stopped
+drain leaves such a record at the head. A statistics record is therefore never
+at the head slot when a drain starts, and reaches it only after the records
+ahead of it have been popped.
+
+Re-baseline with held statistics records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command works as in the base revision. On a suspect-with-queue entry it
+frees the queue and discards every held record, statistics records included,
+and DISCARDED adds the queue's count. When B2 executes the command during a
+drain, the records popped before it have left and only those still queued are
+discarded. A statistics record decided after the
+command finds the entry not valid and is released unchecked. It does not set
+``L`` and leaves the entry not valid, so the next update, snapshot or gap-fill
+sets the new baseline. This holds for both revisions.
+
+Back-to-back statistics records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Statistics records of one instrument in consecutive B2 cycles go through the
+one-cycle forward like any other record. Each one sees the entry that the one
+ahead wrote (unchanged) and the queue state through its bypass, so the queue
+count moves by one for each append. Of two records that meet a queue with one
+free slot, the first is appended and the second is dropped (count full). A
+statistics record directly behind a gap record of a normal instrument sees the
+queue that the gap allocated and is appended behind it. One directly behind a
+gap-fill or snapshot that starts a drain is refused. One directly behind a gap
+that finds no free queue finds the entry suspect without queue and is dropped.
+
+Order and latency
+~~~~~~~~~~~~~~~~~
+
+In the base revision a statistics record of a suspect instrument leaves ahead
+of that instrument's held records. In the statistics hold revision it keeps its
+place in the queue, so it leaves after every record held before it and ahead
+of every record held after it. The latency rule covers a statistics record only
+when its instrument is not suspect, in both revisions.
+
+Registers of both revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No register is added or removed, and no address, access type, reset value or
+width changes. The following bank counters widen their meaning.
+
+============  ========================================  ========================================
+Register      Base revision                             Statistics hold revision adds
+============  ========================================  ========================================
+RELEASED      every released record                     held statistics records released by a
+                                                        drain
+HELD          updates and gap-fills appended            statistics records appended
+DRAINED       updates and gap-fills released by a       statistics records released by a drain
+              drain
+FULL          updates and gap-fills dropped on a full   statistics records dropped on a full
+              queue                                     queue
+NO_QUEUE      updates and gap-fills dropped with no     statistics records of a suspect
+              queue                                     instrument without queue
+UNCHECKED     statistics records released at once       statistics records released by a drain
+DISCARDED     held updates and gap-fills                held statistics records
+============  ========================================  ========================================
+
+STALE, GAPS, the bank STATUS register, the top registers and the merger
+registers keep their meaning. Status bit 2 marks every released statistics
+record in both revisions, and only the statistics hold revision releases
+records with bits 1 and 2 both set.

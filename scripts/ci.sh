@@ -60,11 +60,17 @@ done
 start four-state-reset python3 scripts/four_state_reset.py
 collect function-hazard_bank function-merger function-release_unit four-state-reset
 
-# FLOW OF THE BANK THROUGH PLACEMENT, AND NETLISTS OF THE OTHER LEVELS
+# FLOW OF THE BANK THROUGH PLACEMENT, NETLISTS OF THE OTHER LEVELS, AND THE ECO REVISION'S FUNCTION
+eco_function() {
+  make -s eco-sources &&
+    signoff_ok signoff/hazard_bank-eco.toml -j 3 --only lock,design,bench,mutants --out build/ci/signoff-hazard_bank-eco &&
+    signoff_ok signoff/release_unit-eco.toml -j 3 --only lock,design,bench --out build/ci/signoff-release_unit-eco
+}
 start flow-hazard_bank make -s hazard_bank-ci THREADS=8
 start synth-merger make -s merger-synth THREADS=4
 start synth-release_unit env TMPDIR=/tmp yosys -q -c scripts/synth_top_early.tcl
-collect flow-hazard_bank synth-merger synth-release_unit
+start function-eco eco_function
+collect flow-hazard_bank synth-merger synth-release_unit function-eco
 
 # FLOORPLAN CHECK ON A DAMAGED BANK, AND CONSTRAINTS BEFORE ROUTING
 start floorplan-check-rejects-bad-input make -s floorplan-check-selftest
@@ -73,10 +79,13 @@ start scan-check-rejects-bad-input bash -c "sleep 1; while [ ! -f build/ci/floor
 start four-state-rejects-bad-input rejects python3 scripts/four_state_reset.py --case tests/cases/four_state/release_unit_apb.sv
 start latency-rejects-bad-input rejects python3 scripts/latency.py tests/cases/latency/latency_13.log
 start latency-rejects-missing-figure rejects python3 scripts/latency.py tests/cases/latency/no_figure.log
+# The tree stage adds buffers, clock gate copies and hold cells by the thousand, so it is no ECO of the placed bank.
+start eco-count-rejects-bad-input rejects openroad -python -no_init -no_splash scripts/eco_count.py \
+  --base build/hazard_bank/5_place.odb --eco build/hazard_bank/6_cts.odb --limit 250
 start early-hazard_bank signoff_ok signoff/hazard_bank.toml -j 4 --early build/hazard_bank/5_place.odb --out build/ci/early-hazard_bank
 start early-merger signoff_ok signoff/merger.toml -j 4 --early build/merger/results/asap7/merger/base/1_2_yosys.v --out build/ci/early-merger
 start early-release_unit signoff_ok signoff/release_unit.toml -D partitions=rtl -j 4 --early build/release_unit_early/1_synth.v --out build/ci/early-release_unit
-collect floorplan-check-rejects-bad-input scan-check-rejects-bad-input four-state-rejects-bad-input latency-rejects-bad-input latency-rejects-missing-figure early-hazard_bank early-merger early-release_unit
+collect floorplan-check-rejects-bad-input scan-check-rejects-bad-input four-state-rejects-bad-input latency-rejects-bad-input latency-rejects-missing-figure eco-count-rejects-bad-input early-hazard_bank early-merger early-release_unit
 
 echo
 if ((failed)); then

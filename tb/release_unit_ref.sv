@@ -3,6 +3,11 @@ package release_unit_ref_pkg;
   import release_pkg::*;
   import release_unit_tb_pkg::*;
 
+  // REVISION
+  // Set for the statistics hold revision, in which a statistics record of a suspect
+  // instrument is held or dropped instead of released unchecked.
+  localparam bit STATISTICS_HOLD = 1'b0;
+
   class release_unit_ref;
 
     // CHANNEL TRACKER
@@ -192,6 +197,19 @@ package release_unit_ref_pkg;
       last_drain_cycle[bank] = cycle;
       while (hold[bank][queue].size() > 0) begin
         head = hold[bank][queue][0];
+
+        // held statistics leave without a compare and keep L
+        if (STATISTICS_HOLD && type_of(head) == TYPE_STATISTICS) begin
+          void'(hold[bank][queue].pop_front());
+          drained = head;
+          drained[STATUS_FROM_QUEUE] = 1'b1;
+          drained[STATUS_UNCHECKED] = 1'b1;
+          count(bank, C_DRAINED);
+          count(bank, C_UNCHECKED);
+          release_record(bank, drained, cycle, 0);
+          continue;
+        end
+
         kind = classify(sequence_of(head), entry_last[bank][index]);
         if (kind == CLASS_GAP)
           return;
@@ -235,6 +253,14 @@ package release_unit_ref_pkg;
       gap_fill = record_type == TYPE_GAP_FILL;
 
       // statistics
+      if (STATISTICS_HOLD && record_type == TYPE_STATISTICS && state == ENTRY_SUSPECT_QUEUE) begin
+        append(bank, index, record);
+        return;
+      end
+      if (STATISTICS_HOLD && record_type == TYPE_STATISTICS && state == ENTRY_SUSPECT_NO_QUEUE) begin
+        count(bank, C_NO_QUEUE);
+        return;
+      end
       if (record_type == TYPE_STATISTICS) begin
         unchecked = record;
         unchecked[STATUS_UNCHECKED] = 1'b1;

@@ -1,0 +1,64 @@
+# STATISTICS-RECORD ECO ON THE BANK DATABASE
+# The ECO revision of the bank starts from the base bank's final database.
+# Its own netlist (for equivalence) comes from the patched RTL, synthesized
+# with the base's settings, and the database patch from the gates in
+# eco/hazard_bank_decide_patch.sv, mapped onto the kinds of the spare gates.
+ECO_LEVEL = hazard_bank_eco
+ECO_BUILD = $(FLOW_ROOT)/build/$(ECO_LEVEL)
+ECO_THREADS ?= $(or $(THREADS),4)
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/hazard_bank/config.mk \
+  WORK_HOME=$(ECO_BUILD) BUILD_DIR=$(ECO_BUILD) NUM_CORES=$(ECO_THREADS)
+eco_run = $(eco_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
+
+flow_inputs_eco_synth = $(FLOW_ROOT)/build/eco/src/.inputs $(FLOW_ROOT)/designs/hazard_bank-eco.json $(call flow_settings,hazard_bank)
+flow_text_eco_synth = $(call flow_text_synth,hazard_bank)
+flow_output_eco_synth = $(ECO_BUILD)/1_synth.v
+flow_command_eco_synth = $(eco_orfs) DESIGN_LIST=$(FLOW_ROOT)/designs/hazard_bank-eco.json \
+  'DONT_USE_CELLS=$$(SYNTH_DONT_USE)' clean_synth synth && \
+  cp $(ECO_BUILD)/results/asap7/hazard_bank/base/1_2_yosys.v $(ECO_BUILD)/1_synth.v
+
+ECO_PATCH_FILES = $(FLOW_ROOT)/eco/hazard_bank_decide_patch.sv $(FLOW_ROOT)/eco/spare_map.v \
+  $(FLOW_ROOT)/eco/patch_synth.ys $(FLOW_ROOT)/eco/patch_plan.py
+flow_inputs_eco_patch = $(FLOW_ROOT)/build/hazard_bank/synth.sha256 $(ECO_PATCH_FILES)
+flow_output_eco_patch = $(ECO_BUILD)/patch_plan.tcl
+flow_command_eco_patch = cd $(FLOW_ROOT) && yosys -q -l $(ECO_BUILD)/patch_synth.log -s eco/patch_synth.ys >/dev/null && \
+  python3 eco/patch_plan.py --base build/hazard_bank/1_synth.v \
+    --module hazard_bank_decide \
+    --patch build/$(ECO_LEVEL)/patch.v --output build/$(ECO_LEVEL)/patch_plan.tcl
+
+flow_inputs_eco_route = $(FLOW_ROOT)/build/hazard_bank/final.sha256 $(ECO_BUILD)/patch.sha256 \
+  $(call flow_settings,hazard_bank) $(FLOW_ROOT)/flow/scripts/load.tcl $(FLOW_ROOT)/eco/eco.tcl
+flow_output_eco_route = $(ECO_BUILD)/8_route.odb
+flow_command_eco_route = $(call eco_run,$(FLOW_ROOT)/eco/eco.tcl,8_eco) SDC_SCAN_FREE=1 \
+  ECO_BASE=$(FLOW_ROOT)/build/hazard_bank/9_final.odb ECO_PLAN=$(ECO_BUILD)/patch_plan.tcl
+
+flow_inputs_eco_final = $(ECO_BUILD)/route.sha256 $(call flow_settings,hazard_bank) $(call flow_scripts,final)
+flow_output_eco_final = $(ECO_BUILD)/9_final.odb
+flow_command_eco_final = $(call eco_run,$(FLOW_ROOT)/flow/scripts/final.tcl,9_final) SDC_SCAN_FREE=1
+
+flow_inputs_eco_gds = $(ECO_BUILD)/final.sha256 $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/hazard_bank/config.mk
+flow_output_eco_gds = $(ECO_BUILD)/9_final.gds
+flow_command_eco_gds = $(eco_orfs) do-gds > $(ECO_BUILD)/9_gds.log 2>&1 && \
+  cp $(ECO_BUILD)/results/asap7/hazard_bank/base/6_final.gds $(ECO_BUILD)/9_final.gds
+
+eco_abstract_run = $(call eco_run,$(FLOW_ROOT)/flow/scripts/abstract.tcl,abstract_$(1)) \
+  CORNERS=$(1) SDC_NO_CLOCK_DRIVER=1 ABSTRACT_SOURCE=$(ECO_BUILD)/9_final.odb ABSTRACT_SPEF=$(ECO_BUILD)/9_final.spef
+flow_inputs_eco_abstract = $(ECO_BUILD)/final.sha256 $(call flow_settings,hazard_bank) $(call flow_scripts,abstract)
+flow_output_eco_abstract = $(ECO_BUILD)/hazard_bank.lef $(ECO_BUILD)/hazard_bank_slow.lib \
+  $(ECO_BUILD)/hazard_bank_typical.lib $(ECO_BUILD)/hazard_bank_fast.lib
+flow_command_eco_abstract = $(call eco_abstract_run,slow) ABSTRACT_LEF=1 && $(call eco_abstract_run,typical) && \
+  $(call eco_abstract_run,fast)
+
+$(eval $(call top_stage,$(ECO_LEVEL),synth,eco-sources,eco_synth))
+$(eval $(call top_stage,$(ECO_LEVEL),patch,hazard_bank-synth,eco_patch))
+$(eval $(call top_stage,$(ECO_LEVEL),route,hazard_bank-final $(ECO_LEVEL)-patch,eco_route))
+$(eval $(call top_stage,$(ECO_LEVEL),final,$(ECO_LEVEL)-route,eco_final))
+$(eval $(call top_stage,$(ECO_LEVEL),gds,$(ECO_LEVEL)-final,eco_gds))
+$(eval $(call top_stage,$(ECO_LEVEL),abstract,$(ECO_LEVEL)-final,eco_abstract))
+
+# CELLS ADDED OR MOVED
+# The requirements allow at most 250 a bank.
+.PHONY: $(ECO_LEVEL)-count
+$(ECO_LEVEL)-count: $(ECO_LEVEL)-final
+	cd $(FLOW_ROOT) && openroad -python -no_init -no_splash scripts/eco_count.py \
+	  --base build/hazard_bank/9_final.odb --eco build/$(ECO_LEVEL)/9_final.odb --limit 250

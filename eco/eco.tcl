@@ -1,0 +1,348 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+
+set ::clock_tree_built 1
+open_stage $::env(ECO_BASE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+source $::env(ECO_PLAN)
+puts "ECO base: $::env(ECO_BASE)"
+
+# ROUTING STATE
+# The global router takes the routed database as its start, so that only
+# the nets touched below are routed again.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+# DECISION STAGE PINS
+# The stage is a module of its own in the base netlist, so its cells keep
+# their names under its instance, and every port is a pin of one of them.
+proc stage_inst {name} {
+  set block [ord::get_db_block]
+  foreach prefix {u_pipeline.u_decide/ u_pipeline/u_decide/ u_pipeline.u_decide.} {
+    set inst [$block findInst $prefix$name]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  utl::error FLW 301 "decision stage cell $name is not in the base database"
+}
+
+proc flop {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 302 "flop $name is not in the base database"
+  }
+  return $inst
+}
+
+set flop_outputs [dict create \
+  record_unchecked_n [[flop {u_pipeline.stage2_record\[2\]$_DFF_P_}] findITerm QN] \
+  statistics_n [[flop {u_pipeline.stage2_statistics$_DFF_P_}] findITerm QN]]
+set status_input [[flop {u_release.rel_data\[2\]$_DFF_P_}] findITerm D]
+
+set port_nets [dict create]
+set replaced [dict create]
+dict for {port reference} $patch_ports {
+  lassign $reference kind cell pin
+  switch $kind {
+    driver - load {
+      dict set port_nets $port [[[stage_inst $cell] findITerm $pin] getNet]
+    }
+    flop {
+      dict set port_nets $port [[dict get $flop_outputs $port] getNet]
+    }
+    replace {
+      dict set replaced $port [[[stage_inst $cell] findITerm $pin] getNet]
+    }
+    status {
+      dict set replaced $port [$status_input getNet]
+    }
+  }
+}
+dict for {port net} $port_nets {
+  if {$net eq "NULL"} {
+    utl::error FLW 303 "patch input $port has no net in the base database"
+  }
+}
+
+# SPARE GATES
+# A patch gate takes a free spare of its kind, the nearest to the stage's
+# cells, and a new cell only when none is left. Spares keep their names and
+# places; they lose their tie inputs and their dont_touch.
+set stage_x 0
+set stage_y 0
+set stage_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_pipeline[./]u_decide[./]} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    incr stage_x $x
+    incr stage_y $y
+    incr stage_count
+  }
+}
+if {$stage_count == 0} {
+  utl::error FLW 304 "no decision stage cells in the base database"
+}
+set stage_x [expr {$stage_x / $stage_count}]
+set stage_y [expr {$stage_y / $stage_count}]
+
+proc free_spare {master x y} {
+  set best NULL
+  set best_distance inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_gate_* [$inst getName]] || [[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# PATCH CELLS
+set patch_nets [dict create]
+proc patch_net {name} {
+  global patch_nets port_nets
+  if {[dict exists $port_nets $name]} {
+    return [dict get $port_nets $name]
+  }
+  if {![dict exists $patch_nets $name]} {
+    set plain [string map {[ _ ] {} . _ \\ {}} $name]
+    set net [odb::dbNet_create [ord::get_db_block] eco_statistics_$plain]
+    dict set patch_nets $name $net
+  }
+  return [dict get $patch_nets $name]
+}
+
+set spares_used {}
+set cells_added {}
+set spare_ties [dict create]
+foreach {master name pins} $patch_cells {
+  set inst [free_spare $master $stage_x $stage_y]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set spare_ties [$inst getName] [$iterm getNet]
+        }
+        $iterm disconnect
+      }
+    }
+    lappend spares_used [$inst getName]
+  } else {
+    set plain [string map {\\ {} . _} $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] eco_statistics_cell$plain]
+    $inst setLocation $stage_x $stage_y
+    $inst setPlacementStatus PLACED
+    lappend cells_added [$inst getName]
+  }
+  foreach {pin net_name} $pins {
+    [$inst findITerm $pin] connect [patch_net $net_name]
+  }
+}
+puts "Patch cells: [llength $spares_used] spares used, [llength $cells_added] cells added"
+
+# LOADS TO THE PATCHED NETS
+# Every load of a frozen output outside the stage, except the patch itself,
+# moves to the patched net of the same name. Loads inside the stage keep the
+# frozen value. The flop of status bit 2 takes its own net.
+set patch_cell_names [concat $spares_used $cells_added]
+set touched {}
+dict for {port base_net} $replaced {
+  set new_net [patch_net $port]
+  if {$port eq "status_unchecked"} {
+    $status_input disconnect
+    $status_input connect $new_net
+    lappend touched $base_net
+    continue
+  }
+  if {[llength [$base_net getBTerms]] > 0} {
+    utl::error FLW 305 "frozen output $port reaches a port"
+  }
+  foreach iterm [$base_net getITerms] {
+    set load_name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && $load_name ni $patch_cell_names && ![regexp {^u_pipeline[./]u_decide[./]} $load_name]} {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+  }
+  lappend touched $base_net
+}
+
+# UNUSED PATCH CELLS
+# Two frozen outputs that share one net take the patch of the first, so the
+# patch of the second drives nothing. Such a spare goes back to its tie, and
+# such a new cell is not kept.
+set unused {}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach name [concat $spares_used $cells_added] {
+    if {$name in $unused} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set output [$inst getFirstOutput]
+    set net [$output getNet]
+    set loads 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    lappend unused $name
+    set changed 1
+    if {$net ne "NULL"} {
+      $output disconnect
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+        $iterm disconnect
+        if {$name in $spares_used} {
+          $iterm connect [dict get $spare_ties $name]
+        }
+      }
+    }
+    if {$name in $cells_added} {
+      odb::dbInst_destroy $inst
+    } else {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+set spares_used [lmap name $spares_used {expr {$name in $unused ? [continue] : $name}}]
+set cells_added [lmap name $cells_added {expr {$name in $unused ? [continue] : $name}}]
+set patch_cell_names [concat $spares_used $cells_added]
+puts "Patch cells: [llength $unused] unused ([join $unused {, }])"
+
+# DEAD CELLS
+# Cells whose outputs no longer reach a load are removed, back along their
+# inputs.
+set removed {}
+set candidates {}
+foreach net $touched {
+  if {[llength [$net getITerms]] > 0} {
+    lappend candidates $net
+  }
+}
+while {[llength $candidates] > 0} {
+  set net [lindex $candidates 0]
+  set candidates [lrange $candidates 1 end]
+  set loads 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq "NULL"} {
+    continue
+  }
+  if {[$driver isDoNotTouch] || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  lappend removed [$driver getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  set candidates [concat $candidates $inputs]
+}
+puts "Dead cells removed: [llength $removed] ([join $removed {, }])"
+
+# PLACEMENT
+# Only the new cells are legalized. Every other cell is locked in place.
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getName] ni $cells_added && [$inst isPlaced] && ![$inst isFixed]} {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+connect_supplies
+
+# ROUTING
+# Every net whose pins changed loses its wires and is routed again.
+set rerouted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set changed [expr {[string match eco_statistics_* $name]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] in $patch_cell_names} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed || [lsearch -exact $touched $net] >= 0 || [string match spare_tie_net_* $name]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted $name
+  }
+}
+puts "Nets routed again: [llength $rerouted]"
+global_route -end_incremental -allow_congestion
+detailed_route \
+  -output_drc $reports/eco_route_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -verbose 1
+set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco_route_drc.rpt]]]]
+puts "Routing violations: $violations"
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+if {[catch {tee -quiet -variable messages {check_placement -verbose}}]} {
+  puts $messages
+  utl::error FLW 306 "placement after the ECO is not legal"
+}
+
+# RECORD
+set channel [open $reports/eco_cells.txt w]
+puts $channel "spares_used [llength $spares_used] [join $spares_used]"
+puts $channel "cells_added [llength $cells_added] [join $cells_added]"
+puts $channel "cells_removed [llength $removed] [join $removed]"
+puts $channel "nets_rerouted [llength $rerouted]"
+close $channel
+
+save_stage 8_route
+if {$violations > 0} {
+  utl::error FLW 307 "$violations routing violations are left after the ECO"
+}
