@@ -249,3 +249,65 @@ part of the Release unit interface specification and of the plan.
        other (316.0 to 328.8 ps), flat 502.4 to 981.1 ps and skew 478.7 ps
        at SS, missed; the bank's gated flops stood two buffer levels behind
        the others, fixed in the tree stage after the run
+
+Sizes, outlines and clocks after run 020
+----------------------------------------
+
+The sizes, outlines and clock arrivals measured in run 020 were set against
+the plan and the README in the same way. Each point below is answered in the
+document or by the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R3-1
+     - low
+     - The README's table of targets had no row for the size of each level
+       against its plan and none for the outline each level must meet. A
+       merger at 1.6 times its planned cells and outlines above their goals
+       did not show there.
+     - The README gives the synthesized cells of every level against the
+       plan, and the die area of every level against its goal (bank at most
+       14,300 um2, merger 11,450 um2, top 112,650 um2).
+     - Answered by the README, section Targets and results, with the sizes
+       of run 020
+   * - R3-2
+     - medium
+     - The plan gave the merger 18,000 cells, and run 020 synthesized 28,607.
+       Its outline had been sized from the smaller figure.
+     - The plan gives the merger 28,600 cells and the cause. Each of the four
+       inputs holds eight records, which 1.99 records a cycle needs (four
+       gave 1.968), and 128-bit multiplexers select over them. The outline
+       follows from run 020's cell and macro area at 54%.
+     - Run 020 (synthesis); run 021 (core 44.0 x 245.0 um, die 46.16 x
+       247.16 um, 11,409 um2)
+   * - R3-3
+     - medium
+     - The east areas above and below the merger are 63.8 um wide in run
+       020 (about 59 um on the outlines of run 021), against 10 um for a top
+       channel. A taller and narrower merger would make them smaller.
+     - The east areas stay top logic areas, reported as wider than 10 um
+       (DR-8). A merger strip of the same area with a 32.6 x 325 um core was
+       judged at placement: 348,640 um of wire against 288,099 um (21% more)
+       and 24 edges of overflow on M3 and M5 of the congestion map (M3 at
+       67% against 54%), where the 44 um strip had none. The 44 um strip is
+       kept, and the taller one would still leave areas about 48 um wide.
+     - Run 021, placement of both merger strips
+   * - R3-4
+     - medium
+     - SRAM clock buffers two stages above the leaf clocked the bank's
+       hazard SRAMs at about 173 ps, 88 ps ahead of the flops that feed
+       their write data, and the worst path after the bank's tree read
+       -159.6 ps. The plan gave the offset no figure.
+     - SRAM clock buffers one stage above the leaf. The hazard SRAMs are
+       clocked at about 304 ps and the worst path, now into the credit
+       counter, reads -103.8 ps. A stage is worth about 130 ps of SRAM clock
+       arrival, and the plan's clock budget has a part for the SRAM clock
+       pins.
+     - Run 021, bank after its tree

@@ -1,30 +1,83 @@
 Release unit integration notes
 ==============================
 
-The release unit is one hard macro in ASAP7, about 142 by 584 um (planned),
-placed in the NIC between the feed parser, which abuts its west edge, and the
-host DMA across a channel from its east edge. It runs on the NIC core clock
-``clk`` at 1.125 GHz and on an APB clock ``pclk`` of 100 MHz. Its ports and
-registers are specified in the Release unit interface specification, and its
-floorplan and clocking in the Release unit implementation plan.
+The release unit is one hard macro in ASAP7, placed in the NIC between the
+feed parser, which abuts its west edge, and the host DMA across a channel
+from its east edge. It runs on the NIC core clock ``clk`` at 1.125 GHz and on
+an APB clock ``pclk`` of 100 MHz. Its routed outline in run 020 was 167.92 by
+651.64 um. The outline must stay within 112,650 um2, and the partition
+outlines of run 021 give about 166.6 by 620.0 um once the top is rebuilt on
+them. Its ports and registers are specified in the Release unit interface
+specification, and its floorplan and clocking in the Release unit
+implementation plan.
+
+The block is not signed off. The README, section Status, states what is
+open and the figures measured for each target.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every level to GDS and writes its views into
+``build/handoff/LEVEL/``, for ``release_unit``, ``hazard_bank`` and
+``merger``:
+
+========  ====================================  ============================================
+View      File                                  Content
+========  ====================================  ============================================
+GDS       ``LEVEL.gds``                         layout of the level, with the partitions'
+                                                layouts merged in
+LEF       ``LEVEL.lef``                         abstract: outline, signal and supply pins,
+                                                blockages on the level's routing layers
+Liberty   ``LEVEL_slow.lib``,                   timing model of the ports at SS, TT and FF
+          ``LEVEL_typical.lib``,                in ``func`` mode, each written in a session
+          ``LEVEL_fast.lib``                    with that corner alone
+Netlist   ``LEVEL.v``                           gate-level Verilog, with scan
+SPEF      ``LEVEL.spef``                        parasitics from the one set of ASAP7
+                                                extraction rules, which serves every corner
+SDC       ``LEVEL_func.sdc``,                   constraints of the ``func`` and ``shift``
+          ``LEVEL_shift.sdc``                   modes
+========  ====================================  ============================================
+
+The same target writes the ECO revision, the statistics hold revision of the
+Release unit interface specification, in the same form from its own
+databases. Only the bank changes in that revision, so it has views for the
+bank (``build/handoff/hazard_bank_eco/``) and for the top that holds it
+(``build/handoff/release_unit_eco/``), and the merger's views serve both
+revisions.
+
+The SRAMs are the platform's fake memories and have no layout, so their cells
+are empty in every GDS. Their abstracts come from the platform.
 
 Placement and pins
 ------------------
 
-=====  ===============================================  ========================================
-Edge   Ports                                            Position
-=====  ===============================================  ========================================
-West   ``in0_*``, ``in1_*``                             along banks 1 and 2, facing the parser
-East   ``out_*``                                        beside the merger, near mid-height
-North  ``pclk``, ``presetn``, ``paddr`` to ``pslverr``  over the east 40 um of the edge
-South  ``clk``, ``rst_n``, then ``scan_en``,            ``clk`` and ``rst_n`` at the west corner
-       ``test_mode``, ``scan_in``, ``scan_out``
-=====  ===============================================  ========================================
-
 Pins are on M4 on the west and east edges and on M5 on the north and south
-edges. The order along each edge is given in the Release unit interface
-specification, section Pin order. The block routes signals on M1 to M7 and
-uses M8 and M9 for its power grid, so the chip routes no signal across it.
+edges, on every third track (0.144 um) unless the table says otherwise. Along
+the west and east edges the order runs from south to north, and along the
+north and south edges from west to east. A bus is placed from bit 0 upward.
+The full order is given in the Release unit interface specification,
+section Pin order.
+
+=====  ====  ===============================================  ========================================
+Edge   Pins  Ports, in order                                  Position
+=====  ====  ===============================================  ========================================
+West   260   ``in0_valid``, ``in1_valid``, then ``in0_data``  spread evenly along the west edges of
+             and ``in1_data`` alternating bit by bit, then    banks 1 and 2, facing the parser (every
+             ``in0_ready``, ``in1_ready``                     25th track over 312 um in run 020)
+East   260   ``out_valid``, ``out_keep``, ``out_data``,       each at the height of the merger's pin
+             ``out_ready``                                    of the same name, every eighth track
+                                                              (99.8 um), centred on the merger
+North  83    ``pclk``, ``presetn``, ``paddr``, ``psel``,      centred over the area east of the bank
+             ``penable``, ``pwrite``, ``pwdata``,             column
+             ``prdata``, ``pready``, ``pslverr``
+South  28    ``clk``, ``rst_n``, ``scan_en``,                 from 2 um east of the south-west corner
+             ``test_mode``, ``scan_in``, ``scan_out``
+=====  ====  ===============================================  ========================================
+
+The west and east positions follow from the partition outlines, so they move
+when the top is rebuilt on the outlines of run 021, while the order stays.
+The block routes signals on M1 to M7 and uses M8 and M9 for its power grid,
+so the chip routes no signal across it.
 
 What the block needs from the chip
 ----------------------------------
@@ -33,12 +86,17 @@ Clock
 ~~~~~
 
 - ``clk`` comes from the NIC clock spine beside the MAC and enters at the
-  southwest corner. The block's own trunk starts at its ``clk`` pin.
+  first pin of the south edge, next to the south-west corner. The block's own
+  trunk starts at its ``clk`` pin.
 - Inside the block, the insertion delay from the ``clk`` pin to every flop and
-  SRAM is at most 595 ps, with at most 100 ps of skew, at every corner.
+  SRAM clock pin must be at most 595 ps, with at most 100 ps of skew, at
+  every corner. Flat over the routed levels of run 020 it was 480.1 to
+  807.6 ps at SS (skew 327.5 ps) and 292.2 to 557.8 ps at FF (skew
+  265.6 ps), so the block does not yet meet its own limit.
 - The port budgets below count from the block's mean clock arrival. The
   parser and the DMA must therefore be built to the same insertion delay,
-  which the block reports at SS and FF from its flat clock measurement.
+  which the block reports at SS and FF from its flat clock measurement once
+  it is within its limit.
 - ``pclk`` enters on the north edge and needs no relation to ``clk``.
 - In scan shift the tester drives both clocks at 200 MHz.
 
@@ -64,15 +122,22 @@ Others      ``scan_en``, ``test_mode``          30%              10 fF
 Power
 ~~~~~
 
-The block is fed from the NIC's flip-chip bumps. We have assumed each rail's
-bumps about 50 um apart over the die, a VDD and VSS pair over each bank's
-hazard SRAMs and over the merger's SRAMs, and each bump spread over the strap
-below it under a 16 um pad. This bump map must be confirmed by the chip.
+The block is fed from the NIC's flip-chip bumps through its M8 and M9 grid.
+Every IR figure of the top rests on this bump map, which is assumed until
+chip integration confirms it:
 
-The block's static IR budget of 3% per rail starts at the bumps. The drop in
-the package and the bumps themselves is outside it. Power is about 2 W/mm2 on
-average, or about 170 mW (planned), of which the SRAMs take about 100 mW
-(estimate).
+- bumps of both rails alternate along columns 50 um apart, the first column
+  over the west strip,
+- each bump feeds the straps under a 16 um pad,
+- a VDD and VSS pair stands over the hazard block of each bank and over each
+  pair of merger SRAMs,
+- one more pair stands over the clock entry and reset stage in the
+  south-west corner.
+
+The block's static IR budget of 3% per rail starts at the bumps, 2% for the
+top and 1% for each partition. The drop in the package and the bumps
+themselves is outside it. The whole block drew 299.1 mW at TT in the
+workload run (sign-off of run 020), with the SRAMs counted at assumed powers.
 
 Resets
 ~~~~~~
@@ -80,14 +145,14 @@ Resets
 ``rst_n`` (core) and ``presetn`` (APB) are low active, assert asynchronously
 and are released through synchronizers inside the block. They need no order
 between them, and either may be asserted alone. The minimum lengths, with the
-clocks running, and the effect of each reset alone are given in the Release
-unit interface specification, section Resets.
+clocks running, the cycle at which the ingress is first ready after ``rst_n``
+and the effect of each reset alone are given in the Release unit interface
+specification, section Resets.
 
-After ``rst_n`` is released, the banks clear their hazard SRAMs in 128 cycles.
-Until that has ended, ``in0_ready`` and ``in1_ready`` stay low and an APB
-access completes with ``pslverr``. Software can repeat a read of the top
-``STATUS`` register until it completes without ``pslverr`` and returns bit 0
-set.
+The banks clear their hazard SRAMs after ``rst_n`` is released. Until they
+have finished, the ingress is not ready and an APB access completes with
+``pslverr``, so software can poll the top ``STATUS`` register until a read
+completes without ``pslverr`` and returns bit 0 set.
 
 Test control
 ~~~~~~~~~~~~
@@ -106,38 +171,29 @@ access waits, with ``pready`` low, while it crosses to the core clock. The
 register map and the cases that complete with ``pslverr`` are given in the
 Release unit interface specification, section APB and register map.
 
-What the block delivers
------------------------
-
-``make handoff`` builds every level to GDS and copies its views into
-``build/handoff/LEVEL/``, for ``release_unit``, ``hazard_bank`` and
-``merger``:
-
-========  ============================================================
-View      Content
-========  ============================================================
-GDS       layout of the level, partitions and SRAM cells merged in
-LEF       abstract of the level: outline, pins and blockages
-Liberty   timing model of the ports at SS, TT and FF, ``func`` mode,
-          each written in a session with that corner alone
-Netlist   gate-level Verilog of the level, with scan
-SPEF      parasitics of the level, from the one set of ASAP7 extraction
-          rules, which serves both corners
-SDC       constraints of the ``func`` and ``shift`` modes
-========  ============================================================
-
-The ECO revision, which holds statistics records of a suspect instrument, is
-handed off in the same form from its own database. The README states which
-revision is signed off and the figures measured for each target.
-
 Known limits
 ------------
 
 - All 28 SRAMs are the platform's fake memories, with a typical timing view
-  only. Every figure that rests on them is an estimate: the timing through
-  them (and so the Liberty model of the block), their power and the IR drop.
-  Timing derates them by 10%.
+  only, which the flow uses at every corner. Every figure that rests on them
+  is an estimate: the timing through them, and so the SS and FF Liberty models
+  of every level, their power and the IR drop. Timing derates them by 10%.
 - The SRAM powers of 3 mW for each 128x64 and 5 mW for each 256x128 are
-  assumed for IR analysis, not measured.
+  assumed for power and IR analysis, not measured.
 - The bump map is an assumption until the chip confirms it.
-- Sizes marked planned are corrected from the first synthesis and placement.
+
+Open items
+----------
+
+The README, section Status, gives the current figure for each of these.
+
+- No level is signed off. Timing of the bank and the top, the merger's and
+  the top's detailed routes and the flat timing are open, so the Liberty
+  models do not yet describe a closed block.
+- The flat clock insertion and skew exceed 595 ps and 100 ps, so the
+  insertion delay that the parser and the DMA must match is not final.
+- The top's static IR on VSS is above its 2% share at the assumed bumps.
+- The top is rebuilt on the partition outlines of run 021, so its LEF size
+  and the positions of its west and east pins will change.
+- Sizes and powers marked planned in the Release unit implementation plan are
+  corrected from each run.

@@ -21,21 +21,35 @@ The top, ``release_unit``, holds two partitions that are hardened separately
 and placed as blocks: ``hazard_bank`` four times (``u_bank0`` to ``u_bank3``,
 bank 0 in the south) and ``merger`` once (``u_merger``).
 
-============  =========  ================================================  ================  ==========================
-Level         Placed     Units                                             Cells (planned)   SRAMs
-============  =========  ================================================  ================  ==========================
-release_unit  1          ingress registers and queue, channel tracker,     12,000            none
-                         2x4 crossbar, APB slave (``pclk``), register
-                         block, reset and test control, port buffers
-hazard_bank   4          input buffer, stages B1 to B3, drain engine,      20,000 each       4 x 128x64, 2 x 256x128
-                         queue state, counters
-merger        1          four input buffers of eight records, two lanes,      18,000            4 x 128x64
-                         arbiter, bypass, egress register, counters
-============  =========  ================================================  ================  ==========================
+============  ======  ============================================  =========  =========  =======================
+Level         Placed  Units                                         Cells      Cells      SRAMs
+                                                                    (planned)  (run 020)
+============  ======  ============================================  =========  =========  =======================
+release_unit  1       ingress registers and queue, channel          12,000     14,583     none
+                      tracker, 2x4 crossbar, APB slave (``pclk``),
+                      register block, reset and test control, port
+                      buffers
+hazard_bank   4       input buffer, stages B1 to B3, drain engine,  20,000     19,001     4 x 128x64, 2 x 256x128
+                      queue state, counters
+merger        1       four input buffers of eight records, two      28,600     28,607     4 x 128x64
+                      lanes, arbiter, bypass, egress register,
+                      counters
+============  ======  ============================================  =========  =========  =======================
 
-That is 50,000 unique cells, about 110,000 placed cells and 28 SRAMs. Every
-partition port is driven by a flop and captured by a flop beside its pin, and
-flow control across every partition port is by credits.
+The cell counts of run 020 are those of the synthesized netlist of each
+level, as the sign-off record of the run gives them.
+
+The merger was first planned at 18,000 cells, with inputs of four records.
+Inputs of four gave 1.968 records a cycle against the required 1.99 (see
+Credit loops), so each of the four inputs holds eight records, and the head
+and next record of each input are selected by 128-bit multiplexers over all
+eight. The merger synthesized at 1.6 times its first plan, and its plan is
+now the size of run 020.
+
+The first plan came to 50,000 unique cells and about 110,000 placed cells.
+Run 020 synthesized 62,191 unique cells, about 119,000 placed, with 28
+SRAMs. Every partition port is driven by a flop and captured by a flop
+beside its pin, and flow control across every partition port is by credits.
 
 Pipeline and latency
 --------------------
@@ -184,53 +198,60 @@ Floorplan
 Utilization is the area of standard cells (taps included, fill and decap not)
 plus macros, over the core area of the routed partition. The core of each
 partition sits 1.08 um (four rows) inside its outline, and the flow snaps it
-to the site grid (0.054 um by 0.27 um). Every size below follows from the
-planned cell areas and is corrected from the first placement.
+to the site grid (0.054 um by 0.27 um).
 
 Partition sizes
 ~~~~~~~~~~~~~~~
 
-===========================  ==========================================  ==================
-Quantity                     Arithmetic                                  Result
-===========================  ==========================================  ==================
-Bank cells (planned)         20,000 x 0.12 um2                           2,400 um2
-Bank macros                  4 x 8.36 x 33.6 + 2 x 16.72 x 84.0          3,933 um2
-Bank core at 52%             (2,400 + 3,933) / 0.52                      12,180 um2
-Bank core at 1.5:1           width sqrt(12,180 / 1.5), height x 1.5      90 x 135 um
-Bank utilization             6,333 / (90 x 135)                          52.1%
-Bank outline                 90 + 2 x 1.08, 135 + 2 x 1.08               92.16 x 137.16 um
-Merger cells (planned)       18,000 x 0.12 um2                           2,160 um2
-Merger macros                4 x 8.36 x 33.6                             1,124 um2
-Merger core at 54%           (2,160 + 1,124) / 0.54                      6,080 um2
-Merger core                  width 25 um, height 6,080 / 25 rounded up   25 x 245 um
-Merger utilization           3,284 / (25 x 245)                          53.6%
-Merger outline               25 + 2 x 1.08, 245 + 2 x 1.08               27.16 x 247.16 um
-===========================  ==========================================  ==================
+The first outlines rested on 0.12 um2 a cell and on the planned sizes, and
+gave a bank of 92.16 x 137.16 um and a merger of 27.16 x 247.16 um. The
+outlines now follow from the cell and macro area of each partition in run
+020 at its utilization target. Each level has a die area goal in the
+locked limits, which sign-off checks:
+
+============  ======================
+Level         Die area goal
+============  ======================
+hazard_bank   at most 14,300 um2
+merger        at most 11,450 um2
+release_unit  at most 112,650 um2
+============  ======================
+
+=================================  =======================  =======================
+Quantity                           hazard_bank              merger
+=================================  =======================  =======================
+Cells and macros (run 020)         7,159 um2                5,832 um2
+Utilization target                 52%                      54%
+Core needed                        13,767 um2               10,800 um2
+Core (run 021)                     95.3 x 144.1 um          44.0 x 245.0 um
+Utilization of that core           52.1%                    54.1%
+Die (run 021)                      97.46 x 146.26 um        46.16 x 247.16 um
+Die area and aspect (run 021)      14,254 um2, 1.50:1       11,409 um2, 5.4:1
+Die of run 020                     94.16 x 154.16 um,       50.76 x 247.16 um,
+                                   14,516 um2, 1.64:1       12,546 um2
+=================================  =======================  =======================
 
 The bank stands upright because its hold SRAMs are 84 um tall and keep their
-pins on a vertical edge. The merger width is one SRAM with its halos
-(8.36 + 2 x 2 = 12.4 um) plus a 12.6 um column of logic.
-
-These sizes were corrected from the first synthesis and placement. The bank's
-core is 92 x 152 um (outline 94.16 x 154.16 um), grown from 147 um after the
-routed bank of run 018 reached 53.9%, and the merger's 48.6 x 245 um
-(50.76 x 247.16 um), with the merger's SRAMs side by side at each end
-(run 014). The README records each level's routed utilization.
+pins on a vertical edge. Run 020's bank had grown to 1.64:1 from the routed
+utilization of run 018, and run 021 takes it back to 1.5:1 at the goal. The
+merger keeps its height of 245 um, so that one lane's two SRAMs stand at each
+end, and its width comes down from 48.6 um, at which it routed at 49.0%
+(run 020). The README records each level's routed utilization.
 
 Bank
 ~~~~
 
-Core coordinates in um, origin at the southwest corner of the core. Macro
-halos are 2 um.
+Core coordinates in um, origin at the southwest corner of the core, for the
+core of 95.3 x 144.1 um (run 021). Macro halos are 2 um.
 
 ==================  ==============  ==============  ============================================
 Region              x               y               Contents
 ==================  ==============  ==============  ============================================
-Hazard block        0 to 32.7       63.8 to 135     four 128x64 SRAMs in a 2x2 block, decision
+Hazard block        0 to 32.7       72.9 to 144.1   four 128x64 SRAMs in a 2x2 block, decision
                                                     logic and queue state
-Hold pair           40.6 to 90      0 to 88         two 256x128 SRAMs, append and drain logic
-Input region        0 to 40.6       0 to 63.8       west pins, input buffer, B1
-North band          32.7 to 90      88 to 135       B3, output register, release pins
+Hold pair           45.9 to 95.3    0 to 91         two 256x128 SRAMs, append and drain logic
+Input region        0 to 45.9       0 to 72.9       west pins, input buffer, B1
+North band          32.7 to 95.3    91 to 144.1     B3, output register, release pins
 ==================  ==============  ==============  ============================================
 
 - The hazard block is 2 x 8.36 + 12 = 28.7 um wide and 2 x 33.6 = 67.2 um tall,
@@ -240,10 +261,12 @@ North band          32.7 to 90      88 to 135       B3, output register, release
   so the loop sees no skew between their read and write clocks.
 - The hold SRAMs stand in the south-east and face each other across a 12 um
   channel that holds the append and drain logic. The pair is
-  2 x 16.72 + 12 = 45.4 um wide, 49.4 um with halos.
-- Between the two blocks a strip of 90 - 32.7 - 49.4 = 7.9 um remains. No pin
-  faces it, so only the nets between the decision and the hold SRAMs use it.
-- Above the hold SRAMs, 135 - 88 = 47 um of height is left for east-west
+  2 x 16.72 + 12 = 45.4 um wide, 49.4 um with halos. It stands 5 um above the
+  core's south edge, so that its channel also opens to the south-west.
+- Between the two blocks a strip of 95.3 - 32.7 - 49.4 = 13.2 um remains. No
+  pin faces it, so only the nets between the decision and the hold SRAMs use
+  it.
+- Above the hold SRAMs, 144.1 - 91 = 53.1 um of height is left for east-west
   traffic and the output register, with the release pins on the east edge.
 - Channels between macros keep their halos and soft placement blockages at
   their mouths. Global-route layer adjustments are set from the congestion map
@@ -252,46 +275,62 @@ North band          32.7 to 90      88 to 135       B3, output register, release
 Merger
 ~~~~~~
 
-The merger's core is 48.6 um wide and 245 um tall. At each end one lane's
-two SRAMs stand side by side against the east side, the low half mirrored,
-so that both pin edges face a 12 um channel that opens towards the middle.
-The west column of 48.6 - 2 x 8.36 - 12 = 19.9 um holds the four input
-buffers and the arbiter over the whole height. The middle 245 - 2 x 33.6 =
-177.8 um is free over the whole width for the lane control, the bypass and
-the egress register, and the egress pins sit on the east edge there. The
-first cut was 43.2 um wide; with the clock gate copies and hold cells it
-reached 60% after its tree, so it was widened (run 014).
+The merger's core is 44.0 um wide and 245 um tall (run 021). At each end one
+lane's two SRAMs stand side by side against the east side, the low half
+mirrored, so that both pin edges face a 12 um channel that opens towards the
+middle. The west column of 44.0 - 2 x 8.36 - 12 = 15.3 um holds the four
+input buffers and the arbiter over the whole height. The middle 245 - 2 x
+33.6 = 177.8 um is free over the whole width for the lane control, the bypass
+and the egress register, and the egress pins sit on the east edge there.
+
+A cut of 43.2 um reached 60% after its tree, with the clock gate copies and
+the hold cells of that flow (run 014), and at 48.6 um the merger routed at
+49.0% (run 020). A taller and narrower strip of the same area was placed
+against the 44 um strip in run 021:
+
+===============================  ===================  ===================
+Placement (run 021)              44.0 x 245 um core   32.6 x 325 um core
+===============================  ===================  ===================
+Wirelength                       288,099 um           348,640 um (+21%)
+M3 usage on the congestion map   54%                  67%
+Overflow on the congestion map   none                 24 edges, M3 and M5
+===============================  ===================  ===================
+
+The 44 um strip is kept.
 
 Top
 ~~~
 
-Die coordinates in um, origin at the southwest corner, from the partitions'
-abstracts of run 014.
+Die coordinates in um, origin at the southwest corner, from the partition
+outlines of run 021. The top has not yet been built on them, and the flow
+may move an edge by one site when it snaps the core.
 
 =====================  ================  ================  ==================================================
 Region                 x                 y                 Contents
 =====================  ================  ================  ==================================================
-South strip            0 to 167.92       0 to 10           clock entry, reset synchronizers, test control
-West strip             0 to 10           10 to 621.62      ingress registers, tracker pipeline, crossbar
-``u_bank0``            10 to 104.15      10 to 159.14      bank
-``u_bank1``            10 to 104.15      164.16 to 313.32  bank
-``u_bank2``            10 to 104.15      318.34 to 467.50  bank
-``u_bank3``            10 to 104.15      472.46 to 621.62  bank
-``u_merger``           114.16 to 164.92  192.24 to 439.40  merger
-South-east area        104.15 to 167.92  10 to 192.24      tracker state (from x 114.16 to y 152.24),
-                                                           repeaters from bank 0 to the merger
-North-east area        104.15 to 167.92  439.40 to 621.62  APB slave, register block, repeaters from bank 3
-North strip            0 to 167.92       621.62 to 631.64  top routing
+South strip            0 to 166.62       0 to 10           clock entry, reset synchronizers, test control
+West strip             0 to 10           10 to 610.04      ingress registers, tracker pipeline, crossbar
+``u_bank0``            10 to 107.46      10 to 156.26      bank
+``u_bank1``            10 to 107.46      161.26 to 307.52  bank
+``u_bank2``            10 to 107.46      312.52 to 458.78  bank
+``u_bank3``            10 to 107.46      463.78 to 610.04  bank
+``u_merger``           117.46 to 163.62  186.44 to 433.60  merger
+South-east area        107.46 to 166.62  10 to 186.44      tracker state (x 117.46 to 165.62, y 1 to
+                                                           166.44), repeaters from bank 0 to the merger
+North-east area        107.46 to 166.62  433.60 to 610.04  APB slave, register block, repeaters from bank 3
+North strip            0 to 166.62       610.04 to 620.04  top routing
 =====================  ================  ================  ==================================================
 
 The outline follows from the partitions and channels:
 
-- Width: 10 (west strip) + 94.16 (bank) + 10 (channel) + 50.76 (merger) + 3
-  (egress buffers) = 167.92 um.
-- Height: 10 (south strip) + 4 x 149.16 + 3 x 5 (bank spacing) + 10 (north
-  strip) = 631.64 um.
-- The bank column spans 10 to 621.62 um, centre 315.8 um. The merger is
-  centred there, on banks 1 and 2, so it spans 315.8 +/- 123.58 um.
+- Width: 10 (west strip) + 97.46 (bank) + 10 (channel) + 46.16 (merger) + 3
+  (egress buffers) = 166.62 um.
+- Height: 10 (south strip) + 4 x 146.26 + 3 x 5 (bank spacing) + 10 (north
+  strip) = 620.04 um.
+- Die area: 166.62 x 620.04 = 103,311 um2, against the goal of at most
+  112,650 um2. Run 020's top was 167.92 x 651.64 um (109,423 um2).
+- The bank column spans 10 to 610.04 um, centre 310.02 um. The merger is
+  centred there, on banks 1 and 2, so it spans 310.02 +/- 123.58 um.
 
 The channels are all at most 10 um wide:
 
@@ -306,13 +345,15 @@ South die edge and bank 0     10     clock entry, reset and test control
 Bank 3 and north die edge     10     top routing
 ============================  =====  ==============================================
 
-Stretched along the 611.6 um column at 54%, the merger would be about
-6,360 / 0.54 / 611.6 = 19.3 um wide, less than one lane's SRAM pair side by
-side (28.7 um). The east side above and below it is therefore top logic
-area, not channel. Each east area is 167.92 - 104.15 = 63.8 um wide, and
-both are reported as areas wider than 10 um. Bank 0's release band lies
-below the merger and bank 3's above it, so their repeaters stand in the
-south-east and north-east areas.
+Stretched along the 600 um column at 54%, the merger would be about
+10,800 / 600 = 18.0 um wide, less than one lane's SRAM pair side by side
+(28.7 um). The east side above and below it is therefore top logic area, not
+channel. Each east area is 166.62 - 107.46 = 59.2 um wide, and both are
+reported as areas wider than 10 um. The taller merger of run 021 (32.6 x
+325 um core) would leave them about 48 um wide and 40 um shorter each, still
+wider than a channel, and it placed worse (see Merger). Bank 0's
+release band lies below the merger and bank 3's above it, so their repeaters
+stand in the south-east and north-east areas.
 
 The channel tracker's 768 expected-value flops and 32 known bits stand in a
 placement region in the south-east area, and only its record pipeline stays
@@ -322,9 +363,10 @@ overflowed 5,924 edges in its upper half (run 020). With the region, the
 top's global route left 10 congested edges and its placed setup came to
 -39.2 ps. The tracker reaches the strip over bank 0 on M6 and M7, within
 one cycle each way, because its state is read in one stage and compared in
-the next. The region ends 40 um below the merger, clear of the merger's bank
-0 and bank 1 release pins, and leaves the channel along the bank column to
-other cells.
+the next. The region stood 40 um below the merger in run 020, and its routes
+crowded its north edge, so it now reaches down into the south strip and up
+to 20 um below the merger, still clear of the merger's bank 0 and bank 1
+release pins. It leaves the channel along the bank column to other cells.
 
 The top routes signals up to M7 and crosses the partitions on M6 and M7. The
 partitions route on M1 to M5.
@@ -336,20 +378,23 @@ Pins sit on every third track, 0.144 um apart, of M4 on the west and east
 edges and of M5 on the north and south edges (both layers have a 0.048 um
 pitch). The record buses at the merger's east edge and the top's west and
 east edges are spread wider, because packed at that pitch the top's global
-route overflowed where they enter (run 018). The order along each edge is given in the Release unit interface
-specification, section Pin order.
+route overflowed where they enter (run 018). The order along each edge is
+given in the Release unit interface specification, section Pin order. The
+table gives the edges of the run 021 outlines, and the top's spread follows
+from them.
 
 ============  =====  ====  ============  ===========  ===============================================
 Level         Edge   Pins  Span (um)     Edge (um)    Position
 ============  =====  ====  ============  ===========  ===============================================
-hazard_bank   west   342   49.2          137.16       below the hazard block (63.8 um free)
-hazard_bank   east   130   18.7          137.16       north band (47 um)
+hazard_bank   west   342   49.2          146.26       below the hazard block (72.9 um free)
+hazard_bank   east   130   18.7          146.26       north band (53.1 um)
 merger        west   603   86.8          247.16       spread in bank order from south to north
 merger        east   260   99.8          247.16       every eighth track, between the SRAM pairs
-release_unit  west   260   312           about 647    every 25th track, along banks 1 and 2
-release_unit  east   260   99.8          about 647    each facing the merger's pin
-release_unit  north  83    12.0          167.92       over the north-east area (63.8 um)
-release_unit  south  28    4.0           167.92       clock and reset at the west corner
+release_unit  west   260   287           620.04       every 23rd track, along banks 1 and 2
+                                                      (every 25th and 312 um in run 020)
+release_unit  east   260   99.8          620.04       each facing the merger's pin
+release_unit  north  83    12.0          166.62       over the north-east area (59.2 um)
+release_unit  south  28    4.0           166.62       clock and reset at the west corner
 ============  =====  ====  ============  ===========  ===============================================
 
 A bank's west edge carries 259 record and credit pins and 83 for clock,
@@ -369,10 +414,13 @@ levels add, so the limit is divided between them:
 - top, from the bumps to the partition M5 pins: 2% (12.6 mV),
 - partition, from M5 to the cell rails: 1% (6.3 mV).
 
-The top is fed at the NIC's flip-chip bump sites. We assume each rail's bumps
-about 50 um apart over the die, a VDD and VSS pair over each bank's hazard
-block and over the merger's SRAMs, and each source spread over the strap under
-a 16 um pad. This bump map is confirmed at chip integration. The flow's
+The top is fed at the NIC's flip-chip bump sites. We assume bumps of both
+rails alternating along columns 50 um apart, the first column over the west
+strip, and a VDD and VSS pair over each bank's hazard block, over each pair
+of merger SRAMs and over the clock entry and reset stage in the south-west
+corner, where VSS read 2.04% in run 020. Each source is spread over the
+straps under a 16 um pad. This bump map is an assumption until chip
+integration confirms it. The flow's
 analysis and the top's sign-off are both fed at these bumps. For sign-off,
 ``scripts/bump_sources.tcl`` writes one feed point on each M9 strap under a
 bump's pad into ``signoff/release_unit-bumps.toml``.
@@ -387,9 +435,11 @@ over the SRAM blocks where it shows the need.
 Clock tree
 ----------
 
-The top builds a trunk from the southwest corner up the west strip on M7 with
-a non-default rule, and taps it to each partition's clock pin on its west
-edge. SRAM clock pins hang on the register tree, never on a separate macro
+The top runs a repeater chain of its own from the ``clk`` port at the
+south-west corner to each partition's clock pin on its west edge, on M6 and
+M7, and holds the earlier pins back to the latest with delay buffers. A chain
+ahead of the top's own tree holds the top's flops back to the partitions'
+flops. SRAM clock pins hang on the register tree, never on a separate macro
 tree.
 
 Balancing the five partition pins is not enough, because a bank and the merger
@@ -405,19 +455,72 @@ flop and SRAM clock pin, at every corner:
 - insertion delay at most 595 ps from the ``clk`` port,
 - skew at most 100 ps across the whole design.
 
-==================================================  ======
-Clock budget                                        ps
-==================================================  ======
-Insertion, port to the farthest partition pin       300
-Insertion, partition pin to flops (target)          250
-Margin                                              45
-Insertion limit                                     595
-Skew inside a partition (target +/- 20 ps)          40
-Skew between partition pins                         20
-Skew of the top's own flops                         30
-Margin                                              10
-Skew limit                                          100
-==================================================  ======
+The budget below is split by part of the tree. The FF insertion budget of
+each part is its SS budget times 0.65, the ratio of the FF to the SS
+arrivals in the flat measurement of run 020 (0.61 for the earliest arrival,
+0.69 for the latest). The limits and the skew budgets are the same at both
+corners. A figure from a run other than run 020 names its run, and no part
+has yet been measured at FF on its own.
+
+Insertion, in ps:
+
+==========================================  ======  ===========================  ======  ===============
+Part                                        Budget  Measured                     Budget  Measured
+                                            SS      SS                           FF      FF
+==========================================  ======  ===========================  ======  ===============
+Port driver and input buffer                40      not measured                 25      not measured
+Trunk to the farthest partition pin         260     pins at 316.0 to 328.8 from  170     not measured
+                                                    the port (run 019)
+Partition pin to free flops                 250     233 to 240 (bank at global   165     not measured
+                                                    route, run 019)
+Partition pin to gated flops                250     320 to 346 (bank at global   165     not measured
+                                                    route, run 019)
+Partition pin to SRAM clock pins            250     about 304 (bank's hazard     165     not measured
+                                                    SRAMs after its tree,
+                                                    run 021)
+Top's own leaves, from the port             550     up to 807.6 (crossbar        360     up to 557.8
+                                                    copies)
+Margin                                      45                                   235
+Every flop and SRAM clock pin (limit)       595     480.1 to 807.6               595     292.2 to 557.8
+==========================================  ======  ===========================  ======  ===============
+
+Skew, in ps:
+
+==========================================  ======  ===========================  ======  ===============
+Part                                        Budget  Measured                     Budget  Measured
+                                            SS      SS                           FF      FF
+==========================================  ======  ===========================  ======  ===============
+Inside a partition (target +/- 20)          40      79.4 (bank at its tree,      40      not measured
+                                                    run 019)
+Between partition pins                      20      12.8 (run 019)               20      not measured
+Top's own leaves against partition flops    30      807.6 against about 617      30      not measured
+Margin                                      10                                   10
+Every flop and SRAM clock pin (limit)       100     327.5                        100     265.6
+==========================================  ======  ===========================  ======  ===============
+
+In run 020 the partitions' flops stood at about 617 ps at SS, held there by
+the balance of the trunk, the crossbar copies in the west strip were clocked
+latest (807.6 ps) and bank 0's hold SRAMs earliest (480.1 ps). The trunk,
+the bank's gated flops and its SRAM clock pins each take more than their
+budget, so the flat insertion cannot meet 595 ps by balance alone. The
+bank's skew of 79.4 ps is that of its tree stage run again on run 019's
+placed bank, with every buffer below its clock gates removed.
+
+In run 021 each clock gate is moved one level up the bank's tree. With one
+round of moves the gated flops arrive at 207 to 325 ps against a median of
+209 to 214 ps for the free flops. With four rounds the moved gates loaded
+the upper nets and the gated flops arrived at 712 to 1,454 ps, so one round
+is used.
+
+The SRAM clock pins take a buffer of their own one or two stages above the
+leaf, which offsets them from the flops of their partition. On the bank after
+its tree (run 021), two stages above the leaf clocked the hazard SRAMs at
+about 173 ps, 88 ps ahead of the flops that feed their write data, and the
+worst path read -159.6 ps. One stage clocked them at about 304 ps, and the
+worst path, now into the credit counter, read -103.8 ps. A stage is
+therefore worth about 130 ps of SRAM clock arrival, and one stage is used.
+The offset counts against the skew limit like any other sink, and at one
+stage it is not yet within the partition's 40 ps.
 
 The farthest partition pin is bank 3's, about 520 um from the clock port
 (run 014). Insertion and skew are measured flat, at the flops and SRAMs, by
@@ -566,5 +669,5 @@ HOLD_QUEUES   Depth  Flops per queue           Queue state
 ============  =====  ========================  ===========
 
 The first synthesis sets it. We keep the legal value whose bank comes nearest
-20,000 cells, and add no logic to reach a size. It is 32 now, and the cell
-counts of the first synthesis will be entered here.
+20,000 cells, and add no logic to reach a size. It is 32, and the bank
+synthesized to 19,001 cells in run 020.
