@@ -18,7 +18,9 @@ PROJECT_SCRIPTS = \
   "python3 scripts/latency.py --run" \
   "make -s hazard_bank-scan-shift" \
   "make -s merger-scan-shift" \
-  "make -s release_unit-scan-shift"
+  "make -s release_unit-scan-shift" \
+  "make -s hazard_bank_eco-count" \
+  "make -s hazard_bank_eco-scan-shift"
 
 all: handoff
 
@@ -45,7 +47,7 @@ bench:
 # GDS, abstract, timing views at three corners, netlist, parasitics and the
 # constraints of both modes, for every level.
 HANDOFF = build/handoff
-handoff: $(foreach level,$(LEVELS),$(level)-abstract $(level)-gds)
+handoff: $(foreach level,$(LEVELS),$(level)-abstract $(level)-gds) handoff-eco
 	@for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp build/$$level/9_final.gds $(HANDOFF)/$$level/$$level.gds; \
@@ -71,7 +73,7 @@ bump-sources: release_unit-final
 # fails at the end if any run did not pass.
 signoff: handoff bump-sources
 	@failed=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) hazard_bank-eco release_unit-eco; do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff-$$level.log 2>&1; \
 	  tail -n 1 build/signoff-$$level.log; \
 	  grep -q "SIGNOFF PASS" build/signoff-$$level.log || failed=1; \

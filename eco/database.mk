@@ -62,3 +62,53 @@ $(eval $(call top_stage,$(ECO_LEVEL),abstract,$(ECO_LEVEL)-final,eco_abstract))
 $(ECO_LEVEL)-count: $(ECO_LEVEL)-final
 	cd $(FLOW_ROOT) && openroad -python -no_init -no_splash scripts/eco_count.py \
 	  --base build/hazard_bank/9_final.odb --eco build/$(ECO_LEVEL)/9_final.odb --limit 250
+
+# TOP OF THE ECO REVISION
+# The top's own database is the base's. Its GDS is streamed again with the
+# ECO bank's GDS in all four places.
+TOP_ECO_BUILD = $(FLOW_ROOT)/build/release_unit_eco
+TOP_RESULTS = results/asap7/release_unit/base
+flow_inputs_top_eco_gds = $(FLOW_ROOT)/build/release_unit/final.sha256 $(ECO_BUILD)/gds.sha256 $(ECO_BUILD)/abstract.sha256 \
+  $(FLOW_ROOT)/build/merger/9_final.gds
+flow_output_top_eco_gds = $(TOP_ECO_BUILD)/9_final.gds
+flow_command_top_eco_gds = mkdir -p $(TOP_ECO_BUILD)/$(TOP_RESULTS) && \
+  cp $(FLOW_ROOT)/build/release_unit/$(TOP_RESULTS)/6_final.def $(FLOW_ROOT)/build/release_unit/$(TOP_RESULTS)/6_final.odb \
+    $(TOP_ECO_BUILD)/$(TOP_RESULTS)/ && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/release_unit/config.mk \
+    WORK_HOME=$(TOP_ECO_BUILD) BUILD_DIR=$(TOP_ECO_BUILD) SET_RC_TCL=$(FLOW_ROOT)/flow/release_unit/set_rc.tcl \
+    'ADDITIONAL_LEFS=$(ECO_BUILD)/hazard_bank.lef $(FLOW_ROOT)/build/merger/merger.lef' \
+    'ADDITIONAL_GDS=$(ECO_BUILD)/9_final.gds $(FLOW_ROOT)/build/merger/9_final.gds' \
+    do-gds > $(TOP_ECO_BUILD)/9_gds.log 2>&1 && \
+  cp $(TOP_ECO_BUILD)/$(TOP_RESULTS)/6_final.gds $(TOP_ECO_BUILD)/9_final.gds
+
+$(eval $(call top_stage,release_unit_eco,gds,release_unit-final $(ECO_LEVEL)-gds $(ECO_LEVEL)-abstract merger-gds,top_eco_gds))
+
+# HAND-OFF VIEWS OF THE ECO REVISION
+# The bank's views come from its patched database, and the top's GDS holds
+# the patched bank; the top's other views are the base's.
+.PHONY: handoff-eco
+handoff-eco: $(ECO_LEVEL)-gds $(ECO_LEVEL)-abstract release_unit_eco-gds release_unit-abstract
+	@mkdir -p $(HANDOFF)/hazard_bank_eco $(HANDOFF)/release_unit_eco
+	cp $(ECO_BUILD)/9_final.gds $(HANDOFF)/hazard_bank_eco/hazard_bank.gds
+	cp $(ECO_BUILD)/hazard_bank.lef $(ECO_BUILD)/hazard_bank_slow.lib $(ECO_BUILD)/hazard_bank_typical.lib \
+	  $(ECO_BUILD)/hazard_bank_fast.lib $(HANDOFF)/hazard_bank_eco/
+	cp $(ECO_BUILD)/9_final.v $(HANDOFF)/hazard_bank_eco/hazard_bank.v
+	cp $(ECO_BUILD)/9_final.spef $(HANDOFF)/hazard_bank_eco/hazard_bank.spef
+	cp constraints/hazard_bank/func.sdc $(HANDOFF)/hazard_bank_eco/hazard_bank_func.sdc
+	cp constraints/hazard_bank/shift.sdc $(HANDOFF)/hazard_bank_eco/hazard_bank_shift.sdc
+	cp $(TOP_ECO_BUILD)/9_final.gds $(HANDOFF)/release_unit_eco/release_unit.gds
+	cp build/release_unit/release_unit.lef build/release_unit/release_unit_slow.lib build/release_unit/release_unit_typical.lib \
+	  build/release_unit/release_unit_fast.lib $(HANDOFF)/release_unit_eco/
+	cp build/release_unit/9_final.v $(HANDOFF)/release_unit_eco/release_unit.v
+	cp build/release_unit/9_final.spef $(HANDOFF)/release_unit_eco/release_unit.spef
+	cp constraints/release_unit/func.sdc $(HANDOFF)/release_unit_eco/release_unit_func.sdc
+	cp constraints/release_unit/shift.sdc $(HANDOFF)/release_unit_eco/release_unit_shift.sdc
+	@echo "hand-off views of the ECO revision in $(HANDOFF)"
+
+# SCAN SHIFT OF THE ECO REVISION
+# The ECO adds no flop, so the base bank's chains are flushed through the
+# patched netlist.
+.PHONY: $(ECO_LEVEL)-scan-shift
+$(ECO_LEVEL)-scan-shift:
+	python3 $(FLOW_ROOT)/scripts/scan_shift.py --top hazard_bank --netlist $(ECO_BUILD)/9_final.v \
+	  --chains $(FLOW_ROOT)/build/hazard_bank/scan_chains.rpt --work $(ECO_BUILD)/scan_shift

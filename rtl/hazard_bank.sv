@@ -52,6 +52,9 @@ module hazard_bank
   logic                         lookup_hit;
   logic [QUEUE_INDEX_WIDTH-1:0] lookup_queue;
   logic [QUEUE_INDEX_WIDTH-1:0] select_queue;
+  logic                         select_forward;
+  logic [QUEUE_INDEX_WIDTH-1:0] forward_queue;
+  logic [QUEUE_INDEX_WIDTH-1:0] lookup_queue_b2;
   logic                         select_draining;
   logic                         select_full;
   logic                         select_last;
@@ -198,6 +201,9 @@ module hazard_bank
     .lookup_hit          (lookup_hit),
     .lookup_queue        (lookup_queue),
     .select_queue        (select_queue),
+    .select_forward      (select_forward),
+    .forward_queue       (forward_queue),
+    .lookup_queue_b2     (lookup_queue_b2),
     .select_draining     (select_draining),
     .select_full         (select_full),
     .select_last         (select_last),
@@ -242,6 +248,9 @@ module hazard_bank
     .lookup_hit         (lookup_hit),
     .lookup_queue       (lookup_queue),
     .select_queue       (select_queue),
+    .select_forward     (select_forward),
+    .forward_queue      (forward_queue),
+    .lookup_queue_b2    (lookup_queue_b2),
     .select_draining    (select_draining),
     .select_full        (select_full),
     .select_last        (select_last),

@@ -34,6 +34,9 @@ module hazard_bank_pipeline
   input  logic                         lookup_hit,
   input  logic [QUEUE_INDEX_WIDTH-1:0] lookup_queue,
   output logic [QUEUE_INDEX_WIDTH-1:0] select_queue,
+  output logic                         select_forward,
+  output logic [QUEUE_INDEX_WIDTH-1:0] forward_queue,
+  output logic [QUEUE_INDEX_WIDTH-1:0] lookup_queue_b2,
   input  logic                         select_draining,
   input  logic                         select_full,
   input  logic                         select_last,
@@ -117,6 +120,7 @@ module hazard_bank_pipeline
   logic [31:0]                  next_entry;
   logic                         has_queue;
   logic                         replay_match;
+  logic                         replay_queue_match;
   logic                         refuse;
   logic                         decided;
   logic                         release_decision;
@@ -282,7 +286,11 @@ module hazard_bank_pipeline
   // the first copy with 32 selects and its buffer tree sat on the refusal path (run 020).
   assign has_queue = stage2_forward_queue ? forward_entry[31:30] == ENTRY_SUSPECT_QUEUE : stage2_lookup_hit;
   assign select_queue = stage2_forward_queue ? forward_entry[24 +: QUEUE_INDEX_WIDTH] : stage2_lookup_queue;
-  assign replay_match = stage2_replay_queue == select_queue && stage2_replay_slot == select_head;
+  assign select_forward = stage2_forward_queue;
+  assign forward_queue = forward_entry[24 +: QUEUE_INDEX_WIDTH];
+  assign lookup_queue_b2 = stage2_lookup_queue;
+  assign replay_queue_match = stage2_forward_queue ? stage2_replay_queue == forward_queue : stage2_replay_queue == stage2_lookup_queue;
+  assign replay_match = replay_queue_match && stage2_replay_slot == select_head;
 
   // B2 DECISION
   hazard_bank_decide u_decide (

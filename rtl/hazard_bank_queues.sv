@@ -9,6 +9,9 @@ module hazard_bank_queues
   output logic                         lookup_hit,
   output logic [QUEUE_INDEX_WIDTH-1:0] lookup_queue,
   input  logic [QUEUE_INDEX_WIDTH-1:0] select_queue,
+  input  logic                         select_forward,     // B2 queue is the forwarded entry's
+  input  logic [QUEUE_INDEX_WIDTH-1:0] forward_queue,
+  input  logic [QUEUE_INDEX_WIDTH-1:0] lookup_queue_b2,
   output logic                         select_draining,
   output logic                         select_full,
   output logic                         select_last,
@@ -66,7 +69,6 @@ module hazard_bank_queues
   logic [COUNT_WIDTH-1:0]       pending_count;
   logic [QUEUES-1:0]            pending_here;
   logic [QUEUES-1:0]            free_view;
-  logic                         select_hit;
   logic                         select_free;
   logic                         drain_hit;
   logic [SLOT_WIDTH-1:0]        stored_drain_head;
@@ -116,13 +118,41 @@ module hazard_bank_queues
   end
 
   // FLAGS OF THE B2 QUEUE
-  assign select_hit = pending_valid && pending_queue == select_queue;
-  assign select_free = select_hit ? pending_free : free[select_queue];
-  assign select_draining = select_hit ? pending_draining : draining_stored[select_queue];
-  assign select_full = select_hit ? pending_full : full[select_queue];
-  assign select_last = select_hit ? pending_last : last[select_queue];
-  assign select_count = select_hit ? pending_count : count[select_queue];
-  assign select_head = select_hit ? pending_head : head[select_queue];
+  // B2's queue is the forwarded entry's or the B1 lookup's. Both are read in full, each
+  // from its own register, and the forward flag selects at the end, because the queue
+  // index behind the forward mux sat ahead of every read on the hazard loop (run 021).
+  logic       forward_hit;
+  logic       lookup_hit_b2;
+  logic [1:0] candidate_free;
+  logic [1:0] candidate_draining;
+  logic [1:0] candidate_full;
+  logic [1:0] candidate_last;
+  logic [1:0][COUNT_WIDTH-1:0] candidate_count;
+  logic [1:0][SLOT_WIDTH-1:0]  candidate_head;
+
+  assign forward_hit = pending_valid && pending_queue == forward_queue;
+  assign lookup_hit_b2 = pending_valid && pending_queue == lookup_queue_b2;
+
+  assign candidate_free[1] = forward_hit ? pending_free : free[forward_queue];
+  assign candidate_draining[1] = forward_hit ? pending_draining : draining_stored[forward_queue];
+  assign candidate_full[1] = forward_hit ? pending_full : full[forward_queue];
+  assign candidate_last[1] = forward_hit ? pending_last : last[forward_queue];
+  assign candidate_count[1] = forward_hit ? pending_count : count[forward_queue];
+  assign candidate_head[1] = forward_hit ? pending_head : head[forward_queue];
+
+  assign candidate_free[0] = lookup_hit_b2 ? pending_free : free[lookup_queue_b2];
+  assign candidate_draining[0] = lookup_hit_b2 ? pending_draining : draining_stored[lookup_queue_b2];
+  assign candidate_full[0] = lookup_hit_b2 ? pending_full : full[lookup_queue_b2];
+  assign candidate_last[0] = lookup_hit_b2 ? pending_last : last[lookup_queue_b2];
+  assign candidate_count[0] = lookup_hit_b2 ? pending_count : count[lookup_queue_b2];
+  assign candidate_head[0] = lookup_hit_b2 ? pending_head : head[lookup_queue_b2];
+
+  assign select_free = candidate_free[select_forward];
+  assign select_draining = candidate_draining[select_forward];
+  assign select_full = candidate_full[select_forward];
+  assign select_last = candidate_last[select_forward];
+  assign select_count = candidate_count[select_forward];
+  assign select_head = candidate_head[select_forward];
 
   // ALLOCATION CANDIDATES
   // The two lowest free queues are registered from the free mask, and B2 skips the one
