@@ -34,6 +34,10 @@ export SPARE_FLOPS = 4
 export SPARE_TIE_FANOUT = 6
 
 # CLOCK TREE
+# Design repair at global route stopped on a heap underflow in the router
+# (GRT-0183, run 021) with the tree's double-spacing rule on the clock nets,
+# so the clock nets route without it, as at the top.
+export CLOCK_NDR = none
 # All eight clock pins of the hazard SRAMs share one leaf, so that the hazard
 # loop sees no skew between their read and write clocks.
 export SHARED_LEAF_MACROS = fakeregfile_128x64

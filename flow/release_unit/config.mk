@@ -70,7 +70,10 @@ export SCAN_CHAINS = 10 clk 11 pclk
 # The tracker state region ends this far below the merger, whose bank 0 and
 # bank 1 release pins face the column there (um).
 export TRACKER_REGION_GAP = 20.0
-export RESET_REGION_HEIGHT = 40.0
+# The core reset synchronizer's first row and site (from the core's
+# south-west corner), beside the rst_n pin.
+export RESET_SYNC_FIRST_ROW = 4
+export RESET_SYNC_SITE = 20
 # The partitions count into the utilization that bounds timing repair, so
 # the bound is set for the top's share of the free area.
 export PLACE_DENSITY = 0.70

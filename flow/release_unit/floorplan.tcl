@@ -92,21 +92,24 @@ puts "Tracker state: $members flops in ([join [lmap edge $region_box {format %.1
 
 # RESET SYNCHRONIZER
 # The core reset synchronizer stands at the foot of the west strip beside
-# the rst_n pin. Placed with its loads, it was 247 ps late for recovery from
-# the pin (run 020). Its registered copies carry the reset to each region.
-set reset_box [list 1.0 1.0 [expr {$::env(WEST_STRIP) - 1.0}] $::env(RESET_REGION_HEIGHT)]
-set region [odb::dbRegion_create $block reset_synchronizer]
-odb::dbBox_create $region {*}[lmap edge $reset_box {expr {round($edge * $units)}}]
-set group [odb::dbGroup_create $region reset_synchronizer]
-set members 0
-foreach inst [$block getInsts] {
-  if {[regexp {^u_reset_core\.u_stage[12]$} [$inst getName]]} {
-    $group addInst $inst
-    incr members
+# the rst_n pin, fixed on the first free sites of two rows there. Placed with
+# its loads, it was 247 ps late for recovery from the pin (run 020), and a
+# placement region that small left global placement without free area
+# (GPL-0304, run 021). Its registered copies carry the reset to each region.
+set stage_row $::env(RESET_SYNC_FIRST_ROW)
+foreach name {u_reset_core.u_stage1 u_reset_core.u_stage2} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 206 "reset synchronizer stage $name not found"
   }
-}
-if {$members != 2} {
-  utl::error FLW 206 "expected the two core reset synchronizer stages, found $members"
+  set row [lindex [$block getRows] $stage_row]
+  lassign [$row getOrigin] row_x row_y
+  set site_width [[$row getSite] getWidth]
+  set x [expr {$row_x + $::env(RESET_SYNC_SITE) * $site_width}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  incr stage_row 2
 }
 
 # BLOCKAGES
