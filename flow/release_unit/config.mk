@@ -104,14 +104,14 @@ export TRUNK_SEGMENT = 120
 # come from wires along the 10 um strip (run 015), which gate sizing at
 # global route cannot mend, so only slew, capacitance and hold are repaired
 # there, with 10 passes. With the tracker state out of the strip the global
-# route left 10 congested edges (run 020). Detailed routing stops after 16
-# iterations (run 020 stopped after two with 2,747 violations), so that the
-# top reaches GDS and sign-off within a working session with any violations
-# counted.
+# route left 10 congested edges (run 020), and 431 with the partitions at
+# their outline goals (run 021). Detailed routing stops after its second
+# iteration, so that the top reaches GDS and sign-off within a working
+# session with its violations counted.
 export GRT_CONGESTION_ITERATIONS = 10
 # The router kept lifting the clock nets' double-spacing rule one net at a
 # time and starting its passes again (GRT-0273, run 015). Without the rule on
 # any clock net the route of the same database ended in 25 minutes (run 018).
 export CLOCK_NDR = none
 export GRT_SETUP_REPAIR = 0
-export ROUTE_ITERATIONS = 15
+export ROUTE_ITERATIONS = 1

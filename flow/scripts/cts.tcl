@@ -484,6 +484,12 @@ set gated_arrivals [lsort -real [lsearch -all -inline -not $gated_arrivals {}]]
 puts "Gate balance: free flops median [format %.1f $free_median] ps, $lifted gate moves,\
   gated flops [format %.1f [lindex $gated_arrivals 0]] to [format %.1f [lindex $gated_arrivals end]] ps"
 
+# A moved gate hangs on a net that spans a whole branch, and once routed such
+# a net gave its gate 270 ps at FF from its input slew (run 021, bank global
+# route). The clock nets are repaired again with the gates in place.
+repair_clock_nets
+estimate_parasitics -placement
+
 # PARTITION BALANCE
 # The chain ahead of the top's own tree grows one buffer at a time until the
 # top's flops arrive with the partitions' flops: the arrival at each
