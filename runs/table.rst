@@ -78,6 +78,15 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 020     top          clock tree      -41.6     -111         +10.0     -         -         -          4ef495e
 020     top          global route    -130.9    -5,838       -40.6     10        -         -          4ef495e
 020     top          detailed route  -169.2    -6,844       -97.5     10        2,747     -          4ef495e
+021     hazard_bank  clock tree      -30.2     -            -14.5     -         -         -          53c02ad
+021     hazard_bank  global route    -96.6     -            +10.0     0         -         -          9fa257c
+021     hazard_bank  detailed route  -100.6    -21,282      +7.1      0         0         -          9fa257c
+021     merger       clock tree      -54.1     -            -11.9     -         -         -          53c02ad
+021     merger       global route    -51.6     -            -84.9     0         -         -          53c02ad
+021     merger       detailed route  -         -            -         0         9,543     -          9fa257c
+021     top          placement       +3.6      -            +4.8      -         -         -          9fa257c
+021     top          global route    -382.7    -            -121.9    431       -         -          9fa257c
+021     top          detailed route  -         -            -         431       3,323     -          9fa257c
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -112,3 +121,7 @@ the others are the flow's own. The merger's
 count is the flow's after one iteration (sign-off counts 14,999). The top's
 stages ran one by one outside make's stamps. Its trials before the tracker
 region are in the run record and not in this table.
+
+Run 021's rows are all the flow's own figures; sign-off was not run on its
+databases. The top's stages ran one by one outside make's stamps, with the
+partitions' views from their global routes.

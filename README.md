@@ -11,13 +11,14 @@ under the top `release_unit`, and 28 SRAMs.
 
 ![Routed top with its four banks and the merger](runs/release_unit_final.png)
 
-The design is **not signed off**. In the fifth pass (run 020) every level
-was rebuilt with the RTL changes that run 019 called for, routed and
-streamed to GDS, and judged by the sign-off command in `func` and `shift`.
-The bank routed clean and is open on setup alone. The merger stops after one
-detailed-route iteration. The top, with the channel tracker's state moved
-out of the west strip, global-routed with 10 congested edges and was
-detail-routed for two iterations (see Status).
+The design is **not signed off**, in either revision, and release 1.0 has
+not been made. The last sign-off runs are those of run 020 (the table
+below). Run 021 (commits up to the one that carries this README) took both
+partitions to their outline goals, made the RTL changes that run 020's
+reports called for, routed the bank clean and the merger and the top for two
+iterations each, and built the statistics-record ECO: its specification,
+tests, RTL patch and database script. Sign-off was not run on run 021's
+databases (see Status).
 
 ![Routed bank](runs/hazard_bank_final.png)
 
@@ -52,17 +53,21 @@ for the top, and its sign-off runs read the databases of that run.
 
 ## Outlines
 
-Routed outlines of run 020, from which the outline is to be fixed against
-the utilization targets:
+Outlines of run 021, against the goals that the limits give:
 
-| Level | Die (um) | Core (um) | Utilization | Stage |
+| Level | Die (um) | Die area (um2) | Goal (um2) | Stage reached |
 |---|---|---|---|---|
-| hazard_bank | 94.16 x 154.16 | 92.0 x 152.0 | 51.3% (target 52%) | routed clean |
-| merger | 50.76 x 247.16 | 48.6 x 245.0 | 49.0% (target 54%) | one route iteration |
-| release_unit | 167.92 x 651.64 | 165.76 x 649.48 | 68% with the partitions | two route iterations |
+| hazard_bank | 97.46 x 146.26 (1.50:1) | 14,254 | at most 14,300 | routed clean |
+| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | two route iterations, 9,543 violations |
+| release_unit | 166.62 x 620.04 | 103,311 | at most 112,650 | two route iterations, 3,323 violations |
 
-The merger came out at 49.0% with fewer hold cells than in run 019
-(53.0%), so its core must shrink to about 44 um in width for its target.
+Size of each level (synthesized cells, run 020): bank 19,001 against a
+planned 20,000, merger 28,607 against 18,000 (inputs of eight records, see
+the plan), top 14,583 against 12,000; about 119,000 placed cells against
+about 110,000. Floorplan targets: banks in a column with ingress pins west
+and release pins east, the merger a strip on the east edge, channels of 10 um
+or less (run 021: 9.98 to 10.00 um, banks 5 um apart), partitions on M2 to
+M5 and the top to M7.
 
 ## Layout of the repository
 
@@ -134,7 +139,34 @@ Closed:
   shift and four-state reset. Each has been seen to fail on a bad input
   (`doc/checks.rst`, `doc/scan.rst`, `doc/verification.rst`).
 
+Run 021 (record `runs/021-sixth-pass.rst`):
+
+- RTL: the bank's forward flags are four free-clock copies, its credit
+  counter selects a precomputed sum and B2 reads both candidate queues in
+  parallel; the merger has an output stage of two beat registers, so
+  `out_ready` reaches only flops; the top's core reset goes through one
+  synchronizer at the `rst_n` pin and a registered copy per region. Bench
+  1.998 records a cycle, latency 11, mutants pass at every level.
+- The bank routed with no violation (flow figures: setup -100.6 ps at SS,
+  hold +7.1 ps at FF). A balanced tree with the gates moved up one level
+  looked sound after the tree but routed badly, so the bank keeps its gates
+  where the tree builder put them.
+- Statistics-record ECO: specification in `doc/interface.rst`, reference
+  model switch and eight directed tests (`eco/tb.patch`), RTL patch
+  (`eco/rtl.patch`, no flop added), ECO bench and mutants pass (26/30,
+  16/20). `make hazard_bank_eco-final` patches the routed bank from
+  `eco/eco.tcl`: 45 gates, 44 of them on free spares, between the kept
+  decision module's outputs and their loads. On the bank's placed database
+  sign-off's equivalence check passed against the synthesized ECO RTL. The
+  ECO's sign-off configurations hold their function part only; their layout,
+  timing and `[frozen]` parts and the ECO revision's hand-off wait for a
+  signed-off base bank. `scripts/eco_count.py` holds each bank to 250 cells
+  added or moved, and CI shows it failing on a bad input.
+
 Open (each is a row in `signoff/pending` with its figure):
+
+- Sign-off of every level on run 021's databases, and the project's flat
+  timing, flat clock and scan shift scripts on them, were not run.
 
 - Bank setup: -50.5 ps from the forward flag through the entry select to
   the hazard SRAM write data, and -15.2 ps at the `rel_data` outputs.
@@ -152,6 +184,11 @@ Open (each is a row in `signoff/pending` with its figure):
   595 ps and 100 ps. The partitions' flops sit at about 617 ps by balance,
   and the crossbar copies are clocked latest.
 
-The figures in this README come from run 020 (RTL of commit 831e747, flow
-of commits 118b4db and 4ef495e), except where the table names another run.
-Commit 30897ef (reset synchronizer filter) came after it.
+Three merger outlines (runs 019, 020 and 021) have now missed a converging
+route, so the merger's route stays listed with its best figure and its
+cause (mux-heavy inputs of eight records on M2 to M5 at 49 to 54%).
+
+The sign-off figures in the table come from run 020 (RTL of commit 831e747,
+flow of commits 118b4db and 4ef495e), except where the table names another
+run. Run 021's figures are the flow's own, from the commits up to this
+README's.
