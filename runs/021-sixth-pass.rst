@@ -135,3 +135,7 @@ scripts on this pass's databases; the partitions' final views at the top;
 the ECO stage on the routed bank beyond its netlist mechanics (on the bank's
 placed database it used 44 spares and one new cell, and sign-off's
 equivalence check passed against the synthesized ECO RTL).
+
+The layout pictures in runs/ (``*_final.png``) are those of this pass: the
+routed bank, the merger after its two route iterations and the top after
+its two.
