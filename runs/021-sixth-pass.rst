@@ -139,3 +139,18 @@ equivalence check passed against the synthesized ECO RTL).
 The layout pictures in runs/ (``*_final.png``) are those of this pass: the
 routed bank, the merger after its two route iterations and the top after
 its two.
+
+ECO on the routed bank
+----------------------
+
+``make hazard_bank_eco-final`` ran on the routed bank of this pass after the
+record above was written. The patch used 44 free spares and added one cell;
+one dead cell (the old status bit 2 gate) was removed; 101 nets were routed
+again in 12 minutes, and the detailed router left no violation.
+``scripts/eco_count.py`` read 1 cell added, none moved, 1 removed (passes
+against 250). The flow's final timing of the ECO bank read setup -432.1 ps at
+SS against -100.6 ps for the base, hold +5.8 ps at FF: the patch gates stand on
+the decision outputs of the hazard loop, and the spares that took them lie
+across the hazard channel from the decision cells. Sign-off of the ECO
+revision was not run; placing the patch's loop gates beside the decision
+cells (new cells instead of distant spares) is the next step.

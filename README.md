@@ -161,7 +161,11 @@ Run 021 (record `runs/021-sixth-pass.rst`):
   ECO's sign-off configurations hold their function part only; their layout,
   timing and `[frozen]` parts and the ECO revision's hand-off wait for a
   signed-off base bank. `scripts/eco_count.py` holds each bank to 250 cells
-  added or moved, and CI shows it failing on a bad input.
+  added or moved, and CI shows it failing on a bad input. Applied to the
+  routed bank of run 021, the ECO routed with no violation (1 cell added,
+  none moved, 1 removed, 101 nets routed again), but its flow timing read
+  setup -432.1 ps against -100.6 ps for the base, because the spares that
+  took the hazard loop's patch gates lie across the hazard channel.
 
 Open (each is a row in `signoff/pending` with its figure):
 
