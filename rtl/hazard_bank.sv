@@ -55,6 +55,7 @@ module hazard_bank
   logic                         select_forward;
   logic [QUEUE_INDEX_WIDTH-1:0] forward_queue;
   logic [QUEUE_INDEX_WIDTH-1:0] lookup_queue_b2;
+  logic                         forward_has_queue;
   logic                         select_draining;
   logic                         select_full;
   logic                         select_last;
@@ -204,6 +205,7 @@ module hazard_bank
     .select_forward      (select_forward),
     .forward_queue       (forward_queue),
     .lookup_queue_b2     (lookup_queue_b2),
+    .forward_has_queue   (forward_has_queue),
     .select_draining     (select_draining),
     .select_full         (select_full),
     .select_last         (select_last),
@@ -251,6 +253,7 @@ module hazard_bank
     .select_forward     (select_forward),
     .forward_queue      (forward_queue),
     .lookup_queue_b2    (lookup_queue_b2),
+    .forward_has_queue  (forward_has_queue),
     .select_draining    (select_draining),
     .select_full        (select_full),
     .select_last        (select_last),

@@ -37,6 +37,7 @@ module hazard_bank_pipeline
   output logic                         select_forward,
   output logic [QUEUE_INDEX_WIDTH-1:0] forward_queue,
   output logic [QUEUE_INDEX_WIDTH-1:0] lookup_queue_b2,
+  output logic                         forward_has_queue,  // for the forward check
   input  logic                         select_draining,
   input  logic                         select_full,
   input  logic                         select_last,
@@ -289,6 +290,7 @@ module hazard_bank_pipeline
   assign select_forward = stage2_forward_queue;
   assign forward_queue = forward_entry[24 +: QUEUE_INDEX_WIDTH];
   assign lookup_queue_b2 = stage2_lookup_queue;
+  assign forward_has_queue = stage2_valid && stage2_forward_queue && has_queue;
   assign replay_queue_match = stage2_forward_queue ? stage2_replay_queue == forward_queue : stage2_replay_queue == stage2_lookup_queue;
   assign replay_match = replay_queue_match && stage2_replay_slot == select_head;
 

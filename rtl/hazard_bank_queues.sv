@@ -12,6 +12,7 @@ module hazard_bank_queues
   input  logic                         select_forward,     // B2 queue is the forwarded entry's
   input  logic [QUEUE_INDEX_WIDTH-1:0] forward_queue,
   input  logic [QUEUE_INDEX_WIDTH-1:0] lookup_queue_b2,
+  input  logic                         forward_has_queue,  // for the forward check
   output logic                         select_draining,
   output logic                         select_full,
   output logic                         select_last,
@@ -117,42 +118,81 @@ module hazard_bank_queues
     end
   end
 
+  // B1 READ OF THE LOOKUP QUEUE
+  // The owner match reads the state of its queue one stage early, so that B2 selects
+  // between registers only. The 64-way read behind the registered queue index was the
+  // start of the hazard loop (run 021).
+  logic                   lookup_pending;
+  logic                   lookup_free_read;
+  logic                   lookup_draining_read;
+  logic                   lookup_full_read;
+  logic                   lookup_last_read;
+  logic [COUNT_WIDTH-1:0] lookup_count_read;
+  logic [SLOT_WIDTH-1:0]  lookup_head_read;
+
+  assign lookup_pending = |(owner_match & pending_here);
+
+  always_comb begin
+    lookup_free_read = 1'b0;
+    lookup_draining_read = 1'b0;
+    lookup_full_read = 1'b0;
+    lookup_last_read = 1'b0;
+    lookup_count_read = '0;
+    lookup_head_read = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      lookup_free_read = lookup_free_read | (free[q] & owner_match[q]);
+      lookup_draining_read = lookup_draining_read | (draining_stored[q] & owner_match[q]);
+      lookup_full_read = lookup_full_read | (full[q] & owner_match[q]);
+      lookup_last_read = lookup_last_read | (last[q] & owner_match[q]);
+      lookup_count_read = lookup_count_read | (count[q] & {COUNT_WIDTH{owner_match[q]}});
+      lookup_head_read = lookup_head_read | (head[q] & {SLOT_WIDTH{owner_match[q]}});
+    end
+  end
+
+  // Loaded every cycle, because B2 uses them only in the cycle after B1 advanced.
+  logic                   lookup_free_b2;
+  logic                   lookup_draining_b2;
+  logic                   lookup_full_b2;
+  logic                   lookup_last_b2;
+  logic [COUNT_WIDTH-1:0] lookup_count_b2;
+  logic [SLOT_WIDTH-1:0]  lookup_head_b2;
+
+  always_ff @(posedge clk) begin
+    lookup_free_b2 <= lookup_pending ? pending_free : lookup_free_read;
+    lookup_draining_b2 <= lookup_pending ? pending_draining : lookup_draining_read;
+    lookup_full_b2 <= lookup_pending ? pending_full : lookup_full_read;
+    lookup_last_b2 <= lookup_pending ? pending_last : lookup_last_read;
+    lookup_count_b2 <= lookup_pending ? pending_count : lookup_count_read;
+    lookup_head_b2 <= lookup_pending ? pending_head : lookup_head_read;
+  end
+
   // FLAGS OF THE B2 QUEUE
-  // B2's queue is the forwarded entry's or the B1 lookup's. Both are read in full, each
-  // from its own register, and the forward flag selects at the end, because the queue
-  // index behind the forward mux sat ahead of every read on the hazard loop (run 021).
-  logic       forward_hit;
-  logic       lookup_hit_b2;
-  logic [1:0] candidate_free;
-  logic [1:0] candidate_draining;
-  logic [1:0] candidate_full;
-  logic [1:0] candidate_last;
-  logic [1:0][COUNT_WIDTH-1:0] candidate_count;
-  logic [1:0][SLOT_WIDTH-1:0]  candidate_head;
+  // The forwarded entry's queue is the one that the previous B2 item selected or
+  // allocated, so its state is the B3 register, which B2 loads every cycle. The B1
+  // read misses only an update by the previous B2 item, which B3 holds now. Its
+  // compare takes a copy of the B3 queue index of its own, because the index fans
+  // out to every queue and reached this compare through five buffers (run 021).
+  logic             pending_valid_copy;
+  logic [INDEX-1:0] pending_queue_copy;
+  logic             take_pending;
 
-  assign forward_hit = pending_valid && pending_queue == forward_queue;
-  assign lookup_hit_b2 = pending_valid && pending_queue == lookup_queue_b2;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_valid_copy <= 1'b0;
+    end else begin
+      pending_valid_copy <= queue_allocate || queue_append || queue_pop || queue_free || queue_set_draining || queue_stop;
+    end
+    pending_queue_copy <= target_queue;
+  end
 
-  assign candidate_free[1] = forward_hit ? pending_free : free[forward_queue];
-  assign candidate_draining[1] = forward_hit ? pending_draining : draining_stored[forward_queue];
-  assign candidate_full[1] = forward_hit ? pending_full : full[forward_queue];
-  assign candidate_last[1] = forward_hit ? pending_last : last[forward_queue];
-  assign candidate_count[1] = forward_hit ? pending_count : count[forward_queue];
-  assign candidate_head[1] = forward_hit ? pending_head : head[forward_queue];
-
-  assign candidate_free[0] = lookup_hit_b2 ? pending_free : free[lookup_queue_b2];
-  assign candidate_draining[0] = lookup_hit_b2 ? pending_draining : draining_stored[lookup_queue_b2];
-  assign candidate_full[0] = lookup_hit_b2 ? pending_full : full[lookup_queue_b2];
-  assign candidate_last[0] = lookup_hit_b2 ? pending_last : last[lookup_queue_b2];
-  assign candidate_count[0] = lookup_hit_b2 ? pending_count : count[lookup_queue_b2];
-  assign candidate_head[0] = lookup_hit_b2 ? pending_head : head[lookup_queue_b2];
-
-  assign select_free = candidate_free[select_forward];
-  assign select_draining = candidate_draining[select_forward];
-  assign select_full = candidate_full[select_forward];
-  assign select_last = candidate_last[select_forward];
-  assign select_count = candidate_count[select_forward];
-  assign select_head = candidate_head[select_forward];
+  assign take_pending = select_forward || (pending_valid_copy && pending_queue_copy == lookup_queue_b2);
+  assign select_free = take_pending ? pending_free : lookup_free_b2;
+  assign select_draining = take_pending ? pending_draining : lookup_draining_b2;
+  assign select_full = take_pending ? pending_full : lookup_full_b2;
+  assign select_last = take_pending ? pending_last : lookup_last_b2;
+  assign select_count = take_pending ? pending_count : lookup_count_b2;
+  assign select_head = take_pending ? pending_head : lookup_head_b2;
 
   // ALLOCATION CANDIDATES
   // The two lowest free queues are registered from the free mask, and B2 skips the one
@@ -347,6 +387,21 @@ module hazard_bank_queues
   end
 
   // CHECKS
+  // The forwarded entry's queue reads the same through B3 as through its own register.
+  logic forward_hit;
+  logic forward_free_read;
+  logic [COUNT_WIDTH-1:0] forward_count_read;
+  logic [SLOT_WIDTH-1:0] forward_head_read;
+
+  assign forward_hit = pending_valid && pending_queue == forward_queue;
+  assign forward_free_read = forward_hit ? pending_free : free[forward_queue];
+  assign forward_count_read = forward_hit ? pending_count : count[forward_queue];
+  assign forward_head_read = forward_hit ? pending_head : head[forward_queue];
+
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !forward_has_queue || (pending_queue == forward_queue && select_free == forward_free_read
+      && select_count == forward_count_read && select_head == forward_head_read));
+
   assert property (@(posedge clk) disable iff (!reset_n) !queue_append || (!select_full && !select_free));
   assert property (@(posedge clk) disable iff (!reset_n) !queue_pop || select_count != '0);
   assert property (@(posedge clk) disable iff (!reset_n) !queue_allocate || free_view[allocate_queue]);
