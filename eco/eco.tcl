@@ -71,30 +71,83 @@ dict for {port net} $port_nets {
   }
 }
 
-# SPARE GATES
-# A patch gate takes a free spare of its kind, the nearest to the stage's
-# cells, and a new cell only when none is left. Spares keep their names and
-# places; they lose their tie inputs and their dont_touch.
-set stage_x 0
-set stage_y 0
-set stage_count 0
-foreach inst [$block getInsts] {
-  if {[regexp {^u_pipeline[./]u_decide[./]} [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    incr stage_x $x
-    incr stage_y $y
-    incr stage_count
+# PATCH CELL PLACES
+# Each patch gate belongs at the mean of the pins on its nets. A gate that
+# meets only other patch gates takes the mean of their places, found in a
+# few rounds. In run 021 the gates took the nearest spare to the stage as a
+# whole, some across the hazard channel, and the loop lost 330 ps.
+proc net_centre {net} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$found} {
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+set net_centres [dict create]
+foreach nets [list $port_nets $replaced] {
+  dict for {port net} $nets {
+    set centre [net_centre $net]
+    if {$centre ne {}} {
+      dict set net_centres $port $centre
+    }
   }
 }
-if {$stage_count == 0} {
-  utl::error FLW 304 "no decision stage cells in the base database"
-}
-set stage_x [expr {$stage_x / $stage_count}]
-set stage_y [expr {$stage_y / $stage_count}]
 
-proc free_spare {master x y} {
+set stage_box [$block getCoreArea]
+set places [dict create]
+set cell_nets [dict create]
+foreach {master name pins} $patch_cells {
+  dict set places $name [list [expr {([$stage_box xMin] + [$stage_box xMax]) / 2.0}] [expr {([$stage_box yMin] + [$stage_box yMax]) / 2.0}]]
+  dict set cell_nets $name [dict values $pins]
+}
+for {set round 0} {$round < 30} {incr round} {
+  foreach {master name pins} $patch_cells {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach net_name [dict get $cell_nets $name] {
+      if {[dict exists $net_centres $net_name]} {
+        set points [list [dict get $net_centres $net_name]]
+      } else {
+        set points {}
+        dict for {other nets} $cell_nets {
+          if {$other ne $name && $net_name in $nets} {
+            lappend points [dict get $places $other]
+          }
+        }
+      }
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set places $name [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+  }
+}
+
+# SPARE GATES
+# A patch gate takes the nearest free spare of its kind within 4 um of its
+# place, and a new cell at its place otherwise. Spares keep their names and
+# places; they lose their tie inputs and their dont_touch.
+set spare_reach [expr {4.0 * $units}]
+
+proc free_spare {master x y reach} {
   set best NULL
-  set best_distance inf
+  set best_distance $reach
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match spare_gate_* [$inst getName]] || [[$inst getMaster] getName] ne $master} {
       continue
@@ -103,9 +156,11 @@ proc free_spare {master x y} {
     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
       continue
     }
-    lassign [$inst getLocation] sx sy
+    set box [$inst getBBox]
+    set sx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$distance < $best_distance} {
+    if {$distance <= $best_distance} {
       set best $inst
       set best_distance $distance
     }
@@ -132,7 +187,8 @@ set spares_used {}
 set cells_added {}
 set spare_ties [dict create]
 foreach {master name pins} $patch_cells {
-  set inst [free_spare $master $stage_x $stage_y]
+  lassign [dict get $places $name] place_x place_y
+  set inst [free_spare $master $place_x $place_y $spare_reach]
   if {$inst ne "NULL"} {
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
@@ -147,7 +203,7 @@ foreach {master name pins} $patch_cells {
   } else {
     set plain [string map {\\ {} . _} $name]
     set inst [odb::dbInst_create $block [$db findMaster $master] eco_statistics_cell$plain]
-    $inst setLocation $stage_x $stage_y
+    $inst setLocation [expr {round($place_x)}] [expr {round($place_y)}]
     $inst setPlacementStatus PLACED
     lappend cells_added [$inst getName]
   }

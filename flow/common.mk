@@ -84,10 +84,12 @@ export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 20
 export GATE_GROUP_SIZE = 12
 export GATE_CLONE_MASTER = ICGx3_ASAP7_75t_L
-# One move up the tree a gate: with four rounds the moved gates loaded the
-# upper nets, and the gated flops arrived at 712 to 1,454 ps against 214 ps
-# for the free ones (run 021). One round gave 207 to 325 ps.
-export GATE_BALANCE_ROUNDS = 1
+# Gates stay where the tree builder put them. Moved up the tree, they loaded
+# the upper nets: in run 021 one round left clkbuf_3_2_0_clk of the merger
+# with 129 loads and 248 ps of slew (its flops at 204 to 545 ps), the top's
+# flops at 800 to 1,600 ps behind a branch net of 76 loads, and the routed
+# bank with one gate's flops at 462 ps against 232 ps for the free flops.
+export GATE_BALANCE_ROUNDS = 0
 # SRAM clock buffers one stage above the leaf. Two stages above it clocked
 # the bank's hazard SRAMs 88 ps ahead of the flops that feed their write data
 # (-159.6 ps after the tree), one stage 95 ps after them (-103.8 ps, the worst

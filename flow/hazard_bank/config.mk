@@ -34,13 +34,6 @@ export SPARE_FLOPS = 4
 export SPARE_TIE_FANOUT = 6
 
 # CLOCK TREE
-# With its gates moved up the tree, the routed bank clocked one stage 1
-# gate's flops at 462 ps against 232 ps for the free flops: the moved gates
-# hang on nets that span a whole branch, which routed long. The input
-# budgets count from such a flop, and the bank read -222.7 ps at its inputs
-# and -136.7 ps of hold at FF (run 021). The bank's gates stay where the
-# tree builder put them.
-export GATE_BALANCE_ROUNDS = 0
 # Design repair at global route stopped on a heap underflow in the router
 # (GRT-0183, run 021) with the tree's double-spacing rule on the clock nets,
 # so the clock nets route without it, as at the top.
