@@ -150,6 +150,7 @@ module hazard_bank_pipeline
   logic                         credit_unused;
   logic [CREDIT_WIDTH-1:0]      credit_next;
   logic [CREDIT_WIDTH-1:0]      credit_next_unused;
+  logic [CREDIT_WIDTH-1:0]      credit_next_reserved;
 
   // B1 LOAD
   // A replay takes B1 ahead of a re-baseline command, which takes it ahead of the input
@@ -398,16 +399,22 @@ module hazard_bank_pipeline
   assign credit_reserve = stage1_advance && !stage1_command;
   assign credit_unused = stage2_valid && !stage2_command && !release_decision;
 
-  // Both sums are formed from early terms, and the release decision, which arrives from
-  // the hazard SRAM read, only selects one (run 021, -134 ps into the counter).
-  assign credit_next = credit_available + CREDIT_WIDTH'(release_credit) - CREDIT_WIDTH'(credit_reserve);
+  // The three sums are formed from early terms. The release decision and the refusal
+  // behind the reservation both arrive from the hazard SRAM read, so they only select
+  // one (run 021, -134 ps, and run 022, -49 ps through the reservation).
+  assign credit_next = credit_available + CREDIT_WIDTH'(release_credit);
   assign credit_next_unused = credit_next + 1'b1;
+  assign credit_next_reserved = credit_next - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_available <= '0;
+    end else if (credit_reserve == credit_unused) begin
+      credit_available <= credit_next;
+    end else if (credit_unused) begin
+      credit_available <= credit_next_unused;
     end else begin
-      credit_available <= credit_unused ? credit_next_unused : credit_next;
+      credit_available <= credit_next_reserved;
     end
   end
 
