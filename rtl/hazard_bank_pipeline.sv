@@ -151,6 +151,7 @@ module hazard_bank_pipeline
   logic [CREDIT_WIDTH-1:0]      credit_next;
   logic [CREDIT_WIDTH-1:0]      credit_next_unused;
   logic [CREDIT_WIDTH-1:0]      credit_next_reserved;
+  logic [CREDIT_WIDTH-1:0]      credit_selected;
 
   // B1 LOAD
   // A replay takes B1 ahead of a re-baseline command, which takes it ahead of the input
@@ -401,20 +402,28 @@ module hazard_bank_pipeline
 
   // The three sums are formed from early terms. The release decision and the refusal
   // behind the reservation both arrive from the hazard SRAM read, so they only select
-  // one (run 021, -134 ps, and run 022, -49 ps through the reservation).
+  // one (run 021, -134 ps, and run 022, -57 ps through the reservation). The select is
+  // a block of its own under keep, because synthesis folded it back into the adder.
   assign credit_next = credit_available + CREDIT_WIDTH'(release_credit);
   assign credit_next_unused = credit_next + 1'b1;
   assign credit_next_reserved = credit_next - 1'b1;
 
+  hazard_bank_credit_select #(
+    .WIDTH (CREDIT_WIDTH)
+  ) u_credit_select (
+    .reserve        (credit_reserve),
+    .unused         (credit_unused),
+    .count          (credit_next),
+    .count_unused   (credit_next_unused),
+    .count_reserved (credit_next_reserved),
+    .next           (credit_selected)
+  );
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_available <= '0;
-    end else if (credit_reserve == credit_unused) begin
-      credit_available <= credit_next;
-    end else if (credit_unused) begin
-      credit_available <= credit_next_unused;
     end else begin
-      credit_available <= credit_next_reserved;
+      credit_available <= credit_selected;
     end
   end
 

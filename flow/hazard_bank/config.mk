@@ -4,7 +4,10 @@ MACROS = fakeregfile_128x64 fakeram_256x128
 # The decision stage keeps its own module in the netlist (under the name
 # that the slang front end gives it), so that the statistics-record ECO
 # finds its inputs and outputs as nets of their own on the routed database.
-export SYNTH_KEEP_MODULES = hazard_bank_decide$$hazard_bank.u_pipeline.u_decide
+# The credit select keeps its own, so that the late decision meets only a
+# multiplexer.
+export SYNTH_KEEP_MODULES = hazard_bank_decide$$hazard_bank.u_pipeline.u_decide \
+  hazard_bank_credit_select$$hazard_bank.u_pipeline.u_credit_select
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
