@@ -55,22 +55,22 @@ proc overflow_count {report} {
   return $count
 }
 
+# DESIGN REPAIR
+# Slew and capacitance are repaired on placement parasitics and the new
+# buffers legalized before global routing. On routed parasitics, design
+# repair put a wire buffer on a hold SRAM of the bank, and the incremental
+# router stopped on that net with a heap underflow (GRT-0183, run 022).
+estimate_parasitics -placement
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+detailed_placement
+
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $reports/7_grt_congestion.rpt -verbose -allow_congestion
 puts "Global route overflow before repair: [overflow_count $reports/7_grt_congestion.rpt] edges"
 
-# REPAIR ON ROUTED PARASITICS
+# TIMING REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
 puts "Setup WNS before repair (slow): [format %.1f [sta::worst_slack -max -scene slow]] ps"
 puts "Hold WNS before repair (fast): [format %.1f [sta::worst_slack -min -scene fast]] ps"
-# The router's incremental update stopped on a heap underflow in a net that
-# design repair had just added (GRT-0183, bank, run 022). Design repair then
-# runs once more on a fresh global route.
-if {[catch {repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)} message]} {
-  puts "Design repair stopped: $message"
-  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion
-  estimate_parasitics -global_routing
-  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
-}
 if {$::env(GRT_SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
     -max_utilization $::env(PLACE_MAX_UTILIZATION)
