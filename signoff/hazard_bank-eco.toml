@@ -1,6 +1,36 @@
 include = "signoff/hazard_bank.limits.toml"
 design = "designs/hazard_bank-eco.json"
 
+# The ECO revision's netlist is the patched RTL synthesized with the base's
+# settings, against which the patched database is proved.
+[files]
+synth = "build/hazard_bank_eco/1_synth.v"
+odb = "build/hazard_bank_eco/9_final.odb"
+gds = "build/hazard_bank_eco/9_final.gds"
+
+[[timing.port]]                   # partition ports: a flop at each pin, 60% of the period outside for inputs, 65% for outputs
+name = ["in0_*", "in1_*", "in_credit", "rel_*", "cfg_*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 65.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]                   # every other port in every mode, as at the top
+name = "*"
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hazard_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hazard_bank/shift.sdc"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["build/eco/src/rtl/models/fakeregfile_128x64.sv"]
@@ -31,3 +61,22 @@ reason = "test mode bypasses the reset synchronizer, and the reset is held inact
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "register accesses are word-aligned, and a bank command carries only a 10-bit local index in cfg_wdata"
+
+# THE ECO ON THE FROZEN BANK
+# The patch starts from the base bank's final database. Its gates take free
+# spares near their places or are added there, and cells of the old status
+# bit that drive nothing any more are removed. Nothing else may change.
+[frozen]
+start = "build/hazard_bank/9_final.odb"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["eco_statistics_*"]
+reason = "statistics-record ECO: patch gates added beside the decision stage where no free spare of the kind lies within 4 um"
+
+# The requirements allow at most 250 cells added or moved in each bank.
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_moved"
+max = 250

@@ -1,6 +1,21 @@
-include = "signoff/release_unit.limits.toml"
+include = ["signoff/release_unit.limits.toml", "signoff/release_unit-eco-views.toml", "signoff/release_unit-bumps.toml"]
 design = "designs/release_unit-eco.json"
 patience = 3
+
+# The top's own netlist and database are the base's; its GDS holds the
+# patched bank in all four places.
+[files]
+synth = "build/release_unit/1_synth.v"
+odb = "build/release_unit/9_final.odb"
+gds = "build/release_unit_eco/9_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/release_unit/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/release_unit/shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -9,12 +24,6 @@ model = ["build/eco/src/rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["build/eco/src/rtl/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "hazard_bank"
-
-[[macro]]
-name = "merger"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -48,3 +57,10 @@ reason = "test mode bypasses the reset synchronizers, and both resets are held i
 what = "unread_input"
 names = ["in0_data[0]", "in0_data[1]", "in0_data[2]", "in0_data[3]", "in1_data[0]", "in1_data[1]", "in1_data[2]", "in1_data[3]", "paddr[0]", "paddr[1]"]
 reason = "record status bits 3:0 are ignored and cleared at ingress, and APB accesses are word-aligned"
+
+# THE TOP OF THE ECO REVISION
+# Nothing of the top itself may change; only the bank's views differ.
+[frozen]
+start = "build/release_unit/9_final.odb"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the statistics-record ECO changes only the bank's database"
