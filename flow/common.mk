@@ -70,6 +70,10 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 # against 320 ps once routed (run 019, the bank's 108-pin decode nets), so
 # design repair keeps this margin (%).
 export REPAIR_SLEW_MARGIN = 20
+# Design repair before global routing reads placement parasitics, and a net of
+# 55 loads that it passed routed to 414 ps in the bank (run 022,
+# sign-off), so it keeps a wider margin (%).
+export GRT_REPAIR_SLEW_MARGIN = 40
 
 # CLOCK TREE
 # The tree is estimated and routed on M4 and M5. SRAM clock pins join a

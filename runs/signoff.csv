@@ -2,19 +2,19 @@ name,figure,value
 hazard_bank,bench_cycles,7863
 hazard_bank,bench_latency_cycles_max,11
 hazard_bank,bench_records_per_cycle,1.998
-hazard_bank,cell_area_um2,3152.01
-hazard_bank,core_area_um2,13954.3
-hazard_bank,die_area_um2,14515.7
+hazard_bank,cell_area_um2,3122.09
+hazard_bank,core_area_um2,13708.3
+hazard_bank,die_area_um2,14254.5
 hazard_bank,excepted_endpoints,8
 hazard_bank,exceptions,8
-hazard_bank,hold_slack_ns,0.007253
+hazard_bank,hold_slack_ns,-0.000517
 hazard_bank,max_delays_ns,5.889
 hazard_bank,period_ns,0.889
-hazard_bank,power_mw,59.9791
-hazard_bank,setup_slack_ns,-0.050493
-hazard_bank,synth_cells,19001
-hazard_bank,timed_endpoints,16464
-hazard_bank,wire_length_um,171025
+hazard_bank,power_mw,60.0126
+hazard_bank,setup_slack_ns,-0.043276
+hazard_bank,synth_cells,18490
+hazard_bank,timed_endpoints,16542
+hazard_bank,wire_length_um,174257
 merger,bench_cycles,7863
 merger,bench_latency_cycles_max,11
 merger,bench_records_per_cycle,1.998

@@ -24,7 +24,9 @@ export EGRESS_PIN_STEP = 8
 export SCAN_CHAINS = 0 clk 1 clk
 # Padding and a density of 0.52 spread the cells over the whole strip, and the
 # first detailed-route iteration left 22,486 violations against 17,265
-# (run 020), so the merger keeps its run 019 placement.
+# (run 020), so the merger keeps its run 019 placement. Padding of one site
+# alone, with the tree of run 022, left 17 overflowing edges and -103.1 ps
+# at global route against none and -9.2 ps without it (run 022).
 export PLACE_DENSITY = 0.60
 export CELL_PAD_SITES = 0
 

@@ -61,7 +61,7 @@ proc overflow_count {report} {
 # repair put a wire buffer on a hold SRAM of the bank, and the incremental
 # router stopped on that net with a heap underflow (GRT-0183, run 022).
 estimate_parasitics -placement
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+repair_design -slew_margin $::env(GRT_REPAIR_SLEW_MARGIN)
 detailed_placement
 
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $reports/7_grt_congestion.rpt -verbose -allow_congestion
