@@ -506,11 +506,24 @@ budget, so the flat insertion cannot meet 595 ps by balance alone. The
 bank's skew of 79.4 ps is that of its tree stage run again on run 019's
 placed bank, with every buffer below its clock gates removed.
 
-In run 021 each clock gate is moved one level up the bank's tree. With one
-round of moves the gated flops arrive at 207 to 325 ps against a median of
-209 to 214 ps for the free flops. With four rounds the moved gates loaded
-the upper nets and the gated flops arrived at 712 to 1,454 ps, so one round
-is used.
+In run 021 each clock gate was moved one level up the bank's tree. With one
+round of moves the gated flops arrived at 207 to 325 ps against a median of
+209 to 214 ps for the free flops, but the moved gates hung on upper nets,
+which routed long in the bank and loaded the merger's and the top's trees
+(merger flops 204 to 545 ps, top flops 800 to 1,600 ps). From run 022 every
+gate stays where the tree builder put them. The merger's tree then reads
+199 ps median for its free flops and 216 to 259 ps for its gated flops
+(run 022, after its tree), within 60 ps of each other.
+
+At the top's tree stage of run 022 (placement parasitics, clock wires
+estimated on M7) the partition pins arrive at 295 to 316 ps, the
+partitions' views give flops at about 550 to 571 ps, and the top's own flops
+are balanced to a median of 555 ps. On run 021's placement the same tree put
+the top's flops at 517 to 682 ps, so the top's own leaves still spread over
+about 165 ps, against 30 ps of budget. A tree for each of 16 groups of the
+top's sinks did not narrow that spread (523 to 718 ps), since it lies inside
+each group, between gated and free flops. The flat script was not run on
+run 022.
 
 The SRAM clock pins take a buffer of their own one or two stages above the
 leaf, which offsets them from the flops of their partition. On the bank after

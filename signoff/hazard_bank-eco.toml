@@ -65,12 +65,14 @@ reason = "register accesses are word-aligned, and a bank command carries only a 
 # THE ECO ON THE FROZEN BANK
 # The patch starts from the base bank's final database. Its gates take free
 # spares near their places or are added there, and cells of the old status
-# bit that drive nothing any more are removed. Nothing else may change.
+# bit that drive nothing any more are removed. Nothing else may change. The
+# removed cell's name is the base netlist's, so it follows a rebuilt base
+# (make hazard_bank_eco-final prints it).
 [frozen]
 start = "build/hazard_bank/9_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["eco_statistics_*"]
-reason = "statistics-record ECO: patch gates added beside the decision stage where no free spare of the kind lies within 4 um"
+except = ["_30512_"]
+reason = "statistics-record ECO: the base's gate of release status bit 2 drives nothing once the patched bit takes its flop, and is removed"
 
 # The requirements allow at most 250 cells added or moved in each bank.
 [[goal]]

@@ -12,13 +12,13 @@ under the top `release_unit`, and 28 SRAMs.
 ![Routed top with its four banks and the merger](runs/release_unit_final.png)
 
 The design is **not signed off**, in either revision, and release 1.0 has
-not been made. The last sign-off runs are those of run 020 (the table
-below). Run 021 (commits up to the one that carries this README) took both
-partitions to their outline goals, made the RTL changes that run 020's
-reports called for, routed the bank clean and the merger and the top for two
-iterations each, and built the statistics-record ECO: its specification,
-tests, RTL patch and database script. Sign-off was not run on run 021's
-databases (see Status).
+not been made. Run 022 (record `runs/022-seventh-pass.rst`, commits up to the
+one that carries this README) took the hazard loop's queue reads and credit
+adder out of the bank's critical path, built every clock tree with its gates
+in place, rebuilt the bank and ran its sign-off, placed the ECO's gates
+beside the cells they connect, started the merger's route on a new tree
+(unfinished at the landing) and rebuilt the top on the new views. The bank and the top were
+judged by the sign-off command on run 022's databases; the merger was not.
 
 ![Routed bank](runs/hazard_bank_final.png)
 
@@ -27,39 +27,42 @@ databases (see Status).
 Figures come from the runs named in the last column (records in `runs/`,
 rows in `runs/table.rst`). Timing is at SS for setup and FF for hold, with
 5% OCV. Figures that rest on the fake SRAMs' typical-only views, or on
-partition views, are estimates. Run 020 ran the RTL of commit 831e747 at
-every level, with the flow of commit 118b4db for the partitions and 4ef495e
-for the top, and its sign-off runs read the databases of that run.
+partition views, are estimates. Run 022's bank was built from make at
+commit 6b0620c and judged by the sign-off command; its top ran by hand at
+commit f343cf5 on the bank's first views of run 022 and the merger's
+global-route views, and was judged by the sign-off command. Run 020 ran the
+RTL of commit 831e747 at every level.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, hazard_bank | no negative slack | -50.5 ps at SS (sign-off), forward flag to the hazard SRAM write data; output budget -15.2 ps | 020 |
-| Setup, merger | as above | -17.8 ps at SS (sign-off), on a route of one iteration | 020 |
-| Setup, release_unit | as above | -169.2 ps at SS (sign-off), `out_ready` to the merger's pin, on a route of two iterations; recovery -246.8 ps from `rst_n` | 020 |
-| Hold | no negative slack | bank +7.3 ps and merger +6.9 ps (sign-off, FF); top -74.6 ps at SS and -97.5 ps at FF | 020 |
-| Flat timing | no negative slack | func setup -246.8 ps at SS (`rst_n` recovery), hold -81.5 ps at SS and -102.1 ps at FF; shift setup passes, hold -102.1 ps at FF | 020 |
-| Clock insertion, flat | at most 595 ps | 480.1 to 807.6 ps at SS, 292.2 to 557.8 ps at FF | 020 |
-| Clock skew, flat | at most 100 ps | 327.5 ps at SS, 265.6 ps at FF | 020 |
+| Setup, hazard_bank | no negative slack | -45.7 ps at SS (sign-off), hazard SRAM read through the decision to the hazard SRAM write data; output budget -20.3 ps | 022 |
+| Setup, merger | as above | -9.2 ps at SS at global route (flow); last sign-off -17.8 ps on a route of one iteration (020) | 022, 020 |
+| Setup, release_unit | as above | -166.7 ps at SS (sign-off), `out_ready` to the merger's pin, on a route of two iterations | 022 |
+| Hold | no negative slack | bank -6.9 ps at FF at 4 SRAM data pins (sign-off); merger +4.0 ps at global route; top -22.2 ps at FF (sign-off) | 022 |
+| Flat timing | no negative slack | func setup -246.8 ps at SS (`rst_n` recovery), hold -102.1 ps at FF; not run on run 022 | 020 |
+| Clock insertion, flat | at most 595 ps | 480.1 to 807.6 ps at SS (020); run 022's tree stage puts the partitions' flops at about 550 to 571 ps and the top's at 555 ps median, flat script not run | 020, 022 |
+| Clock skew, flat | at most 100 ps | 327.5 ps at SS (020); port register skew 113.3 ps at SS against 44.5 ps (022, sign-off) | 020, 022 |
 | Throughput, workload run | at least 1.99 records a cycle | 1.998 | signoff bench, test=workload |
-| Latency of a non-suspect record | at most 12 cycles | 11 on every uncontended record (`scripts/latency.py`) | 020 |
-| Utilization (routed) | bank 52%, merger 54%, each +/- 1 | bank 51.3% (passes), merger 49.0% (fails) | 020 |
-| Scan shift | every chain | all chains of the bank, the merger and the flat unit pass | 020 |
+| Latency of a non-suspect record | at most 12 cycles | 11 on every uncontended record | signoff bench, 022 |
+| Utilization (routed) | bank 52%, merger 54%, each +/- 1 | bank 52% (022, flow), merger 49.0% (020) | 022, 020 |
+| Scan shift | every chain | all chains of the bank, the merger and the flat unit pass; not rerun on run 022 | 020 |
 | SLVT share | at most 32% a level and overall | 12.2% bank, 0.3% merger, 1.4% top, 8.0% overall | 020 |
-| Static IR drop | 1% a partition, 2% the top | bank 0.14%, merger 0.29%; top passes on VDD and reads 2.04% on VSS, fed at the assumed bumps (sign-off) | 020 |
-| Power, workload run (TT) | none | bank 60.0 mW, merger 45.0 mW (sign-off) | 020 |
-| Coverage | 90% of lines and branches | passes on every level (sign-off coverage) | 020 |
-| Mutants | 85% of 30, 70% of 20 control | passes on every level; top 29 of 30 and 18 of 20 | 020 |
+| Static IR drop | 1% a partition, 2% the top | bank passes (sign-off); top see Status | 022 |
+| Power, workload run (TT) | none | bank 60.0 mW (sign-off), merger 45.0 mW (020) | 022, 020 |
+| Coverage | 90% of lines and branches | passes on the bank and the top (sign-off) | 022 |
+| Mutants | 85% of 30, 70% of 20 control | passes on the bank, the ECO bank and the top | 022 |
+| ECO cells added or moved | at most 250 a bank | 43 added, none moved, 1 removed (`make hazard_bank_eco-count`) | 022 |
 | Four-state reset | no control output unknown | 31 control outputs, none unknown | `scripts/four_state_reset.py`, 020 |
 
 ## Outlines
 
-Outlines of run 021, against the goals that the limits give:
+Outlines of runs 021 and 022 (unchanged), against the goals that the limits give:
 
 | Level | Die (um) | Die area (um2) | Goal (um2) | Stage reached |
 |---|---|---|---|---|
-| hazard_bank | 97.46 x 146.26 (1.50:1) | 14,254 | at most 14,300 | routed clean |
-| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | two route iterations, 9,543 violations |
-| release_unit | 166.62 x 620.04 | 103,311 | at most 112,650 | two route iterations, 3,323 violations |
+| hazard_bank | 97.46 x 146.26 (1.50:1) | 14,254 | at most 14,300 | routed clean (022) |
+| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | route unfinished, 8,257 violations after three iterations (022) |
+| release_unit | 166.62 x 620.04 | 103,311 | at most 112,650 | two route iterations, 2,249 violations (022) |
 
 Size of each level (synthesized cells, run 020): bank 19,001 against a
 planned 20,000, merger 28,607 against 18,000 (inputs of eight records, see
@@ -127,72 +130,64 @@ Closed:
 - Scan chains on every level, stitched after the clock tree, leaf by leaf,
   never mixing `clk` and `pclk`. Scan shift passes through every chain.
 - Every level routed and streamed to GDS (run 020), and judged by the
-  sign-off command in both modes with `--record`. The bank's detailed route
-  ended with no violations, and sign-off passes 24 of its checks, among
-  them routing, DRC, LVS, electrical, clocks, equivalence, power and IR;
-  only slack is open. The merger passes 21, among them clocks,
-  equivalence, parasitics, power and IR.
-- The top's global route left 10 congested edges (run 019: 3,895), with
-  the tracker's state in a placement region in the south-east area.
+  sign-off command in both modes with `--record`.
+- The bank of run 022 routes with no violation and passes 26 sign-off
+  checks, among them routing, DRC, LVS, equivalence, clocks, power, IR,
+  coverage, mutants and gate-level simulation; slack and slew are open.
+- The ECO revision of the bank (run 022) passes 27 sign-off checks, among
+  them `[frozen]` (only the removed status gate differs from the base's
+  placement) and equivalence against the synthesized ECO RTL; slack and
+  slew are open as in the base.
 - The project's own scripts ran on the routed databases of run 020: flat
   timing, flat insertion and skew, utilization, Vt share, latency, scan
   shift and four-state reset. Each has been seen to fail on a bad input
   (`doc/checks.rst`, `doc/scan.rst`, `doc/verification.rst`).
 
-Run 021 (record `runs/021-sixth-pass.rst`):
+Run 022 (record `runs/022-seventh-pass.rst`):
 
-- RTL: the bank's forward flags are four free-clock copies, its credit
-  counter selects a precomputed sum and B2 reads both candidate queues in
-  parallel; the merger has an output stage of two beat registers, so
-  `out_ready` reaches only flops; the top's core reset goes through one
-  synchronizer at the `rst_n` pin and a registered copy per region. Bench
-  1.998 records a cycle, latency 11, mutants pass at every level.
-- The bank routed with no violation (flow figures: setup -100.6 ps at SS,
-  hold +7.1 ps at FF). A balanced tree with the gates moved up one level
-  looked sound after the tree but routed badly, so the bank keeps its gates
-  where the tree builder put them.
-- Statistics-record ECO: specification in `doc/interface.rst`, reference
-  model switch and eight directed tests (`eco/tb.patch`), RTL patch
-  (`eco/rtl.patch`, no flop added), ECO bench and mutants pass (26/30,
-  16/20). `make hazard_bank_eco-final` patches the routed bank from
-  `eco/eco.tcl`: 45 gates, 44 of them on free spares, between the kept
-  decision module's outputs and their loads. On the bank's placed database
-  sign-off's equivalence check passed against the synthesized ECO RTL. The
-  ECO's sign-off configurations hold their function part only; their layout,
-  timing and `[frozen]` parts and the ECO revision's hand-off wait for a
-  signed-off base bank. `scripts/eco_count.py` holds each bank to 250 cells
-  added or moved, and CI shows it failing on a bad input. Applied to the
-  routed bank of run 021, the ECO routed with no violation (1 cell added,
-  none moved, 1 removed, 101 nets routed again), but its flow timing read
-  setup -432.1 ps against -100.6 ps for the base, because the spares that
-  took the hazard loop's patch gates lie across the hazard channel.
+- RTL: B1 reads its lookup queue's state with the owner match, and B2 takes
+  the forwarded queue's state from the B3 register, so no 64-way read is
+  left on the hazard loop (an RTL assertion checks the forwarded state
+  against a full read and was seen to fail on a wrong design); the credit
+  select is a kept module of its own. Bench 1.998 records a cycle,
+  latency 11.
+- Clock trees keep their gates where the tree builder put them. The merger's
+  flops now arrive at 199 ps median (gated 216 to 259 ps) against 204 to
+  545 ps with gate moves.
+- Global-route design repair runs on placement parasitics with a 40% slew
+  margin, because on routed parasitics it stopped the router (GRT-0183).
+- Bank: global route -54.6 ps (run 021: -96.6 ps), sign-off setup -45.7 ps.
+- ECO: the patch gates go to the mean of the pins on their nets; 43 cells
+  added, 1 removed, 101 nets routed again with no violation, sign-off setup
+  -75.9 ps (run 021: -432.1 ps in the flow).
+- Merger: global route -9.2 ps, hold +4.0 ps at FF, no overflow (run 021:
+  -51.6 ps, -84.9 ps); its detailed route read 8,257 violations after three
+  iterations and was still running at the landing.
+- Top: rebuilt by hand on the new views; global route -190.6 ps with 73
+  congested edges (run 021: -382.7 ps, 431), two route iterations leave
+  2,249 violations.
 
 Open (each is a row in `signoff/pending` with its figure):
 
-- Sign-off of every level on run 021's databases, and the project's flat
-  timing, flat clock and scan shift scripts on them, were not run.
+- Bank: setup -45.7 ps on the hazard loop (hazard SRAM read, entry select,
+  compare, decision, write data), output -20.3 ps at `rel_data`, hold
+  -6.9 ps at FF, slew at 43 pins. The same in the ECO revision, whose loop
+  reads -75.9 ps.
+- Merger routing: four placements (runs 019 to 022) have missed a
+  converging route, so it stays listed under the three-attempts rule with
+  its best figure and cause (mux-heavy inputs of eight records on M2 to M5
+  at 49 to 54%). Its final database, views and sign-off were not made in
+  run 022; the merger's picture in `runs/` is run 021's route.
+- Top: `out_ready` -166.7 ps to the merger's pin, hold -22.2 ps at FF,
+  port register skew 113.3 ps, slew at 118 pins, 2,249 route violations,
+  and LVS not traced because the top's database holds an older bank
+  abstract. The top was not rebuilt through make; its figures come from a
+  hand run on the merger's global-route views.
+- Flat timing, flat insertion and skew, scan shift and utilization scripts
+  were not run on run 022's databases, since the merger has no routed
+  netlist. The ECO revision's top GDS, its sign-off and `make handoff` of
+  both revisions were not run.
 
-- Bank setup: -50.5 ps from the forward flag through the entry select to
-  the hazard SRAM write data, and -15.2 ps at the `rel_data` outputs.
-- Merger routing: one iteration leaves 24,949 violations (sign-off counts
-  14,999) and 634 shorts in LVS. None of the floorplans tried in run 020
-  did better than run 019's. Its utilization is 49.0% against 54%.
-- Top: two detailed-route iterations leave 2,747 violations and 99 shorts;
-  setup -169.2 ps at `out_ready`, recovery -246.8 ps from `rst_n`, hold
-  -74.6 ps at SS; port register skew 107.7 ps at 251 of 824 registers;
-  slew at 16 pins; static IR 2.04% on VSS against 2%. The SDC check failed
-  on `rst_n`, whose second synchronizer stage had become SLVT and left the
-  reset bound (constraints fixed in commit 30897ef, not yet rerun).
-- Flat timing: func setup -246.8 ps, hold -102.1 ps at FF.
-- Flat clock insertion up to 807.6 ps and skew 327.5 ps at SS, against
-  595 ps and 100 ps. The partitions' flops sit at about 617 ps by balance,
-  and the crossbar copies are clocked latest.
-
-Three merger outlines (runs 019, 020 and 021) have now missed a converging
-route, so the merger's route stays listed with its best figure and its
-cause (mux-heavy inputs of eight records on M2 to M5 at 49 to 54%).
-
-The sign-off figures in the table come from run 020 (RTL of commit 831e747,
-flow of commits 118b4db and 4ef495e), except where the table names another
-run. Run 021's figures are the flow's own, from the commits up to this
-README's.
+The sign-off figures in the table come from run 022 where it names that
+run, and from run 020 (RTL of commit 831e747, flow of commits 118b4db and
+4ef495e) elsewhere.
