@@ -50,16 +50,17 @@ merger,wire_length_um,273043
 release_unit,bench_cycles,7863
 release_unit,bench_latency_cycles_max,11
 release_unit,bench_records_per_cycle,1.998
-release_unit,cell_area_um2,2994.75
-release_unit,core_area_um2,107614
-release_unit,die_area_um2,109423
-release_unit,excepted_endpoints,334
-release_unit,exceptions,18
-release_unit,hold_slack_ns,-0.097499
+release_unit,cell_area_um2,3074.34
+release_unit,core_area_um2,101578
+release_unit,die_area_um2,103311
+release_unit,excepted_endpoints,784
+release_unit,exceptions,20
+release_unit,hold_slack_ns,-0.0222
 release_unit,max_delays_ns,15.889
+release_unit,multicycles,3
 release_unit,period_ns,0.889
-release_unit,power_mw,299.091
-release_unit,setup_slack_ns,-0.246777
-release_unit,synth_cells,14583
-release_unit,timed_endpoints,20238
-release_unit,wire_length_um,488521
+release_unit,power_mw,59.1262
+release_unit,setup_slack_ns,-0.166732
+release_unit,synth_cells,14829
+release_unit,timed_endpoints,20280
+release_unit,wire_length_um,472235
