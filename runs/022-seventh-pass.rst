@@ -89,6 +89,13 @@ same                                        grt         -9.2      +4.0         0
 ==========================================  ==========  ========  ===========  ================================
 
 The last row is the merger of this pass (scratch folder ``build/m022d``).
+Its detailed route, the first of the merger's to run past two iterations,
+read 31,726, 8,974, 8,257, 1,899, 787, 507, 336, 223 and 162 violations after
+its first nine iterations. The first three took about 40 minutes each on
+eight threads (a stray second route of the same folder ran beside them until
+it was stopped), the later ones about five. It was still running at the
+landing, so the merger has no final database, views or sign-off in this
+pass.
 Padding spread the cells and lengthened the inputs' head pointers to the
 egress (a 216 ps stage on one of them), so the merger keeps none.
 

@@ -94,7 +94,7 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 022     hazard_bank  detailed route  -47.6     -7,332.1     -6.9      0         0         -          6b0620c
 022     merger       clock tree      +4.8      -            +9.6      -         -         -          a143813
 022     merger       global route    -9.2      -            +4.0      0         -         -          f343cf5
-022     merger       detailed route  -         -            -         0         8,974     -          f343cf5
+022     merger       detailed route  -         -            -         0         162       -          f343cf5
 022     top          clock tree      -20.8     -            +9.8      -         -         -          f343cf5
 022     top          global route    -190.6    -16,891.4    -5.2      73        -         -          f343cf5
 022     top          detailed route  -215.2    -29,152.2    -24.7     73        2,249     -          f343cf5
@@ -141,6 +141,6 @@ Run 022's rows are the flow's own figures. The bank's first two rows were
 built at f343cf5 and signed off (see the record), and the last two are the
 rebuild with the wider slew margin. The merger and the top ran by hand in
 scratch folders outside make's stamps; the merger's detailed-route row is
-its count after two iterations of a route that was still running, and the
+its count after nine iterations of a route that was still running, and the
 top read the bank's first final views and the merger's global-route views.
 

@@ -61,7 +61,7 @@ Outlines of runs 021 and 022 (unchanged), against the goals that the limits give
 | Level | Die (um) | Die area (um2) | Goal (um2) | Stage reached |
 |---|---|---|---|---|
 | hazard_bank | 97.46 x 146.26 (1.50:1) | 14,254 | at most 14,300 | routed clean (022) |
-| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | route unfinished, 8,257 violations after three iterations (022) |
+| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | route unfinished, 162 violations after nine iterations and falling (022) |
 | release_unit | 166.62 x 620.04 | 103,311 | at most 112,650 | two route iterations, 2,249 violations (022) |
 
 Size of each level (synthesized cells, run 020): bank 19,001 against a
@@ -161,8 +161,10 @@ Run 022 (record `runs/022-seventh-pass.rst`):
   added, 1 removed, 101 nets routed again with no violation, sign-off setup
   -75.9 ps (run 021: -432.1 ps in the flow).
 - Merger: global route -9.2 ps, hold +4.0 ps at FF, no overflow (run 021:
-  -51.6 ps, -84.9 ps); its detailed route read 8,257 violations after three
-  iterations and was still running at the landing.
+  -51.6 ps, -84.9 ps); its detailed route, run to the end for the first
+  time, read 31,726, 8,974, 8,257, 1,899, 787, 507, 336, 223 and 162
+  violations after its first nine iterations and was still running at the
+  landing.
 - Top: rebuilt by hand on the new views; global route -190.6 ps with 73
   congested edges (run 021: -382.7 ps, 431), two route iterations leave
   2,249 violations.
@@ -173,11 +175,10 @@ Open (each is a row in `signoff/pending` with its figure):
   compare, decision, write data), output -20.3 ps at `rel_data`, hold
   -6.9 ps at FF, slew at 43 pins. The same in the ECO revision, whose loop
   reads -75.9 ps.
-- Merger routing: four placements (runs 019 to 022) have missed a
-  converging route, so it stays listed under the three-attempts rule with
-  its best figure and cause (mux-heavy inputs of eight records on M2 to M5
-  at 49 to 54%). Its final database, views and sign-off were not made in
-  run 022; the merger's picture in `runs/` is run 021's route.
+- Merger routing: the route of run 022 converges (162 violations after nine
+  iterations) but had not finished at the landing, so the merger's final
+  database, views and sign-off were not made in run 022; the merger's
+  picture in `runs/` is run 021's route.
 - Top: `out_ready` -166.7 ps to the merger's pin, hold -22.2 ps at FF,
   port register skew 113.3 ps, slew at 118 pins, 2,249 route violations,
   and LVS not traced because the top's database holds an older bank
