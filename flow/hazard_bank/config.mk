@@ -44,3 +44,8 @@ export CLOCK_NDR = none
 # All eight clock pins of the hazard SRAMs share one leaf, so that the hazard
 # loop sees no skew between their read and write clocks.
 export SHARED_LEAF_MACROS = fakeregfile_128x64
+
+# GLOBAL ROUTE
+# Nets of more than 32 loads are split before global routing (run 022: 44
+# loads at 427 ps of slew after the route).
+export GRT_MAX_FANOUT = 32

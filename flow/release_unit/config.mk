@@ -6,6 +6,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 export NUM_CORES = 4
 
+# SYNTHESIS
+# FSM extraction encoded the crossbar's credit counters afresh, so sign-off's
+# register compare found no partner for them (run 022: 85 of 4,031 registers
+# differ, 190 without a partner). The top keeps its registers as written.
+export SYNTH_ARGS = -noabc -nofsm
+
 # PARTITIONS
 # The banks and the merger are read as black boxes, from the abstract and
 # the timing views written from their own databases.
@@ -29,7 +35,11 @@ export SOUTH_STRIP = 10.0
 export NORTH_STRIP = 10.0
 export BANK_SPACING = 5.0
 export MERGER_CHANNEL = 10.0
-export EGRESS_STRIP = 3.0
+# The egress strip holds the output port buffers beside their pins. At 3 um,
+# less the core margin and the merger's halo, no row was left there, so the
+# buffers stood west of the merger and out_data took 230 ps from the merger's
+# pin to the port (run 023, -71.0 ps at global route).
+export EGRESS_STRIP = 6.0
 partition_size = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(filter %/$(1).lef,$(ADDITIONAL_LEFS)) 2>/dev/null)
 sum = $(if $(call partition_size,hazard_bank),$(if $(call partition_size,merger),$(shell awk 'BEGIN {printf "%.3f", $(1)}' 2>/dev/null)))
 export CORE_WIDTH = $(call sum,$(WEST_STRIP) + $(word 1,$(call partition_size,hazard_bank)) + $(MERGER_CHANNEL) \
@@ -100,18 +110,23 @@ export TRUNK_SEGMENT = 120
 # GLOBAL AND DETAILED ROUTE
 # The west strip carries the ingress, tracker and crossbar and all records to
 # the banks' west pins, and its first global route was still overflowing
-# after 15 of 30 congestion passes, at about 100 s a pass. Its setup misses
-# come from wires along the 10 um strip (run 015), which gate sizing at
-# global route cannot mend, so only slew, capacitance and hold are repaired
-# there, with 10 passes. With the tracker state out of the strip the global
-# route left 10 congested edges (run 020), and 431 with the partitions at
-# their outline goals (run 021). Detailed routing stops after its second
-# iteration, so that the top reaches GDS and sign-off within a working
-# session with its violations counted.
+# after 15 of 30 congestion passes, at about 100 s a pass (run 015), so the
+# top takes 10 passes. With the tracker state out of the strip the global
+# route left 10 congested edges (run 020), 431 with the partitions at their
+# outline goals (run 021) and 73 over the merger (run 022).
 export GRT_CONGESTION_ITERATIONS = 10
 # The router kept lifting the clock nets' double-spacing rule one net at a
 # time and starting its passes again (GRT-0273, run 015). Without the rule on
 # any clock net the route of the same database ended in 25 minutes (run 018).
 export CLOCK_NDR = none
-export GRT_SETUP_REPAIR = 0
-export ROUTE_ITERATIONS = 1
+# The top read -20.8 ps after the tree and -190.6 ps after global routing
+# (run 022), on the enable of the tracker's 82 read gate copies, which one
+# inverter drove across the tracker region through a 249 ps stage. Its long
+# nets (the configuration write data to all five partitions, over 530 um)
+# passed design repair on placement parasitics and missed the slew limit at
+# 119 pins after the route. Both repairs now also run on the global route's
+# parasitics, before the design is routed again from scratch.
+export GRT_SETUP_REPAIR = 1
+export GRT_ROUTED_DESIGN_REPAIR = 1
+# Two iterations left 2,249 violations (run 022), so the route goes on.
+export ROUTE_ITERATIONS = 20

@@ -59,8 +59,15 @@ proc overflow_count {report} {
 # Slew and capacitance are repaired on placement parasitics and the new
 # buffers legalized before global routing. On routed parasitics, design
 # repair put a wire buffer on a hold SRAM of the bank, and the incremental
-# router stopped on that net with a heap underflow (GRT-0183, run 022).
+# router stopped on that net with a heap underflow (GRT-0183, run 022), so
+# only a level that sets GRT_ROUTED_DESIGN_REPAIR repairs again below.
+# A level may also bound the fanout here (GRT_MAX_FANOUT). An inverter of the bank
+# drove 44 loads over 27 um by 30 um, which the placement estimate
+# passed and the routed net missed at 427 ps (run 022).
 estimate_parasitics -placement
+if {[info exists ::env(GRT_MAX_FANOUT)]} {
+  set_max_fanout $::env(GRT_MAX_FANOUT) [current_design]
+}
 repair_design -slew_margin $::env(GRT_REPAIR_SLEW_MARGIN)
 detailed_placement
 
@@ -71,6 +78,9 @@ puts "Global route overflow before repair: [overflow_count $reports/7_grt_conges
 estimate_parasitics -global_routing
 puts "Setup WNS before repair (slow): [format %.1f [sta::worst_slack -max -scene slow]] ps"
 puts "Hold WNS before repair (fast): [format %.1f [sta::worst_slack -min -scene fast]] ps"
+if {[info exists ::env(GRT_ROUTED_DESIGN_REPAIR)] && $::env(GRT_ROUTED_DESIGN_REPAIR)} {
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+}
 if {$::env(GRT_SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
     -max_utilization $::env(PLACE_MAX_UTILIZATION)
