@@ -266,6 +266,9 @@ module release_unit (
       end
     end
 
+    // Every partition keeps its own copy, which synthesis would otherwise merge into one
+    // register driving all five partitions across the die.
+    (* keep *)
     always_ff @(posedge clk) begin
       partition_write[partition] <= cfg_write;
       partition_addr[partition] <= cfg_addr;
