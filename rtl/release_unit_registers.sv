@@ -68,10 +68,6 @@ module release_unit_registers
   assign offset = address[7:2];
   assign top_target = address[11:8] == 4'h0;
 
-  for (genvar partition = 0; partition < 5; partition++) begin : g_select
-    assign partition_select[partition] = address[11:8] == 4'(partition + 1);
-  end
-
   assign top_write = (state == ACCESS) & top_target & write;
 
   // ACCESS SEQUENCE
@@ -129,11 +125,16 @@ module release_unit_registers
   end
 
   // REQUEST CAPTURE
+  // The partition is decoded as the request is taken, because the acknowledge and read
+  // data come back from all five partitions across the die.
   always_ff @(posedge clk) begin
     if ((state == IDLE) & request & alive) begin
       address <= request_address;
       write <= request_write;
       write_data <= request_wdata;
+      for (int partition = 0; partition < 5; partition++) begin
+        partition_select[partition] <= request_address[11:8] == 4'(partition + 1);
+      end
     end
   end
 
