@@ -49,3 +49,7 @@ export SHARED_LEAF_MACROS = fakeregfile_128x64
 # Nets of more than 32 loads are split before global routing (run 022: 44
 # loads at 427 ps of slew after the route).
 export GRT_MAX_FANOUT = 32
+# With that, an AO21x1 still drove a 40 um net to 353 ps after the route
+# (run 023), so design repair runs again on the global route's parasitics.
+# The router then starts afresh, so that no incremental route follows it.
+export GRT_ROUTED_DESIGN_REPAIR = 1

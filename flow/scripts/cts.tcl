@@ -38,6 +38,19 @@ if {[info exists ::env(SRAM_CLOCK_PINS)]} {
 }
 puts "SRAM clock pins detached: [llength $detached]"
 
+# SPARE FLOPS
+# The spare flops are no sinks of the tree. As sinks, one of them hung on a
+# branch net 20 um from its buffer and read 61 ps of clock slew at TT against
+# 60 ps (run 023). Each joins the nearest leaf once the tree is built.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_flop_* [$inst getName]]} {
+    [$inst findITerm CLK] disconnect
+    lappend spare_flops $inst
+  }
+}
+puts "Spare flops detached: [llength $spare_flops]"
+
 # CLOCK GATE CLONES
 # A gate that drives a large group becomes one sink near the root of the
 # tree, with a subtree of its own below it, so its clock arrived 300 ps ahead
@@ -220,6 +233,45 @@ foreach name $plain_names {
 }
 puts "Gated groups: [llength $gated_buffers] buffers and [llength $gated_loads] dummy loads removed"
 
+# SPARE FLOPS ON LEAVES
+proc nearest_leaf {flops x y} {
+  set best ""
+  set best_distance inf
+  foreach flop $flops {
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $flop
+    }
+  }
+  return [[$best findITerm CLK] getNet]
+}
+
+# A leaf here is a net driven by a leaf buffer of the tree, never by a gate.
+set leaf_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_flop_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  if {[string match clkbuf_leaf* [[$driver getInst] getName]]} {
+    lappend leaf_flops $inst
+  }
+}
+foreach spare $spare_flops {
+  if {[llength $leaf_flops] == 0} {
+    utl::error FLW 165 "no leaf of the tree for [$spare getName]"
+  }
+  lassign [$spare getLocation] x y
+  set leaf [nearest_leaf $leaf_flops $x $y]
+  [$spare findITerm CLK] connect $leaf
+  puts "Spare flop [$spare getName] on [$leaf getName]"
+}
+
 # TRUNK REPEATERS
 # One repeater every TRUNK_SEGMENT um on the straight line from the port to
 # each partition's clock pin. The top's own tree stays on the port net
@@ -264,20 +316,6 @@ if {$trunk} {
 proc pin_center {inst pin} {
   set box [[$inst findITerm $pin] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc nearest_leaf {flops x y} {
-  set best ""
-  set best_distance inf
-  foreach flop $flops {
-    lassign [$flop getLocation] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $flop
-    }
-  }
-  return [[$best findITerm CLK] getNet]
 }
 
 set shared {}
