@@ -525,6 +525,16 @@ top's sinks did not narrow that spread (523 to 718 ps), since it lies inside
 each group, between gated and free flops. The flat script was not run on
 run 022.
 
+In run 023 the top's own flops, after its tree (trial 023 F, placement
+parasitics, 3,994 flops), read 457 to 610 ps with a median of 567 ps. The
+early ones are the tracker's expected values and the register block (592
+flops at 475 to 500 ps), the late ones the crossbar copies in the west strip
+(249 at 600 ps or later). The partitions' flops stand at about 552 to 568 ps
+by their views, and the bank's own tree (run 023 B) clocks its free flops at
+231 ps median and its gated flops at 251 to 289 ps after its pin. A balance
+of the top's leaves, each held back to the partitions' flops, is the next
+step. The tree has not yet been changed for it.
+
 The SRAM clock pins take a buffer of their own one or two stages above the
 leaf, which offsets them from the flops of their partition. On the bank after
 its tree (run 021), two stages above the leaf clocked the hazard SRAMs at

@@ -98,6 +98,17 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 022     top          clock tree      -20.8     -            +9.8      -         -         -          f343cf5
 022     top          global route    -190.6    -16,891.4    -5.2      73        -         -          f343cf5
 022     top          detailed route  -215.2    -29,152.2    -24.7     73        2,249     -          f343cf5
+023 A   hazard_bank  global route    -72.2     -            +8.6      0         -         -          89b2fc0
+023 A   hazard_bank  detailed route  -58.8     -7,510.2     +2.5      0         0         -          89b2fc0
+023 B   hazard_bank  clock tree      -26.8     -            +10.0     -         -         -          9bc79cc
+023 B   hazard_bank  global route    -48.4     -8,641.0     +9.0      0         -         -          9bc79cc
+023 B   hazard_bank  detailed route  -39.7     -5,350.4     +5.3      0         0         -          9bc79cc
+023 S   top          clock tree      -30.1     -            +9.8      -         -         -          89b2fc0
+023 S   top          global route    -71.0     -            -18.1     61        -         -          89b2fc0
+023 E   top          global route    -65.2     -            -1.0      0         -         -          89b2fc0
+023 F   top          clock tree      -49.1     -            +9.7      -         -         -          c386aa3
+023 F   top          global route    -50.5     -5,887.2     -4.0      1         -         -          c386aa3
+023 F   top          detailed route  -60.3     -8,793.6     -5.1      1         0         -          c386aa3
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -143,4 +154,12 @@ rebuild with the wider slew margin. The merger and the top ran by hand in
 scratch folders outside make's stamps; the merger's detailed-route row is
 its count after nine iterations of a route that was still running, and the
 top read the bank's first final views and the merger's global-route views.
+
+Run 023's rows are the flow's own figures. The bank ran from make; 023 A at
+commit 89b2fc0 (fanout bound at global route), 023 B at 9bc79cc (spare flops
+on leaves, design repair on routed parasitics). The top's trials ran by hand
+in scratch folders outside make's stamps (023 S and 023 E with egress strips
+of 3 and 6 um), on the bank's views of 023 A up to global route and of 023 B
+from 023 F's final stage on, and on the merger's global-route views of run
+022.
 

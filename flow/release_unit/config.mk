@@ -100,6 +100,10 @@ export CELL_PAD_SITES = 0
 # about TRUNK_BALANCE_STEP ps).
 export PARTITION_TRUNK = 1
 export TRUNK_BALANCE_STEP = 20
+# The top's leaves are balanced to the partitions' flops as well. On the
+# placement of trial 023 F the top's flops read 510 to 596 ps after the tree
+# with it, against 457 to 610 ps without, and setup -21.8 ps against -49.1 ps.
+export LEAF_BALANCE = 1
 # The trunk and the top's own tree run on M6 and M7, at about 12 ohm/um
 # against 19 on M5, so the repeaters stand 120 um apart. Routed on M4 and
 # M5, the top's flops were clocked 865 to 1035 ps after the port.

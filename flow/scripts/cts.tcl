@@ -615,6 +615,68 @@ if {$trunk} {
   puts "Partition balance: median [format %.1f [mean_arrival $core_pins]] ps at the top's flops against [format %.1f $target] ps, $chain delay buffers on each of [llength $core_roots] roots"
 }
 
+# LEAF BALANCE
+# The chain above sets the median of the top's flops, but its leaves spread
+# over 457 to 610 ps (run 023, trial F), the tracker and register flops
+# earliest. Each leaf whose flops arrive more than one and a half balance
+# steps ahead of the partitions' flops is held back by a buffer ahead of its
+# leaf buffer, in up to four rounds. Gated flops count with their leaf.
+proc leaf_flop_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    } elseif {[string match ICG* $master]} {
+      set pins [concat $pins [leaf_flop_pins [[$inst findITerm GCLK] getNet]]]
+    }
+  }
+  return $pins
+}
+
+if {$trunk && [info exists ::env(LEAF_BALANCE)] && $::env(LEAF_BALANCE)} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf* [$inst getName]]} {
+      set pins [leaf_flop_pins [[$inst findITerm Y] getNet]]
+      if {[llength $pins] > 0} {
+        lappend leaves [list $inst $pins]
+      }
+    }
+  }
+  set held 0
+  for {set round 0} {$round < 4} {incr round} {
+    set moves 0
+    foreach leaf $leaves {
+      lassign $leaf inst pins
+      if {[mean_arrival $pins] < $target - 1.5 * $::env(TRUNK_BALANCE_STEP)} {
+        set input [$inst findITerm A]
+        set feed [$input getNet]
+        set net [new_clock_net leaf_delay_net_[$inst getName]_$round]
+        $input disconnect
+        $input connect $net
+        new_buffer leaf_delay_[$inst getName]_$round $feed $net [$inst getLocation]
+        incr moves
+      }
+    }
+    incr held $moves
+    estimate_parasitics -placement
+    if {$moves == 0} {
+      break
+    }
+  }
+  set leaf_pins {}
+  foreach leaf $leaves {
+    set leaf_pins [concat $leaf_pins [lindex $leaf 1]]
+  }
+  set arrivals [lsort -real [lmap pin $leaf_pins {get_property $pin arrival_max_rise}]]
+  puts "Leaf balance: $held delay buffers on [llength $leaves] leaves, top flops [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps"
+}
+
 # DESIGN REPAIR
 # Scan enable and test mode were constants up to placement. Free now, their
 # nets reach every flop and need their buffer trees.
