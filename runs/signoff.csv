@@ -18,19 +18,19 @@ hazard_bank,wire_length_um,176361
 hazard_bank-eco,bench_cycles,7863
 hazard_bank-eco,bench_latency_cycles_max,11
 hazard_bank-eco,bench_records_per_cycle,1.998
-hazard_bank-eco,cell_area_um2,3124.29
+hazard_bank-eco,cell_area_um2,3149
 hazard_bank-eco,core_area_um2,13708.3
 hazard_bank-eco,die_area_um2,14254.5
 hazard_bank-eco,excepted_endpoints,8
 hazard_bank-eco,exceptions,8
-hazard_bank-eco,hold_slack_ns,-0.006979
+hazard_bank-eco,hold_slack_ns,0.005259
 hazard_bank-eco,max_delays_ns,5.889
 hazard_bank-eco,period_ns,0.889
-hazard_bank-eco,power_mw,60.0143
-hazard_bank-eco,setup_slack_ns,-0.075889
+hazard_bank-eco,power_mw,60.0275
+hazard_bank-eco,setup_slack_ns,-0.063182
 hazard_bank-eco,synth_cells,18544
 hazard_bank-eco,timed_endpoints,16542
-hazard_bank-eco,wire_length_um,174587
+hazard_bank-eco,wire_length_um,176609
 merger,bench_cycles,7863
 merger,bench_latency_cycles_max,11
 merger,bench_records_per_cycle,1.998
