@@ -65,18 +65,21 @@ $(ECO_LEVEL)-count: $(ECO_LEVEL)-final
 
 # TOP OF THE ECO REVISION
 # The top's own database is the base's. Its GDS is streamed again with the
-# ECO bank's GDS in all four places.
+# ECO bank's GDS in all four places. The LEF list given here replaces the
+# platform's, so it names the SLVT cells' LEF too, and the stream's log
+# folder is made first, because the platform's stream step writes its log
+# there (both stopped the first stream, run 023).
 TOP_ECO_BUILD = $(FLOW_ROOT)/build/release_unit_eco
 TOP_RESULTS = results/asap7/release_unit/base
 flow_inputs_top_eco_gds = $(FLOW_ROOT)/build/release_unit/final.sha256 $(ECO_BUILD)/gds.sha256 $(ECO_BUILD)/abstract.sha256 \
   $(FLOW_ROOT)/build/merger/9_final.gds
 flow_output_top_eco_gds = $(TOP_ECO_BUILD)/9_final.gds
-flow_command_top_eco_gds = mkdir -p $(TOP_ECO_BUILD)/$(TOP_RESULTS) && \
-  cp $(FLOW_ROOT)/build/release_unit/$(TOP_RESULTS)/6_final.def $(FLOW_ROOT)/build/release_unit/$(TOP_RESULTS)/6_final.odb \
-    $(TOP_ECO_BUILD)/$(TOP_RESULTS)/ && \
+flow_command_top_eco_gds = mkdir -p $(TOP_ECO_BUILD)/$(TOP_RESULTS) $(TOP_ECO_BUILD)/logs/asap7/release_unit/base && \
+  cp $(FLOW_ROOT)/build/release_unit/$(TOP_RESULTS)/6_final.def $(TOP_ECO_BUILD)/$(TOP_RESULTS)/ && \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/release_unit/config.mk \
     WORK_HOME=$(TOP_ECO_BUILD) BUILD_DIR=$(TOP_ECO_BUILD) SET_RC_TCL=$(FLOW_ROOT)/flow/release_unit/set_rc.tcl \
-    'ADDITIONAL_LEFS=$(ECO_BUILD)/hazard_bank.lef $(FLOW_ROOT)/build/merger/merger.lef' \
+    'ADDITIONAL_LEFS=$(ECO_BUILD)/hazard_bank.lef $(FLOW_ROOT)/build/merger/merger.lef \
+      $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef' \
     'ADDITIONAL_GDS=$(ECO_BUILD)/9_final.gds $(FLOW_ROOT)/build/merger/9_final.gds' \
     do-gds > $(TOP_ECO_BUILD)/9_gds.log 2>&1 && \
   cp $(TOP_ECO_BUILD)/$(TOP_RESULTS)/6_final.gds $(TOP_ECO_BUILD)/9_final.gds
