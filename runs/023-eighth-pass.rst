@@ -119,3 +119,63 @@ ECO on the routed bank
 removed, 101 nets routed again with no violation (PASS against 250). Setup
 reads -63.2 ps against -39.7 ps for the base, into ``credit_available``
 through the patch, and hold +5.3 ps at FF.
+
+Top, run 023 H
+--------------
+
+The route of 023 H ended with no violation after eight iterations
+(11,416, 2,628, 2,677, 347, 10, 4, 4, 0). The final stage read setup
+-72.1 ps (TNS -1,085 ps) and hold +1.1 ps at FF. What is left in the flow
+is the core reset synchronizer's second stage, in the south-west corner, to
+its regional copies, through buffers along the west strip::
+
+    -72.11 u_reset_core.u_stage2 u_reset_core_copy_bank0.copy_n$_DFF_P_
+    -47.71 u_bank2 scan_out[4]
+    -47.18 u_ingress.head_record1[77]$_DFF_P_ u_tracker.read_chain_in_order$_DFF_P_
+
+Sign-off
+--------
+
+===============  =======  ==============================================  ==========================================
+Configuration    Passed   Failed or open                                  Worst figures
+===============  =======  ==============================================  ==========================================
+hazard_bank      26       slack                                           setup -39.7 ps (hazard loop, 287
+(023 B)                                                                   endpoints), output -34.5 ps at
+                                                                          ``rel_data[35]``; electrical and clocks
+                                                                          pass
+hazard_bank-eco  27       slack                                           setup -63.2 ps into ``credit_available``;
+(023 B)                                                                   frozen, equivalence, clocks pass
+release_unit     see      slack, electrical, ir                           setup -72.1 ps (reset copies), -43.7 ps
+(023 H)          below                                                    at ``scan_out[4]``; slew at 4 pins, worst
+                                                                          378.8 ps; VDD 2.65%; hold passes
+===============  =======  ==============================================  ==========================================
+
+In both bank runs ``electrical`` read as failed only because its pending row
+named misses that no longer occur, so the rows went.
+
+The top's run passed lock, placement, size, structure, design, equivalence,
+grid, crossings, parasitics, corners, power, bench, macros, coverage,
+exceptions, constrained, SDC, routing and RTL, and clocks, routing and RTL
+read as failed only because their pending rows (port register skew, 2,249
+route violations, 85 registers without a partner) had nothing left to
+name. It was started together with the ECO top's sign-off, and the system
+stopped both at its memory limit (a python3 of 34 GB, during LVS or DRC of
+the 141 MB top GDS, beside the merger's route at 10 GB)::
+
+    Out of memory: Killed process 21576 (python3) total-vm:39983616kB, anon-rss:34213372kB
+
+So LVS, DRC, mutants, levels and the record were not read from that run.
+The ECO top had passed 13 checks, routing and equivalence among them, with
+slack and electrical failed as in the base (no pending rows of its own yet),
+when it stopped too. Gate-level simulation of the top was run again alone
+(``--only mutants,gatesim,antenna``) and passed; antenna has no rules in the
+kit. The top's top-level sign-offs must run one at a time.
+
+Not run
+-------
+
+The merger's final stage, views and sign-off, since its route was still
+running at the landing (111 violations after ten iterations); the top's
+LVS and DRC against the merger's final GDS; the ECO top's full sign-off; the
+project's flat timing, flat clock, utilization, Vt share and the merger's and
+the top's scan shift on this run's databases; ``make handoff``.

@@ -12,13 +12,11 @@ under the top `release_unit`, and 28 SRAMs.
 ![Routed top with its four banks and the merger](runs/release_unit_final.png)
 
 The design is **not signed off**, in either revision, and release 1.0 has
-not been made. Run 022 (record `runs/022-seventh-pass.rst`, commits up to the
-one that carries this README) took the hazard loop's queue reads and credit
-adder out of the bank's critical path, built every clock tree with its gates
-in place, rebuilt the bank and ran its sign-off, placed the ECO's gates
-beside the cells they connect, started the merger's route on a new tree
-(unfinished at the landing) and rebuilt the top on the new views. The bank and the top were
-judged by the sign-off command on run 022's databases; the merger was not.
+not been made. Run 023 (record `runs/023-eighth-pass.rst`, commits up to the
+one that carries this README) rebuilt the bank from make with its slew and
+spare flop clock at their causes, routed the top clean for the first time on
+balanced clock leaves, and finished the merger's detailed route. The figures
+below come from that run unless the last column names another.
 
 ![Routed bank](runs/hazard_bank_final.png)
 
@@ -27,42 +25,43 @@ judged by the sign-off command on run 022's databases; the merger was not.
 Figures come from the runs named in the last column (records in `runs/`,
 rows in `runs/table.rst`). Timing is at SS for setup and FF for hold, with
 5% OCV. Figures that rest on the fake SRAMs' typical-only views, or on
-partition views, are estimates. Run 022's bank was built from make at
-commit 6b0620c and judged by the sign-off command; its top ran by hand at
-commit f343cf5 on the bank's first views of run 022 and the merger's
-global-route views, and was judged by the sign-off command. Run 020 ran the
-RTL of commit 831e747 at every level.
+partition views, are estimates. Run 023's bank and its ECO revision were
+built from make at commit 9bc79cc and judged by the sign-off command. The
+top ran by hand at commit fb1ac47 on the bank's views of that build and the
+merger's global-route views of run 022. The merger's route of run 022 was run
+to its end by hand, outside make's stamps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, hazard_bank | no negative slack | -45.7 ps at SS (sign-off), hazard SRAM read through the decision to the hazard SRAM write data; output budget -20.3 ps | 022 |
-| Setup, merger | as above | -9.2 ps at SS at global route (flow); last sign-off -17.8 ps on a route of one iteration (020) | 022, 020 |
-| Setup, release_unit | as above | -166.7 ps at SS (sign-off), `out_ready` to the merger's pin, on a route of two iterations | 022 |
-| Hold | no negative slack | bank -6.9 ps at FF at 4 SRAM data pins (sign-off); merger +4.0 ps at global route; top -22.2 ps at FF (sign-off) | 022 |
-| Flat timing | no negative slack | func setup -246.8 ps at SS (`rst_n` recovery), hold -102.1 ps at FF; not run on run 022 | 020 |
-| Clock insertion, flat | at most 595 ps | 480.1 to 807.6 ps at SS (020); run 022's tree stage puts the partitions' flops at about 550 to 571 ps and the top's at 555 ps median, flat script not run | 020, 022 |
-| Clock skew, flat | at most 100 ps | 327.5 ps at SS (020); port register skew 113.3 ps at SS against 44.5 ps (022, sign-off) | 020, 022 |
+| Setup, hazard_bank | no negative slack | -39.7 ps at SS (sign-off), hazard SRAM read through the decision to the hazard SRAM write data, 287 endpoints; output budget -34.5 ps at `rel_data[35]` | 023 |
+| Setup, merger | as above | -9.2 ps at SS at global route (flow, 022); its route was still running at the landing | 023 |
+| Setup, release_unit | as above | -72.1 ps at SS (sign-off), core reset synchronizer to its regional copies, 100 endpoints; -43.7 ps at `scan_out[4]` in func | 023 |
+| Hold | no negative slack | bank +5.3 ps at FF (sign-off passes); top passes at FF (sign-off); merger +4.0 ps at global route (022) | 023 |
+| Routing | no violation | bank 0 (30 iterations), top 0 (8 iterations), merger 111 after ten iterations and falling, still running at the landing | 023 |
+| Flat timing | no negative slack | not run on run 023, whose merger has no final netlist; run 020: func setup -246.8 ps, hold -102.1 ps | 023 |
+| Clock insertion, flat | at most 595 ps | not run on run 023; the top's flops 510 to 596 ps after its tree (flow estimate), the partitions' flops about 552 to 568 ps by their views; run 020: 480.1 to 807.6 ps | 023 |
+| Clock skew, flat | at most 100 ps | not run on run 023; port register skew passes at the top (sign-off); run 020: 327.5 ps | 023 |
 | Throughput, workload run | at least 1.99 records a cycle | 1.998 | signoff bench, test=workload |
-| Latency of a non-suspect record | at most 12 cycles | 11 on every uncontended record | signoff bench, 022 |
-| Utilization (routed) | bank 52%, merger 54%, each +/- 1 | bank 52% (022, flow), merger 49.0% (020) | 022, 020 |
-| Scan shift | every chain | all chains of the bank, the merger and the flat unit pass; not rerun on run 022 | 020 |
-| SLVT share | at most 32% a level and overall | 12.2% bank, 0.3% merger, 1.4% top, 8.0% overall | 020 |
-| Static IR drop | 1% a partition, 2% the top | bank passes (sign-off); top see Status | 022 |
-| Power, workload run (TT) | none | bank 60.0 mW (sign-off), merger 45.0 mW (020) | 022, 020 |
-| Coverage | 90% of lines and branches | passes on the bank and the top (sign-off) | 022 |
-| Mutants | 85% of 30, 70% of 20 control | passes on the bank, the ECO bank and the top | 022 |
-| ECO cells added or moved | at most 250 a bank | 43 added, none moved, 1 removed (`make hazard_bank_eco-count`) | 022 |
-| Four-state reset | no control output unknown | 31 control outputs, none unknown | `scripts/four_state_reset.py`, 020 |
+| Latency of a non-suspect record | at most 12 cycles | 11 on every uncontended record | signoff bench, 023 |
+| Utilization (routed) | bank 52%, merger 54%, each +/- 1 | bank 52% (flow); merger not measured on run 023 | 023 |
+| Scan shift | every chain | both chains of the bank and of its ECO revision pass; the merger's and the flat unit's not rerun | 023 |
+| SLVT share | at most 32% a level and overall | not run on run 023; run 020: 12.2% bank, 0.3% merger, 1.4% top, 8.0% overall | 023 |
+| Static IR drop | 1% a partition, 2% the top | bank passes (sign-off); top VDD 2.65% against 2% (sign-off) | 023 |
+| Power, workload run (TT) | none | bank 60.1 mW (sign-off), merger 45.0 mW (020) | 023 |
+| Coverage | 90% of lines and branches | passes on the bank, the ECO bank and the top (sign-off) | 023 |
+| Mutants | 85% of 30, 70% of 20 control | passes on the bank, the ECO bank and the top | 023 |
+| ECO cells added or moved | at most 250 a bank | 43 added, none moved, 1 removed (`make hazard_bank_eco-count`) | 023 |
+| Four-state reset | no control output unknown | 31 control outputs, none unknown (`scripts/four_state_reset.py`) | 023 |
 
 ## Outlines
 
-Outlines of runs 021 and 022 (unchanged), against the goals that the limits give:
+Outlines of run 023 against the goals that the limits give (the partitions' are those of run 021):
 
 | Level | Die (um) | Die area (um2) | Goal (um2) | Stage reached |
 |---|---|---|---|---|
-| hazard_bank | 97.46 x 146.26 (1.50:1) | 14,254 | at most 14,300 | routed clean (022) |
-| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | route unfinished, 162 violations after nine iterations and falling (022) |
-| release_unit | 166.62 x 620.04 | 103,311 | at most 112,650 | two route iterations, 2,249 violations (022) |
+| hazard_bank | 97.46 x 146.26 (1.50:1) | 14,254 | at most 14,300 | routed clean (023) |
+| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | route running, 111 violations after ten iterations (023) |
+| release_unit | 169.62 x 620.04 (egress strip 6 um) | 105,171 | at most 112,650 | routed clean (023) |
 
 Size of each level (synthesized cells, run 020): bank 19,001 against a
 planned 20,000, merger 28,607 against 18,000 (inputs of eight records, see
@@ -128,67 +127,55 @@ Closed:
   Bench, coverage (90% lines and branches) and mutants pass on every level,
   and coverage is in CI.
 - Scan chains on every level, stitched after the clock tree, leaf by leaf,
-  never mixing `clk` and `pclk`. Scan shift passes through every chain.
-- Every level routed and streamed to GDS (run 020), and judged by the
-  sign-off command in both modes with `--record`.
-- The bank of run 022 routes with no violation and passes 26 sign-off
-  checks, among them routing, DRC, LVS, equivalence, clocks, power, IR,
-  coverage, mutants and gate-level simulation; slack and slew are open.
-- The ECO revision of the bank (run 022) passes 27 sign-off checks, among
-  them `[frozen]` (only the removed status gate differs from the base's
-  placement) and equivalence against the synthesized ECO RTL; slack and
-  slew are open as in the base.
-- The project's own scripts ran on the routed databases of run 020: flat
-  timing, flat insertion and skew, utilization, Vt share, latency, scan
-  shift and four-state reset. Each has been seen to fail on a bad input
-  (`doc/checks.rst`, `doc/scan.rst`, `doc/verification.rst`).
+  never mixing `clk` and `pclk`. Scan shift passes through both chains of the
+  run 023 bank and of its ECO revision.
+- The bank of run 023 (make, commit 9bc79cc) routes with no violation and
+  passes 26 sign-off checks, among them routing, DRC, LVS, equivalence,
+  clocks, electrical, power, IR, coverage, mutants and gate-level
+  simulation. Only slack is open.
+- The ECO revision of the bank (run 023) passes 27 sign-off checks, among
+  them `[frozen]`, equivalence against the synthesized ECO RTL, clocks and
+  electrical. Only slack is open.
+- The top of run 023 routes with no violation after eight iterations, and
+  its sign-off passed routing, RTL (every register's next state against the
+  RTL), clocks (port register skew), hold, equivalence, crossings, SDC,
+  coverage, bench and gate-level simulation.
 
-Run 022 (record `runs/022-seventh-pass.rst`):
+Run 023 (record `runs/023-eighth-pass.rst`):
 
-- RTL: B1 reads its lookup queue's state with the owner match, and B2 takes
-  the forwarded queue's state from the B3 register, so no 64-way read is
-  left on the hazard loop (an RTL assertion checks the forwarded state
-  against a full read and was seen to fail on a wrong design); the credit
-  select is a kept module of its own. Bench 1.998 records a cycle,
-  latency 11.
-- Clock trees keep their gates where the tree builder put them. The merger's
-  flops now arrive at 199 ps median (gated 216 to 259 ps) against 204 to
-  545 ps with gate moves.
-- Global-route design repair runs on placement parasitics with a 40% slew
-  margin, because on routed parasitics it stopped the router (GRT-0183).
-- Bank: global route -54.6 ps (run 021: -96.6 ps), sign-off setup -45.7 ps.
-- ECO: the patch gates go to the mean of the pins on their nets; 43 cells
-  added, 1 removed, 101 nets routed again with no violation, sign-off setup
-  -75.9 ps (run 021: -432.1 ps in the flow).
-- Merger: global route -9.2 ps, hold +4.0 ps at FF, no overflow (run 021:
-  -51.6 ps, -84.9 ps); its detailed route, run to the end for the first
-  time, read 31,726, 8,974, 8,257, 1,899, 787, 507, 336, 223 and 162
-  violations after its first nine iterations and was still running at the
-  landing.
-- Top: rebuilt by hand on the new views; global route -190.6 ps with 73
-  congested edges (run 021: -382.7 ps, 431), two route iterations leave
-  2,249 violations.
+- Bank: nets of more than 32 loads are split before global routing, design
+  repair runs again on the global route's parasitics, and the spare flops
+  join the nearest clock leaf after the tree. Slew misses 43 -> 0 pins,
+  clock slew clean, setup -45.7 -> -39.7 ps, hold at FF passes.
+- Top: synthesis keeps the crossbar's credit counters as written (`-nofsm`)
+  and a configuration bus stage for each partition (the five had been
+  merged), the register block decodes the target partition as it takes the
+  request, the egress strip is 6 um so that the output buffers stand beside
+  their pins, design and setup repair also run on the global route's
+  parasitics, and the top's clock leaves are held back to the partitions'
+  flops. Flow setup -215.2 -> -72.1 ps, hold at FF -24.7 -> +1.1 ps, route
+  violations 2,249 -> 0.
+- ECO: 43 cells added, none moved, 101 nets routed again with no violation,
+  setup -63.2 ps.
+- Merger: the detailed route of run 022's global route was run on; it read 31,726, 8,974, 8,257, 1,899, 787, 507, 336, 223, 162 and 111 violations after its first ten iterations and was still running at the landing.
 
 Open (each is a row in `signoff/pending` with its figure):
 
-- Bank: setup -45.7 ps on the hazard loop (hazard SRAM read, entry select,
-  compare, decision, write data), output -20.3 ps at `rel_data`, hold
-  -6.9 ps at FF, slew at 43 pins. The same in the ECO revision, whose loop
-  reads -75.9 ps.
-- Merger routing: the route of run 022 converges (162 violations after nine
-  iterations) but had not finished at the landing, so the merger's final
-  database, views and sign-off were not made in run 022; the merger's
-  picture in `runs/` is run 021's route.
-- Top: `out_ready` -166.7 ps to the merger's pin, hold -22.2 ps at FF,
-  port register skew 113.3 ps, slew at 118 pins, 2,249 route violations,
-  and LVS not traced because the top's database holds an older bank
-  abstract. The top was not rebuilt through make; its figures come from a
-  hand run on the merger's global-route views.
-- Flat timing, flat insertion and skew, scan shift and utilization scripts
-  were not run on run 022's databases, since the merger has no routed
-  netlist. The ECO revision's top GDS, its sign-off and `make handoff` of
-  both revisions were not run.
+- Bank: setup -39.7 ps on the hazard loop (hazard SRAM read, entry select,
+  compare, decision, write data) and -34.5 ps at the release outputs, whose
+  gated flops drive their pins through three buffers. The ECO revision reads
+  -63.2 ps into `credit_available` through the patch.
+- Top: setup -72.1 ps from the core reset synchronizer to its regional
+  copies and -43.7 ps at `scan_out[4]`, slew at 4 pins, VDD IR 2.65%
+  against 2% at a clock buffer in the west strip. The top ran by hand, on
+  the merger's global-route views. Its LVS and DRC, and the ECO top's
+  sign-off, did not finish in run 023: two top sign-offs at once ran out of
+  memory (45 GB) and were stopped by the system.
+- Merger: the route above had not finished at the landing, so the merger's final database, views and sign-off are still those of run 020 (DRC, LVS, setup -17.8 ps, slew at 11 pins in `signoff/pending`).
+- Flat timing, flat insertion and skew, the merger's and the top's scan
+  shift, utilization and Vt share were not run on run 023's databases,
+  since the merger had no final netlist. `make handoff` was not run, and no
+  level has been built from a clean checkout by one `make signoff`.
 
-The sign-off figures in the table come from run 022 where it names that
-run, and from run 020 (RTL of commit 831e747, flow of commits 118b4db and
-4ef495e) elsewhere.
+The figures in the table come from run 023 (bank and ECO at commit
+9bc79cc, top at fb1ac47) where it names that run.
