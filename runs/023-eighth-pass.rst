@@ -167,9 +167,16 @@ the 141 MB top GDS, beside the merger's route at 10 GB)::
 So LVS, DRC, mutants, levels and the record were not read from that run.
 The ECO top had passed 13 checks, routing and equivalence among them, with
 slack and electrical failed as in the base (no pending rows of its own yet),
-when it stopped too. Gate-level simulation of the top was run again alone
+when it stopped too. Mutants and gate-level simulation of the top were run again alone
 (``--only mutants,gatesim,antenna``) and passed; antenna has no rules in the
-kit. The top's top-level sign-offs must run one at a time.
+kit. The mutant run left four survivors. The one on the load condition of
+``cfg_write`` is argued in the verification plan. The other three have no
+better test yet and are listed here as a weakness of the bench: test mode
+stuck at 0 in bank 0's reset copy (``release_unit_reset_copy.sv`` line 21,
+the bench never runs in test mode), the tracker's reset copy stuck
+deasserted (line 13, no bench run resets the core alone in mid-traffic and
+then checks the tracker's channel state), and the owner compare of the B3
+queue register inverted in ``hazard_bank_queues.sv`` line 108. The top's top-level sign-offs must run one at a time.
 
 Not run
 -------

@@ -172,6 +172,9 @@ Open (each is a row in `signoff/pending` with its figure):
   sign-off, did not finish in run 023: two top sign-offs at once ran out of
   memory (45 GB) and were stopped by the system.
 - Merger: the route above had not finished at the landing, so the merger's final database, views and sign-off are still those of run 020 (DRC, LVS, setup -17.8 ps, slew at 11 pins in `signoff/pending`).
+- Bench: the top's mutant run of run 023 passes, but three of its four
+  survivors (test mode in a reset copy, the tracker's reset copy, the owner
+  compare of the bank's B3 queue register) have no better test yet.
 - Flat timing, flat insertion and skew, the merger's and the top's scan
   shift, utilization and Vt share were not run on run 023's databases,
   since the merger had no final netlist. `make handoff` was not run, and no
