@@ -133,6 +133,17 @@ its regional copies, through buffers along the west strip::
     -47.71 u_bank2 scan_out[4]
     -47.18 u_ingress.head_record1[77]$_DFF_P_ u_tracker.read_chain_in_order$_DFF_P_
 
+Merger
+------
+
+The merger's detailed route of run 022 (its global route at -9.2 ps with no
+overflow, scratch folder ``build/m022d``) was started again from that global
+route on eight threads and read 31,726, 8,974, 8,257, 1,899, 787, 507, 336,
+223, 162, 111, 72, 45, 43 and 43 violations after its first fourteen
+iterations. The first three took about 40 minutes each, the later ones five
+to twenty. It was still running at the landing, so the merger has no final
+database of its own after run 020, and the top read its global-route views.
+
 Sign-off
 --------
 
@@ -182,7 +193,7 @@ Not run
 -------
 
 The merger's final stage, views and sign-off, since its route was still
-running at the landing (111 violations after ten iterations); the top's
+running at the landing (43 violations after fourteen iterations, the last two without change); the top's
 LVS and DRC against the merger's final GDS; the ECO top's full sign-off; the
 project's flat timing, flat clock, utilization, Vt share and the merger's and
 the top's scan shift on this run's databases; ``make handoff``.

@@ -109,6 +109,10 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 023 F   top          clock tree      -49.1     -            +9.7      -         -         -          c386aa3
 023 F   top          global route    -50.5     -5,887.2     -4.0      1         -         -          c386aa3
 023 F   top          detailed route  -60.3     -8,793.6     -5.1      1         0         -          c386aa3
+023 H   top          clock tree      -21.8     -            +10.0     -         -         -          fb1ac47
+023 H   top          global route    -23.4     -            -1.3      2         -         -          fb1ac47
+023 H   top          detailed route  -72.1     -1,085.0     +1.1      2         0         -          fb1ac47
+023     merger       detailed route  -         -            -         0         43        -          f343cf5
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -162,4 +166,6 @@ in scratch folders outside make's stamps (023 S and 023 E with egress strips
 of 3 and 6 um), on the bank's views of 023 A up to global route and of 023 B
 from 023 F's final stage on, and on the merger's global-route views of run
 022.
-
+023 H is the top of this run, built on 023 F's placement with the leaf
+balance. The merger's row is its count after fourteen iterations of a route
+that was still running at the landing, on run 022's global route.

@@ -15,7 +15,8 @@ The design is **not signed off**, in either revision, and release 1.0 has
 not been made. Run 023 (record `runs/023-eighth-pass.rst`, commits up to the
 one that carries this README) rebuilt the bank from make with its slew and
 spare flop clock at their causes, routed the top clean for the first time on
-balanced clock leaves, and finished the merger's detailed route. The figures
+balanced clock leaves, and ran the merger's detailed route on (still
+running at the landing). The figures
 below come from that run unless the last column names another.
 
 ![Routed bank](runs/hazard_bank_final.png)
@@ -29,7 +30,7 @@ partition views, are estimates. Run 023's bank and its ECO revision were
 built from make at commit 9bc79cc and judged by the sign-off command. The
 top ran by hand at commit fb1ac47 on the bank's views of that build and the
 merger's global-route views of run 022. The merger's route of run 022 was run
-to its end by hand, outside make's stamps.
+on by hand, outside make's stamps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,7 +38,7 @@ to its end by hand, outside make's stamps.
 | Setup, merger | as above | -9.2 ps at SS at global route (flow, 022); its route was still running at the landing | 023 |
 | Setup, release_unit | as above | -72.1 ps at SS (sign-off), core reset synchronizer to its regional copies, 100 endpoints; -43.7 ps at `scan_out[4]` in func | 023 |
 | Hold | no negative slack | bank +5.3 ps at FF (sign-off passes); top passes at FF (sign-off); merger +4.0 ps at global route (022) | 023 |
-| Routing | no violation | bank 0 (30 iterations), top 0 (8 iterations), merger 111 after ten iterations and falling, still running at the landing | 023 |
+| Routing | no violation | bank 0 (30 iterations), top 0 (8 iterations), merger 43 after fourteen iterations (the last two without change), still running at the landing | 023 |
 | Flat timing | no negative slack | not run on run 023, whose merger has no final netlist; run 020: func setup -246.8 ps, hold -102.1 ps | 023 |
 | Clock insertion, flat | at most 595 ps | not run on run 023; the top's flops 510 to 596 ps after its tree (flow estimate), the partitions' flops about 552 to 568 ps by their views; run 020: 480.1 to 807.6 ps | 023 |
 | Clock skew, flat | at most 100 ps | not run on run 023; port register skew passes at the top (sign-off); run 020: 327.5 ps | 023 |
@@ -60,7 +61,7 @@ Outlines of run 023 against the goals that the limits give (the partitions' are 
 | Level | Die (um) | Die area (um2) | Goal (um2) | Stage reached |
 |---|---|---|---|---|
 | hazard_bank | 97.46 x 146.26 (1.50:1) | 14,254 | at most 14,300 | routed clean (023) |
-| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | route running, 111 violations after ten iterations (023) |
+| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | route running, 43 violations after fourteen iterations (023) |
 | release_unit | 169.62 x 620.04 (egress strip 6 um) | 105,171 | at most 112,650 | routed clean (023) |
 
 Size of each level (synthesized cells, run 020): bank 19,001 against a
@@ -157,7 +158,10 @@ Run 023 (record `runs/023-eighth-pass.rst`):
   violations 2,249 -> 0.
 - ECO: 43 cells added, none moved, 101 nets routed again with no violation,
   setup -63.2 ps.
-- Merger: the detailed route of run 022's global route was run on; it read 31,726, 8,974, 8,257, 1,899, 787, 507, 336, 223, 162 and 111 violations after its first ten iterations and was still running at the landing.
+- Merger: the detailed route of run 022's global route was run on; it read
+  31,726, 8,974, 8,257, 1,899, 787, 507, 336, 223, 162, 111, 72, 45, 43 and
+  43 violations after its first fourteen iterations and was still running at
+  the landing.
 
 Open (each is a row in `signoff/pending` with its figure):
 
