@@ -1068,10 +1068,60 @@ module release_unit_tb;
       end_test();
     endtask
 
+    // Each bank takes gap, gap, next, next back to back for every one of its queues. The next
+    // record then finds the queue that its gap took two cycles ahead through the bypass of
+    // the queue state, not through the one-cycle forward.
+    task automatic owner_lookup_behind_allocation();
+      int a[4][HOLD_QUEUES];
+      begin_test("owner_lookup_behind_allocation");
+      for (int bank = 0; bank < 4; bank++)
+        for (int q = 0; q < HOLD_QUEUES; q++) begin
+          a[bank][q] = fresh(bank);
+          send(a[bank][q], 24'd300);
+        end
+      wait_idle(16);
+
+      // The model cannot order the last allocations of a bank within 400 cycles of a free.
+      wait_cycles(400);
+
+      // gaps and the owners' next records
+      for (int bank = 0; bank < 4; bank++)
+        for (int q = 0; q < HOLD_QUEUES; q += 2) begin
+          push_pair(1'b1, make_record(a[bank][q], 24'd302, TYPE_UPDATE),
+                    1'b1, make_record(a[bank][q + 1], 24'd302, TYPE_UPDATE));
+          push_pair(1'b1, make_record(a[bank][q], 24'd303, TYPE_UPDATE),
+                    1'b1, make_record(a[bank][q + 1], 24'd303, TYPE_UPDATE));
+        end
+      wait_idle(16);
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int q = 0; q < HOLD_QUEUES; q++) begin
+          expect_state(a[bank][q], ENTRY_SUSPECT_QUEUE, "gap held");
+          if (model.held_of(a[bank][q]) != 2)
+            bench_error($sformatf("scenario holds %0d records of %0d, not 2", model.held_of(a[bank][q]),
+                                  a[bank][q]));
+        end
+        check_register(bank_address(bank, BANK_STATUS));
+      end
+
+      // fills drain both held records of every queue
+      for (int bank = 0; bank < 4; bank++)
+        for (int q = 0; q < HOLD_QUEUES; q += 2)
+          push_pair(1'b1, make_record(a[bank][q], 24'd301, TYPE_GAP_FILL),
+                    1'b1, make_record(a[bank][q + 1], 24'd301, TYPE_GAP_FILL));
+      wait_idle(16);
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int q = 0; q < HOLD_QUEUES; q++)
+          expect_state(a[bank][q], ENTRY_NORMAL, "queues drained");
+        check_bank_registers(bank);
+      end
+      end_test();
+    endtask
+
     task automatic run_queues();
       no_free_queue();
       dr6_fill_queue_to_depth();
       moved_heads_full_drains();
+      owner_lookup_behind_allocation();
       stale_and_duplicate();
       statistics_unchecked();
       reserved_types_as_updates();
@@ -1857,11 +1907,79 @@ module release_unit_tb;
       end_test();
     endtask
 
+    // Edge 1 is the first rising edge of clk after rst_n rises.
+    task automatic reset_to_ready(output int edges);
+      @(negedge clk);
+      core_reset_assert();
+      repeat (4)
+        @(posedge clk);
+      @(negedge clk);
+      core_reset_release();
+      edges = 1;
+      while (in0_ready !== 1'b1 && edges < 1000) begin
+        @(negedge clk);
+        edges++;
+      end
+    endtask
+
+    // In test mode rst_n reaches every level directly, so ready rises PARTITION_RESET_EDGE
+    // edges earlier than in functional mode.
+    task automatic test_mode_reset_bypass();
+      int functional_edges;
+      int test_edges;
+      int a;
+      begin_test("test_mode_reset_bypass");
+      wait_idle(16);
+      reset_to_ready(functional_edges);
+      if (functional_edges != READY_EDGE)
+        bench_error($sformatf("in0_ready first high at edge %0d after rst_n, not %0d", functional_edges,
+                              READY_EDGE));
+      wait_core_ready();
+
+      // the same release in test mode
+      @(negedge clk);
+      test_mode = 1'b1;
+      reset_to_ready(test_edges);
+      if (test_edges != READY_EDGE - PARTITION_RESET_EDGE)
+        bench_error($sformatf("in test mode in0_ready first high at edge %0d after rst_n, not %0d",
+                              test_edges, READY_EDGE - PARTITION_RESET_EDGE));
+      $display("INFO in0_ready first high at edge %0d, in test mode at edge %0d", functional_edges,
+               test_edges);
+      wait_core_ready();
+
+      // every bank holds and drains in test mode
+      for (int bank = 0; bank < 4; bank++) begin
+        a = fresh(bank);
+        send(a, 24'd10);
+        send(a, 24'd12);
+        send(a, 24'd13);
+        send(a, 24'd11, TYPE_GAP_FILL);
+        send(a, 24'd14);
+      end
+      wait_idle(16);
+      check_all_registers();
+
+      // test mode ends while rst_n is low
+      @(negedge clk);
+      core_reset_assert();
+      repeat (2)
+        @(posedge clk);
+      @(negedge clk);
+      test_mode = 1'b0;
+      repeat (2)
+        @(posedge clk);
+      @(negedge clk);
+      core_reset_release();
+      wait_core_ready();
+      end_test();
+    endtask
+
     task automatic run_core_reset();
       dr7_reset_no_false_gaps();
       core_reset_first_access();
       apb_during_core_reset_pslverr();
       core_reset_minimum_length();
+      test_mode_reset_bypass();
       latency_low_load();
       end_of_run_registers();
     endtask

@@ -49,6 +49,11 @@ package release_unit_tb_pkg;
 
   localparam logic [23:0] HALF_RANGE = 24'h80_0000;
 
+  // RESET TIMING
+  // Rising edges of clk after rst_n rises, edge 1 being the first that samples it high.
+  localparam int READY_EDGE = 146;              // first edge with in0_ready high
+  localparam int PARTITION_RESET_EDGE = 5;      // last edge that resets the partitions
+
   typedef enum int {
     CLASS_CONTIGUOUS,
     CLASS_GAP,
