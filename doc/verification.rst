@@ -26,8 +26,8 @@ The bench consists of three files:
 ``clk`` runs at the period given by ``+period_ns``. ``pclk`` runs at 10 ns, and
 its phase against ``clk`` is set for each run by ``+pclk_phase_ps``. The
 value ``random`` draws the phase from the seed, and the random-start run then
-also shifts ``pclk`` by a random amount before each iteration. ``scan_en`` and
-``test_mode`` are held at 0.
+also shifts ``pclk`` by a random amount before each iteration. ``scan_en`` is
+held at 0, and ``test_mode`` is 0 except in ``test_mode_reset_bypass``.
 
 Inputs are driven at the falling edge of their clock and outputs are sampled
 at the rising edge. A pair offered on ``in0_*`` and ``in1_*`` is held until it
@@ -167,7 +167,7 @@ Each run is one plusargs entry. The signoff bench appends ``+period_ns``.
    * - ``+test=queues +seed=3 +pclk_phase_ps=2718``
      - ``no_free_queue``, ``suspect_without_queue_snapshot``,
        ``dr6_fill_queue_to_depth``, ``moved_heads_full_drains``,
-       ``stale_and_duplicate``,
+       ``owner_lookup_behind_allocation``, ``stale_and_duplicate``,
        ``statistics_unchecked``, ``reserved_types_as_updates``
    * - ``+test=backpressure +seed=4 +pclk_phase_ps=3141``
      - ``dr1_lockstep_backpressure``, ``dr9_long_backpressure``,
@@ -183,7 +183,7 @@ Each run is one plusargs entry. The signoff bench appends ``+period_ns``.
    * - ``+test=core_reset +seed=7 +pclk_phase_ps=6180``
      - ``dr7_reset_no_false_gaps``, ``core_reset_first_access``,
        ``apb_during_core_reset_pslverr``, ``core_reset_minimum_length``,
-       ``latency_low_load``
+       ``test_mode_reset_bypass``, ``latency_low_load``
    * - ``+test=apb_reset +seed=8 +pclk_phase_ps=7071``
      - ``apb_reset_mid_traffic``, ``apb_reset_first_access``,
        ``apb_reset_minimum_length``, ``both_resets_minimum_length``,
@@ -264,6 +264,12 @@ Gaps, drains and queues:
        ``QUEUE_DEPTH``, and the second gap-fills follow back to back, so that
        all but the first queue of a bank wait for the drain engine with a
        full count. Every record leaves in order and the bank registers match.
+   * - ``owner_lookup_behind_allocation``
+     - Every queue of every bank is allocated by a gap, and each bank decides
+       gap, gap, next, next back to back, so that each next record finds its
+       owner two places behind the allocation, through the bypass of the new
+       queue state. Each instrument holds two records and no queue is free,
+       then gap-fills drain everything in order.
    * - ``stale_and_duplicate``
      - Duplicates, older records, stale snapshots and gap-fills, both edges of
        the serial compare (``d = 2^23`` stale, ``d = 2^23 - 1`` a gap), and
@@ -387,6 +393,11 @@ Resets:
    * - ``core_reset_minimum_length``
      - ``rst_n`` for exactly 4 cycles with records held in queues. Nothing from
        before the reset leaves, and the unit restarts from not-valid entries.
+   * - ``test_mode_reset_bypass``
+     - ``rst_n`` for 4 cycles in functional mode, then in test mode.
+       ``in0_ready`` first rises at edge 146 after the release, and at edge 141
+       in test mode, where the synchronizers and the reset copies are
+       bypassed. A hold and drain then runs through every bank in test mode.
    * - ``apb_reset_mid_traffic``
      - ``presetn`` alone for 4 ``pclk`` cycles with traffic, random
        back-pressure and background APB reads. No record is lost, and a read
@@ -547,6 +558,11 @@ run passes.
      - 14.0
      -
 
+The cycles in the table were measured before ``owner_lookup_behind_allocation``
+and ``test_mode_reset_bypass`` were added. In the sign-off bench run with both
+tests (run 024), ``queues`` took 24,266 cycles and ``core_reset`` 26,497, and
+every run passed at 1.998 records per cycle and a latency of at most 11.
+
 Coverage
 --------
 
@@ -688,8 +704,9 @@ Not tested
 - The value of unlisted top offsets is not specified and not checked.
 - Only the package's own ``HOLD_QUEUES`` is simulated, because the bench
   sets no parameter.
-- ``scan_en`` and ``test_mode`` stay 0. Scan shift is covered by its own
-  script.
+- ``scan_en`` stays 0, and ``test_mode`` is raised only in
+  ``test_mode_reset_bypass``, with the chains idle. Scan shift is covered by
+  its own script.
 - After an APB reset that meets a write, the bench does not check whether
   the write took effect, because the specification leaves it to the timing.
   Only the case of a command stalled in the core is checked

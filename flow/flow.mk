@@ -2,6 +2,12 @@ FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_LEVELS = hazard_bank merger
 
+# A level listed here repairs its routed database in a stage of its own, and
+# its final stage reads that database. The merger's route stopped with
+# violations that its router no longer cleared (run 024).
+ROUTE_ECO_LEVELS = merger
+flow_routed = $(if $(filter $(1),$(ROUTE_ECO_LEVELS)),route_eco,route)
+
 # ORFS SESSIONS
 # Every stage runs inside ORFS's make, so the scripts see the platform's and
 # the level's settings as environment variables.
@@ -37,7 +43,8 @@ flow_inputs_cts = $(FLOW_ROOT)/build/$(1)/place.sha256 $(call flow_settings,$(1)
   $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl $(FLOW_ROOT)/flow/scripts/scan_check.tcl
 flow_inputs_grt = $(FLOW_ROOT)/build/$(1)/cts.sha256 $(call flow_settings,$(1)) $(call flow_scripts,grt)
 flow_inputs_route = $(FLOW_ROOT)/build/$(1)/grt.sha256 $(call flow_settings,$(1)) $(call flow_scripts,route)
-flow_inputs_final = $(FLOW_ROOT)/build/$(1)/route.sha256 $(call flow_settings,$(1)) $(call flow_scripts,final)
+flow_inputs_route_eco = $(FLOW_ROOT)/build/$(1)/route.sha256 $(call flow_settings,$(1)) $(call flow_scripts,route_eco)
+flow_inputs_final = $(FLOW_ROOT)/build/$(1)/$(call flow_routed,$(1)).sha256 $(call flow_settings,$(1)) $(call flow_scripts,final)
 flow_inputs_gds = $(FLOW_ROOT)/build/$(1)/final.sha256 $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$(1)/config.mk
 
 flow_output_synth = $(FLOW_ROOT)/build/$(1)/1_synth.v
@@ -49,6 +56,7 @@ flow_output_place = $(FLOW_ROOT)/build/$(1)/5_place.odb
 flow_output_cts = $(FLOW_ROOT)/build/$(1)/6_cts.odb
 flow_output_grt = $(FLOW_ROOT)/build/$(1)/7_grt.odb
 flow_output_route = $(FLOW_ROOT)/build/$(1)/8_route.odb
+flow_output_route_eco = $(FLOW_ROOT)/build/$(1)/8_route_eco.odb
 flow_output_final = $(FLOW_ROOT)/build/$(1)/9_final.odb
 flow_output_gds = $(FLOW_ROOT)/build/$(1)/9_final.gds
 
@@ -63,7 +71,9 @@ flow_command_place = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/place.tcl,5_
 flow_command_cts = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/cts.tcl,6_cts) SDC_SCAN_FREE=1
 flow_command_grt = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/grt.tcl,7_grt) SDC_SCAN_FREE=1
 flow_command_route = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/route.tcl,8_route) SDC_SCAN_FREE=1
-flow_command_final = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/final.tcl,9_final) SDC_SCAN_FREE=1
+flow_command_route_eco = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/route_eco.tcl,8_route_eco) SDC_SCAN_FREE=1
+flow_command_final = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/final.tcl,9_final) SDC_SCAN_FREE=1 \
+  $(if $(filter $(1),$(ROUTE_ECO_LEVELS)),FINAL_SOURCE=8_route_eco)
 flow_command_gds = $(call flow_orfs,$(1)) do-gds > $(FLOW_ROOT)/build/$(1)/9_gds.log 2>&1 && \
   cp $(FLOW_ROOT)/build/$(1)/results/asap7/$(1)/base/6_final.gds $(FLOW_ROOT)/build/$(1)/9_final.gds
 
@@ -99,7 +109,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),place,gpl)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),cts,place)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),grt,cts)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),route,grt)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),final,route)))
+$(foreach level,$(ROUTE_ECO_LEVELS),$(eval $(call flow_stage,$(level),route_eco,route)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),final,$(call flow_routed,$(level)))))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),gds,final)))
 
 # FLOORPLAN CHECK

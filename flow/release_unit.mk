@@ -45,7 +45,9 @@ flow_inputs_top_grt = $(FLOW_ROOT)/build/$(TOP)/cts.sha256 $(call flow_settings,
   $(call top_scripts,$(FLOW_ROOT)/flow/scripts/grt.tcl)
 flow_inputs_top_route = $(FLOW_ROOT)/build/$(TOP)/grt.sha256 $(call flow_settings,$(TOP)) \
   $(call top_scripts,$(FLOW_ROOT)/flow/scripts/route.tcl)
-flow_inputs_top_final = $(FLOW_ROOT)/build/$(TOP)/route.sha256 $(call flow_settings,$(TOP)) \
+flow_inputs_top_route_eco = $(FLOW_ROOT)/build/$(TOP)/route.sha256 $(call flow_settings,$(TOP)) \
+  $(call top_scripts,$(FLOW_ROOT)/flow/scripts/route_eco.tcl)
+flow_inputs_top_final = $(FLOW_ROOT)/build/$(TOP)/route_eco.sha256 $(call flow_settings,$(TOP)) \
   $(call top_scripts,$(FLOW_ROOT)/flow/scripts/final.tcl)
 flow_inputs_top_gds = $(FLOW_ROOT)/build/$(TOP)/final.sha256 $(call flow_settings,$(TOP)) \
   $(foreach partition,$(TOP_PARTITIONS),$(FLOW_ROOT)/build/$(partition)/9_final.gds)
@@ -58,6 +60,7 @@ flow_output_top_place = $(call flow_output_place,$(TOP))
 flow_output_top_cts = $(call flow_output_cts,$(TOP))
 flow_output_top_grt = $(call flow_output_grt,$(TOP))
 flow_output_top_route = $(call flow_output_route,$(TOP))
+flow_output_top_route_eco = $(FLOW_ROOT)/build/$(TOP)/8_route_eco.odb
 flow_output_top_final = $(call flow_output_final,$(TOP))
 flow_output_top_gds = $(call flow_output_gds,$(TOP))
 
@@ -72,7 +75,8 @@ flow_command_top_place = $(call top_run,$(FLOW_ROOT)/flow/scripts/place.tcl,5_pl
 flow_command_top_cts = $(call top_run,$(FLOW_ROOT)/flow/scripts/cts.tcl,6_cts) SDC_SCAN_FREE=1
 flow_command_top_grt = $(call top_run,$(FLOW_ROOT)/flow/scripts/grt.tcl,7_grt) SDC_SCAN_FREE=1
 flow_command_top_route = $(call top_run,$(FLOW_ROOT)/flow/scripts/route.tcl,8_route) SDC_SCAN_FREE=1
-flow_command_top_final = $(call top_run,$(FLOW_ROOT)/flow/scripts/final.tcl,9_final) SDC_SCAN_FREE=1
+flow_command_top_route_eco = $(call top_run,$(FLOW_ROOT)/flow/scripts/route_eco.tcl,8_route_eco) SDC_SCAN_FREE=1
+flow_command_top_final = $(call top_run,$(FLOW_ROOT)/flow/scripts/final.tcl,9_final) SDC_SCAN_FREE=1 FINAL_SOURCE=8_route_eco
 flow_command_top_gds = $(call flow_orfs,$(TOP)) SET_RC_TCL=$(FLOW_ROOT)/flow/$(TOP)/set_rc.tcl do-gds > $(FLOW_ROOT)/build/$(TOP)/9_gds.log 2>&1 && \
   cp $(FLOW_ROOT)/build/$(TOP)/results/asap7/$(TOP)/base/6_final.gds $(FLOW_ROOT)/build/$(TOP)/9_final.gds
 
@@ -109,7 +113,8 @@ $(eval $(call top_stage,$(TOP),place,$(TOP)-gpl,top_place))
 $(eval $(call top_stage,$(TOP),cts,$(TOP)-place,top_cts))
 $(eval $(call top_stage,$(TOP),grt,$(TOP)-cts,top_grt))
 $(eval $(call top_stage,$(TOP),route,$(TOP)-grt,top_route))
-$(eval $(call top_stage,$(TOP),final,$(TOP)-route,top_final))
+$(eval $(call top_stage,$(TOP),route_eco,$(TOP)-route,top_route_eco))
+$(eval $(call top_stage,$(TOP),final,$(TOP)-route_eco,top_final))
 $(eval $(call top_stage,$(TOP),gds,$(TOP)-final $(foreach partition,$(TOP_PARTITIONS),$(partition)-gds),top_gds))
 
 # PICTURE

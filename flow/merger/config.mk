@@ -40,9 +40,9 @@ export GPL_ROUTABILITY = 1
 export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.30 M4 0.25 M5 0.20
 
 # DETAILED ROUTE
-# At the outline of its utilization target the first iteration had reached
-# 22,382 violations at 80% after 26 minutes on five threads, with 11 GB in
-# use (run 021), as at 48.6 um in runs 019 and 020. The route stops after two
-# iterations, so that the merger reaches GDS and sign-off with its violations
-# counted.
-export ROUTE_ITERATIONS = 1
+# At the outline of its utilization target the route fell from 31,726
+# violations after the first iteration to 43 after the twelfth, and stayed
+# there, while the fifteenth iteration, on stubborn tiles, grew past 32 GB on
+# eight threads (run 023). The route stops after fourteen iterations, and the
+# routed-database ECO routes the nets named in its violations again.
+export ROUTE_ITERATIONS = 14

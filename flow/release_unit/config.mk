@@ -66,12 +66,17 @@ export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 # each hot spot: the hazard block of every bank and each pair of merger SRAMs
 # (centres from the partitions' floorplans), and one more pair over the
 # clock entry and reset stage in the south-west corner, where VSS read 2.04%
-# (run 020, at 7.2 um, 25.4 um). This bump map is an assumption until chip
+# (run 020, at 7.2 um, 25.4 um), and two over the middle of the west strip,
+# where VDD read 2.65% at a clock wire buffer (run 023, at 7.2 um, 237.9 um,
+# with 4,524 pins over 2% between 180 um and 290 um), and one beside the
+# merger's west edge, where a clock buffer then read 2.03% (run 024). With
+# the upper pair of the strip alone, 31 pins between 180 um and 210 um still
+# read up to 2.19% (run 024). This bump map is an assumption until chip
 # integration confirms it.
 export BUMP_PITCH = 50.0
 export BUMP_PAD = 16.0
 export BUMP_PAIR_OFFSET = 12.0
-export HOT_SPOTS = hazard_bank 15.44 111.6 merger 30.7 17.9 merger 30.7 229.3 die 5.0 25.0
+export HOT_SPOTS = hazard_bank 15.44 111.6 merger 30.7 17.9 merger 30.7 229.3 die 5.0 25.0 die 5.0 190.0 die 5.0 235.0 die 112.0 235.0
 export MACRO_POWER_MW = hazard_bank 35.0 merger 24.0
 export IR_LIMIT_PCT = 2.0
 
@@ -134,3 +139,10 @@ export GRT_SETUP_REPAIR = 1
 export GRT_ROUTED_DESIGN_REPAIR = 1
 # Two iterations left 2,249 violations (run 022), so the route goes on.
 export ROUTE_ITERATIONS = 20
+
+# ROUTED-DATABASE ECO
+# The logic between the core reset synchronizer and its registered copies is
+# moved beside the copy nearest the synchronizer, and the routed design is
+# repaired again on its global-route parasitics (run 024).
+export ROUTE_ECO_RESET_ANCHOR = u_reset_core.u_stage2
+export ROUTE_ECO_RESET_COPIES = u_reset_core_copy_*

@@ -4,7 +4,8 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set ::clock_tree_built 1
 
 # A run that must be judged before its detailed route ends may name an
-# earlier stage (FINAL_SOURCE=7_grt): its GDS then has no signal wires.
+# earlier stage (FINAL_SOURCE=7_grt): its GDS then has no signal wires. The
+# top names its routed-database ECO (8_route_eco).
 set source 8_route
 if {[info exists ::env(FINAL_SOURCE)]} {
   set source $::env(FINAL_SOURCE)
@@ -52,7 +53,7 @@ write_verilog $::env(BUILD_DIR)/9_final.v -remove_cells [find_physical_only_mast
 # EXTRACTION
 # Without detailed wires there is nothing to extract, so such a run writes
 # the placement estimate of each corner instead (9_final_CORNER.spef).
-if {$source eq "8_route"} {
+if {[string match 8_route* $source]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(BUILD_DIR)/9_final.spef
@@ -68,7 +69,7 @@ if {$source eq "8_route"} {
 }
 foreach corner $::env(CORNERS) {
   set spef $::env(BUILD_DIR)/9_final_$corner.spef
-  if {$source eq "8_route"} {
+  if {[string match 8_route* $source]} {
     set spef $::env(BUILD_DIR)/9_final.spef
   }
   read_spef -corner $corner $spef

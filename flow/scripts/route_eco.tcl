@@ -1,0 +1,334 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+
+set ::clock_tree_built 1
+open_stage $::env(BUILD_DIR)/8_route.odb
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set reports $::env(BUILD_DIR)/reports
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# ROUTING STATE
+# The resizer stops in the incremental global router on a routed database
+# (GRT-0703 on the moved cells' nets), so the edits run before the router
+# starts. A full global route gave every net new guides, and the detailed
+# router then began to route the whole top again (run 024).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
+remove_fillers
+
+# BASE TIMING
+# The routed design's own figures are those of the final stage. Here the
+# whole ECO reads the placement estimate. The global router's view of a
+# routed database misses pins, and with an extraction in this session the
+# detailed router began to route the whole top again (147,675 violations at
+# a fifth of its first iteration, run 024).
+estimate_parasitics -placement
+set setup_before [sta::worst_slack -max -scene slow]
+set hold_before [sta::worst_slack -min -scene fast]
+puts "Setup WNS before the ECO (slow, placement estimate): [format %.1f $setup_before] ps"
+puts "Hold WNS before the ECO (fast, placement estimate): [format %.1f $hold_before] ps"
+
+# SNAPSHOT
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# NETLIST HELPERS
+proc sequential {inst} {
+  return [regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} [[$inst getMaster] getName]]
+}
+proc buffer_master {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# RESET DISTRIBUTION
+# Global placement put the logic that joins the reset synchronizer's output
+# with its test bypass beside the registers' copy, 500 um up the west strip,
+# so the synchronized reset ran up the strip and back down to the copies at
+# mid-height (-72.1 ps, run 023). That logic moves to the copy nearest the
+# synchronizer, where every copy is reached without a detour, and the wire
+# buffers that served only this cone go, so that repair buffers it again.
+set cone_logic {}
+if {[info exists ::env(ROUTE_ECO_RESET_ANCHOR)]} {
+  set copies {}
+  foreach inst [$block getInsts] {
+    if {[string match $::env(ROUTE_ECO_RESET_COPIES) [$inst getName]] && [sequential $inst]} {
+      lappend copies $inst
+    }
+  }
+  set anchor [$block findInst $::env(ROUTE_ECO_RESET_ANCHOR)]
+  if {$anchor eq "NULL" || [llength $copies] == 0} {
+    utl::error FLW 401 "reset synchronizer $::env(ROUTE_ECO_RESET_ANCHOR) or its copies ($::env(ROUTE_ECO_RESET_COPIES)) not found"
+  }
+
+  set cone_buffers {}
+  set visited [dict create]
+  set pending {}
+  foreach copy $copies {
+    lappend pending [[$copy findITerm D] getNet]
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [dict exists $visited [$driver getName]]} {
+      continue
+    }
+    dict set visited [$driver getName] 1
+    if {[sequential $driver] || [string match port_buffer_* [$driver getName]]} {
+      continue
+    }
+    if {[buffer_master $driver]} {
+      lappend cone_buffers $driver
+    } else {
+      lappend cone_logic $driver
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+
+  # A buffer goes only where each of its loads is a copy, a logic cell of the
+  # cone or another buffer that goes. Hold buffers stay, since their delay was
+  # chosen for the fast corner.
+  set removable [dict create]
+  foreach buffer $cone_buffers {
+    if {![string match hold* [$buffer getName]]} {
+      dict set removable [$buffer getName] $buffer
+    }
+  }
+  set kept [dict create]
+  foreach inst [concat $copies $cone_logic] {
+    dict set kept [$inst getName] 1
+  }
+  set settled 0
+  while {!$settled} {
+    set settled 1
+    dict for {name buffer} $removable {
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        set load [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && ![dict exists $kept $load] && ![dict exists $removable $load]} {
+          dict unset removable $name
+          set settled 0
+          break
+        }
+      }
+    }
+  }
+  set removable [dict keys $removable]
+
+  set nearest ""
+  set best 0
+  lassign [$anchor getLocation] anchor_x anchor_y
+  foreach copy $copies {
+    lassign [$copy getLocation] x y
+    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $copy
+      set best $distance
+    }
+  }
+  lassign [$nearest getLocation] target_x target_y
+  puts "Reset cone: [llength $cone_logic] logic cells ([join [lmap inst $cone_logic {$inst getName}] {, }]) move to [$nearest getName] at ([format %.1f [expr {$target_x / double($units)}]], [format %.1f [expr {$target_y / double($units)}]])"
+  foreach inst $cone_logic {
+    $inst setLocation $target_x $target_y
+    $inst setPlacementStatus PLACED
+  }
+  puts "Reset cone: [llength $removable] wire buffers removed ([join $removable {, }])"
+  if {[llength $removable] > 0} {
+    remove_buffers {*}$removable
+  }
+}
+
+# REPAIR
+# The moved cells are legalized first, so that repair reads their places.
+# Hold is only reported: the moves shorten no hold path, and hold repair on
+# the estimate would act on every clock net.
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $cone_logic $inst] < 0 && [$inst isPlaced] && ![$inst isFixed]} {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+estimate_parasitics -placement
+puts "Setup WNS after the moves (slow, placement estimate): [format %.1f [sta::worst_slack -max -scene slow]] ps"
+puts "Hold WNS after the moves (fast, placement estimate): [format %.1f [sta::worst_slack -min -scene fast]] ps"
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  -skip_buffer_removal -max_utilization $::env(PLACE_MAX_UTILIZATION)
+puts "Setup WNS after repair (slow, placement estimate): [format %.1f [sta::worst_slack -max -scene slow]] ps"
+puts "Hold WNS after repair (fast, placement estimate): [format %.1f [sta::worst_slack -min -scene fast]] ps"
+
+# PLACEMENT
+# Only new, resized and moved cells are legalized. Every other cell is locked.
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
+      && [$inst isPlaced] && ![$inst isFixed]} {
+    dict set statuses $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+connect_supplies
+
+# CHANGES
+set added {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend added $name
+  } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+    lappend changed $name
+  }
+}
+set removed {}
+dict for {name state} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed $name
+  }
+}
+puts "Cells added [llength $added], changed [llength $changed], removed [llength $removed]"
+
+# ROUTING
+# Every net whose pins changed, or whose cells moved or took another master,
+# loses its wires and is routed again.
+set touched [dict create]
+foreach name [concat $added $changed] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+    dict set touched $name 1
+  }
+}
+# Nets named in the route stage's violations are routed again too, with
+# every signal net of a cell named there.
+set drc_nets 0
+set drc_report $reports/8_route_drc.rpt
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $text] {
+    set nets {}
+    if {$kind eq "net"} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      lappend nets $net
+    } else {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    foreach net $nets {
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] 1
+        incr drc_nets
+      }
+    }
+  }
+}
+puts "Nets named by the route's violations: $drc_nets"
+
+# The router learns a net has changed only from a change of its pins, so
+# each touched net has one pin taken off and put back once it has started.
+global_route -start_incremental -allow_congestion
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "Nets routed again: [dict size $touched]"
+global_route -end_incremental -allow_congestion
+detailed_route \
+  -output_drc $reports/8_route_eco_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -verbose 1
+set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/8_route_eco_drc.rpt]]]]
+puts "Routing violations: $violations"
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+if {[catch {tee -quiet -variable messages {check_placement -verbose}}]} {
+  puts $messages
+  utl::error FLW 402 "placement after the routed-database ECO is not legal"
+}
+
+# RECORD
+set channel [open $reports/8_route_eco_cells.txt w]
+puts $channel "setup_before_ps [format %.1f $setup_before]"
+puts $channel "hold_before_ps [format %.1f $hold_before]"
+puts $channel "cells_added [llength $added] [join $added]"
+puts $channel "cells_changed [llength $changed] [join $changed]"
+puts $channel "cells_removed [llength $removed] [join $removed]"
+puts $channel "nets_rerouted [dict size $touched]"
+close $channel
+
+save_stage 8_route_eco
+if {$violations > 0} {
+  utl::error FLW 403 "$violations routing violations are left after the routed-database ECO"
+}

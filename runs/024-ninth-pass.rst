@@ -1,0 +1,96 @@
+Ninth pass: the top's reset distribution by routed-database ECO, the merger's route to its end
+===============================================================================================
+
+This pass takes the top's worst path to its cause and mends it on the routed
+database, adds bumps over the top's IR hot spot, runs the merger's detailed
+route to the end of its iterations and repairs what the router left, and
+adds two tests for mutant survivors. The top and the merger ran by hand in
+scratch folders (``build/t024e``, ``build/m023r``), with the settings of the
+commit named in each row.
+
+Top
+---
+
+Run 023's top missed setup by 72.1 ps from the core reset synchronizer's
+second stage to seven of its nine registered copies. The path left the
+synchronizer in the south-west corner, ran up the west strip through five
+buffers to the logic that joins the synchronizer's output with its test
+bypass, placed at 497 um beside the registers' copy, and came back down to
+the copies at 278 to 317 um::
+
+    0.6722 v u_reset_core.u_stage2/QN (DFFASRHQNx1_ASAP7_75t_L)
+    1.0397 v place7763/Y (BUFx3_ASAP7_75t_L)        (6.2, 394.7)
+    1.1482 ^ _17510_/Y (NAND2x1_ASAP7_75t_L)         (7.0, 497.6)
+    1.3206 v place6258/Y (BUFx5_ASAP7_75t_L)         (5.2, 403.1)
+    1.4091 v u_reset_core_copy_bank0.copy_n$_DFF_P_/D    (5.3, 278.9)
+   -0.0721   slack (VIOLATED)
+
+Global placement had pulled that logic towards the registers' region, where
+the bypass gates of the registers' own reset also sit. The new stage
+``route_eco`` (``flow/scripts/route_eco.tcl``) runs on the routed database.
+It traces the fan-in of each copy's D pin back to the synchronizer and the
+ports, moves the four logic cells of that cone to the copy nearest the
+synchronizer, removes the eight wire buffers that served only the cone,
+repairs design and setup on the placement estimate, legalizes only new and
+changed cells, and routes again only the nets whose pins or cells changed::
+
+    Reset cone: 4 logic cells (_22939_, _17510_, _17509_, _17512_) move to u_reset_core_copy_crossbar.copy_n$_DFF_P_ at (4.7, 278.1)
+    Reset cone: 8 wire buffers removed (place6258, place6259, wire8462, place7763, place7764, place7765, place7766, place7767)
+    Cells added 21, changed 12, removed 8
+    Nets routed again: 46
+    [INFO DRT-0199]   Number of violations = 0.
+
+Two attempts failed first, and the script records why:
+
+- With the incremental global router started before the edits, the
+  resizer's own buffer removal stopped in it (GRT-0703, no segment at a
+  moved pin). The router now starts after the edits, and each touched net
+  has one pin taken off and put back, so that the router routes it.
+- With the base timed by an extraction in the same session, the detailed
+  router began to route the whole top again (147,675 violations at a fifth
+  of its first iteration, against 39 without the extraction). The ECO reads
+  the placement estimate only, and the final stage's extraction judges it.
+
+==================================  ========  ==========  ========  ===========  =======================================
+Build (commit)                      Setup     TNS         Hold FF   Route        Note
+==================================  ========  ==========  ========  ===========  =======================================
+023 H, final (fb1ac47)              -72.1     -1,085      +1.1      0            reset copies, 100 endpoints
+024 E, route_eco and final          -47.2     -597.8      +1.1      0            two iterations, 46 nets
+==================================  ========  ==========  ========  ===========  =======================================
+
+The worst paths left are not the reset's::
+
+    -47.22 u_ingress.head_record1[77]$_DFF_P_ -> u_tracker.read_chain_in_order$_DFF_P_
+    -47.03 u_bank2 -> scan_out[4]
+    -24.60 u_registers.partition_select[0]$_DFFE_PP_ -> u_registers.partition_data[0]$_DFF_P_
+    -21.73 u_bank3 -> scan_out[6]
+
+The first crosses from the ingress to the tracker through two BUFx3 of
+166 ps and a sequence compare, and its capture flop is clocked 105 ps before
+its launch flop. The second is bank 2's chain output, 532 ps after the
+bank's clock pin, taken through five buffers to its port in functional mode.
+Neither was repaired on the placement estimate, which read them about 30 ps
+better than the extraction.
+
+Static IR
+---------
+
+Run 023's top read 2.65% on VDD against 2% at a clock wire buffer in the
+middle of the west strip (7.2, 237.9), with 4,524 pins over 2% between
+180 um and 290 um, between two VDD bumps 50 um apart. A bump pair now
+stands over that spot (``HOT_SPOTS``, ``die 5.0 235.0``). The bump map is
+generated at the grid stage, and was written again for this top by the same
+script on its grid database, since the grid itself does not change.
+
+Three pairs followed, each over the spot that the previous sign-off named::
+
+    fail drop/VDD: 2.1851 % (at most 2), 15.3 mV at clkbuf_leaf_7_clk (7.398, 194.67)   pair at (5, 235)
+    fail drop/VDD: 2.025 % (at most 2), 14.2 mV at clkbuf_4_6__f_clk (114.858, 222.75)  pairs at (5, 190) and (5, 235)
+    pass drop/VDD: 1.8667 % (at most 2), 13.1 mV at clkbuf_leaf_26_clk (7.398, 282.69)  and a pair at (112, 235)
+    pass drop/VSS: 1.9423 % (at most 2), 13.6 mV at clkbuf_leaf_50_clk (7.398, 513.54)
+
+Every hot spot of the top is a clock buffer in the 10 um west strip or
+beside the merger, so the drop comes from the clock's current in a narrow
+strip of grid, not from the distance to a bump. A wider strip or straps of
+its own over the clock column would remove the need for these bumps, and
+would need the top to be built again from its floorplan.
