@@ -43,6 +43,8 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.30 M4 0.25 M5 0.20
 # At the outline of its utilization target the route fell from 31,726
 # violations after the first iteration to 43 after the twelfth, and stayed
 # there, while the fifteenth iteration, on stubborn tiles, grew past 32 GB on
-# eight threads (run 023). The route stops after fourteen iterations, and the
-# routed-database ECO routes the nets named in its violations again.
-export ROUTE_ITERATIONS = 14
+# eight threads (run 023) and by about 9 GB for each tenth of its tiles on
+# twelve (run 024). The last iteration is numbered here, so the route stops
+# after fourteen, and the routed-database ECO routes the nets named in its
+# violations again.
+export ROUTE_ITERATIONS = 13

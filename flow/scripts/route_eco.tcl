@@ -288,6 +288,9 @@ puts "Nets named by the route's violations: $drc_nets"
 
 # The router learns a net has changed only from a change of its pins, so
 # each touched net has one pin taken off and put back once it has started.
+# A net that repair created is unknown to it and was left without guides or
+# wires (21 open nets at sign-off, run 024), so such a net is made again
+# under the same name, with its pins moved over.
 global_route -start_incremental -allow_congestion
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -295,11 +298,26 @@ foreach name [dict keys $touched] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+  if {[dict exists $nets_before $name]} {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    continue
   }
+  set fresh [odb::dbNet_create $block ${name}_route_eco]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
 }
 puts "Nets routed again: [dict size $touched]"
 global_route -end_incremental -allow_congestion
@@ -309,6 +327,19 @@ detailed_route \
   -verbose 1
 set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/8_route_eco_drc.rpt]]]]
 puts "Routing violations: $violations"
+
+# The detailed router routes only nets with guides and reports no net that
+# it left without wires, so every touched net is checked here.
+set unrouted {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted] > 0} {
+  utl::error FLW 404 "[llength $unrouted] touched nets have no wires after the ECO route: [lrange $unrouted 0 9]"
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
