@@ -132,7 +132,9 @@ chip integration confirms it:
 - a VDD and VSS pair stands over the hazard block of each bank and over each
   pair of merger SRAMs,
 - one more pair stands over the clock entry and reset stage in the
-  south-west corner.
+  south-west corner, two over the clock column in the middle of the west
+  strip (at 190 um and 235 um) and one beside the merger's west edge
+  (112 um, 235 um).
 
 The block's static IR budget of 3% per rail starts at the bumps, 2% for the
 top and 1% for each partition. The drop in the package and the bumps
@@ -192,7 +194,9 @@ The README, section Status, gives the current figure for each of these.
   models do not yet describe a closed block.
 - The flat clock insertion and skew exceed 595 ps and 100 ps, so the
   insertion delay that the parser and the DMA must match is not final.
-- The top's static IR on VSS is above its 2% share at the assumed bumps.
+- The top's static IR meets its 2% share at the assumed bumps (run 024:
+  VDD 1.87%, VSS 1.94%), with little margin, because its clock buffers sit in
+  the 10 um west strip. Fewer bumps than the map above would break it.
 - The top is rebuilt on the partition outlines of run 021, so its LEF size
   and the positions of its west and east pins will change.
 - Sizes and powers marked planned in the Release unit implementation plan are

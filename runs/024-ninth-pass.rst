@@ -55,8 +55,24 @@ Two attempts failed first, and the script records why:
 Build (commit)                      Setup     TNS         Hold FF   Route        Note
 ==================================  ========  ==========  ========  ===========  =======================================
 023 H, final (fb1ac47)              -72.1     -1,085      +1.1      0            reset copies, 100 endpoints
-024 E, route_eco and final          -47.2     -597.8      +1.1      0            two iterations, 46 nets
+024 E, route_eco and final          -47.2     -597.8      +1.1      0            21 new nets left unrouted
+024 F, route_eco and final          -47.4     -611.7      +1.2      0            46 nets, every one routed
 ==================================  ========  ==========  ========  ===========  =======================================
+
+The sign-off of 024 E (every check but DRC and LVS) failed routing and
+parasitics on 21 open nets, all of them nets that design repair had created
+on the new buffers::
+
+    fail opens: 21 of 20236 signal nets open: net9819 (_18064_/A2 on M1 at 5.535 501.273 um does not reach place6331/A), ...
+
+They had neither guides nor wires. The incremental global router knew only
+the nets that existed when it started, so it routed the 25 old nets whose
+pins were taken off and put back, and never saw the new ones, and the
+detailed router routes only nets with guides and reports no open net. In
+024 F such a net is made again under its own name once the router has
+started, with its pins moved over, and the stage now stops if a touched net
+is left without wires. The figures above are the flow's own; 024 F's
+sign-off is given below.
 
 The worst paths left are not the reset's::
 
@@ -94,3 +110,31 @@ beside the merger, so the drop comes from the clock's current in a narrow
 strip of grid, not from the distance to a bump. A wider strip or straps of
 its own over the clock column would remove the need for these bumps, and
 would need the top to be built again from its floorplan.
+
+Merger
+------
+
+Run 023's route of the merger (run 022's global route in ``build/m022d``)
+was stopped by the landing in its fifteenth iteration. This pass ran the same
+global route again on twelve threads with the route set to end after
+iteration 14 (``ROUTE_ITERATIONS = 14``). It repeated run 023's counts
+exactly, 31,726 after the first iteration down to 72, 45, 43 and 43 after
+the eleventh to fourteenth, in 3 hours, and then began a fifteenth, since
+the router counts its last iteration from zero. That iteration, on stubborn
+tiles, grew by about 9 GB for each tenth of its tiles (14.7 GB at 10%,
+23.4 GB at 20%), as it had on eight threads in run 023, and would not have
+fitted the machine's 47 GB. It was stopped, which lost the route, since the
+router writes nothing before its end::
+
+    [INFO DRT-0199]   Number of violations = 43.
+    [INFO DRT-0195] Start 14th stubborn tiles iteration.
+        Completing 10% with 43 violations.
+        elapsed time = 00:04:35, memory = 14734.38 (MB).
+        Completing 20% with 43 violations.
+        elapsed time = 00:09:20, memory = 23438.71 (MB).
+
+The merger now ends its route at iteration 13 (``ROUTE_ITERATIONS = 13``),
+and the routed-database ECO stage (``route_eco``, the merger's next stage in
+make) routes again the nets that the route's violations name, with every
+signal net of a cell named there. The route was started again from the same
+global route.

@@ -113,6 +113,9 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 023 H   top          global route    -23.4     -            -1.3      2         -         -          fb1ac47
 023 H   top          detailed route  -72.1     -1,085.0     +1.1      2         0         -          fb1ac47
 023     merger       detailed route  -         -            -         0         43        -          f343cf5
+024 E   top          routed ECO      -47.2     -597.8       +1.1      -         0         -          e7932f0
+024 F   top          routed ECO      -47.4     -611.7       +1.2      -         0         -          656f4d3
+024     merger       detailed route  -         -            -         0         43        -          e7932f0
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -169,3 +172,10 @@ from 023 F's final stage on, and on the merger's global-route views of run
 023 H is the top of this run, built on 023 F's placement with the leaf
 balance. The merger's row is its count after fourteen iterations of a route
 that was still running at the landing, on run 022's global route.
+
+Run 024's rows are the flow's own figures, by hand in scratch folders
+outside make's stamps. 024 E and 024 F are 023 H's routed database after
+the routed-database ECO stage (``route_eco``) and the final stage; 024 E
+left 21 new nets unrouted, which 024 F routes. The merger's
+row is the count after fourteen iterations of the same global route as run
+023's, whose fifteenth iteration was stopped before it ran out of memory.

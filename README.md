@@ -12,12 +12,13 @@ under the top `release_unit`, and 28 SRAMs.
 ![Routed top with its four banks and the merger](runs/release_unit_final.png)
 
 The design is **not signed off**, in either revision, and release 1.0 has
-not been made. Run 023 (record `runs/023-eighth-pass.rst`, commits up to the
-one that carries this README) rebuilt the bank from make with its slew and
-spare flop clock at their causes, routed the top clean for the first time on
-balanced clock leaves, and ran the merger's detailed route on (still
-running at the landing). The figures
-below come from that run unless the last column names another.
+not been made. Run 024 (record `runs/024-ninth-pass.rst`, commits up to the
+one that carries this README) mended the top's reset distribution on its
+routed database with a new ECO stage, took the top's static IR under its
+share with bumps over its clock column, added tests for two mutant
+survivors, and ran the merger's detailed route again (still running at the
+landing, see Status). The figures below come from runs 023 and 024, as the
+last column names.
 
 ![Routed bank](runs/hazard_bank_final.png)
 
@@ -28,17 +29,19 @@ rows in `runs/table.rst`). Timing is at SS for setup and FF for hold, with
 5% OCV. Figures that rest on the fake SRAMs' typical-only views, or on
 partition views, are estimates. Run 023's bank and its ECO revision were
 built from make at commit 9bc79cc and judged by the sign-off command. The
-top ran by hand at commit fb1ac47 on the bank's views of that build and the
-merger's global-route views of run 022. The merger's route of run 022 was run
-on by hand, outside make's stamps.
+top of run 024 is run 023's routed top (by hand at commit fb1ac47, on the
+bank's views of that build and the merger's global-route views of run 022)
+after the routed-database ECO stage of commit 656f4d3, judged by the
+sign-off command without DRC and LVS (`build/signoff/release_unit-t024f`).
+The merger's route ran by hand, outside make's stamps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, hazard_bank | no negative slack | -39.7 ps at SS (sign-off), hazard SRAM read through the decision to the hazard SRAM write data, 287 endpoints; output budget -34.5 ps at `rel_data[35]` | 023 |
 | Setup, merger | as above | -9.2 ps at SS at global route (flow, 022); its route was still running at the landing | 023 |
-| Setup, release_unit | as above | -72.1 ps at SS (sign-off), core reset synchronizer to its regional copies, 100 endpoints; -43.7 ps at `scan_out[4]` in func | 023 |
-| Hold | no negative slack | bank +5.3 ps at FF (sign-off passes); top passes at FF (sign-off); merger +4.0 ps at global route (022) | 023 |
-| Routing | no violation | bank 0 (30 iterations), top 0 (8 iterations), merger 43 after fourteen iterations (the last two without change), still running at the landing | 023 |
+| Setup, release_unit | as above | -47.2 ps at SS (sign-off), ingress head record to the tracker's in-order flag, 96 endpoints; -43.0 ps at `scan_out[4]` in func | 024 |
+| Hold | no negative slack | bank +5.3 ps at FF (sign-off passes, 023); top passes at FF (sign-off, 024); merger +4.0 ps at global route (022) | 024 |
+| Routing | no violation | bank 0 (30 iterations, 023), top 0 (8 iterations, then 46 nets of the ECO stage, sign-off routing passes, 024), merger 43 after fourteen iterations (the last three without change), route started again and running at the landing | 024 |
 | Flat timing | no negative slack | not run on run 023, whose merger has no final netlist; run 020: func setup -246.8 ps, hold -102.1 ps | 023 |
 | Clock insertion, flat | at most 595 ps | not run on run 023; the top's flops 510 to 596 ps after its tree (flow estimate), the partitions' flops about 552 to 568 ps by their views; run 020: 480.1 to 807.6 ps | 023 |
 | Clock skew, flat | at most 100 ps | not run on run 023; port register skew passes at the top (sign-off); run 020: 327.5 ps | 023 |
@@ -47,10 +50,10 @@ on by hand, outside make's stamps.
 | Utilization (routed) | bank 52%, merger 54%, each +/- 1 | bank 52% (flow); merger not measured on run 023 | 023 |
 | Scan shift | every chain | both chains of the bank and of its ECO revision pass; the merger's and the flat unit's not rerun | 023 |
 | SLVT share | at most 32% a level and overall | not run on run 023; run 020: 12.2% bank, 0.3% merger, 1.4% top, 8.0% overall | 023 |
-| Static IR drop | 1% a partition, 2% the top | bank passes (sign-off); top VDD 2.65% against 2% (sign-off) | 023 |
+| Static IR drop | 1% a partition, 2% the top | bank passes (sign-off, 023); top VDD 1.87%, VSS 1.94% at the assumed bumps (sign-off, 024) | 024 |
 | Power, workload run (TT) | none | bank 60.1 mW (sign-off), merger 45.0 mW (020) | 023 |
 | Coverage | 90% of lines and branches | passes on the bank, the ECO bank and the top (sign-off) | 023 |
-| Mutants | 85% of 30, 70% of 20 control | passes on the bank, the ECO bank and the top | 023 |
+| Mutants | 85% of 30, 70% of 20 control | passes on the bank, the ECO bank (023) and the top (30 of 30, 18 of 20, 024) | 024 |
 | ECO cells added or moved | at most 250 a bank | 43 added, none moved, 1 removed (`make hazard_bank_eco-count`) | 023 |
 | Four-state reset | no control output unknown | 31 control outputs, none unknown (`scripts/four_state_reset.py`) | 023 |
 
@@ -126,7 +129,9 @@ Closed:
   verification plan; Murphi models (`make model`).
 - Reference model, RTL of every unit, self-checking testbench of twelve runs.
   Bench, coverage (90% lines and branches) and mutants pass on every level,
-  and coverage is in CI.
+  and coverage is in CI. The top's mutant run catches 30 of 30 mutants and
+  18 of 20 in control logic (run 024); the two survivors are argued in
+  `doc/verification.rst`.
 - Scan chains on every level, stitched after the clock tree, leaf by leaf,
   never mixing `clk` and `pclk`. Scan shift passes through both chains of the
   run 023 bank and of its ECO revision.
@@ -137,31 +142,33 @@ Closed:
 - The ECO revision of the bank (run 023) passes 27 sign-off checks, among
   them `[frozen]`, equivalence against the synthesized ECO RTL, clocks and
   electrical. Only slack is open.
-- The top of run 023 routes with no violation after eight iterations, and
-  its sign-off passed routing, RTL (every register's next state against the
-  RTL), clocks (port register skew), hold, equivalence, crossings, SDC,
-  coverage, bench and gate-level simulation.
+- The top of run 024 routes with no violation, and its sign-off without DRC
+  and LVS passes routing, parasitics, RTL (every register's next state
+  against the RTL), clocks (port register skew), hold, equivalence,
+  crossings, SDC, static IR on both rails, power, coverage, bench, mutants
+  and gate-level simulation.
 
-Run 023 (record `runs/023-eighth-pass.rst`):
+Run 024 (record `runs/024-ninth-pass.rst`):
 
-- Bank: nets of more than 32 loads are split before global routing, design
-  repair runs again on the global route's parasitics, and the spare flops
-  join the nearest clock leaf after the tree. Slew misses 43 -> 0 pins,
-  clock slew clean, setup -45.7 -> -39.7 ps, hold at FF passes.
-- Top: synthesis keeps the crossbar's credit counters as written (`-nofsm`)
-  and a configuration bus stage for each partition (the five had been
-  merged), the register block decodes the target partition as it takes the
-  request, the egress strip is 6 um so that the output buffers stand beside
-  their pins, design and setup repair also run on the global route's
-  parasitics, and the top's clock leaves are held back to the partitions'
-  flops. Flow setup -215.2 -> -72.1 ps, hold at FF -24.7 -> +1.1 ps, route
-  violations 2,249 -> 0.
-- ECO: 43 cells added, none moved, 101 nets routed again with no violation,
-  setup -63.2 ps.
-- Merger: the detailed route of run 022's global route was run on; it read
-  31,726, 8,974, 8,257, 1,899, 787, 507, 336, 223, 162, 111, 72, 45, 43 and
-  43 violations after its first fourteen iterations and was still running at
-  the landing.
+- Top: a routed-database ECO stage (`route_eco`, run by make after the
+  route) moves the logic between the core reset synchronizer and its
+  registered copies next to the copies, removes the wire buffers that
+  served only it, repairs and routes again only the touched nets. Setup
+  -72.1 -> -47.4 ps, TNS -1,085 -> -612 ps, 46 nets routed again with no
+  violation. The first attempt left the 21 nets that repair had created
+  unrouted, which its sign-off found; the stage now makes such nets again
+  once the router has started, and stops if a touched net has no wires.
+- Top: bump pairs over the clock buffers in the middle of the west strip and
+  beside the merger's west edge take static IR from 2.65% to 1.87% (VDD) and
+  1.94% (VSS) against 2%. The bump map stays an assumption.
+- Bench: `test_mode_reset_bypass` and `owner_lookup_behind_allocation` kill
+  mutant survivors 24 and 100 of the top's draw.
+- Merger: the route of run 022's global route repeated run 023's counts to
+  43 violations after fourteen iterations, then began a fifteenth on
+  stubborn tiles, which grew by about 9 GB for each tenth of its tiles and
+  was stopped. The route now ends after fourteen iterations, and the
+  `route_eco` stage routes again the nets named in its violations. The
+  route was started again and was still running at the landing.
 
 Open (each is a row in `signoff/pending` with its figure):
 
@@ -169,20 +176,25 @@ Open (each is a row in `signoff/pending` with its figure):
   compare, decision, write data) and -34.5 ps at the release outputs, whose
   gated flops drive their pins through three buffers. The ECO revision reads
   -63.2 ps into `credit_available` through the patch.
-- Top: setup -72.1 ps from the core reset synchronizer to its regional
-  copies and -43.7 ps at `scan_out[4]`, slew at 4 pins, VDD IR 2.65%
-  against 2% at a clock buffer in the west strip. The top ran by hand, on
-  the merger's global-route views. Its LVS and DRC, and the ECO top's
-  sign-off, did not finish in run 023: two top sign-offs at once ran out of
-  memory (45 GB) and were stopped by the system.
-- Merger: the route above had not finished at the landing, so the merger's final database, views and sign-off are still those of run 020 (DRC, LVS, setup -17.8 ps, slew at 11 pins in `signoff/pending`).
-- Bench: the top's mutant run of run 023 passes, but three of its four
-  survivors (test mode in a reset copy, the tracker's reset copy, the owner
-  compare of the bank's B3 queue register) have no better test yet.
+- Top: setup -47.2 ps from the ingress head record to the tracker's
+  in-order flag (a capture flop clocked 105 ps before its launch flop) and
+  -43.0 ps at `scan_out[4]` (bank 2's chain output, 532 ps after the bank's
+  clock pin); slew at 4 pins on nets of about 100 um across the bank column
+  driven by BUFx2 and BUFx5, which the ECO's placement estimate does not see.
+  The top ran by hand, on the merger's global-route views. Its DRC and LVS
+  need the merger's final GDS, and the ECO top's sign-off was not run on
+  run 024.
+- Merger: no final database, views or sign-off since run 020 (DRC, LVS,
+  setup -17.8 ps, slew at 11 pins in `signoff/pending`).
+- Bench: mutant survivors 93 (the tracker's reset copy) and 102 (the
+  configuration write strobe) are argued to change nothing at the ports;
+  this is reasoning, not a proof.
 - Flat timing, flat insertion and skew, the merger's and the top's scan
-  shift, utilization and Vt share were not run on run 023's databases,
-  since the merger had no final netlist. `make handoff` was not run, and no
-  level has been built from a clean checkout by one `make signoff`.
+  shift, utilization and Vt share were not run on run 023's or 024's
+  databases, since the merger had no final netlist. `make handoff` was not
+  run, and no level has been built from a clean checkout by one `make
+  signoff`.
 
 The figures in the table come from run 023 (bank and ECO at commit
-9bc79cc, top at fb1ac47) where it names that run.
+9bc79cc) and run 024 (top at 656f4d3 on run 023's routed top) where they
+name those runs.
