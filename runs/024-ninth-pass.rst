@@ -88,6 +88,25 @@ bank's clock pin, taken through five buffers to its port in functional mode.
 Neither was repaired on the placement estimate, which read them about 30 ps
 better than the extraction.
 
+Sign-off of 024 F, every check but DRC and LVS (``--only``, out folder
+``build/signoff/release_unit-t024f``), on the merger's global-route views:
+routing, parasitics, IR, power, clocks, hold, equivalence, RTL, crossings,
+SDC, bench, coverage, mutants and gate-level simulation pass::
+
+    SIGNOFF PARTIAL release_unit (not signed off): 24 passed; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults; not run: drc, lvs, record
+
+    fail setup/func/SS: -0.047169 ns (at least 0), u_ingress.head_record1[77]$_DFF_P_/QN to u_tracker.read_chain_in_order$_DFF_P_/D; 96 of 10159 endpoints miss, by 0.6041 ns in all
+    fail output_setup/func/SS: -0.042954 ns (at least 0), u_bank2/scan_out[0] to scan_out[4]; 2 of 307 endpoints miss, by 0.06028 ns in all
+    fail slew/func/SS: 4 pins over; worst u_ingress.head_record1[72]$_DFF_P_/D 0.3793 ns (at most 0.32), u_tracker.pair_record0[83]$_DFF_P_/D 0.3426 ns (at most 0.32)
+
+The four slew misses are nets of about 100 um from the west strip across
+the bank column to the column's east edge (or back), driven by a BUFx2 or a
+BUFx5. Design repair at global route and in the ECO stage passed them on
+their estimates. Reading the route's own extraction in a session of its
+own, and resizing the drivers that it names, is the next step for the ECO
+stage. DRC and LVS were left out because the merger has no final GDS since
+run 020, so both would have judged the merger's unfinished route again.
+
 Static IR
 ---------
 
@@ -137,4 +156,29 @@ The merger now ends its route at iteration 13 (``ROUTE_ITERATIONS = 13``),
 and the routed-database ECO stage (``route_eco``, the merger's next stage in
 make) routes again the nets that the route's violations name, with every
 signal net of a cell named there. The route was started again from the same
-global route.
+global route on fourteen threads (``build/m023r``), and was still running
+at the landing. Its ECO stage, final stage, views and sign-off, the top's
+DRC and LVS against its GDS, the ECO top's sign-off and the flat scripts
+wait for it.
+
+Bench
+-----
+
+The top's mutant run of run 023 left survivors 24, 93, 100 and 102. Two new
+tests, written from the specification, kill two of them, each seen to fail
+on a copy of the RTL with the mutation applied by hand:
+
+- ``test_mode_reset_bypass`` (run ``core_reset``) times ``in0_ready`` after a
+  release of ``rst_n``: edge 146 in functional mode and edge 141 in test
+  mode, where the synchronizers and the reset copies are bypassed. Mutant 24
+  (test mode ignored in bank 3's reset copy) releases one edge late.
+- ``owner_lookup_behind_allocation`` (run ``queues``) sends gap, gap, next,
+  next to every queue of every bank, so that each next record finds its
+  owner through the queue-state bypass. Mutant 100 (the owner compare
+  inverted there) appends 128 records to the wrong queues.
+
+The sign-off's mutant run on the same draw then caught 30 of 30 and 18 of
+20 in control logic. Survivors 93 (the tracker's reset copy stuck released)
+and 102 (the configuration write strobe loaded in every cycle) are argued in
+the verification plan to change nothing at the ports, which is reasoning
+and not a proof.

@@ -59,13 +59,13 @@ The merger's route ran by hand, outside make's stamps.
 
 ## Outlines
 
-Outlines of run 023 against the goals that the limits give (the partitions' are those of run 021):
+Outlines of runs 023 and 024 against the goals that the limits give (the partitions' are those of run 021):
 
 | Level | Die (um) | Die area (um2) | Goal (um2) | Stage reached |
 |---|---|---|---|---|
 | hazard_bank | 97.46 x 146.26 (1.50:1) | 14,254 | at most 14,300 | routed clean (023) |
-| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | route running, 43 violations after fourteen iterations (023) |
-| release_unit | 169.62 x 620.04 (egress strip 6 um) | 105,171 | at most 112,650 | routed clean (023) |
+| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | 43 violations after fourteen iterations (023, 024), route started again and running at the landing |
+| release_unit | 169.62 x 620.04 (egress strip 6 um) | 105,171 | at most 112,650 | routed clean, and clean again after the ECO stage (024) |
 
 Size of each level (synthesized cells, run 020): bank 19,001 against a
 planned 20,000, merger 28,607 against 18,000 (inputs of eight records, see
