@@ -156,8 +156,9 @@ The merger now ends its route at iteration 13 (``ROUTE_ITERATIONS = 13``),
 and the routed-database ECO stage (``route_eco``, the merger's next stage in
 make) routes again the nets that the route's violations name, with every
 signal net of a cell named there. The route was started again from the same
-global route on fourteen threads (``build/m023r``), and was still running
-at the landing. Its ECO stage, final stage, views and sign-off, the top's
+global route on fourteen threads (``build/m023r``). It ended after
+fourteen iterations in 2 hours 44 minutes with the same 43 violations and
+saved its database; its ECO stage has not run yet. Its ECO stage, final stage, views and sign-off, the top's
 DRC and LVS against its GDS, the ECO top's sign-off and the flat scripts
 wait for it.
 

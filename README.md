@@ -16,8 +16,8 @@ not been made. Run 024 (record `runs/024-ninth-pass.rst`, commits up to the
 one that carries this README) mended the top's reset distribution on its
 routed database with a new ECO stage, took the top's static IR under its
 share with bumps over its clock column, added tests for two mutant
-survivors, and ran the merger's detailed route again (still running at the
-landing, see Status). The figures below come from runs 023 and 024, as the
+survivors, and ran the merger's detailed route again to 43 violations,
+which its ECO stage has yet to clear (see Status). The figures below come from runs 023 and 024, as the
 last column names.
 
 ![Routed bank](runs/hazard_bank_final.png)
@@ -41,7 +41,7 @@ The merger's route ran by hand, outside make's stamps.
 | Setup, merger | as above | -9.2 ps at SS at global route (flow, 022); its route was still running at the landing | 023 |
 | Setup, release_unit | as above | -47.2 ps at SS (sign-off), ingress head record to the tracker's in-order flag, 96 endpoints; -43.0 ps at `scan_out[4]` in func | 024 |
 | Hold | no negative slack | bank +5.3 ps at FF (sign-off passes, 023); top passes at FF (sign-off, 024); merger +4.0 ps at global route (022) | 024 |
-| Routing | no violation | bank 0 (30 iterations, 023), top 0 (8 iterations, then 46 nets of the ECO stage, sign-off routing passes, 024), merger 43 after fourteen iterations (the last three without change), route started again and running at the landing | 024 |
+| Routing | no violation | bank 0 (30 iterations, 023), top 0 (8 iterations, then 46 nets of the ECO stage, sign-off routing passes, 024), merger 43 after fourteen iterations (the last three without change), its ECO stage not run yet | 024 |
 | Flat timing | no negative slack | not run on run 023, whose merger has no final netlist; run 020: func setup -246.8 ps, hold -102.1 ps | 023 |
 | Clock insertion, flat | at most 595 ps | not run on run 023; the top's flops 510 to 596 ps after its tree (flow estimate), the partitions' flops about 552 to 568 ps by their views; run 020: 480.1 to 807.6 ps | 023 |
 | Clock skew, flat | at most 100 ps | not run on run 023; port register skew passes at the top (sign-off); run 020: 327.5 ps | 023 |
@@ -64,7 +64,7 @@ Outlines of runs 023 and 024 against the goals that the limits give (the partiti
 | Level | Die (um) | Die area (um2) | Goal (um2) | Stage reached |
 |---|---|---|---|---|
 | hazard_bank | 97.46 x 146.26 (1.50:1) | 14,254 | at most 14,300 | routed clean (023) |
-| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | 43 violations after fourteen iterations (023, 024), route started again and running at the landing |
+| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | 43 violations after fourteen iterations (023, 024); its routed-database ECO stage not run yet |
 | release_unit | 169.62 x 620.04 (egress strip 6 um) | 105,171 | at most 112,650 | routed clean, and clean again after the ECO stage (024) |
 
 Size of each level (synthesized cells, run 020): bank 19,001 against a
@@ -168,7 +168,8 @@ Run 024 (record `runs/024-ninth-pass.rst`):
   stubborn tiles, which grew by about 9 GB for each tenth of its tiles and
   was stopped. The route now ends after fourteen iterations, and the
   `route_eco` stage routes again the nets named in its violations. The
-  route was started again and was still running at the landing.
+  route was run again to its end (43 violations, routed database kept
+  outside the repository); its ECO stage has not run yet.
 
 Open (each is a row in `signoff/pending` with its figure):
 
