@@ -38,7 +38,7 @@ The merger's route ran by hand, outside make's stamps.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, hazard_bank | no negative slack | -39.7 ps at SS (sign-off), hazard SRAM read through the decision to the hazard SRAM write data, 287 endpoints; output budget -34.5 ps at `rel_data[35]` | 023 |
-| Setup, merger | as above | -9.2 ps at SS at global route (flow, 022); its route was still running at the landing | 023 |
+| Setup, merger | as above | -9.2 ps at SS at global route (flow, 022); its route ended at 43 violations and has no final database yet | 024 |
 | Setup, release_unit | as above | -47.2 ps at SS (sign-off), ingress head record to the tracker's in-order flag, 96 endpoints; -43.0 ps at `scan_out[4]` in func | 024 |
 | Hold | no negative slack | bank +5.3 ps at FF (sign-off passes, 023); top passes at FF (sign-off, 024); merger +4.0 ps at global route (022) | 024 |
 | Routing | no violation | bank 0 (30 iterations, 023), top 0 (8 iterations, then 46 nets of the ECO stage, sign-off routing passes, 024), merger 43 after fourteen iterations (the last three without change), its ECO stage not run yet | 024 |
