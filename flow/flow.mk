@@ -43,7 +43,8 @@ flow_inputs_cts = $(FLOW_ROOT)/build/$(1)/place.sha256 $(call flow_settings,$(1)
   $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl $(FLOW_ROOT)/flow/scripts/scan_check.tcl
 flow_inputs_grt = $(FLOW_ROOT)/build/$(1)/cts.sha256 $(call flow_settings,$(1)) $(call flow_scripts,grt)
 flow_inputs_route = $(FLOW_ROOT)/build/$(1)/grt.sha256 $(call flow_settings,$(1)) $(call flow_scripts,route)
-flow_inputs_route_eco = $(FLOW_ROOT)/build/$(1)/route.sha256 $(call flow_settings,$(1)) $(call flow_scripts,route_eco)
+flow_inputs_route_eco = $(FLOW_ROOT)/build/$(1)/route.sha256 $(call flow_settings,$(1)) $(call flow_scripts,route_eco) \
+  $(FLOW_ROOT)/flow/scripts/route_sizing.tcl
 flow_inputs_final = $(FLOW_ROOT)/build/$(1)/$(call flow_routed,$(1)).sha256 $(call flow_settings,$(1)) $(call flow_scripts,final)
 flow_inputs_gds = $(FLOW_ROOT)/build/$(1)/final.sha256 $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$(1)/config.mk
 

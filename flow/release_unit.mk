@@ -46,7 +46,7 @@ flow_inputs_top_grt = $(FLOW_ROOT)/build/$(TOP)/cts.sha256 $(call flow_settings,
 flow_inputs_top_route = $(FLOW_ROOT)/build/$(TOP)/grt.sha256 $(call flow_settings,$(TOP)) \
   $(call top_scripts,$(FLOW_ROOT)/flow/scripts/route.tcl)
 flow_inputs_top_route_eco = $(FLOW_ROOT)/build/$(TOP)/route.sha256 $(call flow_settings,$(TOP)) \
-  $(call top_scripts,$(FLOW_ROOT)/flow/scripts/route_eco.tcl)
+  $(call top_scripts,$(FLOW_ROOT)/flow/scripts/route_eco.tcl $(FLOW_ROOT)/flow/scripts/route_sizing.tcl)
 flow_inputs_top_final = $(FLOW_ROOT)/build/$(TOP)/route_eco.sha256 $(call flow_settings,$(TOP)) \
   $(call top_scripts,$(FLOW_ROOT)/flow/scripts/final.tcl)
 flow_inputs_top_gds = $(FLOW_ROOT)/build/$(TOP)/final.sha256 $(call flow_settings,$(TOP)) \

@@ -127,7 +127,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}] -to $reset_synchronizers
 # synchronizer therefore acts through the copy, and its direct path to a region has two cycles (the copy module asserts it).
 set core_reset_release [get_cells {u_reset_core.u_stage2}]
 set core_reset_copies [get_cells -quiet u_reset_core_copy_*]
-set core_reset_regions [concat [delete_from_list [all_registers] $core_reset_copies] \
-  [get_pins -quiet {u_bank*/rst_n u_merger/rst_n}]]
+set core_reset_regions [delete_from_list [all_registers] $core_reset_copies]
+# A partition's rst_n pin is an endpoint only where the partition is read as a timing view, not in the flat netlist
+foreach partition [get_cells -quiet -filter "(ref_name == hazard_bank || ref_name == merger) && is_hierarchical == 0" *] {
+    lappend core_reset_regions {*}[get_pins [get_full_name $partition]/rst_n]
+}
 set_multicycle_path 2 -setup -from $core_reset_release -to $core_reset_regions
 set_multicycle_path 1 -hold -from $core_reset_release -to $core_reset_regions

@@ -45,6 +45,17 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.30 M4 0.25 M5 0.20
 # there, while the fifteenth iteration, on stubborn tiles, grew past 32 GB on
 # eight threads (run 023) and by about 9 GB for each tenth of its tiles on
 # twelve (run 024). The last iteration is numbered here, so the route stops
-# after fourteen, and the routed-database ECO routes the nets named in its
-# violations again.
+# after fourteen.
 export ROUTE_ITERATIONS = 13
+
+# ROUTED-DATABASE ECO
+# Routing again the 133 nets named in the route's 43 violations made the
+# detailed router assign tracks to every net of the merger, with 15,000
+# violations after its first iteration (run 025), so the violations stay. On
+# the route's extraction setup reads -79.5 ps against -9.2 ps at global
+# route, and Vt swaps alone take it to +0.3 ps. A swap keeps each cell's
+# outline and pins, so no net is routed again.
+export ROUTE_ECO_EXTRACTED_SIZING = 1
+export ROUTE_ECO_SIZING_MOVES = vt_swap
+export ROUTE_ECO_HOLD_REPAIR = 0
+export ROUTE_ECO_DRC_NETS = 0

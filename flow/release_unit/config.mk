@@ -143,6 +143,12 @@ export ROUTE_ITERATIONS = 20
 # ROUTED-DATABASE ECO
 # The logic between the core reset synchronizer and its registered copies is
 # moved beside the copy nearest the synchronizer, and the routed design is
-# repaired again on its global-route parasitics (run 024).
+# repaired again on the placement estimate (run 024), after cells are resized
+# on the route's extraction, and hold is repaired against the partitions'
+# final views (run 025).
 export ROUTE_ECO_RESET_ANCHOR = u_reset_core.u_stage2
 export ROUTE_ECO_RESET_COPIES = u_reset_core_copy_*
+export ROUTE_ECO_EXTRACTED_SIZING = 1
+export ROUTE_ECO_SIZING_MOVES = sizeup,vt_swap
+export ROUTE_ECO_HOLD_REPAIR = 1
+export ROUTE_ECO_DRC_NETS = 1

@@ -30,8 +30,34 @@ puts "Setup WNS before the ECO (slow, placement estimate): [format %.1f $setup_b
 puts "Hold WNS before the ECO (fast, placement estimate): [format %.1f $hold_before] ps"
 
 # SNAPSHOT
+# A cell that takes another Vt keeps its outline, pins and routing
+# obstructions, so its nets keep their wires. Cells are compared by that
+# footprint, and a swap of master alone is listed apart.
+proc footprint {master} {
+  global footprints
+  set name [$master getName]
+  if {![info exists footprints($name)]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        lappend shapes OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    set footprints($name) $shapes
+  }
+  return $footprints($name)
+}
 proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  return [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
 }
 proc net_pins {net} {
   set pins {}
@@ -44,8 +70,10 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 set cells_before [dict create]
+set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 set nets_before [dict create]
 foreach net [$block getNets] {
@@ -189,11 +217,41 @@ dict for {name status} $statuses {
 estimate_parasitics -placement
 puts "Setup WNS after the moves (slow, placement estimate): [format %.1f [sta::worst_slack -max -scene slow]] ps"
 puts "Hold WNS after the moves (fast, placement estimate): [format %.1f [sta::worst_slack -min -scene fast]] ps"
+
+# EXTRACTED SIZING
+# The placement estimate misses the slew and the delay of the routed nets
+# across the bank column, so a session of its own resizes cells on the route's
+# extraction first (run 025). Cells that this stage has removed are skipped.
+if {$::env(ROUTE_ECO_EXTRACTED_SIZING)} {
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_ROOT)/flow/scripts/route_sizing.tcl >@ stdout 2>@ stderr
+  set sized 0
+  set channel [open $::env(BUILD_DIR)/8_route_sizing.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq "" || [$block findInst [lindex $line 0]] eq "NULL"} continue
+    replace_cell [lindex $line 0] [lindex [get_lib_cells */[lindex $line 1]] 0]
+    incr sized
+  }
+  close $channel
+  estimate_parasitics -placement
+  puts "Cells sized on the extraction: $sized"
+  puts "Setup WNS after sizing (slow, placement estimate): [format %.1f [sta::worst_slack -max -scene slow]] ps"
+}
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -skip_buffer_removal -max_utilization $::env(PLACE_MAX_UTILIZATION)
 puts "Setup WNS after repair (slow, placement estimate): [format %.1f [sta::worst_slack -max -scene slow]] ps"
 puts "Hold WNS after repair (fast, placement estimate): [format %.1f [sta::worst_slack -min -scene fast]] ps"
+
+# HOLD
+# The merger's final views move the hold of its configuration read data into
+# the top's register block to -10.4 ps at FF (run 025), so a level whose
+# partitions' views are newer than its tree repairs hold here.
+if {$::env(ROUTE_ECO_HOLD_REPAIR)} {
+  repair_hold
+  puts "Setup WNS after hold repair (slow, placement estimate): [format %.1f [sta::worst_slack -max -scene slow]] ps"
+  puts "Hold WNS after hold repair (fast, placement estimate): [format %.1f [sta::worst_slack -min -scene fast]] ps"
+}
 
 # PLACEMENT
 # Only new, resized and moved cells are legalized. Every other cell is locked.
@@ -215,12 +273,15 @@ connect_supplies
 # CHANGES
 set added {}
 set changed {}
+set swapped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
     lappend added $name
   } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
     lappend changed $name
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend swapped $name
   }
 }
 set removed {}
@@ -229,7 +290,7 @@ dict for {name state} $cells_before {
     lappend removed $name
   }
 }
-puts "Cells added [llength $added], changed [llength $changed], removed [llength $removed]"
+puts "Cells added [llength $added], changed [llength $changed], removed [llength $removed], swapped in place [llength $swapped]"
 
 # ROUTING
 # Every net whose pins changed, or whose cells moved or took another master,
@@ -250,10 +311,10 @@ foreach net [$block getNets] {
   }
 }
 # Nets named in the route stage's violations are routed again too, with
-# every signal net of a cell named there.
+# every signal net of a cell named there, where the level's settings ask.
 set drc_nets 0
 set drc_report $reports/8_route_drc.rpt
-if {[file exists $drc_report]} {
+if {$::env(ROUTE_ECO_DRC_NETS) && [file exists $drc_report]} {
   set channel [open $drc_report]
   set text [read $channel]
   close $channel
@@ -290,55 +351,66 @@ puts "Nets named by the route's violations: $drc_nets"
 # each touched net has one pin taken off and put back once it has started.
 # A net that repair created is unknown to it and was left without guides or
 # wires (21 open nets at sign-off, run 024), so such a net is made again
-# under the same name, with its pins moved over.
-global_route -start_incremental -allow_congestion
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# under the same name, with its pins moved over. With no touched net the
+# route is kept as it is, with its own violations.
+if {[dict size $touched] == 0} {
+  set violations 0
+  if {[file exists $drc_report]} {
+    set violations [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
+    file copy -force $drc_report $reports/8_route_eco_drc.rpt
   }
-  if {[dict exists $nets_before $name]} {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
+  puts "Nets routed again: 0"
+  puts "Routing violations: $violations (the route's own)"
+} else {
+  global_route -start_incremental -allow_congestion
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    continue
+    if {[dict exists $nets_before $name]} {
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      continue
+    }
+    set fresh [odb::dbNet_create $block ${name}_route_eco]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
   }
-  set fresh [odb::dbNet_create $block ${name}_route_eco]
-  $fresh setSigType [$net getSigType]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $fresh
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  odb::dbNet_destroy $net
-  $fresh rename $name
-}
-puts "Nets routed again: [dict size $touched]"
-global_route -end_incremental -allow_congestion
-detailed_route \
-  -output_drc $reports/8_route_eco_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -verbose 1
-set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/8_route_eco_drc.rpt]]]]
-puts "Routing violations: $violations"
+  puts "Nets routed again: [dict size $touched]"
+  global_route -end_incremental -allow_congestion
+  detailed_route \
+    -output_drc $reports/8_route_eco_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose 1
+  set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/8_route_eco_drc.rpt]]]]
+  puts "Routing violations: $violations"
 
-# The detailed router routes only nets with guides and reports no net that
-# it left without wires, so every touched net is checked here.
-set unrouted {}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted $name
+  # The detailed router routes only nets with guides and reports no net that
+  # it left without wires, so every touched net is checked here.
+  set unrouted {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted $name
+    }
   }
-}
-if {[llength $unrouted] > 0} {
-  utl::error FLW 404 "[llength $unrouted] touched nets have no wires after the ECO route: [lrange $unrouted 0 9]"
+  if {[llength $unrouted] > 0} {
+    utl::error FLW 404 "[llength $unrouted] touched nets have no wires after the ECO route: [lrange $unrouted 0 9]"
+  }
 }
 
 # FILL
@@ -356,6 +428,7 @@ puts $channel "hold_before_ps [format %.1f $hold_before]"
 puts $channel "cells_added [llength $added] [join $added]"
 puts $channel "cells_changed [llength $changed] [join $changed]"
 puts $channel "cells_removed [llength $removed] [join $removed]"
+puts $channel "cells_swapped_in_place [llength $swapped] [join $swapped]"
 puts $channel "nets_rerouted [dict size $touched]"
 close $channel
 
