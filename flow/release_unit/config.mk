@@ -151,4 +151,5 @@ export ROUTE_ECO_RESET_COPIES = u_reset_core_copy_*
 export ROUTE_ECO_EXTRACTED_SIZING = 1
 export ROUTE_ECO_SIZING_MOVES = sizeup,vt_swap
 export ROUTE_ECO_HOLD_REPAIR = 1
+export ROUTE_ECO_HOLD_MARGIN = 0
 export ROUTE_ECO_DRC_NETS = 1

@@ -246,9 +246,14 @@ puts "Hold WNS after repair (fast, placement estimate): [format %.1f [sta::worst
 # HOLD
 # The merger's final views move the hold of its configuration read data into
 # the top's register block to -10.4 ps at FF (run 025), so a level whose
-# partitions' views are newer than its tree repairs hold here.
+# partitions' views are newer than its tree repairs hold here. The margin is
+# the stage's own: at the flow's 10 ps a buffer went to ingress inputs that
+# read +9.6 ps, and cost their head records 35 ps of setup (run 025).
 if {$::env(ROUTE_ECO_HOLD_REPAIR)} {
-  repair_hold
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) \
+    -max_utilization $::env(PLACE_MAX_UTILIZATION)
+  set_dont_use $::env(HOLD_DELAY_CELLS)
   puts "Setup WNS after hold repair (slow, placement estimate): [format %.1f [sta::worst_slack -max -scene slow]] ps"
   puts "Hold WNS after hold repair (fast, placement estimate): [format %.1f [sta::worst_slack -min -scene fast]] ps"
 }
