@@ -4,11 +4,10 @@ Release unit integration notes
 The release unit is one hard macro in ASAP7, placed in the NIC between the
 feed parser, which abuts its west edge, and the host DMA across a channel
 from its east edge. It runs on the NIC core clock ``clk`` at 1.125 GHz and on
-an APB clock ``pclk`` of 100 MHz. Its routed outline in run 020 was 167.92 by
-651.64 um. The outline must stay within 112,650 um2, and the partition
-outlines of run 021 give about 166.6 by 620.0 um once the top is rebuilt on
-them. Its ports and registers are specified in the Release unit interface
-specification, and its floorplan and clocking in the Release unit
+an APB clock ``pclk`` of 100 MHz. Its routed outline, from run 023 on, is
+169.62 by 620.04 um (105,171 um2), within the 112,650 um2 that the outline
+may take. Its ports and registers are specified in the Release unit
+interface specification, and its floorplan and clocking in the Release unit
 implementation plan.
 
 The block is not signed off. The README, section Status, states what is
@@ -90,9 +89,9 @@ Clock
   trunk starts at its ``clk`` pin.
 - Inside the block, the insertion delay from the ``clk`` pin to every flop and
   SRAM clock pin must be at most 595 ps, with at most 100 ps of skew, at
-  every corner. Flat over the routed levels of run 020 it was 480.1 to
-  807.6 ps at SS (skew 327.5 ps) and 292.2 to 557.8 ps at FF (skew
-  265.6 ps), so the block does not yet meet its own limit.
+  every corner. Flat over the routed levels of run 025 it was 456.8 to
+  645.2 ps at SS (skew 188.4 ps) and 289.1 to 427.6 ps at FF (skew
+  138.5 ps), so the block does not yet meet its own limit.
 - The port budgets below count from the block's mean clock arrival. The
   parser and the DMA must therefore be built to the same insertion delay,
   which the block reports at SS and FF from its flat clock measurement once
@@ -197,7 +196,7 @@ The README, section Status, gives the current figure for each of these.
 - The top's static IR meets its 2% share at the assumed bumps (run 024:
   VDD 1.87%, VSS 1.94%), with little margin, because its clock buffers sit in
   the 10 um west strip. Fewer bumps than the map above would break it.
-- The top is rebuilt on the partition outlines of run 021, so its LEF size
-  and the positions of its west and east pins will change.
+- The merger's route keeps two shorts on M2 at one spot (run 025), so its
+  GDS and the block's are not yet clean, and the merger's LVS fails on them.
 - Sizes and powers marked planned in the Release unit implementation plan are
   corrected from each run.

@@ -535,6 +535,16 @@ by their views, and the bank's own tree (run 023 B) clocks its free flops at
 of the top's leaves, each held back to the partitions' flops, is the next
 step. The tree has not yet been changed for it.
 
+In run 025 the flat script read every flop and SRAM clock pin over the
+routed netlists of the four banks, the merger and the top, with their
+extraction. At SS the arrivals span 456.8 to 645.2 ps (skew 188.4 ps), and at
+FF 289.1 to 427.6 ps (skew 138.5 ps). The 30 latest sinks at SS are bank 2's
+gated pipeline and release flops (644 to 645 ps). The earliest is one flop of
+the top's register block (456.8 ps), and the 29 after it are bank 0's
+counters and queue state (480 to 481 ps). The trunk's taps, balanced on the
+banks' timing views at the top's tree stage, thus leave the banks apart in the
+flat netlist. Both limits are missed at both corners.
+
 The SRAM clock pins take a buffer of their own one or two stages above the
 leaf, which offsets them from the flops of their partition. On the bank after
 its tree (run 021), two stages above the leaf clocked the hazard SRAMs at

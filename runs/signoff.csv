@@ -34,33 +34,50 @@ hazard_bank-eco,wire_length_um,176609
 merger,bench_cycles,7863
 merger,bench_latency_cycles_max,11
 merger,bench_records_per_cycle,1.998
-merger,cell_area_um2,4634.22
-merger,core_area_um2,11901.7
-merger,die_area_um2,12545.8
+merger,cell_area_um2,4859.98
+merger,core_area_um2,10764.4
+merger,die_area_um2,11408.9
 merger,excepted_endpoints,8
 merger,exceptions,8
-merger,hold_slack_ns,0.006895
+merger,hold_slack_ns,0.003689
 merger,max_delays_ns,5.889
 merger,period_ns,0.889
-merger,power_mw,45.0233
-merger,setup_slack_ns,-0.017824
-merger,synth_cells,28607
-merger,timed_endpoints,24310
-merger,wire_length_um,273043
+merger,power_mw,45.7767
+merger,setup_slack_ns,0.000273
+merger,synth_cells,30215
+merger,timed_endpoints,25432
+merger,wire_length_um,299025
 release_unit,bench_cycles,7863
 release_unit,bench_latency_cycles_max,11
 release_unit,bench_records_per_cycle,1.998
-release_unit,cell_area_um2,3074.34
-release_unit,core_area_um2,101578
-release_unit,die_area_um2,103311
-release_unit,excepted_endpoints,784
+release_unit,cell_area_um2,3160.94
+release_unit,core_area_um2,103446
+release_unit,die_area_um2,105171
+release_unit,excepted_endpoints,800
 release_unit,exceptions,20
-release_unit,hold_slack_ns,-0.0222
+release_unit,hold_slack_ns,0.001155
 release_unit,max_delays_ns,15.889
 release_unit,multicycles,3
 release_unit,period_ns,0.889
-release_unit,power_mw,59.1262
-release_unit,setup_slack_ns,-0.166732
-release_unit,synth_cells,14829
-release_unit,timed_endpoints,20280
-release_unit,wire_length_um,472235
+release_unit,power_mw,301.556
+release_unit,setup_slack_ns,-0.017349
+release_unit,synth_cells,14995
+release_unit,timed_endpoints,20940
+release_unit,wire_length_um,416735
+release_unit-eco,bench_cycles,7863
+release_unit-eco,bench_latency_cycles_max,11
+release_unit-eco,bench_records_per_cycle,1.998
+release_unit-eco,cell_area_um2,3160.94
+release_unit-eco,core_area_um2,103446
+release_unit-eco,die_area_um2,105171
+release_unit-eco,excepted_endpoints,800
+release_unit-eco,exceptions,20
+release_unit-eco,hold_slack_ns,0.001155
+release_unit-eco,max_delays_ns,15.889
+release_unit-eco,multicycles,3
+release_unit-eco,period_ns,0.889
+release_unit-eco,power_mw,301.565
+release_unit-eco,setup_slack_ns,-0.017345
+release_unit-eco,synth_cells,14995
+release_unit-eco,timed_endpoints,20940
+release_unit-eco,wire_length_um,416735

@@ -116,6 +116,11 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 024 E   top          routed ECO      -47.2     -597.8       +1.1      -         0         -          e7932f0
 024 F   top          routed ECO      -47.4     -611.7       +1.2      -         0         -          656f4d3
 024     merger       detailed route  -         -            -         0         43        -          e7932f0
+025 A   merger       detailed route  -79.5     -2,261.4     +3.7      0         43        -          42ea638
+025 B   merger       routed ECO      +0.3      0            +3.7      -         43        -          42ea638
+025 C   top          routed ECO      -20.6     -34.3        -10.4     -         0         -          42ea638
+025 D   top          routed ECO      -31.1     -95.6        +1.2      -         0         -          42ea638
+025 E   top          routed ECO      -20.6     -52.5        +1.2      -         0         -          f860747
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -179,3 +184,12 @@ the routed-database ECO stage (``route_eco``) and the final stage; 024 E
 left 21 new nets unrouted, which 024 F routes. The merger's
 row is the count after fourteen iterations of the same global route as run
 023's, whose fifteenth iteration was stopped before it ran out of memory.
+
+Run 025's rows are the flow's own figures, by hand in scratch folders
+outside make's stamps, on the extraction of the final stage. 025 A is the
+merger's final stage on run 024's route without the ECO stage, 025 B the
+same route after it (83 Vt swaps, no net routed again). 025 C and 025 D are
+run 023 H's routed top after the ECO stage, read against the merger's final
+views; 025 C ran without the ECO's hold repair (``ROUTE_ECO_HOLD_REPAIR =
+0``), 025 D with it at the flow's 10 ps margin, 025 E at the stage's own
+0 ps, as committed.

@@ -12,13 +12,12 @@ under the top `release_unit`, and 28 SRAMs.
 ![Routed top with its four banks and the merger](runs/release_unit_final.png)
 
 The design is **not signed off**, in either revision, and release 1.0 has
-not been made. Run 024 (record `runs/024-ninth-pass.rst`, commits up to the
-one that carries this README) mended the top's reset distribution on its
-routed database with a new ECO stage, took the top's static IR under its
-share with bumps over its clock column, added tests for two mutant
-survivors, and ran the merger's detailed route again to 43 violations,
-which its ECO stage has yet to clear (see Status). The figures below come from runs 023 and 024, as the
-last column names.
+not been made. Run 025 (record `runs/025-tenth-pass.rst`) gave the
+routed-database ECO stage the route's own extraction to resize cells from,
+closed the merger's setup with Vt swaps that keep its route, took the merger
+to its final database and sign-off for the first time since run 020, and
+judged the top, with DRC and LVS, against the merger's final views and GDS.
+The figures below come from runs 023 to 025, as the last column names.
 
 ![Routed bank](runs/hazard_bank_final.png)
 
@@ -27,53 +26,59 @@ last column names.
 Figures come from the runs named in the last column (records in `runs/`,
 rows in `runs/table.rst`). Timing is at SS for setup and FF for hold, with
 5% OCV. Figures that rest on the fake SRAMs' typical-only views, or on
-partition views, are estimates. Run 023's bank and its ECO revision were
-built from make at commit 9bc79cc and judged by the sign-off command. The
-top of run 024 is run 023's routed top (by hand at commit fb1ac47, on the
-bank's views of that build and the merger's global-route views of run 022)
-after the routed-database ECO stage of commit 656f4d3, judged by the
-sign-off command without DRC and LVS (`build/signoff/release_unit-t024f`).
-The merger's route ran by hand, outside make's stamps.
+partition views, are estimates. The bank and its ECO revision of run 023
+were built from make at commit 9bc79cc. The merger and the top of run 025
+ran by hand, outside make's stamps: the merger is run 024's route after the
+routed-database ECO stage, the top is run 023's routed top after the same
+stage, both with the scripts and settings of the commit that carries this
+README, and the top reads the bank's views of run 023 and the merger's final
+views of run 025. Every level was judged by the sign-off command with all
+its checks (`build/signoff/merger-m025`, `build/signoff/release_unit-t025d`,
+`build/signoff/release_unit-eco-t025d`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, hazard_bank | no negative slack | -39.7 ps at SS (sign-off), hazard SRAM read through the decision to the hazard SRAM write data, 287 endpoints; output budget -34.5 ps at `rel_data[35]` | 023 |
-| Setup, merger | as above | -9.2 ps at SS at global route (flow, 022); its route ended at 43 violations and has no final database yet | 024 |
-| Setup, release_unit | as above | -47.2 ps at SS (sign-off), ingress head record to the tracker's in-order flag, 96 endpoints; -43.0 ps at `scan_out[4]` in func | 024 |
-| Hold | no negative slack | bank +5.3 ps at FF (sign-off passes, 023); top passes at FF (sign-off, 024); merger +4.0 ps at global route (022) | 024 |
-| Routing | no violation | bank 0 (30 iterations, 023), top 0 (8 iterations, then 46 nets of the ECO stage, sign-off routing passes, 024), merger 43 after fourteen iterations (the last three without change), its ECO stage not run yet | 024 |
-| Flat timing | no negative slack | not run on run 023, whose merger has no final netlist; run 020: func setup -246.8 ps, hold -102.1 ps | 023 |
-| Clock insertion, flat | at most 595 ps | not run on run 023; the top's flops 510 to 596 ps after its tree (flow estimate), the partitions' flops about 552 to 568 ps by their views; run 020: 480.1 to 807.6 ps | 023 |
-| Clock skew, flat | at most 100 ps | not run on run 023; port register skew passes at the top (sign-off); run 020: 327.5 ps | 023 |
+| Setup, merger | as above | passes (sign-off), after 83 Vt swaps on the route's extraction (-79.5 ps before) | 025 |
+| Setup, release_unit | as above | -8.4 ps at SS (sign-off), `in1_data[87]` to the ingress head channel, 9 endpoints; -17.3 ps at `scan_out[6]` in func (bank 3's chain output) | 025 |
+| Hold | no negative slack | passes at FF on every level (sign-off: bank 023, merger and top 025) | 025 |
+| Routing | no violation | bank 0 (023), top 0 (sign-off routing passes, 025); merger 4 items at one spot (two shorts, two spacings), 43 by the router's count | 025 |
+| DRC, LVS | no error beyond a stock block's | bank passes both (023); merger DRC passes, LVS finds the route's two shorts (025); top DRC (on the 215 of 1,071 windows that the deck drew) and LVS pass | 025 |
+| Slew, capacitance | Liberty limits | bank and top pass (023, 025); merger slew over at 92 pins on four nets (025) | 025 |
+| Flat timing | no negative slack | func setup -62.9 ps at SS (1,006 endpoints, among them the banks' hazard loops), func hold -9.5 ps at FF (94 endpoints, ingress registers), shift hold -1.4 ps at FF (1 endpoint); shift setup and SS hold pass | 025 |
+| Clock insertion, flat | at most 595 ps | 456.8 to 645.2 ps at SS, 289.1 to 427.6 ps at FF | 025 |
+| Clock skew, flat | at most 100 ps | 188.4 ps at SS, 138.5 ps at FF (bank 2's gated flops latest, bank 0's earliest); port register skew passes at the top and misses by 0.9 ps at 3 of 1,101 merger port registers (sign-off) | 025 |
 | Throughput, workload run | at least 1.99 records a cycle | 1.998 | signoff bench, test=workload |
-| Latency of a non-suspect record | at most 12 cycles | 11 on every uncontended record | signoff bench, 023 |
-| Utilization (routed) | bank 52%, merger 54%, each +/- 1 | bank 52% (flow); merger not measured on run 023 | 023 |
-| Scan shift | every chain | both chains of the bank and of its ECO revision pass; the merger's and the flat unit's not rerun | 023 |
-| SLVT share | at most 32% a level and overall | not run on run 023; run 020: 12.2% bank, 0.3% merger, 1.4% top, 8.0% overall | 023 |
-| Static IR drop | 1% a partition, 2% the top | bank passes (sign-off, 023); top VDD 1.87%, VSS 1.94% at the assumed bumps (sign-off, 024) | 024 |
-| Power, workload run (TT) | none | bank 60.1 mW (sign-off), merger 45.0 mW (020) | 023 |
-| Coverage | 90% of lines and branches | passes on the bank, the ECO bank and the top (sign-off) | 023 |
-| Mutants | 85% of 30, 70% of 20 control | passes on the bank, the ECO bank (023) and the top (30 of 30, 18 of 20, 024) | 024 |
-| ECO cells added or moved | at most 250 a bank | 43 added, none moved, 1 removed (`make hazard_bank_eco-count`) | 023 |
-| Four-state reset | no control output unknown | 31 control outputs, none unknown (`scripts/four_state_reset.py`) | 023 |
+| Latency of a non-suspect record | at most 12 cycles | 11 on every uncontended record (`scripts/latency.py --run`) | 025 |
+| Utilization (routed) | bank 52%, merger 54%, each +/- 1 | bank 52.2%, merger 56.3% (`scripts/utilization.py`); the merger's outline meets its area goal | 025 |
+| Scan shift | every chain | passes on every chain of the bank, its ECO revision, the merger and the flat unit (12 chains) | 025 |
+| SLVT share | at most 32% a level and overall | bank 9.5%, merger 0.7%, top 1.6%, overall 6.4% (`scripts/vt_share.py`) | 025 |
+| Static IR drop | 1% a partition, 2% the top | passes on every level (sign-off: bank 023, merger and top 025, top at the assumed bumps) | 025 |
+| Power, workload run (TT) | none | bank 60.1 mW (023), merger and top in `build/signoff/*/power` (025) | 025 |
+| Coverage | 90% of lines and branches | passes on every level (sign-off) | 025 |
+| Mutants | 85% of 30, 70% of 20 control | passes on every level (sign-off) | 025 |
+| ECO cells added or moved | at most 250 a bank | 43 added, none moved, 1 removed (`make hazard_bank_eco-count`) | 025 |
+| Four-state reset | no control output unknown | 31 control outputs, none unknown (`scripts/four_state_reset.py`) | 025 |
 
 ## Outlines
 
-Outlines of runs 023 and 024 against the goals that the limits give (the partitions' are those of run 021):
+Outlines against the goals that the limits give (the partitions' are those of run 021):
 
 | Level | Die (um) | Die area (um2) | Goal (um2) | Stage reached |
 |---|---|---|---|---|
-| hazard_bank | 97.46 x 146.26 (1.50:1) | 14,254 | at most 14,300 | routed clean (023) |
-| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | 43 violations after fourteen iterations (023, 024); its routed-database ECO stage not run yet |
-| release_unit | 169.62 x 620.04 (egress strip 6 um) | 105,171 | at most 112,650 | routed clean, and clean again after the ECO stage (024) |
+| hazard_bank | 97.46 x 146.26 (1.50:1) | 14,254 | at most 14,300 | routed clean, GDS, sign-off (023) |
+| merger | 46.16 x 247.16 | 11,409 | at most 11,450 | routed with two shorts and two spacings at one spot, GDS, sign-off (025) |
+| release_unit | 169.62 x 620.04 (egress strip 6 um) | 105,171 | at most 112,650 | routed clean after the ECO stage, GDS, sign-off with DRC and LVS (025) |
 
-Size of each level (synthesized cells, run 020): bank 19,001 against a
-planned 20,000, merger 28,607 against 18,000 (inputs of eight records, see
-the plan), top 14,583 against 12,000; about 119,000 placed cells against
-about 110,000. Floorplan targets: banks in a column with ingress pins west
-and release pins east, the merger a strip on the east edge, channels of 10 um
-or less (run 021: 9.98 to 10.00 um, banks 5 um apart), partitions on M2 to
-M5 and the top to M7.
+Size of each level: synthesized cells bank 19,001 against a planned 20,000
+(run 020), merger 30,215 against 18,000 (inputs of eight records, see the
+plan), top 14,995 against 12,000 (sign-off, run 025); cells placed in the
+routed databases, without fillers and taps, 21,281 a bank, 32,040 in the
+merger and 19,077 in the top, 136,241 in all against about 110,000
+(`scripts/vt_share.py`, run 025). Floorplan targets: banks in a column with
+ingress pins west and release pins east, the merger a strip on the east
+edge, channels of 10 um or less (run 021: 9.98 to 10.00 um, banks 5 um
+apart), partitions on M2 to M5 and the top to M7.
 
 ## Layout of the repository
 
@@ -142,60 +147,75 @@ Closed:
 - The ECO revision of the bank (run 023) passes 27 sign-off checks, among
   them `[frozen]`, equivalence against the synthesized ECO RTL, clocks and
   electrical. Only slack is open.
-- The top of run 024 routes with no violation, and its sign-off without DRC
-  and LVS passes routing, parasitics, RTL (every register's next state
-  against the RTL), clocks (port register skew), hold, equivalence,
-  crossings, SDC, static IR on both rails, power, coverage, bench, mutants
-  and gate-level simulation.
+- The top of run 025 (025 E) routes with no violation and passes every
+  sign-off check but slack and levels, DRC and LVS included, against the
+  merger's final views and GDS: routing, DRC (on the windows that the deck
+  drew), LVS (traced to the partitions' pins), electrical, hold, clocks
+  (port register skew), IR, power, equivalence, RTL, crossings, SDC, bench,
+  coverage, mutants and gate-level simulation.
+- The ECO revision of the top (the ECO bank's views in all four places, the
+  base top's database) passes the same checks but `[frozen]`, with slack and
+  levels open as in the base. The `[frozen]` check stops when its start is
+  the final database, which for this revision is so by design; it stays
+  open as a fault of the command (`tool:` row), and in its place the
+  configuration names the base top's database itself.
+- The merger of run 025 passes setup, hold, DRC, equivalence, RTL, IR,
+  power, coverage, mutants and gate-level simulation in sign-off, and scan
+  shift through both chains.
+- Scan shift through every chain of the flat unit (12 chains), SLVT share
+  on every level and overall, four-state reset and latency pass on the
+  databases of run 025.
 
-Run 024 (record `runs/024-ninth-pass.rst`):
+Run 025 (record `runs/025-tenth-pass.rst`):
 
-- Top: a routed-database ECO stage (`route_eco`, run by make after the
-  route) moves the logic between the core reset synchronizer and its
-  registered copies next to the copies, removes the wire buffers that
-  served only it, repairs and routes again only the touched nets. Setup
-  -72.1 -> -47.4 ps, TNS -1,085 -> -612 ps, 46 nets routed again with no
-  violation. The first attempt left the 21 nets that repair had created
-  unrouted, which its sign-off found; the stage now makes such nets again
-  once the router has started, and stops if a touched net has no wires.
-- Top: bump pairs over the clock buffers in the middle of the west strip and
-  beside the merger's west edge take static IR from 2.65% to 1.87% (VDD) and
-  1.94% (VSS) against 2%. The bump map stays an assumption.
-- Bench: `test_mode_reset_bypass` and `owner_lookup_behind_allocation` kill
-  mutant survivors 24 and 100 of the top's draw.
-- Merger: the route of run 022's global route repeated run 023's counts to
-  43 violations after fourteen iterations, then began a fifteenth on
-  stubborn tiles, which grew by about 9 GB for each tenth of its tiles and
-  was stopped. The route now ends after fourteen iterations, and the
-  `route_eco` stage routes again the nets named in its violations. The
-  route was run again to its end (43 violations, routed database kept
-  outside the repository); its ECO stage has not run yet.
+- The routed-database ECO stage resizes cells on the route's own
+  extraction, in a session of its own (`flow/scripts/route_sizing.tcl`):
+  drivers of pins near the slew limit are upsized, then setup is repaired
+  by sizing and Vt swaps only. A Vt swap keeps the cell's footprint, and its
+  nets keep their wires. On the top, setup -72.1 -> -21.3 ps on the
+  extraction before the ECO's own repair, slew clean.
+- Merger: its route (run 024) read setup -79.5 ps on its extraction against
+  -9.2 ps at global route; 83 Vt swaps take it to +0.3 ps with no net
+  routed again. Routing the nets named in its 43 violations made the
+  detailed router route the whole merger again (15,000 violations after
+  its first iteration), so they stay. Final database, GDS, views and
+  sign-off for the first time since run 020.
+- Top: against the merger's final views, hold read -10.4 ps at FF on the
+  merger's configuration read data; the ECO stage now repairs hold at the
+  top, at a margin of its own (0 ps), since the flow's 10 ps put a hold
+  buffer on an ingress input and cost it 35 ps of setup. Setup -47.2 ->
+  -8.4 ps, TNS -604 -> -51.5 ps (sign-off), slew clean.
+- The flat script now reads the top's constraints without warnings (a
+  partition's `rst_n` pin is named only where the partition is a view).
 
 Open (each is a row in `signoff/pending` with its figure):
 
 - Bank: setup -39.7 ps on the hazard loop (hazard SRAM read, entry select,
   compare, decision, write data) and -34.5 ps at the release outputs, whose
   gated flops drive their pins through three buffers. The ECO revision reads
-  -63.2 ps into `credit_available` through the patch.
-- Top: setup -47.2 ps from the ingress head record to the tracker's
-  in-order flag (a capture flop clocked 105 ps before its launch flop) and
-  -43.0 ps at `scan_out[4]` (bank 2's chain output, 532 ps after the bank's
-  clock pin); slew at 4 pins on nets of about 100 um across the bank column
-  driven by BUFx2 and BUFx5, which the ECO's placement estimate does not see.
-  The top ran by hand, on the merger's global-route views. Its DRC and LVS
-  need the merger's final GDS, and the ECO top's sign-off was not run on
-  run 024.
-- Merger: no final database, views or sign-off since run 020 (DRC, LVS,
-  setup -17.8 ps, slew at 11 pins in `signoff/pending`).
+  -63.2 ps into `credit_available` through the patch. Sizing on the
+  extraction moves the loop by 0.1 ps only (run 025).
+- Top: setup -8.4 ps from `in1_data[87]` to the ingress head channel (9
+  endpoints) and -17.3 ps at `scan_out[6]` in func (bank 3's chain output,
+  534 ps after the bank's clock pin).
+- Merger: two shorts and two spacings of its route at one spot (routing,
+  LVS); slew over the limit at 92 pins on four nets of 16 to 75 loads, which
+  need larger drivers and so a route that the ECO stage cannot yet confine;
+  port register skew 0.9 ps over at 3 of 1,101 registers; utilization 56.3%
+  against 54% +/- 1, at an outline that meets its area goal.
+- ECO revision of the top: setup as the base top, whose database it shares;
+  `[frozen]` cannot run (see above).
+- Flat: setup -62.9 ps at SS (among them the banks' hazard loops), hold
+  -9.5 ps at FF at 94 ingress registers, shift hold -1.4 ps at one; clock
+  insertion 456.8 to 645.2 ps at SS (skew 188.4 ps), the banks apart by the
+  trunk's taps.
 - Bench: mutant survivors 93 (the tracker's reset copy) and 102 (the
   configuration write strobe) are argued to change nothing at the ports;
   this is reasoning, not a proof.
-- Flat timing, flat insertion and skew, the merger's and the top's scan
-  shift, utilization and Vt share were not run on run 023's or 024's
-  databases, since the merger had no final netlist. `make handoff` was not
-  run, and no level has been built from a clean checkout by one `make
-  signoff`.
+- The merger and the top ran by hand outside make's stamps, no level was
+  built by one `make signoff` from a clean checkout, `make handoff` was not
+  run, and release 1.0 was not made.
 
 The figures in the table come from run 023 (bank and ECO at commit
-9bc79cc) and run 024 (top at 656f4d3 on run 023's routed top) where they
-name those runs.
+9bc79cc) and run 025 (merger and top with the flow of commit f860747, by
+hand on run 024's merger route and run 023's top route).
