@@ -188,8 +188,10 @@ and the two bench tests of run 024. ``make eco-sources`` rebuilt it (both
 patches apply, with offsets). The ECO bank's synthesis from the new copy
 differs from the old one only in a few buffers of ``borrow_propagate``, and
 the ECO bank's equivalence against it passes
-(``build/signoff/hazard_bank-eco-equiv025``); the ECO bank's other checks
-were not run again. The ECO top was judged again on 025 E.
+(``build/signoff/hazard_bank-eco-equiv025``). The ECO bank's full sign-off,
+run again on the new copy (``build/signoff/hazard_bank-eco``), passes 28
+checks, ``[frozen]`` among them, and reads setup -63.2 ps as in run 023. The
+ECO top was judged again on 025 E.
 
 Sign-off of the ECO top on 025 E (``build/signoff/release_unit-eco-t025e``),
 with the rebuilt sources::

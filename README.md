@@ -144,9 +144,10 @@ Closed:
   passes 26 sign-off checks, among them routing, DRC, LVS, equivalence,
   clocks, electrical, power, IR, coverage, mutants and gate-level
   simulation. Only slack is open.
-- The ECO revision of the bank (run 023) passes 27 sign-off checks, among
-  them `[frozen]`, equivalence against the synthesized ECO RTL, clocks and
-  electrical. Only slack is open.
+- The ECO revision of the bank (run 023, judged again in run 025 on the
+  rebuilt ECO sources) passes 28 sign-off checks, among them `[frozen]`,
+  equivalence against the synthesized ECO RTL, clocks and electrical. Only
+  slack is open.
 - The top of run 025 (025 E) routes with no violation and passes every
   sign-off check but slack and levels, DRC and LVS included, against the
   merger's final views and GDS: routing, DRC (on the windows that the deck
