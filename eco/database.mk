@@ -86,6 +86,23 @@ flow_command_top_eco_gds = mkdir -p $(TOP_ECO_BUILD)/$(TOP_RESULTS) $(TOP_ECO_BU
 
 $(eval $(call top_stage,release_unit_eco,gds,release_unit-final $(ECO_LEVEL)-gds $(ECO_LEVEL)-abstract merger-gds,top_eco_gds))
 
+# The top's database of the ECO revision is the base top's DEF read with the
+# ECO bank's abstract, so that its sign-off reads the patched bank's views
+# in all four places and its [frozen] check has the base top's database as
+# its start (a start equal to the final database stops the check, run 025).
+ECO_TOP_LEFS = $(ECO_BUILD)/hazard_bank.lef $(FLOW_ROOT)/build/merger/merger.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+flow_inputs_top_eco_odb = $(FLOW_ROOT)/build/release_unit/final.sha256 $(ECO_BUILD)/abstract.sha256 \
+  $(FLOW_ROOT)/build/merger/9_final.gds $(FLOW_ROOT)/eco/top_database.tcl
+flow_output_top_eco_odb = $(TOP_ECO_BUILD)/9_final.odb
+flow_command_top_eco_odb = mkdir -p $(TOP_ECO_BUILD)/logs/asap7/release_unit/base && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/release_unit/config.mk \
+    WORK_HOME=$(TOP_ECO_BUILD) BUILD_DIR=$(TOP_ECO_BUILD) NUM_CORES=1 'ADDITIONAL_LEFS=$(ECO_TOP_LEFS)' \
+    ECO_TOP_DEF=$(FLOW_ROOT)/build/release_unit/$(TOP_RESULTS)/6_final.def \
+    run RUN_SCRIPT=$(FLOW_ROOT)/eco/top_database.tcl RUN_LOG_NAME_STEM=9_final_odb
+
+$(eval $(call top_stage,release_unit_eco,odb,release_unit-gds $(ECO_LEVEL)-abstract merger-gds,top_eco_odb))
+
 # HAND-OFF VIEWS OF THE ECO REVISION
 # The bank's views come from its patched database, and the top's GDS holds
 # the patched bank; the top's other views are the base's.

@@ -2,11 +2,12 @@ include = ["signoff/release_unit.limits.toml", "signoff/release_unit-eco-views.t
 design = "designs/release_unit-eco.json"
 patience = 3
 
-# The top's own netlist and database are the base's; its GDS holds the
-# patched bank in all four places.
+# The top's own netlist is the base's. Its database is the base top's
+# layout read with the ECO bank's abstract, and its GDS holds the patched
+# bank in all four places.
 [files]
 synth = "build/release_unit/1_synth.v"
-odb = "build/release_unit/9_final.odb"
+odb = "build/release_unit_eco/9_final.odb"
 gds = "build/release_unit_eco/9_final.gds"
 
 [[mode]]
