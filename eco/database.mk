@@ -107,7 +107,7 @@ $(eval $(call top_stage,release_unit_eco,odb,release_unit-gds $(ECO_LEVEL)-abstr
 # The bank's views come from its patched database, and the top's GDS holds
 # the patched bank; the top's other views are the base's.
 .PHONY: handoff-eco
-handoff-eco: $(ECO_LEVEL)-gds $(ECO_LEVEL)-abstract release_unit_eco-gds release_unit-abstract
+handoff-eco: $(ECO_LEVEL)-gds $(ECO_LEVEL)-abstract release_unit_eco-gds release_unit_eco-odb release_unit-abstract
 	@mkdir -p $(HANDOFF)/hazard_bank_eco $(HANDOFF)/release_unit_eco
 	cp $(ECO_BUILD)/9_final.gds $(HANDOFF)/hazard_bank_eco/hazard_bank.gds
 	cp $(ECO_BUILD)/hazard_bank.lef $(ECO_BUILD)/hazard_bank_slow.lib $(ECO_BUILD)/hazard_bank_typical.lib \

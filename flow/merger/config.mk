@@ -49,13 +49,22 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.30 M4 0.25 M5 0.20
 export ROUTE_ITERATIONS = 13
 
 # ROUTED-DATABASE ECO
-# Routing again the 133 nets named in the route's 43 violations made the
-# detailed router assign tracks to every net of the merger, with 15,000
-# violations after its first iteration (run 025), so the violations stay. On
-# the route's extraction setup reads -79.5 ps against -9.2 ps at global
-# route, and Vt swaps alone take it to +0.3 ps. A swap keeps each cell's
-# outline and pins, so no net is routed again.
+# On the route's extraction setup reads -79.5 ps against -9.2 ps at global
+# route, and Vt swaps alone take it to +0.3 ps (run 025). Slew at 92 pins of
+# four nets is over the limit there: the clock gate enable takes a stronger
+# AND2, and the three buffer nets of 62 to 75 loads, which a stronger driver
+# does not mend (393 to 383 ps against 320 ps, run 026), are split behind
+# new buffers where they read over 90% of the limit. The leaf that clocks three port registers 45.3 ps before the
+# mean (limit 44.45 ps) takes a smaller buffer, aimed at 42 ps by the flow's
+# own timing, with its pins' clock slew under 50 ps at SS (the limit is 60 ps
+# at TT). The nets named in the route's violations are routed again, alone,
+# since only touched nets keep their guides (run 026).
 export ROUTE_ECO_EXTRACTED_SIZING = 1
 export ROUTE_ECO_SIZING_MOVES = vt_swap
 export ROUTE_ECO_HOLD_REPAIR = 0
-export ROUTE_ECO_DRC_NETS = 0
+export ROUTE_ECO_DRC_NETS = 1
+export ROUTE_ECO_SLEW_MOVES = sizeup split
+export ROUTE_ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
+export ROUTE_ECO_SPLIT_SLEW = 0.9
+export ROUTE_ECO_PORT_SKEW_TARGET = 42
+export ROUTE_ECO_CLOCK_SLEW_LIMIT = 50

@@ -233,8 +233,54 @@ if {$::env(ROUTE_ECO_EXTRACTED_SIZING)} {
     incr sized
   }
   close $channel
-  estimate_parasitics -placement
   puts "Cells sized on the extraction: $sized"
+
+  # Each net that the extraction still reads over the slew limit at its
+  # driver's stronger size has its loads cut in two along the longer side of
+  # their box, and each half goes behind a new buffer at its centre, which
+  # placement then legalizes.
+  set channel [open $::env(BUILD_DIR)/8_route_split.txt]
+  set split_names [split [string trim [read $channel]] \n]
+  close $channel
+  set split 0
+  foreach name $split_names {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach load $group {
+        incr sum_x [lindex $load 0]
+        incr sum_y [lindex $load 1]
+        set pin [get_pins [string map {\\ {}} [lindex $load 2]]]
+        if {[llength $pin] != 1} {
+          utl::error FLW 411 "Load [lindex $load 2] of $name has no single timing pin."
+        }
+        lappend pins $pin
+      }
+      set x [expr {double($sum_x) / [llength $group] / $units}]
+      set y [expr {double($sum_y) / [llength $group] / $units}]
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(ROUTE_ECO_SPLIT_BUFFER)] 0] \
+        -net [get_nets [string map {\\ {}} $name]] -load_pins $pins -location [list $x $y]
+    }
+    puts "Net $name: [llength $loads] loads split in two behind $::env(ROUTE_ECO_SPLIT_BUFFER)"
+    incr split
+  }
+  estimate_parasitics -placement
+  puts "Nets split on the extraction: $split"
   puts "Setup WNS after sizing (slow, placement estimate): [format %.1f [sta::worst_slack -max -scene slow]] ps"
 }
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
@@ -397,6 +443,19 @@ if {[dict size $touched] == 0} {
   }
   puts "Nets routed again: [dict size $touched]"
   global_route -end_incremental -allow_congestion
+  # The database keeps every net's guides from the route stage, and the
+  # detailed router routes every net that has guides: it assigned tracks to
+  # all nets of the merger again (15,000 violations after its first
+  # iteration, run 025). Only the touched nets keep their guides, so every
+  # other net keeps its wires as they are (run 026).
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "Guides cleared on $cleared nets that keep their wires"
   detailed_route \
     -output_drc $reports/8_route_eco_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) \

@@ -27,17 +27,21 @@ puts "Setup TNS on the extraction (slow): [format %.1f [sta::total_negative_slac
 # SLEW
 # On the top's nets across the bank column the placement estimate reads 18 fF
 # and 147 ps at the far pin, where the extraction reads 34 fF and 379 ps
-# (run 024). Where the level's moves resize cells, the driver of every pin
-# over the limit less the repair margin takes the strongest size of its kind
-# up to x12 that placement may use. Partition pins and cells without a
+# (run 024). Where the level's slew moves resize cells, the driver of every
+# pin over the limit less the repair margin takes the strongest size of its
+# kind up to x12 that placement may use. Partition pins and cells without a
 # stronger size stay as they are.
+proc slew_violators {} {
+  tee -quiet -variable report {report_check_types -max_slew -violators}
+  return [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $report]
+}
 set kept {}
 set drivers [dict create]
-if {[string match *sizeup* $::env(ROUTE_ECO_SIZING_MOVES)]} {
+set split_nets [dict create]
+if {[string match *sizeup* $::env(ROUTE_ECO_SLEW_MOVES)]} {
   set limit [sta::max_slew_check_limit]
   set_max_transition [expr {$limit * (1.0 - $::env(REPAIR_SLEW_MARGIN) / 100.0)}] [current_design]
-  tee -quiet -variable report {report_check_types -max_slew -violators}
-  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $report] {
+  foreach {line pin} [slew_violators] {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name term
     set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
     if {$inst eq "NULL"} {
@@ -84,6 +88,163 @@ if {[string match *sizeup* $::env(ROUTE_ECO_SIZING_MOVES)]} {
     }
   }
   puts "Extracted slew over [expr {100 - $::env(REPAIR_SLEW_MARGIN)}]% of the limit at [dict size $drivers] drivers, [llength $kept] kept ($kept)"
+
+  # A net whose far pins stay over the limit at the stronger size is
+  # resistive: on the merger's buffer nets of 62 to 75 loads, x10 to x24
+  # drivers move the worst pin from 393 to 383 ps against 320 ps (run 026).
+  # Where the level's slew moves split nets, such a net is named for the
+  # stage, which puts its loads behind new buffers near them.
+  if {[string match *split* $::env(ROUTE_ECO_SLEW_MOVES)]} {
+    set_max_transition [expr {$limit * $::env(ROUTE_ECO_SPLIT_SLEW)}] [current_design]
+    foreach {line pin} [slew_violators] {
+      set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+      if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        dict set split_nets [$net getName] 1
+      }
+    }
+    puts "Nets over [expr {round(100 * $::env(ROUTE_ECO_SPLIT_SLEW))}]% of the slew limit at the stronger size: [dict size $split_nets] ([dict keys $split_nets])"
+  }
+}
+set channel [open $::env(BUILD_DIR)/8_route_split.txt w]
+foreach name [dict keys $split_nets] {
+  puts $channel $name
+}
+close $channel
+
+# PORT REGISTER SKEW
+# The merger's ungated leaves that also feed clock gates arrive 45 ps before
+# the mean of its port registers (run 025, limit 44.45 ps), because the
+# gates' own delay is balanced there. Where the level sets a target, each
+# leaf buffer that clocks a port register earlier than the mean by more than
+# the target takes the strongest smaller size of its kind that brings those
+# registers within it, with the slew at its pins under the clock limit.
+if {$::env(ROUTE_ECO_PORT_SKEW_TARGET) > 0} {
+  set target $::env(ROUTE_ECO_PORT_SKEW_TARGET)
+  set clock_slew_limit $::env(ROUTE_ECO_CLOCK_SLEW_LIMIT)
+  # Port registers in the mission mode: fed from a data input or feeding a
+  # data output, with the scan and test ports left out.
+  set test_ports [get_ports -quiet {scan_en test_mode scan_in* scan_out*}]
+  set inputs [delete_from_list [all_inputs -no_clocks] $test_ports]
+  set outputs [delete_from_list [all_outputs] $test_ports]
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  # The STA here has no fanin or fanout query, so the input side is walked
+  # net by net through the logic to the first registers,
+  set port_cells [dict create]
+  set seen [dict create]
+  set frontier {}
+  foreach port $inputs {
+    lappend frontier {*}[get_nets -quiet [get_full_name $port]]
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $registers $name]} {
+          dict set port_cells $name 1
+        } elseif {![dict exists $seen $name]} {
+          dict set seen $name 1
+          foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            lappend next {*}[get_nets -quiet -of_objects $output]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  # and the output side back from each output's net to the last registers.
+  set seen [dict create]
+  set frontier {}
+  foreach port $outputs {
+    lappend frontier {*}[get_nets -quiet [get_full_name $port]]
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $registers $name]} {
+          dict set port_cells $name 1
+        } elseif {![dict exists $seen $name]} {
+          dict set seen $name 1
+          foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            lappend next {*}[get_nets -quiet -of_objects $input]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  set clock_pins {}
+  foreach name [dict keys $port_cells] {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "is_clock"] {
+      lappend clock_pins $pin
+    }
+  }
+  proc late_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+  }
+  set sum 0.0
+  foreach pin $clock_pins {
+    set sum [expr {$sum + [late_arrival $pin]}]
+  }
+  set mean [expr {$sum / [llength $clock_pins]}]
+  set early [dict create]
+  foreach pin $clock_pins {
+    if {[late_arrival $pin] < $mean - $target} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      dict lappend early [get_full_name [get_cells -of_objects $driver]] $pin
+    }
+  }
+  puts "Port registers: [llength $clock_pins], mean clock arrival (slow) [format %.1f $mean] ps, [dict size $early] leaf buffers clock some earlier than [format %.1f [expr {$mean - $target}]] ps"
+  dict for {name pins} $early {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx(\d+)f?_(ASAP7_75t_\w+)$} $master -> drive library]} {
+      puts "Leaf $name ($master) is not a buffer and stays"
+      continue
+    }
+    set candidates {}
+    foreach cell [get_lib_cells */BUFx*_$library] {
+      set cell_name [get_name $cell]
+      if {![regexp "^BUFx(\\d+)f?_$library\$" $cell_name -> size] || $size >= $drive} continue
+      set allowed 1
+      foreach pattern $::env(PNR_DONT_USE) {
+        if {[string match $pattern $cell_name]} {
+          set allowed 0
+        }
+      }
+      if {$allowed} {
+        lappend candidates [list $size $cell]
+      }
+    }
+    set chosen ""
+    foreach candidate [lsort -decreasing -real -index 0 $candidates] {
+      replace_cell $name [lindex $candidate 1]
+      set worst 0.0
+      foreach pin $pins {
+        set worst [expr {max($worst, $mean - [late_arrival $pin])}]
+      }
+      set slew 0.0
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $target && $slew <= $clock_slew_limit} {
+        set chosen [lindex $candidate 1]
+        puts "Leaf $name: [get_name $chosen], earliest port register [format %.1f $worst] ps before the mean, slew [format %.1f $slew] ps"
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      replace_cell $name [lindex [get_lib_cells */$master] 0]
+      puts "Leaf $name: no smaller size brings its port registers within [format %.1f $target] ps, kept"
+    }
+  }
 }
 
 # SETUP
