@@ -459,29 +459,28 @@ The budget below is split by part of the tree. The FF insertion budget of
 each part is its SS budget times 0.65, the ratio of the FF to the SS
 arrivals in the flat measurement of run 020 (0.61 for the earliest arrival,
 0.69 for the latest). The limits and the skew budgets are the same at both
-corners. A figure from a run other than run 020 names its run, and no part
-has yet been measured at FF on its own.
+corners. The FF budgets are not yet checked against a partition pin's own
+FF arrival, which no run has measured.
 
-Insertion, in ps:
+Insertion, in ps (measured: run 025 E, flat over the routed netlists with
+their extraction; a figure from another run names it):
 
 ==========================================  ======  ===========================  ======  ===============
 Part                                        Budget  Measured                     Budget  Measured
                                             SS      SS                           FF      FF
 ==========================================  ======  ===========================  ======  ===============
 Port driver and input buffer                40      not measured                 25      not measured
-Trunk to the farthest partition pin         260     pins at 316.0 to 328.8 from  170     not measured
-                                                    the port (run 019)
-Partition pin to free flops                 250     233 to 240 (bank at global   165     not measured
-                                                    route, run 019)
-Partition pin to gated flops                250     320 to 346 (bank at global   165     not measured
-                                                    route, run 019)
-Partition pin to SRAM clock pins            250     about 304 (bank's hazard     165     not measured
-                                                    SRAMs after its tree,
-                                                    run 021)
-Top's own leaves, from the port             550     up to 807.6 (crossbar        360     up to 557.8
-                                                    copies)
+Trunk to the farthest partition pin         260     349.5 at bank 3's pin        170     not measured
+                                                    (sign-off path)
+Partition pin to free flops                 250     206.2 to 246.3 (bank 3, by   165     not measured
+                                                    difference)
+Partition pin to gated flops                250     234.9 to 291.1 (bank 3, by   165     not measured
+                                                    difference)
+Partition pin to SRAM clock pins            250     218.7 to 262.2 (bank 3, by   165     not measured
+                                                    difference)
+Top's own leaves, from the port             550     456.8 to 633.2               360     299.2 to 419.8
 Margin                                      45                                   235
-Every flop and SRAM clock pin (limit)       595     480.1 to 807.6               595     292.2 to 557.8
+Every flop and SRAM clock pin (limit)       595     456.8 to 645.2               595     289.1 to 427.6
 ==========================================  ======  ===========================  ======  ===============
 
 Skew, in ps:
@@ -490,12 +489,15 @@ Skew, in ps:
 Part                                        Budget  Measured                     Budget  Measured
                                             SS      SS                           FF      FF
 ==========================================  ======  ===========================  ======  ===============
-Inside a partition (target +/- 20)          40      79.4 (bank at its tree,      40      not measured
-                                                    run 019)
-Between partition pins                      20      12.8 (run 019)               20      not measured
-Top's own leaves against partition flops    30      807.6 against about 617      30      not measured
+Inside a partition (target +/- 20)          40      84.9 (bank 3), 81.5          40      59.5 (bank 3),
+                                                    (merger)                             60.5 (merger)
+Between partition pins                      20      about 75 (bank 0 to bank 2,  20      about 71
+                                                    by their free flops)
+Top's own leaves against partition flops    30      456.8 to 633.2 against       30      299.2 to 419.8
+                                                    480.2 to 645.2                       against 289.1
+                                                                                         to 427.6
 Margin                                      10                                   10
-Every flop and SRAM clock pin (limit)       100     327.5                        100     265.6
+Every flop and SRAM clock pin (limit)       100     188.4                        100     138.5
 ==========================================  ======  ===========================  ======  ===============
 
 In run 020 the partitions' flops stood at about 617 ps at SS, held there by
@@ -544,6 +546,45 @@ the top's register block (456.8 ps), and the 29 after it are bank 0's
 counters and queue state (480 to 481 ps). The trunk's taps, balanced on the
 banks' timing views at the top's tree stage, thus leave the banks apart in the
 flat netlist. Both limits are missed at both corners.
+
+The flat script also splits the arrivals by part (``scripts/clock_tree.tcl``,
+run on run 025 E's databases in run 026). Each row gives the sinks, and the
+earliest, median and latest arrival from the ``clk`` port, in ps:
+
+==================================  ======  =========================  =========================
+Part                                Sinks   SS                         FF
+==================================  ======  =========================  =========================
+Top, free flops                     1,513   456.8 / 557.4 / 596.8      299.2 / 365.3 / 398.4
+Top, gated flops                    2,483   557.0 / 589.2 / 633.2      352.5 / 387.4 / 419.8
+Bank 0, free flops                  1,239   480.2 / 490.4 / 520.4      289.1 / 296.9 / 322.6
+Bank 0, gated flops                 2,232   508.9 / 537.7 / 565.2      306.5 / 323.2 / 348.6
+Bank 0, SRAM clock pins             10      492.7 / 531.4 / 536.2      300.0 / 327.2 / 332.0
+Bank 1, free flops                  1,239   502.4 / 512.6 / 542.5      311.5 / 319.4 / 345.1
+Bank 1, gated flops                 2,232   531.1 / 559.9 / 587.3      329.0 / 345.6 / 371.0
+Bank 1, SRAM clock pins             10      514.9 / 553.6 / 558.4      322.4 / 349.7 / 354.4
+Bank 2, free flops                  1,239   560.3 / 570.4 / 600.4      360.2 / 368.1 / 393.8
+Bank 2, gated flops                 2,232   588.9 / 617.7 / 645.2      377.7 / 394.3 / 419.7
+Bank 2, SRAM clock pins             10      572.8 / 611.5 / 616.3      371.1 / 398.3 / 403.1
+Bank 3, free flops                  1,239   555.7 / 565.9 / 595.8      368.1 / 375.9 / 401.7
+Bank 3, gated flops                 2,232   584.4 / 613.1 / 640.6      385.6 / 402.2 / 427.6
+Bank 3, SRAM clock pins             10      568.2 / 606.9 / 611.7      378.9 / 406.2 / 410.9
+Merger, free flops                  322     484.6 / 502.0 / 523.6      303.5 / 321.2 / 337.8
+Merger, gated flops                 5,376   514.6 / 534.6 / 566.1      319.3 / 336.7 / 364.0
+Merger, SRAM clock pins             8       518.2 / 523.8 / 524.8      336.6 / 336.8 / 337.7
+==================================  ======  =========================  =========================
+
+Read against the budget: inside every bank the parts keep the same offsets
+(gated flops about 47 ps after the free flops at the median, SRAM clock pins
+41 ps), so each bank's own spread is about 85 ps at SS against 40 ps of
+budget. Between the banks, bank 2's and bank 3's flops arrive about 80 ps
+after bank 0's at every part, which is the spread of the trunk's taps: bank
+3's pin is reached at 349.5 ps (sign-off path of run 025 E, five BUFx12
+repeaters), bank 0's about 75 ps sooner by the difference of their free
+flops. The trunk taps, the bank's gated offset and the top's gated flops each
+take more than their budget, and the trunk would have to reach banks 2 and 3
+about 50 ps sooner for the latest sink to meet 595 ps. These are changes of
+the top's and the bank's tree stages, not of the routed databases, and are
+not made.
 
 The SRAM clock pins take a buffer of their own one or two stages above the
 leaf, which offsets them from the flops of their partition. On the bank after

@@ -72,6 +72,45 @@ dict for {clock list} $arrivals {
     puts $channel [format "  %8.1f  %s" {*}$entry]
   }
 }
+
+# PARTS
+# The plan's clock budget is split by part: each partition's free flops,
+# gated flops (behind a clock gate) and SRAM clock pins, and the top's own.
+if {[dict exists $arrivals $judged]} {
+  set memory_names [dict create]
+  foreach cell $memories {
+    dict set memory_names [get_full_name $cell] 1
+  }
+  set parts [dict create]
+  foreach entry [dict get $arrivals $judged] {
+    lassign $entry arrival name
+    set pin [dict get $sinks $name]
+    set cell [get_cells -of_objects $pin]
+    set region top
+    if {[regexp {^(u_bank\d|u_merger)/} $name -> instance]} {
+      set region $instance
+    }
+    if {[dict exists $memory_names [get_full_name $cell]]} {
+      set kind "SRAM clock pins"
+    } else {
+      set kind "free flops"
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+          set kind "gated flops"
+        }
+      }
+    }
+    dict lappend parts "$region, $kind" $arrival
+  }
+  puts $channel "\n$judged at $corner by part: sinks, earliest, median, latest (ps)"
+  foreach part [lsort [dict keys $parts]] {
+    set values [lsort -real [dict get $parts $part]]
+    set line [format "  %-32s %6d  %8.1f  %8.1f  %8.1f" $part [llength $values] \
+      [lindex $values 0] [lindex $values [expr {[llength $values] / 2}]] [lindex $values end]]
+    puts $channel $line
+    puts "clock_tree $corner $judged part$line"
+  }
+}
 close $channel
 
 if {[llength $unclocked]} {

@@ -234,6 +234,9 @@ if {$::env(ROUTE_ECO_EXTRACTED_SIZING)} {
   }
   close $channel
   puts "Cells sized on the extraction: $sized"
+  # The buffer insertion below needs the parasitics of the resized cells'
+  # nets estimated again first (EST-0104 otherwise, run 026).
+  estimate_parasitics -placement
 
   # Each net that the extraction still reads over the slew limit at its
   # driver's stronger size has its loads cut in two along the longer side of
@@ -258,7 +261,22 @@ if {$::env(ROUTE_ECO_EXTRACTED_SIZING)} {
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
     set loads [lsort -integer -index $axis $loads]
     set half [expr {[llength $loads] / 2}]
-    foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+    # A net of one load gets one buffer halfway from its driver instead.
+    if {[llength $loads] == 1} {
+      set load [lindex $loads 0]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend load [list [expr {($x + [lindex $load 0]) / 2}] [expr {($y + [lindex $load 1]) / 2}]]
+        }
+      }
+      set groups [list [list [list {*}[lindex $load 3] [lindex $load 2]]]]
+    }
+    set part 0
+    foreach group $groups {
+      if {[llength $group] == 0} continue
+      incr part
       set sum_x 0
       set sum_y 0
       set pins {}
@@ -273,10 +291,13 @@ if {$::env(ROUTE_ECO_EXTRACTED_SIZING)} {
       }
       set x [expr {double($sum_x) / [llength $group] / $units}]
       set y [expr {double($sum_y) / [llength $group] / $units}]
+      # Without names of its own the insertion stops (signal 11 in
+      # makeNewInstName, run 026).
       insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(ROUTE_ECO_SPLIT_BUFFER)] 0] \
-        -net [get_nets [string map {\\ {}} $name]] -load_pins $pins -location [list $x $y]
+        -net [get_nets [string map {\\ {}} $name]] -load_pins $pins -location [list $x $y] \
+        -buffer_name route_eco_split_${split}_$part -net_name route_eco_split_${split}_$part
     }
-    puts "Net $name: [llength $loads] loads split in two behind $::env(ROUTE_ECO_SPLIT_BUFFER)"
+    puts "Net $name: [llength $loads] loads behind $part new $::env(ROUTE_ECO_SPLIT_BUFFER)"
     incr split
   }
   estimate_parasitics -placement
@@ -398,6 +419,30 @@ if {$::env(ROUTE_ECO_DRC_NETS) && [file exists $drc_report]} {
 }
 puts "Nets named by the route's violations: $drc_nets"
 
+# The gated-clock leaves of a level whose tree keeps its double-spacing rule
+# to the flop pins gave 41 of the merger route's 43 violations, which
+# sign-off holds to the LEF's spacing (run 025). Where the level's settings
+# ask, the leaf nets lose the rule here, as the global route stage does with
+# CLOCK_NDR = branches, and are routed again with every touched net.
+if {$::env(ROUTE_ECO_CLOCK_NDR) eq "branches"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|CKINV|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      $net setNonDefaultRule NULL
+      dict set touched [$net getName] 1
+      incr cleared
+    }
+  }
+  puts "Clock leaf nets that lose the double-spacing rule: $cleared"
+}
+
 # The router learns a net has changed only from a change of its pins, so
 # each touched net has one pin taken off and put back once it has started.
 # A net that repair created is unknown to it and was left without guides or
@@ -443,19 +488,12 @@ if {[dict size $touched] == 0} {
   }
   puts "Nets routed again: [dict size $touched]"
   global_route -end_incremental -allow_congestion
-  # The database keeps every net's guides from the route stage, and the
-  # detailed router routes every net that has guides: it assigned tracks to
-  # all nets of the merger again (15,000 violations after its first
-  # iteration, run 025). Only the touched nets keep their guides, so every
-  # other net keeps its wires as they are (run 026).
-  set cleared 0
-  foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
-      $net clearGuides
-      incr cleared
-    }
-  }
-  puts "Guides cleared on $cleared nets that keep their wires"
+  # The detailed router routes every net that has guides, and the database
+  # keeps every net's guides from the route stage, so it assigns tracks to
+  # every net again. With the guides of untouched nets cleared, it read
+  # 14,012 violations after its first iteration of 29 minutes on the merger
+  # (11,429 M1 spacings) and none went in the second, since it may not route
+  # those nets (run 026), so the whole level is routed again.
   detailed_route \
     -output_drc $reports/8_route_eco_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) \
@@ -474,6 +512,37 @@ if {[dict size $touched] == 0} {
   }
   if {[llength $unrouted] > 0} {
     utl::error FLW 404 "[llength $unrouted] touched nets have no wires after the ECO route: [lrange $unrouted 0 9]"
+  }
+
+  # SIZING ON THE NEW ROUTE
+  # A route of the whole level changes its extraction: the merger read
+  # -12.2 ps at its final stage after the route of this stage, against
+  # +0.6 ps on the old route's extraction (run 026). Where the level asks,
+  # the new route is extracted in a session of its own and its setup is
+  # repaired by Vt swaps alone, which keep every cell's outline and wires.
+  if {$::env(ROUTE_ECO_RESIZE_AFTER_ROUTE)} {
+    write_db $::env(BUILD_DIR)/8_route_eco_routed.odb
+    set ::env(ROUTE_SIZING_SOURCE) 8_route_eco_routed
+    set ::env(ROUTE_ECO_SIZING_MOVES) vt_swap
+    set ::env(ROUTE_ECO_SLEW_MOVES) ""
+    set ::env(ROUTE_ECO_PORT_SKEW_TARGET) 0
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      $::env(PROJECT_ROOT)/flow/scripts/route_sizing.tcl >@ stdout 2>@ stderr
+    set swaps 0
+    set channel [open $::env(BUILD_DIR)/8_route_sizing.txt]
+    foreach line [split [string trim [read $channel]] \n] {
+      if {$line eq ""} continue
+      set inst [$block findInst [lindex $line 0]]
+      set before [footprint [$inst getMaster]]
+      replace_cell [lindex $line 0] [lindex [get_lib_cells */[lindex $line 1]] 0]
+      if {[footprint [$inst getMaster]] ne $before} {
+        utl::error FLW 412 "[lindex $line 0] took [lindex $line 1], whose outline or pins differ, after the route."
+      }
+      incr swaps
+    }
+    close $channel
+    file delete $::env(BUILD_DIR)/8_route_eco_routed.odb
+    puts "Vt swaps on the new route's extraction: $swaps"
   }
 }
 

@@ -6,7 +6,12 @@ source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 # here, so every net keeps its extracted parasitics, and the ECO stage applies
 # the new masters.
 set ::clock_tree_built 1
-open_stage $::env(BUILD_DIR)/8_route.odb
+# The ECO stage names its own routed result for a second pass.
+set source 8_route
+if {[info exists ::env(ROUTE_SIZING_SOURCE)]} {
+  set source $::env(ROUTE_SIZING_SOURCE)
+}
+open_stage $::env(BUILD_DIR)/$source.odb
 set block [ord::get_db_block]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
