@@ -56,16 +56,18 @@ export ROUTE_ITERATIONS = 13
 # not mend (393 to 383 ps against 320 ps, run 026), are split behind new
 # buffers where they read over 90% of the limit. The leaf that clocks three
 # port registers 45.3 ps before their mean (limit 44.45 ps) takes a smaller
-# buffer. The flow's own timing reads them 40.5 ps early (run 026), and two
-# more leaves within 1 ps of that, so every leaf over 39 ps there takes the
-# strongest smaller size that brings it under, with the slew at its pins
-# within 60 ps at SS (the clock limit is 60 ps at TT).
+# buffer. The stage finds the port registers as sign-off does (the ends and
+# starts of timed paths at the data ports in the func mode, 1,101), and its
+# timing reads them within 1.5 ps of sign-off's, so every leaf with one over
+# 41 ps takes the strongest smaller size that brings it under, with the slew
+# at its pins within 60 ps at SS (the clock limit is 60 ps at TT). This is
+# done on the stage's own route again, whose leaf wires differ (run 026).
 # The stage's detailed router routes the whole level again. With the
 # gated-clock leaves relieved of the double-spacing rule, which gave 41 of
 # the route's 43 violations at flop pins (run 025), it ended at no violation
 # after seven iterations in 8 minutes (run 026), against 2 h 43 min and 43
 # violations with the rule. The new route read -12.2 ps at the final stage,
-# so its extraction takes Vt swaps again.
+# so its extraction takes Vt swaps again (ROUTE_ECO_RESIZE_AFTER_ROUTE).
 export ROUTE_ECO_EXTRACTED_SIZING = 1
 export ROUTE_ECO_SIZING_MOVES = vt_swap
 export ROUTE_ECO_HOLD_REPAIR = 0
@@ -73,7 +75,7 @@ export ROUTE_ECO_DRC_NETS = 1
 export ROUTE_ECO_SLEW_MOVES = sizeup split
 export ROUTE_ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
 export ROUTE_ECO_SPLIT_SLEW = 0.9
-export ROUTE_ECO_PORT_SKEW_TARGET = 39
+export ROUTE_ECO_PORT_SKEW_TARGET = 41
 export ROUTE_ECO_CLOCK_SLEW_LIMIT = 60
 export ROUTE_ECO_RESIZE_AFTER_ROUTE = 1
 export ROUTE_ECO_CLOCK_NDR = branches

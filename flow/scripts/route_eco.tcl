@@ -449,15 +449,8 @@ if {$::env(ROUTE_ECO_CLOCK_NDR) eq "branches"} {
 # wires (21 open nets at sign-off, run 024), so such a net is made again
 # under the same name, with its pins moved over. With no touched net the
 # route is kept as it is, with its own violations.
-if {[dict size $touched] == 0} {
-  set violations 0
-  if {[file exists $drc_report]} {
-    set violations [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
-    file copy -force $drc_report $reports/8_route_eco_drc.rpt
-  }
-  puts "Nets routed again: 0"
-  puts "Routing violations: $violations (the route's own)"
-} else {
+proc route_nets {touched} {
+  global block nets_before reports
   global_route -start_incremental -allow_congestion
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -514,35 +507,77 @@ if {[dict size $touched] == 0} {
     utl::error FLW 404 "[llength $unrouted] touched nets have no wires after the ECO route: [lrange $unrouted 0 9]"
   }
 
+  return $violations
+}
+
+if {[dict size $touched] == 0} {
+  set violations 0
+  if {[file exists $drc_report]} {
+    set violations [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
+    file copy -force $drc_report $reports/8_route_eco_drc.rpt
+  }
+  puts "Nets routed again: 0"
+  puts "Routing violations: $violations (the route's own)"
+} else {
+  set violations [route_nets $touched]
   # SIZING ON THE NEW ROUTE
   # A route of the whole level changes its extraction: the merger read
   # -12.2 ps at its final stage after the route of this stage, against
-  # +0.6 ps on the old route's extraction (run 026). Where the level asks,
-  # the new route is extracted in a session of its own and its setup is
-  # repaired by Vt swaps alone, which keep every cell's outline and wires.
+  # +0.6 ps on the old route's extraction, and one port register 44.5 ps
+  # from the mean against 44.45 ps, on another leaf (run 026). Where the
+  # level asks, the new route is extracted in a session of its own: first
+  # the leaf buffers of early port registers are sized again, and the nets
+  # of any that change are routed again; then setup is repaired by Vt swaps
+  # alone, which keep every cell's outline and wires.
   if {$::env(ROUTE_ECO_RESIZE_AFTER_ROUTE)} {
-    write_db $::env(BUILD_DIR)/8_route_eco_routed.odb
+    set skew_target $::env(ROUTE_ECO_PORT_SKEW_TARGET)
     set ::env(ROUTE_SIZING_SOURCE) 8_route_eco_routed
-    set ::env(ROUTE_ECO_SIZING_MOVES) vt_swap
     set ::env(ROUTE_ECO_SLEW_MOVES) ""
-    set ::env(ROUTE_ECO_PORT_SKEW_TARGET) 0
-    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-      $::env(PROJECT_ROOT)/flow/scripts/route_sizing.tcl >@ stdout 2>@ stderr
-    set swaps 0
-    set channel [open $::env(BUILD_DIR)/8_route_sizing.txt]
-    foreach line [split [string trim [read $channel]] \n] {
-      if {$line eq ""} continue
-      set inst [$block findInst [lindex $line 0]]
-      set before [footprint [$inst getMaster]]
-      replace_cell [lindex $line 0] [lindex [get_lib_cells */[lindex $line 1]] 0]
-      if {[footprint [$inst getMaster]] ne $before} {
-        utl::error FLW 412 "[lindex $line 0] took [lindex $line 1], whose outline or pins differ, after the route."
+    foreach pass {skew setup} {
+      if {$pass eq "skew" && $skew_target == 0} continue
+      set ::env(ROUTE_ECO_SIZING_MOVES) [expr {$pass eq "skew" ? "" : "vt_swap"}]
+      set ::env(ROUTE_ECO_PORT_SKEW_TARGET) [expr {$pass eq "skew" ? $skew_target : 0}]
+      write_db $::env(BUILD_DIR)/8_route_eco_routed.odb
+      exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        $::env(PROJECT_ROOT)/flow/scripts/route_sizing.tcl >@ stdout 2>@ stderr
+      file delete $::env(BUILD_DIR)/8_route_eco_routed.odb
+      set swaps 0
+      set resized {}
+      set channel [open $::env(BUILD_DIR)/8_route_sizing.txt]
+      foreach line [split [string trim [read $channel]] \n] {
+        if {$line eq ""} continue
+        set inst [$block findInst [lindex $line 0]]
+        set before [footprint [$inst getMaster]]
+        replace_cell [lindex $line 0] [lindex [get_lib_cells */[lindex $line 1]] 0]
+        if {[footprint [$inst getMaster]] eq $before} {
+          incr swaps
+        } elseif {$pass eq "skew"} {
+          lappend resized $inst
+        } else {
+          utl::error FLW 412 "[lindex $line 0] took [lindex $line 1], whose outline or pins differ, after the route."
+        }
       }
-      incr swaps
+      close $channel
+      if {$pass eq "setup"} {
+        puts "Vt swaps on the new route's extraction: $swaps"
+      } else {
+        # A smaller buffer stands inside the outline of the one it replaces.
+        puts "Leaf buffers sized again on the new route's extraction: [llength $resized]"
+        set again [dict create]
+        foreach inst $resized {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set again [$net getName] 1
+              dict set touched [$net getName] 1
+            }
+          }
+        }
+        if {[dict size $again] > 0} {
+          set violations [route_nets $again]
+        }
+      }
     }
-    close $channel
-    file delete $::env(BUILD_DIR)/8_route_eco_routed.odb
-    puts "Vt swaps on the new route's extraction: $swaps"
   }
 }
 

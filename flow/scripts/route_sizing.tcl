@@ -126,64 +126,38 @@ close $channel
 if {$::env(ROUTE_ECO_PORT_SKEW_TARGET) > 0} {
   set target $::env(ROUTE_ECO_PORT_SKEW_TARGET)
   set clock_slew_limit $::env(ROUTE_ECO_CLOCK_SLEW_LIMIT)
-  # Port registers in the mission mode: fed from a data input or feeding a
-  # data output, with the scan and test ports left out.
+  # Port registers in the mission mode: the ends of timed paths from the
+  # data inputs and the starts of timed paths to the data outputs, clock
+  # gates aside, with scan enable and test mode held low as in the func
+  # mode. This gives sign-off's 1,101 registers, where a walk through the
+  # netlist gave 1,346 and a mean 7 ps apart (run 026).
   set test_ports [get_ports -quiet {scan_en test_mode scan_in* scan_out*}]
   set inputs [delete_from_list [all_inputs -no_clocks] $test_ports]
   set outputs [delete_from_list [all_outputs] $test_ports]
-  set registers [dict create]
-  foreach cell [all_registers -cells] {
-    dict set registers [get_full_name $cell] 1
+  set scan_free [expr {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)}]
+  if {$scan_free} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
   }
-  # The STA here has no fanin or fanout query, so the input side is walked
-  # net by net through the logic to the first registers,
   set port_cells [dict create]
-  set seen [dict create]
-  set frontier {}
-  foreach port $inputs {
-    lappend frontier {*}[get_nets -quiet [get_full_name $port]]
-  }
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set cell [get_cells -of_objects $pin]
-        set name [get_full_name $cell]
-        if {[dict exists $registers $name]} {
-          dict set port_cells $name 1
-        } elseif {![dict exists $seen $name]} {
-          dict set seen $name 1
-          foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-            lappend next {*}[get_nets -quiet -of_objects $output]
-          }
-        }
+  # Each search's paths are read before the next search, which frees them
+  # (signal 11 in Path::vertex otherwise, run 026).
+  foreach side {endpoint startpoint} {
+    if {$side eq "endpoint"} {
+      set paths [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 1 -scene slow]
+    } else {
+      set paths [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 1000000 -scene slow]
+    }
+    foreach path $paths {
+      set cell [get_cells -quiet -of_objects [get_property $path $side]]
+      if {$cell ne "" && ![string match ICG* [get_property $cell ref_name]]} {
+        dict set port_cells [get_full_name $cell] 1
       }
     }
-    set frontier $next
   }
-  # and the output side back from each output's net to the last registers.
-  set seen [dict create]
-  set frontier {}
-  foreach port $outputs {
-    lappend frontier {*}[get_nets -quiet [get_full_name $port]]
-  }
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        set cell [get_cells -of_objects $pin]
-        set name [get_full_name $cell]
-        if {[dict exists $registers $name]} {
-          dict set port_cells $name 1
-        } elseif {![dict exists $seen $name]} {
-          dict set seen $name 1
-          foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-            lappend next {*}[get_nets -quiet -of_objects $input]
-          }
-        }
-      }
-    }
-    set frontier $next
+  if {$scan_free} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
   }
   set clock_pins {}
   foreach name [dict keys $port_cells] {
@@ -259,8 +233,10 @@ if {$::env(ROUTE_ECO_PORT_SKEW_TARGET) > 0} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-repair_timing -setup -sequence $::env(ROUTE_ECO_SIZING_MOVES) -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -repair_tns 100 -skip_last_gasp
+if {$::env(ROUTE_ECO_SIZING_MOVES) ne ""} {
+  repair_timing -setup -sequence $::env(ROUTE_ECO_SIZING_MOVES) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns 100 -skip_last_gasp
+}
 puts "Setup WNS after sizing on the extraction (slow): [format %.1f [sta::worst_slack -max -scene slow]] ps"
 puts "Setup TNS after sizing on the extraction (slow): [format %.1f [sta::total_negative_slack -max -scene slow]] ps"
 puts "Hold WNS after sizing on the extraction (fast): [format %.1f [sta::worst_slack -min -scene fast]] ps"
