@@ -42,7 +42,9 @@ Release unit interface specification, in the same form from its own
 databases. Only the bank changes in that revision, so it has views for the
 bank (``build/handoff/hazard_bank_eco/``) and for the top that holds it
 (``build/handoff/release_unit_eco/``), and the merger's views serve both
-revisions.
+revisions. The top of the ECO revision has a database of its own, the base
+top's layout read with the ECO bank's abstract in all four places
+(``make release_unit_eco-odb``), and its GDS holds the ECO bank's layout.
 
 The SRAMs are the platform's fake memories and have no layout, so their cells
 are empty in every GDS. Their abstracts come from the platform.
@@ -196,7 +198,10 @@ The README, section Status, gives the current figure for each of these.
 - The top's static IR meets its 2% share at the assumed bumps (run 024:
   VDD 1.87%, VSS 1.94%), with little margin, because its clock buffers sit in
   the 10 um west strip. Fewer bumps than the map above would break it.
-- The merger's route keeps two shorts on M2 at one spot (run 025), so its
-  GDS and the block's are not yet clean, and the merger's LVS fails on them.
+- The merger's route has no violation since run 026, whose routed-database
+  ECO stage routes it again with its gated-clock leaves held to the LEF's
+  spacing. The top's GDS merges that layout; the top itself was routed in
+  run 023 against the merger's earlier abstract, whose outline and pins are
+  the same.
 - Sizes and powers marked planned in the Release unit implementation plan are
   corrected from each run.

@@ -34,19 +34,19 @@ hazard_bank-eco,wire_length_um,176609
 merger,bench_cycles,7863
 merger,bench_latency_cycles_max,11
 merger,bench_records_per_cycle,1.998
-merger,cell_area_um2,4859.98
+merger,cell_area_um2,4864.68
 merger,core_area_um2,10764.4
 merger,die_area_um2,11408.9
 merger,excepted_endpoints,8
 merger,exceptions,8
-merger,hold_slack_ns,0.003689
+merger,hold_slack_ns,0.004014
 merger,max_delays_ns,5.889
 merger,period_ns,0.889
-merger,power_mw,45.7767
-merger,setup_slack_ns,0.000273
+merger,power_mw,45.7756
+merger,setup_slack_ns,0.000624
 merger,synth_cells,30215
 merger,timed_endpoints,25432
-merger,wire_length_um,299025
+merger,wire_length_um,298662
 release_unit,bench_cycles,7863
 release_unit,bench_latency_cycles_max,11
 release_unit,bench_records_per_cycle,1.998

@@ -121,6 +121,8 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 025 C   top          routed ECO      -20.6     -34.3        -10.4     -         0         -          42ea638
 025 D   top          routed ECO      -31.1     -95.6        +1.2      -         0         -          42ea638
 025 E   top          routed ECO      -20.6     -52.5        +1.2      -         0         -          f860747
+026 A   merger       routed ECO      -12.2     -29.2        +4.0      -         0         -          e9ec4bb
+026 B   merger       routed ECO      +0.6      0            +4.0      -         0         -          3e3d839
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -193,3 +195,10 @@ run 023 H's routed top after the ECO stage, read against the merger's final
 views; 025 C ran without the ECO's hold repair (``ROUTE_ECO_HOLD_REPAIR =
 0``), 025 D with it at the flow's 10 ps margin, 025 E at the stage's own
 0 ps, as committed.
+
+Run 026's rows are the flow's own figures at the final stage, by hand in
+``build/m026e`` on run 024's merger route. 026 A is the ECO stage of commit
+e9ec4bb, which routed the whole merger again without the leaves'
+double-spacing rule and did not size again on its own route; 026 B is the
+stage of commit 3e3d839, which also sizes the leaves of early port
+registers and swaps Vt on its own route (sign-off: SIGNOFF PASS).
