@@ -27,9 +27,11 @@ router would keep the others' wires::
     Metal Spacing    11429   2465      0     24      0      1      0
 
 Its first iteration took 29 minutes on eight threads, and at a fifth of the
-second none of the 14,012 had gone, since the router may not move the wires
-of nets without guides. The probe was stopped, and the stage routes the
-whole level.
+second none of the 14,012 had gone. Most are M1 spacings, which no route of
+the level had shown before, so the router seems to read the kept wires
+without the pin access that it would give them, and not to route nets
+without guides; this was not examined further. The probe was stopped, and
+the stage routes the whole level.
 
 The leaf spacing rule
 ---------------------
@@ -41,7 +43,8 @@ net (``CLOCK_NDR`` unset), where the top uses none. The ECO stage now takes
 the rule off the leaf nets where the level asks (``ROUTE_ECO_CLOCK_NDR =
 branches``, the same test as the global route stage's), so 703 leaf nets
 lose it. The whole merger then routed to no violation in seven iterations
-and 8 minutes, against 2 h 43 min and 43 violations with the rule::
+and 8 minutes (026 A; 026 B alike, 5,398 after its first iteration),
+against 2 h 43 min and 43 violations with the rule::
 
     Clock leaf nets that lose the double-spacing rule: 703
     Nets routed again: 867
@@ -184,3 +187,21 @@ check then compares it with the base top's database::
     PASS  frozen       7 of 7 items passed, 107 s
 
 so its ``tool:`` row goes.
+
+Not done
+--------
+
+- The merger's own global route stage still keeps the double-spacing rule
+  on its leaves (``CLOCK_NDR`` unset), so that the committed settings
+  describe how this database was made: run 024's route with the rule, then
+  this stage without it. A merger built again from synthesis would route
+  faster with ``CLOCK_NDR = branches`` at the global route; that was not
+  run.
+- The top and the bank were not run again. The top reads the merger's new
+  views and GDS in its sign-off of this pass (``build/signoff/release_unit-t026``),
+  and its timing views were written again on them; its slack stays at
+  -8.4 ps (``in1_data[87]``) and -17.3 ps (``scan_out[6]``).
+- The flat checks were run again on the merger of 026 B: func setup -60.9 ps
+  at SS (1,006 endpoints), func hold -10.7 ps at FF (125 ingress
+  registers), shift hold -1.4 ps; clock insertion 456.8 to 645.2 ps at SS
+  (skew 188.4 ps), 289.1 to 427.6 ps at FF (138.5 ps).

@@ -123,7 +123,10 @@ make hazard_bank-gds merger-gds release_unit-gds
 `build/` is a link to a folder under `/var/cache`, made by hand. Every stage
 is redone when the content of its inputs changes. The flow's stages are
 synth, floorplan, pdn, gpl, place, cts (tree, scan chains, repair), grt,
-route, final (extraction and views) and gds.
+route, route_eco (the merger and the top: the routed-database ECO stage,
+which resizes on the route's extraction, splits resistive nets, balances the
+leaves of port registers and routes what it changed), final (extraction and
+views) and gds.
 
 ## Status
 
