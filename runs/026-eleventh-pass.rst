@@ -153,9 +153,10 @@ leaf buffers), 87 Vt swaps, 869 nets routed again and then 2.
 Sign-off of the merger
 ----------------------
 
-``build/signoff/merger-m026``, with the pending rows of the merger's
-routing, LVS, electrical and clocks removed, since nothing fails under
-them::
+``build/signoff/merger-m026`` (with ``--record``), and again in the
+merger's own folder ``build/signoff/merger``, where the top's levels check
+looks for it (29 passed), with the pending rows of the merger's routing,
+LVS, electrical and clocks removed, since nothing fails under them::
 
     PASS  lvs          7 of 7 items passed
     PASS  electrical   13 of 13 items passed
@@ -187,6 +188,20 @@ check then compares it with the base top's database::
     PASS  frozen       7 of 7 items passed, 107 s
 
 so its ``tool:`` row goes.
+
+Top and ECO top judged again
+----------------------------
+
+Both read the merger's views and GDS of this pass; their GDS were streamed
+again with it, the ECO top's database read again with its abstract, and
+the top's timing views written again::
+
+    release_unit      SIGNOFF OPEN (not signed off): 27 passed; open: slack, levels
+                      setup -8.4 ps (in1_data[87] to u_ingress.head_channel1[19], 9 endpoints),
+                      output -17.3 ps (u_bank3/scan_out[0] to scan_out[6]); DRC on 215 of 1,071 windows and LVS pass
+    release_unit-eco  SIGNOFF OPEN (not signed off): 28 passed; open: slack, levels; frozen 7 of 7
+    levels (again, build/signoff/release_unit-t026-levels): 1 of 2 items passed
+        fail hazard_bank: build/signoff/hazard_bank/report.json says FAIL
 
 Not done
 --------

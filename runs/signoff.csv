@@ -59,7 +59,7 @@ release_unit,hold_slack_ns,0.001155
 release_unit,max_delays_ns,15.889
 release_unit,multicycles,3
 release_unit,period_ns,0.889
-release_unit,power_mw,301.556
+release_unit,power_mw,255.779
 release_unit,setup_slack_ns,-0.017349
 release_unit,synth_cells,14995
 release_unit,timed_endpoints,20940
@@ -76,7 +76,7 @@ release_unit-eco,hold_slack_ns,0.001155
 release_unit-eco,max_delays_ns,15.889
 release_unit-eco,multicycles,3
 release_unit-eco,period_ns,0.889
-release_unit-eco,power_mw,301.565
+release_unit-eco,power_mw,255.788
 release_unit-eco,setup_slack_ns,-0.017345
 release_unit-eco,synth_cells,14995
 release_unit-eco,timed_endpoints,20940

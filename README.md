@@ -37,9 +37,12 @@ after the routed-database ECO stage of commit 3e3d839 (`build/m026e`), the top i
 023's routed top after the same stage at commit f860747 (run 025 E). Each
 level was judged by the sign-off command with all its checks
 (`build/signoff/hazard_bank`, `build/signoff/hazard_bank-eco`,
-`build/signoff/merger-m026`, `build/signoff/release_unit-t026`,
-`build/signoff/release_unit-eco-t026`); the top and its ECO revision read the
-merger's views and GDS of run 026.
+`build/signoff/merger`, `build/signoff/release_unit-t026`,
+`build/signoff/release_unit-eco-t026`, with their levels checks run again
+in `build/signoff/release_unit-t026-levels` and
+`build/signoff/release_unit-eco-t026-levels` once the merger's run stood in
+its own folder); the top and its ECO revision read the merger's views and
+GDS of run 026.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -157,19 +160,20 @@ Closed:
   rebuilt ECO sources) passes 28 sign-off checks, among them `[frozen]`,
   equivalence against the synthesized ECO RTL, clocks and electrical. Only
   slack is open.
-- The merger of run 026 gives SIGNOFF PASS: all its sign-off checks pass,
+- The merger of run 026 gives SIGNOFF PASS (29 passed): all its sign-off checks pass,
   among them routing, DRC, LVS, slack, clocks (port register skew),
   electrical, equivalence, RTL, IR, power, bench, coverage, mutants and
   gate-level simulation, with no pending row. Scan shift passes through
   both its chains.
 - The top of run 025 (025 E) routes with no violation and passes every
-  sign-off check but slack and levels, DRC and LVS included, judged again
-  in run 026 against the merger's views and GDS of run 026.
+  sign-off check but slack and levels (27 passed), DRC and LVS included,
+  judged again in run 026 against the merger's views and GDS of run 026.
+  Its levels check now passes the merger and holds only the bank open.
 - The ECO revision of the top (the ECO bank's views in all four places)
   has a database of its own since run 026, the base top's layout read with
   the ECO bank's abstract (`eco/top_database.tcl`), and its `[frozen]` check
   compares it with the base top's database and passes (7 of 7). It passes
-  the base top's checks, with slack and levels open as in the base.
+  28 checks, with slack and levels open as in the base.
 - Scan shift through every chain of the flat unit (12 chains), SLVT share
   on every level and overall, four-state reset and latency pass.
 
