@@ -1,5 +1,5 @@
 Eleventh pass: the merger's route relieved of its leaf spacing rule
-==================================================================
+===================================================================
 
 This pass takes the merger's routed-database ECO stage (``route_eco``) from
 run 024's route to a route with no violation, splits its resistive nets,
