@@ -48,7 +48,7 @@ GDS of run 026.
 |---|---|---|---|
 | Setup, hazard_bank | no negative slack | -39.7 ps at SS (sign-off), hazard SRAM read through the decision to the hazard SRAM write data, 287 endpoints; output budget -34.5 ps at `rel_data[35]` | 023 |
 | Setup, merger | as above | passes (sign-off, +0.4 ps): Vt swaps on the extraction of run 024's route and again on the ECO stage's own route | 026 |
-| Setup, release_unit | as above | -8.4 ps at SS (sign-off), `in1_data[87]` to the ingress head channel, 9 endpoints; -17.3 ps at `scan_out[6]` in func (bank 3's chain output) | 025 |
+| Setup, release_unit | as above | -8.4 ps at SS (sign-off), `in1_data[87]` to the ingress head channel, 9 endpoints; -17.3 ps at `scan_out[6]` in func (bank 3's chain output) | 025 E, judged again in 026 |
 | Hold | no negative slack | passes at FF on every level (sign-off: bank 023, merger +4.0 ps 026, top 025 E judged in 026) | 026 |
 | Routing | no violation | bank 0 (023), merger 0 (026), top 0 (025); sign-off routing passes on every level | 026 |
 | DRC, LVS | no error beyond a stock block's | pass on the bank (023) and the merger (026); top DRC (on the windows that the deck drew) and LVS pass (025, judged again in 026) | 026 |
@@ -81,9 +81,9 @@ Outlines against the goals that the limits give (the partitions' are those of ru
 Size of each level: synthesized cells bank 19,001 against a planned 20,000
 (run 020), merger 30,215 against 18,000 (inputs of eight records, see the
 plan), top 14,995 against 12,000 (sign-off, run 025); cells placed in the
-routed databases, without fillers and taps, 21,281 a bank, 32,040 in the
-merger and 19,077 in the top, 136,241 in all against about 110,000
-(`scripts/vt_share.py`, run 025). Floorplan targets: banks in a column with
+routed databases, without fillers and taps, 21,281 a bank, 32,055 in the
+merger (run 026) and 19,077 in the top, 136,256 in all against about
+110,000 (`scripts/vt_share.py`, run 026). Floorplan targets: banks in a column with
 ingress pins west and release pins east, the merger a strip on the east
 edge, channels of 10 um or less (run 021: 9.98 to 10.00 um, banks 5 um
 apart), partitions on M2 to M5 and the top to M7.
