@@ -470,8 +470,8 @@ Part                                        Budget  Measured                    
                                             SS      SS                           FF      FF
 ==========================================  ======  ===========================  ======  ===============
 Port driver and input buffer                40      not measured                 25      not measured
-Trunk to the farthest partition pin         260     349.5 at bank 3's pin        170     not measured
-                                                    (sign-off path)
+Trunk to the farthest partition pin         260     375.9 at bank 2's pin        170     not measured
+                                                    (top's own timing, run 026)
 Partition pin to free flops                 250     206.2 to 246.3 (bank 3, by   165     not measured
                                                     difference)
 Partition pin to gated flops                250     234.9 to 291.1 (bank 3, by   165     not measured
@@ -491,8 +491,8 @@ Part                                        Budget  Measured                    
 ==========================================  ======  ===========================  ======  ===============
 Inside a partition (target +/- 20)          40      84.9 (bank 3), 81.5          40      59.5 (bank 3),
                                                     (merger)                             60.5 (merger)
-Between partition pins                      20      about 75 (bank 0 to bank 2,  20      about 71
-                                                    by their free flops)
+Between partition pins                      20      80.2 (top's own timing,      20      about 71 (by
+                                                    run 026)                             their free flops)
 Top's own leaves against partition flops    30      456.8 to 633.2 against       30      299.2 to 419.8
                                                     480.2 to 645.2                       against 289.1
                                                                                          to 427.6
@@ -577,14 +577,17 @@ Read against the budget: inside every bank the parts keep the same offsets
 (gated flops about 47 ps after the free flops at the median, SRAM clock pins
 41 ps), so each bank's own spread is about 85 ps at SS against 40 ps of
 budget. Between the banks, bank 2's and bank 3's flops arrive about 80 ps
-after bank 0's at every part, which is the spread of the trunk's taps: bank
-3's pin is reached at 349.5 ps (sign-off path of run 025 E, five BUFx12
-repeaters), bank 0's about 75 ps sooner by the difference of their free
-flops. The trunk taps, the bank's gated offset and the top's gated flops each
-take more than their budget, and the trunk would have to reach banks 2 and 3
-about 50 ps sooner for the latest sink to meet 595 ps. These are changes of
-the top's and the bank's tree stages, not of the routed databases, and are
-not made.
+after bank 0's at every part, which is the spread of the trunk's taps. In
+the top's own timing, with the partitions' views, the trunk reaches the
+clock pins at 295.7 ps (bank 0), 317.7 ps (bank 1), 375.9 ps (bank 2),
+349.5 ps (bank 3, five BUFx12 repeaters) and 307.0 ps (merger) at SS (run
+026, on run 025 E's database), 80.2 ps apart. The flat netlist reads the
+pins a little differently, so the parts inside a bank in the table above
+are taken by difference from bank 3's pin only. The trunk taps, the bank's
+gated offset and the top's gated flops each take more than their budget,
+and the trunk would have to reach banks 2 and 3 about 50 ps sooner for the
+latest sink to meet 595 ps. These are changes of the top's and the bank's
+tree stages, not of the routed databases, and are not made.
 
 The SRAM clock pins take a buffer of their own one or two stages above the
 leaf, which offsets them from the flops of their partition. On the bank after
