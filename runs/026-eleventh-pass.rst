@@ -203,6 +203,22 @@ the top's timing views written again::
     levels (again, build/signoff/release_unit-t026-levels): 1 of 2 items passed
         fail hazard_bank: build/signoff/hazard_bank/report.json says FAIL
 
+Top: a repeater on long wires, tried and dropped
+------------------------------------------------
+
+The top's worst path in func runs from bank 3's chain output to
+``scan_out[6]`` through five repeaters, of which one wire took 93.6 ps with
+its next buffer. A trial version of the ECO stage (not kept) named every
+net on a failing path whose wire took over 40 ps on the extraction and put
+one buffer halfway to its loads, and also swapped Vt on its own route.
+On run 023 H's routed top (``build/t026t``, twelve threads) it found one
+net (``net8437``, 53.1 ps of wire); the new buffer and the buffer after it
+took 98.8 ps where the wire and that buffer had taken 93.6 ps, and the
+final stage read -24.9 ps against -20.6 ps for run 025 E. The wire is not
+resistive enough for a repeater to pay, so the trial was dropped and the
+top keeps run 025 E. The path's cause stays at the bank: its last chain
+flop is not beside its ``scan_out`` pin (534 ps after the bank's clock pin).
+
 Not done
 --------
 

@@ -123,6 +123,7 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 025 E   top          routed ECO      -20.6     -52.5        +1.2      -         0         -          f860747
 026 A   merger       routed ECO      -12.2     -29.2        +4.0      -         0         -          e9ec4bb
 026 B   merger       routed ECO      +0.6      0            +4.0      -         0         -          3e3d839
+026 C   top          routed ECO      -24.9     -32.2        +1.1      -         0         -          trial
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -201,4 +202,7 @@ Run 026's rows are the flow's own figures at the final stage, by hand in
 e9ec4bb, which routed the whole merger again without the leaves'
 double-spacing rule and did not size again on its own route; 026 B is the
 stage of commit 3e3d839, which also sizes the leaves of early port
-registers and swaps Vt on its own route (sign-off: SIGNOFF PASS).
+registers and swaps Vt on its own route (sign-off: SIGNOFF PASS). 026 C is
+a trial of the stage on run 023 H's routed top with a repeater on long
+wires of failing paths, from a version of the scripts that was not kept;
+it was worse than 025 E and was dropped.
