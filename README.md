@@ -199,6 +199,9 @@ Run 026 (record `runs/026-eleventh-pass.rst`):
 - Clearing the guides of untouched nets to confine the router was tried and
   dropped: 14,012 violations after a first iteration of 29 minutes, none
   removed in the second.
+- A repeater on the top's long wires of failing paths was tried on run 023
+  H's route and dropped: the one wire that it cut was not resistive enough
+  (-24.9 ps against -20.6 ps at the final stage).
 - The flat clock script splits arrivals by part; the implementation plan's
   clock budget carries the figures.
 
