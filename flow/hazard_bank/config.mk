@@ -35,6 +35,9 @@ export SPARE_GATES = INVx2 16 INVx4 8 BUFx2 10 NAND2x1 16 NOR2x1 16 AND2x2 10 OR
   XNOR2x1 8 AOI21x1 10 OAI21x1 10 AOI22x1 8 OAI22x1 8 NAND3x1 6 NOR3x1 6
 export SPARE_FLOPS = 4
 export SPARE_TIE_FANOUT = 6
+# The release registers stand beside their pins (run 023: rel_data[35] at
+# -34.5 ps, three buffers from its pin).
+export OUTPUT_REGISTER_PORTS = rel_data*
 
 # CLOCK TREE
 # Design repair at global route stopped on a heap underflow in the router
@@ -44,6 +47,17 @@ export CLOCK_NDR = none
 # All eight clock pins of the hazard SRAMs share one leaf, so that the hazard
 # loop sees no skew between their read and write clocks.
 export SHARED_LEAF_MACROS = fakeregfile_128x64
+# Their read clocks take a buffer one stage further up than their write
+# clocks, so the hazard loop from read to write gains that stage (run 023:
+# -39.7 ps at the write data, 339 ps to spare at the read address).
+export SRAM_EARLY_PINS = fakeregfile_128x64 rclk
+export SRAM_EARLY_STAGES = 1
+# The B3 queue index launches one buffer early (run 023: -34.0 ps to the
+# stage 1 gates through the queue decode).
+export EARLY_CLOCK_REGISTERS = ^u_queues[.]pending_queue[^_]
+# Each chain ends on its flop nearest the scan output (run 023: the top's
+# scan_out[6] at -17.3 ps in func mode, 534 ps after the bank's clock pin).
+export SCAN_END_NEAR_PORT = 1
 
 # GLOBAL ROUTE
 # Nets of more than 32 loads are split before global routing (run 022: 44

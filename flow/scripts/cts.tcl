@@ -272,6 +272,42 @@ foreach spare $spare_flops {
   puts "Spare flop [$spare getName] on [$leaf getName]"
 }
 
+# EARLY REGISTERS
+# Each register that matches a pattern of EARLY_CLOCK_REGISTERS leaves its
+# leaf for the net that drives the leaf buffer, and launches one buffer
+# earlier. The bank's B3 queue index reaches the stage 1 gates through the
+# 64-way queue decode and the drain selection, and missed by 34.0 ps at
+# sign-off (run 023), while its own input comes from the hazard read, which
+# the early read clock above makes earlier.
+set early_registers 0
+if {[info exists ::env(EARLY_CLOCK_REGISTERS)]} {
+  foreach inst [$block getInsts] {
+    set matched 0
+    foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
+      if {[regexp $pattern [$inst getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [expr {$clock_pin eq "NULL" ? "NULL" : [$clock_pin getNet]}]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf* [[$driver getInst] getName]]} {
+      utl::error FLW 172 "[$inst getName] is no register on a leaf of the tree"
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    incr early_registers
+  }
+  if {$early_registers == 0} {
+    utl::error FLW 173 "EARLY_CLOCK_REGISTERS matches no register"
+  }
+}
+puts "Early registers: $early_registers one buffer up the tree"
+
 # TRUNK REPEATERS
 # One repeater every TRUNK_SEGMENT um on the straight line from the port to
 # each partition's clock pin. The top's own tree stays on the port net
@@ -322,14 +358,31 @@ set shared {}
 if {[info exists ::env(SHARED_LEAF_MACROS)]} {
   set shared $::env(SHARED_LEAF_MACROS)
 }
+
+# The pins named in SRAM_EARLY_PINS form groups of their own, whose buffers
+# take a net SRAM_EARLY_STAGES further up the tree. The bank's hazard loop
+# starts at the read clock and ends at the write clock of the same SRAMs, with
+# 339 ps to spare on the read address (run 023), so an earlier read clock
+# gives the loop that time and costs no hold on the write pins.
+set early_pins {}
+if {[info exists ::env(SRAM_EARLY_PINS)]} {
+  set early_pins $::env(SRAM_EARLY_PINS)
+}
 set groups [dict create]
+set group_stages [dict create]
 foreach entry $detached {
   lassign $entry inst pin flops
-  if {[[$inst getMaster] getName] in $shared} {
-    dict lappend groups shared $entry
-  } else {
-    dict lappend groups [$inst getName] $entry
+  set master [[$inst getMaster] getName]
+  set group [expr {$master in $shared ? "shared" : [$inst getName]}]
+  set stages $::env(SRAM_CLOCK_STAGES)
+  foreach {kind early_pin} $early_pins {
+    if {$kind eq $master && $early_pin eq $pin} {
+      append group _early
+      incr stages $::env(SRAM_EARLY_STAGES)
+    }
   }
+  dict lappend groups $group $entry
+  dict set group_stages $group $stages
 }
 
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
@@ -353,7 +406,7 @@ dict for {group entries} $groups {
   # The SRAM buffers take a net SRAM_CLOCK_STAGES tree stages above the leaf,
   # because an SRAM buffer with its two clock pins takes about twice as long
   # as a leaf buffer.
-  for {set stage 0} {$stage < $::env(SRAM_CLOCK_STAGES)} {incr stage} {
+  for {set stage 0} {$stage < [dict get $group_stages $group]} {incr stage} {
     set driver_pin [$leaf getFirstOutput]
     if {$driver_pin eq "NULL" || [[[$driver_pin getInst] getMaster] getName] ne [lindex $::env(CTS_BUF_LIST) end]} {
       break
@@ -392,7 +445,8 @@ dict for {group entries} $groups {
     $buffer setPlacementStatus PLACED
     incr index
   }
-  puts "SRAM clock group $group: [llength $entries] clock pins behind [dict size $pins_of] buffers on [$leaf getName]"
+  puts "SRAM clock group $group: [llength $entries] clock pins behind [dict size $pins_of] buffers on [$leaf getName],\
+    [dict get $group_stages $group] stages above the leaf"
 }
 
 # SCAN CHAINS

@@ -8,6 +8,85 @@ estimate_parasitics -placement
 
 # DESIGN AND TIMING REPAIR
 buffer_ports -inputs -outputs
+
+# OUTPUT REGISTERS AT THEIR PINS
+# Global placement put the release registers beside the release multiplexer,
+# three buffers from their pins, and their gated clock arrives late, so
+# rel_data[35] missed its output budget by 34.5 ps at sign-off (run 023)
+# while its input had 534 ps to spare. Each output whose port matches a
+# pattern of OUTPUT_REGISTER_PORTS gets its register, and the inverter or
+# buffer between them, beside its pin, and the input wire is repaired below.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+set moved_registers 0
+if {[info exists ::env(OUTPUT_REGISTER_PORTS)]} {
+  set units [$block getDbUnitsPerMicron]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set matched 0
+    foreach pattern $::env(OUTPUT_REGISTER_PORTS) {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set chain {}
+    set net [$bterm getNet]
+    set register ""
+    while {[llength $chain] < 6} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      lappend chain $inst
+      if {[string match SDFH* $master]} {
+        set register $inst
+        break
+      }
+      if {![regexp {^(BUF|INV)} $master]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$register eq ""} {
+      utl::error FLW 143 "[$bterm getName] is not driven by a register through buffers"
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set core [$block getCoreArea]
+    set east [expr {$pin_x > ([$core xMin] + [$core xMax]) / 2}]
+    foreach inst $chain step [lsearch -all $chain *] {
+      set offset [expr {round((0.5 + 2.0 * $step) * $units)}]
+      if {$east} {
+        set x [expr {[$core xMax] - $offset - [[$inst getMaster] getWidth]}]
+      } else {
+        set x [expr {[$core xMin] + $offset}]
+      }
+      $inst setLocation $x $pin_y
+      $inst setPlacementStatus PLACED
+    }
+    incr moved_registers
+  }
+  if {$moved_registers == 0} {
+    utl::error FLW 144 "OUTPUT_REGISTER_PORTS matches no output"
+  }
+}
+puts "Output registers moved beside their pins: $moved_registers"
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -max_utilization $::env(PLACE_MAX_UTILIZATION)

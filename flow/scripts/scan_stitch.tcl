@@ -319,6 +319,32 @@ proc stitch_scan_chains {} {
     }
     set cuts [scan::balanced_cut $units [llength $indexes] [llength [dict get $domains $clock]]]
     foreach index $indexes flops $cuts {
+      # With SCAN_END_NEAR_PORT, the chain's flop nearest its scan output
+      # moves to the end of the chain. In run 023 a bank chain ended on a flop
+      # 534 ps from the bank's clock pin to its port, which failed the top's
+      # budget for scan_out in func mode by 17.3 ps. Synchronizer stages stay
+      # where they are.
+      if {[info exists ::env(SCAN_END_NEAR_PORT)] && $::env(SCAN_END_NEAR_PORT)} {
+        lassign [scan::center [scan::port scan_out $index]] out_x out_y
+        set nearest -1
+        set nearest_distance Inf
+        foreach flop $flops position [lsearch -all $flops *] {
+          if {[dict exists $partner $flop] || $flop in $seconds} {
+            continue
+          }
+          lassign [scan::center $flop] x y
+          set distance [expr {abs($x - $out_x) + abs($y - $out_y)}]
+          if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest $position
+          }
+        }
+        if {$nearest >= 0} {
+          set last [lindex $flops $nearest]
+          set flops [concat [lreplace $flops $nearest $nearest] [list $last]]
+          puts "Scan chain $index ends on [$last getName], [format %.1f [expr {double($nearest_distance) / $units_per_micron}]] um from its output"
+        }
+      }
       scan::connect_chain $index $flops
       lassign [scan::center [scan::port scan_in $index]] last_x last_y
       set wire 0
