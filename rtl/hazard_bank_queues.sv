@@ -95,10 +95,27 @@ module hazard_bank_queues
   // B2 hands the new state of its queue to B3, which stores it one cycle later. Every
   // reader sees that queue through the B3 register in the meantime, so the state reads
   // exactly as if B2 had stored it.
+  // The drain selection and the hold engine read the draining flags through a
+  // copy of the B3 queue index. Through the decode that also enables every
+  // queue register, the index reached the stage 1 gates at -34.0 ps (run 023).
+  logic             pending_valid_drain;
+  logic [INDEX-1:0] pending_queue_drain;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_valid_drain <= 1'b0;
+      pending_queue_drain <= '0;
+    end else begin
+      pending_valid_drain <= queue_allocate || queue_append || queue_pop || queue_free || queue_set_draining || queue_stop;
+      pending_queue_drain <= target_queue;
+    end
+  end
+
   for (genvar q = 0; q < QUEUES; q++) begin : gen_view
     assign pending_here[q] = pending_valid && pending_queue == INDEX'(q);
     assign free_view[q] = pending_here[q] ? pending_free : free[q];
-    assign draining[q] = pending_here[q] ? pending_draining : draining_stored[q];
+    assign draining[q] = (pending_valid_drain && pending_queue_drain == INDEX'(q)) ? pending_draining : draining_stored[q];
   end
 
   // OWNER LOOKUP FOR B1
@@ -362,7 +379,7 @@ module hazard_bank_queues
     end
   end
 
-  assign drain_hit = pending_valid && pending_queue == drain_queue;
+  assign drain_hit = pending_valid_drain && pending_queue_drain == drain_queue;
   assign drain_head = drain_hit ? pending_head : stored_drain_head;
   assign drain_count = drain_hit ? pending_count : stored_drain_count;
 
@@ -387,6 +404,9 @@ module hazard_bank_queues
   end
 
   // CHECKS
+  assert property (@(posedge clk) disable iff (!reset_n)
+    pending_valid_drain == pending_valid && pending_queue_drain == pending_queue);
+
   // The forwarded entry's queue reads the same through B3 as through its own register.
   logic forward_hit;
   logic forward_free_read;

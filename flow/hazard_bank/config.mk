@@ -44,17 +44,14 @@ export OUTPUT_REGISTER_PORTS = rel_data*
 # (GRT-0183, run 021) with the tree's double-spacing rule on the clock nets,
 # so the clock nets route without it, as at the top.
 export CLOCK_NDR = none
-# All eight clock pins of the hazard SRAMs share one leaf, so that the hazard
-# loop sees no skew between their read and write clocks.
+# The hazard SRAMs' clock pins hang on one branch of the tree, so that their
+# clocks see no skew from separate branches. Their read clocks take buffers
+# one stage further up than their write clocks, so the hazard loop from read
+# to write gains that stage (run 023: -39.7 ps at the write data, 339 ps to
+# spare at the read address).
 export SHARED_LEAF_MACROS = fakeregfile_128x64
-# Their read clocks take a buffer one stage further up than their write
-# clocks, so the hazard loop from read to write gains that stage (run 023:
-# -39.7 ps at the write data, 339 ps to spare at the read address).
 export SRAM_EARLY_PINS = fakeregfile_128x64 rclk
 export SRAM_EARLY_STAGES = 1
-# The B3 queue index launches one buffer early (run 023: -34.0 ps to the
-# stage 1 gates through the queue decode).
-export EARLY_CLOCK_REGISTERS = ^u_queues[.]pending_queue[^_]
 # Each chain ends on its flop nearest the scan output (run 023: the top's
 # scan_out[6] at -17.3 ps in func mode, 534 ps after the bank's clock pin).
 export SCAN_END_NEAR_PORT = 1

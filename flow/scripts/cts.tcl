@@ -272,42 +272,6 @@ foreach spare $spare_flops {
   puts "Spare flop [$spare getName] on [$leaf getName]"
 }
 
-# EARLY REGISTERS
-# Each register that matches a pattern of EARLY_CLOCK_REGISTERS leaves its
-# leaf for the net that drives the leaf buffer, and launches one buffer
-# earlier. The bank's B3 queue index reaches the stage 1 gates through the
-# 64-way queue decode and the drain selection, and missed by 34.0 ps at
-# sign-off (run 023), while its own input comes from the hazard read, which
-# the early read clock above makes earlier.
-set early_registers 0
-if {[info exists ::env(EARLY_CLOCK_REGISTERS)]} {
-  foreach inst [$block getInsts] {
-    set matched 0
-    foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
-      if {[regexp $pattern [$inst getName]]} {
-        set matched 1
-      }
-    }
-    if {!$matched} {
-      continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set net [expr {$clock_pin eq "NULL" ? "NULL" : [$clock_pin getNet]}]
-    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-    if {$driver eq "NULL" || ![string match clkbuf_leaf* [[$driver getInst] getName]]} {
-      utl::error FLW 172 "[$inst getName] is no register on a leaf of the tree"
-    }
-    set feed [[[$driver getInst] findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $feed
-    incr early_registers
-  }
-  if {$early_registers == 0} {
-    utl::error FLW 173 "EARLY_CLOCK_REGISTERS matches no register"
-  }
-}
-puts "Early registers: $early_registers one buffer up the tree"
-
 # TRUNK REPEATERS
 # One repeater every TRUNK_SEGMENT um on the straight line from the port to
 # each partition's clock pin. The top's own tree stays on the port net
@@ -400,7 +364,19 @@ dict for {group entries} $groups {
     set candidates [concat $candidates $flops]
     dict lappend pins_of $inst $pin
   }
-  set leaf [nearest_leaf [lsort -unique $candidates] [expr {$sum_x / [llength $entries]}] \
+  # Flops on a leaf of the tree come first, so that the stages below count
+  # from a leaf. An SRAM behind a clock gate has only gated flops beside it.
+  set on_leaves {}
+  foreach flop [lsort -unique $candidates] {
+    set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_leaf* [[$driver getInst] getName]]} {
+      lappend on_leaves $flop
+    }
+  }
+  if {[llength $on_leaves] == 0} {
+    set on_leaves [lsort -unique $candidates]
+  }
+  set leaf [nearest_leaf $on_leaves [expr {$sum_x / [llength $entries]}] \
     [expr {$sum_y / [llength $entries]}]]
 
   # The SRAM buffers take a net SRAM_CLOCK_STAGES tree stages above the leaf,
