@@ -98,24 +98,24 @@ module hazard_bank_queues
   // The drain selection and the hold engine read the draining flags through a
   // copy of the B3 queue index. Through the decode that also enables every
   // queue register, the index reached the stage 1 gates at -34.0 ps (run 023).
-  logic             pending_valid_drain;
-  logic [INDEX-1:0] pending_queue_drain;
+  // The copy is held inverted, because synthesis merges registers that hold
+  // the same value.
+  logic             pending_idle_drain;
+  logic [INDEX-1:0] pending_queue_drain_n;
 
-  (* keep *)
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      pending_valid_drain <= 1'b0;
-      pending_queue_drain <= '0;
+      pending_idle_drain <= 1'b1;
     end else begin
-      pending_valid_drain <= queue_allocate || queue_append || queue_pop || queue_free || queue_set_draining || queue_stop;
-      pending_queue_drain <= target_queue;
+      pending_idle_drain <= !(queue_allocate || queue_append || queue_pop || queue_free || queue_set_draining || queue_stop);
     end
+    pending_queue_drain_n <= ~target_queue;
   end
 
   for (genvar q = 0; q < QUEUES; q++) begin : gen_view
     assign pending_here[q] = pending_valid && pending_queue == INDEX'(q);
     assign free_view[q] = pending_here[q] ? pending_free : free[q];
-    assign draining[q] = (pending_valid_drain && pending_queue_drain == INDEX'(q)) ? pending_draining : draining_stored[q];
+    assign draining[q] = (!pending_idle_drain && pending_queue_drain_n == ~INDEX'(q)) ? pending_draining : draining_stored[q];
   end
 
   // OWNER LOOKUP FOR B1
@@ -379,7 +379,7 @@ module hazard_bank_queues
     end
   end
 
-  assign drain_hit = pending_valid_drain && pending_queue_drain == drain_queue;
+  assign drain_hit = !pending_idle_drain && pending_queue_drain_n == ~drain_queue;
   assign drain_head = drain_hit ? pending_head : stored_drain_head;
   assign drain_count = drain_hit ? pending_count : stored_drain_count;
 
@@ -387,11 +387,13 @@ module hazard_bank_queues
 
   // FREE QUEUE COUNT
   // Registered for STATUS, because the count of 64 flags after the B3 bypass
-  // was the bank's longest path into the register read data.
+  // was the bank's longest path into the register read data. It counts the
+  // stored flags, which hold the B3 view one cycle later, because through the
+  // view the B3 queue index reached the count at -14.4 ps (run 027).
   always_comb begin
     free_count = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      free_count = free_count + {6'd0, free_view[q]};
+      free_count = free_count + {6'd0, free[q]};
     end
   end
 
@@ -405,7 +407,7 @@ module hazard_bank_queues
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!reset_n)
-    pending_valid_drain == pending_valid && pending_queue_drain == pending_queue);
+    pending_idle_drain == !pending_valid && (!pending_valid || pending_queue_drain_n == ~pending_queue));
 
   // The forwarded entry's queue reads the same through B3 as through its own register.
   logic forward_hit;
