@@ -4,8 +4,9 @@ FLOW_LEVELS = hazard_bank merger
 
 # A level listed here repairs its routed database in a stage of its own, and
 # its final stage reads that database. The merger's route stopped with
-# violations that its router no longer cleared (run 024).
-ROUTE_ECO_LEVELS = merger
+# violations that its router no longer cleared (run 024). The bank repairs
+# its routed slew there (run 027).
+ROUTE_ECO_LEVELS = merger hazard_bank
 flow_routed = $(if $(filter $(1),$(ROUTE_ECO_LEVELS)),route_eco,route)
 
 # ORFS SESSIONS

@@ -61,6 +61,33 @@ export SCAN_END_NEAR_PORT = 1
 # loads at 427 ps of slew after the route).
 export GRT_MAX_FANOUT = 32
 # With that, an AO21x1 still drove a 40 um net to 353 ps after the route
-# (run 023), so design repair runs again on the global route's parasitics.
-# The router then starts afresh, so that no incremental route follows it.
-export GRT_ROUTED_DESIGN_REPAIR = 1
+# (run 023), and design repair ran again on the global route's parasitics.
+# In run 027 that repair put two buffers on either side of a hold SRAM, and
+# the incremental router stopped on the net between them, which only a
+# detour around the SRAM can route (GRT-0183, heap underflow). The routed
+# design's slew is repaired in the routed-database ECO stage instead.
+export GRT_ROUTED_DESIGN_REPAIR = 0
+
+# ROUTED-DATABASE ECO
+# Slew is read on the route's extraction. A driver over 95% of the limit
+# takes a stronger size, and a net still over 90% at that size is split
+# behind new buffers near its loads. At the design repair's 80%, 22 drivers
+# were resized where two pins were over the limit (run 027).
+export ROUTE_ECO_SLEW_MARGIN = 5
+# Whatever the stage changed, the router found no access point on one flop's
+# scan enable pin while the other nets kept their wires (DRT-1231, run 027),
+# so every net is routed again from its guides.
+export ROUTE_ECO_WIRES = all
+# Setup takes Vt swaps, which need no routing, on the same extraction. The
+# bank's clock nets carry no rule to take off.
+export ROUTE_ECO_EXTRACTED_SIZING = 1
+export ROUTE_ECO_SIZING_MOVES = vt_swap
+export ROUTE_ECO_HOLD_REPAIR = 0
+export ROUTE_ECO_DRC_NETS = 1
+export ROUTE_ECO_SLEW_MOVES = sizeup split
+export ROUTE_ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
+export ROUTE_ECO_SPLIT_SLEW = 0.9
+export ROUTE_ECO_PORT_SKEW_TARGET = 0
+export ROUTE_ECO_CLOCK_SLEW_LIMIT = 60
+export ROUTE_ECO_RESIZE_AFTER_ROUTE = 0
+export ROUTE_ECO_CLOCK_NDR = all

@@ -43,9 +43,14 @@ proc slew_violators {} {
 set kept {}
 set drivers [dict create]
 set split_nets [dict create]
+# A level may take a margin of its own here (ROUTE_ECO_SLEW_MARGIN, %).
+set slew_margin $::env(REPAIR_SLEW_MARGIN)
+if {[info exists ::env(ROUTE_ECO_SLEW_MARGIN)]} {
+  set slew_margin $::env(ROUTE_ECO_SLEW_MARGIN)
+}
 if {[string match *sizeup* $::env(ROUTE_ECO_SLEW_MOVES)]} {
   set limit [sta::max_slew_check_limit]
-  set_max_transition [expr {$limit * (1.0 - $::env(REPAIR_SLEW_MARGIN) / 100.0)}] [current_design]
+  set_max_transition [expr {$limit * (1.0 - $slew_margin / 100.0)}] [current_design]
   foreach {line pin} [slew_violators] {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name term
     set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
@@ -92,7 +97,7 @@ if {[string match *sizeup* $::env(ROUTE_ECO_SLEW_MOVES)]} {
       replace_cell $name $best
     }
   }
-  puts "Extracted slew over [expr {100 - $::env(REPAIR_SLEW_MARGIN)}]% of the limit at [dict size $drivers] drivers, [llength $kept] kept ($kept)"
+  puts "Extracted slew over [expr {100 - $slew_margin}]% of the limit at [dict size $drivers] drivers, [llength $kept] kept ($kept)"
 
   # A net whose far pins stay over the limit at the stronger size is
   # resistive: on the merger's buffer nets of 62 to 75 loads, x10 to x24
