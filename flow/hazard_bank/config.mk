@@ -69,26 +69,22 @@ export GRT_MAX_FANOUT = 32
 export GRT_ROUTED_DESIGN_REPAIR = 0
 
 # ROUTED-DATABASE ECO
-# Slew is read on the route's extraction, and a driver over 95% of the limit
-# takes a stronger size. At the design repair's 80%, 22 drivers were resized
-# where two pins were over the limit, and a net split behind two new buffers
-# read 357 ps at one of them once routed again (run 027).
-# Whatever the stage changed, the router found no access point on one flop's
-# scan enable pin while the other nets kept their wires (DRT-1231, run 027),
-# so every net is routed again from its guides. That route changes the
-# extraction (-5.3 ps against 0.0 ps before it), so Vt swaps follow on the
-# new route's extraction too. The bank's clock nets carry no rule to take
-# off.
+# On the route's extraction, setup takes Vt swaps, and the driver of every
+# pin over 95% of the slew limit takes the SLVT cell of its own size, so
+# that no net is routed again. With drivers resized instead, the stage's
+# router found no access point on an untouched flop's scan enable pin while
+# the other nets kept their wires (DRT-1231), and with every net routed
+# again from its guides it ended with 2 and 8 shorts at a hazard SRAM's pins
+# (run 027).
 export ROUTE_ECO_EXTRACTED_SIZING = 1
 export ROUTE_ECO_SIZING_MOVES = vt_swap
 export ROUTE_ECO_HOLD_REPAIR = 0
 export ROUTE_ECO_DRC_NETS = 1
-export ROUTE_ECO_SLEW_MOVES = sizeup
+export ROUTE_ECO_SLEW_MOVES = vt
 export ROUTE_ECO_SLEW_MARGIN = 5
 export ROUTE_ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
 export ROUTE_ECO_SPLIT_SLEW = 0.9
-export ROUTE_ECO_WIRES = all
 export ROUTE_ECO_PORT_SKEW_TARGET = 0
 export ROUTE_ECO_CLOCK_SLEW_LIMIT = 60
-export ROUTE_ECO_RESIZE_AFTER_ROUTE = 1
+export ROUTE_ECO_RESIZE_AFTER_ROUTE = 0
 export ROUTE_ECO_CLOCK_NDR = all

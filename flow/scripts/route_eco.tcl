@@ -481,21 +481,6 @@ proc route_nets {touched} {
   }
   puts "Nets routed again: [dict size $touched]"
   global_route -end_incremental -allow_congestion
-  # With the wires of untouched nets kept, the bank's router found no access
-  # point on the scan enable pin of an untouched flop (DRT-1231), whichever
-  # cells the stage changed (run 027). Where the level asks
-  # (ROUTE_ECO_WIRES = all), every net loses its wires and keeps its guides,
-  # so the detailed router starts as in the route stage.
-  if {[info exists ::env(ROUTE_ECO_WIRES)] && $::env(ROUTE_ECO_WIRES) eq "all"} {
-    set cleared 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    puts "Nets that lose their wires before the detailed route: $cleared"
-  }
   # The detailed router routes every net that has guides, and the database
   # keeps every net's guides from the route stage, so it assigns tracks to
   # every net again. With the guides of untouched nets cleared, it read

@@ -43,11 +43,35 @@ proc slew_violators {} {
 set kept {}
 set drivers [dict create]
 set split_nets [dict create]
+
 # A level may take a margin of its own here (ROUTE_ECO_SLEW_MARGIN, %).
 set slew_margin $::env(REPAIR_SLEW_MARGIN)
 if {[info exists ::env(ROUTE_ECO_SLEW_MARGIN)]} {
   set slew_margin $::env(ROUTE_ECO_SLEW_MARGIN)
 }
+
+# Where the level's slew moves take another Vt, the driver of every pin over
+# the limit less the margin takes the SLVT cell of its own size, which keeps
+# its outline and pins, so that no net is routed again. On the bank an
+# AO21x1 at the end of a long single-load net read 336 ps, and 297 ps as
+# SLVT (run 027).
+if {[string match *vt* $::env(ROUTE_ECO_SLEW_MOVES)]} {
+  set_max_transition [expr {[sta::max_slew_check_limit] * (1.0 - $slew_margin / 100.0)}] [current_design]
+  set swapped_drivers 0
+  foreach {line pin} [slew_violators] {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} continue
+    set fast_cell [lindex [get_lib_cells -quiet */$fast] 0]
+    if {$fast_cell eq ""} continue
+    replace_cell [get_full_name $cell] $fast_cell
+    incr swapped_drivers
+  }
+  puts "Slew drivers that take SLVT: $swapped_drivers"
+}
+
 if {[string match *sizeup* $::env(ROUTE_ECO_SLEW_MOVES)]} {
   set limit [sta::max_slew_check_limit]
   set_max_transition [expr {$limit * (1.0 - $slew_margin / 100.0)}] [current_design]
