@@ -311,3 +311,67 @@ document or by the run named.
        arrival, and the plan's clock budget has a part for the SRAM clock
        pins.
      - Run 021, bank after its tree
+
+Bank clocks and placement of run 027
+------------------------------------
+
+Run 027 changed the bank's clock structure and placement: the hazard SRAMs'
+read clocks stand one tree stage ahead of their write clocks, the release
+registers stand beside their pins, and each scan chain ends beside its
+output. A first build (027 A) also clocked the B3 queue index one stage
+early. The change was worked through again with concrete cases, from the
+requirements, the plan and the RTL. Each finding is answered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R4-1
+     - high
+     - With the read clocks at about 185 ps and the B3 queue index one
+       stage early (about 166 ps), the bank's own arrivals spread from
+       about 166 ps to its latest gated flops at about 291 ps (run 026, by
+       difference), over the 100 ps skew limit of the whole design, and
+       every bank is a copy of that spread.
+     - The early clock of the queue index is dropped. The drain view and
+       the hold engine read an inverted copy of the index, and the free
+       queue count reads the stored flags. The read clocks stay one stage
+       ahead, which puts them near the bank's earliest flops. The skew
+       limit itself is still missed by the trunk (pending list).
+     - Run 027 A (tree: index 161 to 169 ps, other flops from 194 ps);
+       flat clock script on run 027
+   * - R4-2
+     - medium
+     - The ECO revision's status gate drives the D pin of ``rel_data[2]``,
+       whose flop now stands at the east edge, from the mean place of its
+       nets, up to about 60 um away. The ECO stage runs no design repair,
+       and an X1 gate on 40 um missed the slew limit in run 023.
+     - Judged by the ECO revision's sign-off (electrical) on run 027.
+     - ECO sign-off, run 027
+   * - R4-3
+     - low
+     - The SRAM clock groups took their leaf from the nearest flop of the
+       SRAM's clock net. A queue index flop moved up the tree would have
+       been taken for a leaf, and the stages counted from it.
+     - Only flops on a leaf count, and the early index is gone.
+     - Run 027 D, tree stage log
+   * - R4-4
+     - low
+     - The plan and the bank's settings still said that all eight hazard
+       SRAM clock pins share one leaf with no skew between read and write.
+     - Both describe the offset now, with its figure as an estimate.
+     - This plan
+   * - R4-5
+     - none
+     - A record that writes instrument I, followed by two more on I: the
+       next record reads before the write and takes the forward, the one
+       after reads about 820 ps after the write. Hold on the read pins only
+       grows, the write pins keep their clock, and read data reaches the
+       write pins at least 196 ps after the read clock.
+     - No fault found.
+     - Reasoning only

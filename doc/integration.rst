@@ -91,9 +91,9 @@ Clock
   trunk starts at its ``clk`` pin.
 - Inside the block, the insertion delay from the ``clk`` pin to every flop and
   SRAM clock pin must be at most 595 ps, with at most 100 ps of skew, at
-  every corner. Flat over the routed levels of run 025 it was 456.8 to
-  645.2 ps at SS (skew 188.4 ps) and 289.1 to 427.6 ps at FF (skew
-  138.5 ps), so the block does not yet meet its own limit.
+  every corner. Flat over the routed levels of run 027 it was 443.8 to
+  633.2 ps at SS (skew 189.4 ps) and 268.8 to 419.8 ps at FF (skew
+  151.0 ps), so the block does not yet meet its own limit.
 - The port budgets below count from the block's mean clock arrival. The
   parser and the DMA must therefore be built to the same insertion delay,
   which the block reports at SS and FF from its flat clock measurement once
@@ -190,9 +190,10 @@ Open items
 
 The README, section Status, gives the current figure for each of these.
 
-- No level is signed off. Timing of the bank and the top, the merger's and
-  the top's detailed routes and the flat timing are open, so the Liberty
-  models do not yet describe a closed block.
+- Of the levels only the merger is signed off. The bank's setup at one
+  input and its port register skew, the top's setup at one input and the
+  flat hold at the ingress registers are open, so the Liberty models do not
+  yet describe a closed block.
 - The flat clock insertion and skew exceed 595 ps and 100 ps, so the
   insertion delay that the parser and the DMA must match is not final.
 - The top's static IR meets its 2% share at the assumed bumps (run 024:

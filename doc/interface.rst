@@ -440,7 +440,9 @@ Offset   Name            Access  Reset        Contents
 =======  ==============  ======  ===========  =======================================
 0x00     STATUS          RO      0x00004001   bit 0 clear done, bit 1 a drain is
                                               active, bits 14:8 free queues (0 to
-                                              ``HOLD_QUEUES``), other bits 0
+                                              ``HOLD_QUEUES``, three cycles after
+                                              the decision that takes or frees a
+                                              queue), other bits 0
 0x04     RELEASED        RC      0x00000000   records released, live, drained and
                                               unchecked
 0x08     HELD            RC      0x00000000   records appended to a hold queue

@@ -122,7 +122,12 @@ In each bank:
   24-bit serial compare is a prefix tree. A full flag is kept for each queue
   so that no count is compared in the loop.
 - B3 loads the output register that drives ``rel_*``, or writes a held record
-  into its hold queue.
+  into its hold queue. The output register stands beside the release pins.
+- The drain selection and the hold engine read the draining flags through a
+  copy of the B3 queue index of their own, held inverted so that synthesis
+  keeps it apart, and the free queue count of STATUS counts the stored free
+  flags. Through the decode that enables every queue register, the B3 index
+  reached the stage 1 clock gates at -34.0 ps (run 023).
 
 The crossbar keeps one copy of its record register for each bank, so that
 the run along the bank column to a far bank has a whole cycle and the last
@@ -257,8 +262,13 @@ North band          32.7 to 95.3    91 to 144.1     B3, output register, release
 - The hazard block is 2 x 8.36 + 12 = 28.7 um wide and 2 x 33.6 = 67.2 um tall,
   or 32.7 by 71.2 um with halos. Its left column is mirrored, so all four pin
   edges face the 12 um channel, where the forward, the decision and the queue
-  state are placed. All eight clock pins of these SRAMs hang on one clock leaf,
-  so the loop sees no skew between their read and write clocks.
+  state are placed. All eight clock pins of these SRAMs hang on one branch of
+  the tree. The four read clocks take their buffers one stage further up than
+  the four write clocks, so each read is clocked ahead of the write of the
+  same cycle, and the loop from read to write gains that offset (see Clock
+  tree). The record one cycle behind still takes the forward, and the record
+  two cycles behind reads long after the write, so no read sees a write that
+  it must not see, nor misses one that it must see.
 - The hold SRAMs stand in the south-east and face each other across a 12 um
   channel that holds the append and drain logic. The pair is
   2 x 16.72 + 12 = 45.4 um wide, 49.4 um with halos. It stands 5 um above the
@@ -462,8 +472,8 @@ arrivals in the flat measurement of run 020 (0.61 for the earliest arrival,
 corners. The FF budgets are not yet checked against a partition pin's own
 FF arrival, which no run has measured.
 
-Insertion, in ps (measured: run 025 E, flat over the routed netlists with
-their extraction; a figure from another run names it):
+Insertion, in ps (measured: run 027, flat over the routed netlists with
+their extraction, the top of run 025 E; a figure from another run names it):
 
 ==========================================  ======  ===========================  ======  ===============
 Part                                        Budget  Measured                     Budget  Measured
@@ -472,15 +482,15 @@ Part                                        Budget  Measured                    
 Port driver and input buffer                40      not measured                 25      not measured
 Trunk to the farthest partition pin         260     375.9 at bank 2's pin        170     not measured
                                                     (top's own timing, run 026)
-Partition pin to free flops                 250     206.2 to 246.3 (bank 3, by   165     not measured
+Partition pin to free flops                 250     169.1 to 238.9 (bank 3, by   165     not measured
                                                     difference)
-Partition pin to gated flops                250     234.9 to 291.1 (bank 3, by   165     not measured
+Partition pin to gated flops                250     196.7 to 260.5 (bank 3, by   165     not measured
                                                     difference)
-Partition pin to SRAM clock pins            250     218.7 to 262.2 (bank 3, by   165     not measured
+Partition pin to SRAM clock pins            250     189.2 to 251.3 (bank 3, by   165     not measured
                                                     difference)
 Top's own leaves, from the port             550     456.8 to 633.2               360     299.2 to 419.8
 Margin                                      45                                   235
-Every flop and SRAM clock pin (limit)       595     456.8 to 645.2               595     289.1 to 427.6
+Every flop and SRAM clock pin (limit)       595     443.8 to 633.2               595     268.8 to 419.8
 ==========================================  ======  ===========================  ======  ===============
 
 Skew, in ps:
@@ -489,15 +499,15 @@ Skew, in ps:
 Part                                        Budget  Measured                     Budget  Measured
                                             SS      SS                           FF      FF
 ==========================================  ======  ===========================  ======  ===============
-Inside a partition (target +/- 20)          40      84.9 (bank 3), 81.5          40      59.5 (bank 3),
-                                                    (merger)                             60.5 (merger)
+Inside a partition (target +/- 20)          40      91.4 (bank 3), 81.1          40      64.4 (bank 3),
+                                                    (merger)                             60.4 (merger)
 Between partition pins                      20      80.2 (top's own timing,      20      about 71 (by
                                                     run 026)                             their free flops)
 Top's own leaves against partition flops    30      456.8 to 633.2 against       30      299.2 to 419.8
-                                                    480.2 to 645.2                       against 289.1
-                                                                                         to 427.6
+                                                    443.8 to 615.2                       against 268.8
+                                                                                         to 411.6
 Margin                                      10                                   10
-Every flop and SRAM clock pin (limit)       100     188.4                        100     138.5
+Every flop and SRAM clock pin (limit)       100     189.4                        100     151.0
 ==========================================  ======  ===========================  ======  ===============
 
 In run 020 the partitions' flops stood at about 617 ps at SS, held there by
@@ -548,35 +558,38 @@ banks' timing views at the top's tree stage, thus leave the banks apart in the
 flat netlist. Both limits are missed at both corners.
 
 The flat script also splits the arrivals by part (``scripts/clock_tree.tcl``,
-run on run 025 E's databases in run 026). Each row gives the sinks, and the
-earliest, median and latest arrival from the ``clk`` port, in ps:
+run in run 027 on the banks of run 027, the merger of run 026 and the top of
+run 025 E). Each row gives the sinks, and the earliest, median and latest
+arrival from the ``clk`` port, in ps:
 
 ==================================  ======  =========================  =========================
 Part                                Sinks   SS                         FF
 ==================================  ======  =========================  =========================
 Top, free flops                     1,513   456.8 / 557.4 / 596.8      299.2 / 365.3 / 398.4
 Top, gated flops                    2,483   557.0 / 589.2 / 633.2      352.5 / 387.4 / 419.8
-Bank 0, free flops                  1,239   480.2 / 490.4 / 520.4      289.1 / 296.9 / 322.6
-Bank 0, gated flops                 2,232   508.9 / 537.7 / 565.2      306.5 / 323.2 / 348.6
-Bank 0, SRAM clock pins             10      492.7 / 531.4 / 536.2      300.0 / 327.2 / 332.0
-Bank 1, free flops                  1,239   502.4 / 512.6 / 542.5      311.5 / 319.4 / 345.1
-Bank 1, gated flops                 2,232   531.1 / 559.9 / 587.3      329.0 / 345.6 / 371.0
-Bank 1, SRAM clock pins             10      514.9 / 553.6 / 558.4      322.4 / 349.7 / 354.4
-Bank 2, free flops                  1,239   560.3 / 570.4 / 600.4      360.2 / 368.1 / 393.8
-Bank 2, gated flops                 2,232   588.9 / 617.7 / 645.2      377.7 / 394.3 / 419.7
-Bank 2, SRAM clock pins             10      572.8 / 611.5 / 616.3      371.1 / 398.3 / 403.1
-Bank 3, free flops                  1,239   555.7 / 565.9 / 595.8      368.1 / 375.9 / 401.7
-Bank 3, gated flops                 2,232   584.4 / 613.1 / 640.6      385.6 / 402.2 / 427.6
-Bank 3, SRAM clock pins             10      568.2 / 606.9 / 611.7      378.9 / 406.2 / 410.9
-Merger, free flops                  322     484.6 / 502.0 / 523.6      303.5 / 321.2 / 337.8
-Merger, gated flops                 5,376   514.6 / 534.6 / 566.1      319.3 / 336.7 / 364.0
+Bank 0, free flops                  1,246   443.8 / 467.3 / 513.6      268.8 / 283.7 / 319.0
+Bank 0, gated flops                 2,232   471.4 / 509.7 / 535.1      284.8 / 307.8 / 333.1
+Bank 0, SRAM clock pins             10      463.9 / 471.2 / 526.0      285.7 / 299.9 / 332.6
+Bank 1, free flops                  1,246   465.9 / 489.4 / 535.8      291.3 / 306.1 / 341.5
+Bank 1, gated flops                 2,232   493.6 / 531.8 / 557.3      307.3 / 330.3 / 355.6
+Bank 1, SRAM clock pins             10      486.1 / 493.4 / 548.2      308.1 / 322.3 / 355.1
+Bank 2, free flops                  1,246   523.8 / 547.3 / 593.6      340.0 / 354.8 / 390.2
+Bank 2, gated flops                 2,232   551.5 / 589.7 / 615.2      355.9 / 379.0 / 404.3
+Bank 2, SRAM clock pins             10      544.0 / 551.3 / 606.0      356.8 / 371.0 / 403.7
+Bank 3, free flops                  1,246   518.6 / 542.1 / 588.4      347.2 / 362.1 / 397.4
+Bank 3, gated flops                 2,232   546.2 / 584.5 / 610.0      363.2 / 386.2 / 411.6
+Bank 3, SRAM clock pins             10      538.7 / 546.1 / 600.8      364.1 / 378.2 / 411.0
+Merger, free flops                  322     485.6 / 501.9 / 523.3      304.1 / 321.4 / 337.7
+Merger, gated flops                 5,376   515.3 / 535.3 / 566.7      319.8 / 336.5 / 364.5
+Merger, SRAM clock pins             8       518.5 / 523.5 / 524.5      336.4 / 336.9 / 337.8
 Merger, SRAM clock pins             8       518.2 / 523.8 / 524.8      336.6 / 336.8 / 337.7
 ==================================  ======  =========================  =========================
 
 Read against the budget: inside every bank the parts keep the same offsets
-(gated flops about 47 ps after the free flops at the median, SRAM clock pins
-41 ps), so each bank's own spread is about 85 ps at SS against 40 ps of
-budget. Between the banks, bank 2's and bank 3's flops arrive about 80 ps
+(gated flops about 42 ps after the free flops at the median, the SRAM clock
+pins, read clocks earliest, from 20 ps after the earliest free flop), so
+each bank's own spread is about 91 ps at SS against 40 ps of budget (85 ps
+in run 026, whose earliest free flops stood 36 ps later). Between the banks, bank 2's and bank 3's flops arrive about 80 ps
 after bank 0's at every part, which is the spread of the trunk's taps. In
 the top's own timing, with the partitions' views, the trunk reaches the
 clock pins at 295.7 ps (bank 0), 317.7 ps (bank 1), 375.9 ps (bank 2),
@@ -595,9 +608,22 @@ its tree (run 021), two stages above the leaf clocked the hazard SRAMs at
 about 173 ps, 88 ps ahead of the flops that feed their write data, and the
 worst path read -159.6 ps. One stage clocked them at about 304 ps, and the
 worst path, now into the credit counter, read -103.8 ps. A stage is
-therefore worth about 130 ps of SRAM clock arrival, and one stage is used.
-The offset counts against the skew limit like any other sink, and at one
-stage it is not yet within the partition's 40 ps.
+therefore worth about 130 ps of SRAM clock arrival, and one stage is used
+for the write clocks.
+
+From run 027 the hazard SRAMs' read clocks take their buffers one stage
+further up than their write clocks, since the hazard loop runs from the read
+clock to the write clock of the same SRAMs, and the read address had 339 ps
+to spare. After the tree the read clocks stand at 180 to 190 ps and the
+write clocks at 247 to 250 ps, while the bank's flops arrive from 189.7 ps on
+(run 027), so the read clocks widen the bank's own spread by about 9 ps. A
+first build (027 A) also clocked the six flops of the B3 queue index one
+stage early, at 161 to 169 ps, ahead of every other sink of the bank (read
+clocks from 180 ps, other flops from 194 ps).
+The bank's spread would then have taken most of the design's 100 ps alone,
+so that build was dropped, and the index's fan-out was split in the RTL
+instead. Every offset counts against the skew limit like any other sink, and
+the bank's spread is not yet within the partition's 40 ps.
 
 The farthest partition pin is bank 3's, about 520 um from the clock port
 (run 014). Insertion and skew are measured flat, at the flops and SRAMs, by
@@ -627,8 +653,15 @@ SRAM setup, 50 x 1.10                       -55
 Left for select, forward, compare, decide   567
 Skew between SRAM clocks and B2 flops       -40
 Hold buffers on the SRAM write pins         -45
-Left for about 17 logic levels              about 480
+Read clock ahead of the write clock         +60
+Left for about 17 logic levels              about 540
 ==========================================  ========
+
+The read clock's offset is that of one tree stage (run 027, after the tree:
+read clocks 180 to 190 ps, write clocks 247 to 250 ps at SS, an estimate that
+rests on the SRAMs' typical-only view like the rest of the loop). The read
+address had 339 ps to spare at SS (run 023), so the earlier read costs
+nothing there, and hold on the read pins only grows.
 
 Hold at FF needs about 63 ps on the SRAM write pins (55 ps of derated hold and
 8 ps of uncertainty), and every buffer added there costs setup at SS. That is

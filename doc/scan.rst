@@ -55,6 +55,10 @@ each. The proc works as follows:
   are placed on the side of the box that faces the scan ports. The order is
   then cut into as many chains as the clock has ports, with lengths within
   one flop.
+- In the bank (``SCAN_END_NEAR_PORT``) each chain then ends on its flop
+  nearest its ``scan_out`` pin, a synchronizer stage aside, because a chain
+  that ended on a flop far from its pin missed the top's budget for
+  ``scan_out`` in func mode (run 026, -17.3 ps; passes from run 027).
 - Each ``SI`` joins the previous flop's ``QN``, and the first joins
   ``scan_in``. ``scan_out`` leaves the tie cell that the RTL gave it for the
   last flop's ``QN``, and the tie cell is removed.

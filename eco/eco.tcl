@@ -373,6 +373,23 @@ foreach net [$block getNets] {
     lappend rerouted $name
   }
 }
+# In every routed-database ECO on run 027's bank, the router stopped on the
+# scan enable pin of one untouched flop (DRT-1231, no access point), and the
+# route passed once that flop's nets lost their wires too.
+set freed_cell [$block findInst {u_queues.draining_stored\[7\]$_SDFFE_PN0P_}]
+if {$freed_cell ne "NULL"} {
+  foreach iterm [$freed_cell getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $rerouted [$net getName]] < 0} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend rerouted [$net getName]
+    }
+  }
+  puts "Nets of [$freed_cell getName] routed again too"
+}
 puts "Nets routed again: [llength $rerouted]"
 global_route -end_incremental -allow_congestion
 detailed_route \

@@ -2,19 +2,19 @@ name,figure,value
 hazard_bank,bench_cycles,7863
 hazard_bank,bench_latency_cycles_max,11
 hazard_bank,bench_records_per_cycle,1.998
-hazard_bank,cell_area_um2,3145.36
+hazard_bank,cell_area_um2,3157.53
 hazard_bank,core_area_um2,13708.3
 hazard_bank,die_area_um2,14254.5
 hazard_bank,excepted_endpoints,8
 hazard_bank,exceptions,8
-hazard_bank,hold_slack_ns,0.005315
+hazard_bank,hold_slack_ns,0.002474
 hazard_bank,max_delays_ns,5.889
 hazard_bank,period_ns,0.889
-hazard_bank,power_mw,60.0251
-hazard_bank,setup_slack_ns,-0.039694
-hazard_bank,synth_cells,18490
-hazard_bank,timed_endpoints,16542
-hazard_bank,wire_length_um,176361
+hazard_bank,power_mw,60.2072
+hazard_bank,setup_slack_ns,-0.010363
+hazard_bank,synth_cells,18971
+hazard_bank,timed_endpoints,16570
+hazard_bank,wire_length_um,183068
 hazard_bank-eco,bench_cycles,7863
 hazard_bank-eco,bench_latency_cycles_max,11
 hazard_bank-eco,bench_records_per_cycle,1.998

@@ -124,6 +124,16 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 026 A   merger       routed ECO      -12.2     -29.2        +4.0      -         0         -          e9ec4bb
 026 B   merger       routed ECO      +0.6      0            +4.0      -         0         -          3e3d839
 026 C   top          routed ECO      -24.9     -32.2        +1.1      -         0         -          trial
+027 A   hazard_bank  clock tree      -0.7      -0.8         +10.1     -         -         -          a3598eb
+027 A   hazard_bank  global route    -25.0     -1,020.0     +6.6      0         -         -          a3598eb
+027 B   hazard_bank  clock tree      -50.5     -580.1       +9.1      -         -         -          07e0884
+027 C   hazard_bank  clock tree      -14.4     -35.4        +9.5      -         -         -          8915e3c
+027 E   hazard_bank  clock tree      -0.2      -0.2         +9.5      -         -         -          251c258
+027 E   hazard_bank  global route    -17.2     -188.2       +7.5      0         -         -          251c258
+027 E   hazard_bank  detailed route  -14.1     -            -         0         0         -          251c258
+027 I   hazard_bank  clock tree      -0.2      -0.2         +9.5      -         -         -          99b2839
+027 I   hazard_bank  global route    -17.2     -188.2       +7.5      0         -         -          99b2839
+027 I   hazard_bank  routed ECO      +0.0      0            +2.5      -         0         3,158      99b2839
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -206,3 +216,9 @@ registers and swaps Vt on its own route (sign-off: SIGNOFF PASS). 026 C is
 a trial of the stage on run 023 H's routed top with a repeater on long
 wires of failing paths, from a version of the scripts that was not kept;
 it was worse than 025 E and was dropped.
+
+Run 027's rows are the flow's own figures; the detailed-route row of 027 E
+is its extraction before the ECO stage, which the stage's first trials
+read. 027 I is the bank from make at commit 99b2839, from synthesis to its
+final stage (sign-off: -10.4 ps at SS, hold +2.5 ps at FF). The trials in
+between are in the run record.

@@ -71,7 +71,7 @@ reason = "register accesses are word-aligned, and a bank command carries only a 
 [frozen]
 start = "build/hazard_bank/9_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["_30512_"]
+except = ["_31409_"]
 reason = "statistics-record ECO: the base's gate of release status bit 2 drives nothing once the patched bit takes its flop, and is removed"
 
 # The requirements allow at most 250 cells added or moved in each bank.

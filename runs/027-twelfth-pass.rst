@@ -1,0 +1,174 @@
+Twelfth pass: the bank's read clocks, release registers and queue index
+=======================================================================
+
+This pass takes the bank's open setup classes of run 023 to their causes
+and builds the bank again from make. Run 023's sign-off listed them by
+endpoint and startpoint (``build/signoff/hazard_bank/timing/func/SS/sta.tsv``
+of that run)::
+
+    194  -39.7  hazard SRAM read -> hazard SRAM wdata_in
+     24  -34.5  u_release.rel_data[*] -> rel_data[*]
+     12  -34.0  u_queues.pending_queue[5] -> u_pipeline.u_stage1_gate.u_icg_*/ENA
+      4  -29.4  hazard SRAM read -> hazard SRAM wen_in
+      4  -27.7  hazard SRAM read -> u_pipeline.credit_available[*]
+      4  -20.2  u_queues.pending_queue[5] -> u_hold.engine_remaining[*]
+      4  -18.5  u_queues.pending_queue[3] -> u_queues.free_queues[*]
+     32  -10.7  in0_valid -> u_input_buffer.gen_entry[*].stored[*]
+
+Causes and fixes
+----------------
+
+Hazard loop. The loop runs from the hazard SRAMs' read clock to their write
+clock, and all eight clock pins stood at one arrival (257 ps). The read
+address had 339 ps to spare, so the four read clocks now take their buffers
+one tree stage further up than the four write clocks
+(``SRAM_EARLY_PINS``). After the tree the read clocks stand at 180 to 190 ps
+and the write clocks at 247 to 250 ps. No read sees a write that it must not
+see: the next record still takes the one-cycle forward, and the one after
+reads long after the write.
+
+Release outputs. The release registers stood beside the release
+multiplexer, three buffers from their pins, on a gated clock at 286 ps,
+while their inputs had 534 ps to spare. Placement now puts each register of
+``rel_data``, with the cells between it and its pin, beside its pin
+(``OUTPUT_REGISTER_PORTS``)::
+
+    Output registers moved beside their pins: 128
+
+Queue index. The six flops of the B3 queue index fan out through the 64-way
+decode that also enables every queue register, and from there through the
+draining view and the drain selection to the stage 1 clock gates. A first
+build (027 A) clocked those flops one stage early (161 to 169 ps after the
+tree). That put them about 20 ps ahead of every other sink of the bank, and
+the bank's own spread would then take most of the design's 100 ps skew
+limit, so the build was stopped after its global route and the fix went
+into the RTL: the drain view and the hold engine read a copy of the index
+of their own (commit 07e0884). Synthesis merged the plain copy with the
+index, since both held the same value (027 B, ``pending_queue`` gone from
+the netlist and the tree stage at -50.5 ps), so the copy is held inverted
+(commit 8915e3c). The tree stage then showed the free queue count at -14.4
+ps through the same decode (027 C); that count now reads the stored flags,
+one cycle later, which STATUS allows (the interface specification gives the
+delay).
+
+Scan outputs. Run 025's top missed -17.3 ps at ``scan_out[6]`` in func mode,
+534 ps after bank 3's clock pin, because the chain ended on a flop far from
+its output. Each chain now ends on its flop nearest its output::
+
+    Scan chain 0 ends on u_input_buffer.gen_entry\[0\].stored\[127\]$_DFF_P_, 2.3 um from its output
+    Scan chain 1 ends on u_registers.request_write$_DFF_P_, 3.3 um from its output
+
+Router faults on the way
+------------------------
+
+027 D stopped in the global route stage's design repair on the global
+route's parasitics::
+
+    [ERROR GRT-0183] Net net7116: heap underflow during 3D maze routing.
+
+The net was made by that repair: two buffers at the same height on either
+side of a hold SRAM (``wire7115`` at x = 49.3 um, ``wire7116`` at x = 68.7
+um, y = 16.2 um), which only a detour around the SRAM can join, since no
+horizontal layer crosses a macro inside the bank. A maximum wire length on
+that repair did not change it. The repair is off for the bank now, and its
+routed slew goes to the routed-database ECO stage, which the bank takes from
+this run on, as the merger does.
+
+That stage's detailed route then stopped on an untouched flop's pin::
+
+    [ERROR DRT-1231] Pin u_queues.draining_stored\[7\]$_SDFFE_PN0P_/SE does not have access point
+
+It did so with 22 cells resized, with 6 resized and 6 added (drivers over
+95% of the slew limit only, ``ROUTE_ECO_SLEW_MARGIN``), with the wires of
+every net beside the changed cells taken off, and in the statistics-record
+ECO on this bank. The pin has a preferred access point in the database, and
+the stop came in the first routing iteration, not in pin access. With every
+net's wires taken off and their guides kept, the route passed pin access
+but ended with 2 shorts (027 P, on seven threads) or 0 (027 E4, with two
+split nets) at hazard SRAM 2's write data pins. The bank's ECO stage
+therefore routes nothing: setup takes Vt swaps on the route's extraction as
+before, and the driver of every pin over 95% of the slew limit takes the
+SLVT cell of its own size (``ROUTE_ECO_SLEW_MOVES = vt``), which keeps its
+outline::
+
+    Setup WNS on the extraction (slow): -14.1 ps
+    Slew drivers that take SLVT: 7
+    Setup WNS after sizing on the extraction (slow): 0.0 ps
+    Cells added 0, changed 0, removed 0, swapped in place 34
+    Routing violations: 0 (the route's own)
+
+On the route's extraction an AO21x1 at the end of a long net of one load
+read 336 ps of slew against 320 ps, and 297 ps as SLVT. The statistics-record
+ECO routes its nets with the flop's three nets as well (the flop's nets
+lost their wires in a trial, ``build/b027x1``, and its route ended with no
+violation).
+
+Builds
+------
+
+=====================================  ========  ========  ========  =================================================
+Build (commit)                         Tree      Global    Final     Note
+                                                 route
+=====================================  ========  ========  ========  =================================================
+023 B (9bc79cc), run 023               -26.8     -48.4     -39.7     sign-off -39.7 ps, TNS -5,350 ps
+027 A (a3598eb)                        -0.7      -25.0     -         early index; stopped for the bank's skew
+027 B (07e0884)                        -50.5     -         -         copy merged with the index by synthesis
+027 C (8915e3c, before the count)      -14.4     -         -         free queue count through the index decode
+027 D (8915e3c)                        -0.2      stopped   -         GRT-0183 in the routed design repair
+027 E (251c258)                        -0.2      -17.2     -         ECO stage stopped on DRT-1231
+027 I (99b2839)                        -0.2      -17.2     +0.0      make, from synthesis; sign-off -10.4 ps
+=====================================  ========  ========  ========  =================================================
+
+Figures are the flow's own at SS (placement parasitics at the tree, the
+global route's at global route, the extraction at the final stage). 027 E
+and 027 I share every stage up to the route (the same iteration counts),
+which make ran again only because the settings file changed. The trials of
+the ECO stage (027 E1 to E4, P, Z) ran by hand on 027 E's and 027 H's routes
+in scratch folders.
+
+Sign-off of the bank
+--------------------
+
+``build/signoff/hazard_bank`` (with ``--record``), on 027 I::
+
+    OPEN  slack        41 of 42 items passed
+          fail setup/func/SS: -0.010363 ns (at least 0), in0_valid to u_input_buffer.gen_entry[7].stored[35]$_DFF_P_/D; 158 of 8118 endpoints miss, by 0.6255 ns in all
+    FAIL  clocks       9 of 10 items passed
+          fail port_skew/func/SS/clk: 0.045609 ns (at most 0.04445), u_input_buffer.write_pointer[3]$_SDFF_PN0_/CLK at 0.156, mean 0.2017; 1 of 1211 port registers over
+    PASS  electrical   13 of 13 items passed
+    PASS  routing      6 of 6 items passed
+    figures: ... power_mw=60.207 setup_slack_ns=-0.010363 hold_slack_ns=0.002474 ...
+    SIGNOFF FAIL hazard_bank (not signed off): 26 passed; failed: clocks; open: slack
+
+=====================================  ================  ================
+Item                                   Run 023           Run 027
+=====================================  ================  ================
+Setup, worst                           -39.7 ps          -10.4 ps
+Setup, endpoints missing               287               158
+Setup, total                           -5,350 ps         -626 ps
+Hazard loop (SRAM write pins)          -39.7 ps          passes
+Release outputs                        -34.5 ps          passes
+Stage 1 gates, hold engine, count      -34.0 ps          passes
+Input buffer from ``in0_valid``        -10.7 ps          -10.4 ps
+Hold at FF                             +5.3 ps           +2.5 ps
+Port register skew                     39.5 ps           45.6 ps (fails)
+Slew                                   passes            passes
+Utilization                            52.2%             52.3%
+Power (TT, workload)                   60.0 mW           60.2 mW
+=====================================  ================  ================
+
+Every setup miss left starts at ``in0_valid``, which selects between the two
+streams at every input buffer entry (a multiplexer select for each of the
+128 bits of eight entries) against the 60% input budget. The port register
+skew is one register, the input buffer's write pointer, clocked 45.6 ps
+before the mean of the 1,211 port registers, where 44.45 ps is allowed.
+Neither was taken further in this pass: the first needs the input select
+registered at the pin or a faster fan-out tree, the second a slower leaf
+buffer, which the ECO stage can give as a Vt swap.
+
+What was not run
+----------------
+
+The bank's gate-level simulation, coverage and mutants ran inside its
+sign-off. Sign-off was not run on the trials (027 A to E and the ECO stage
+trials); their figures are the flow's own.
