@@ -351,7 +351,8 @@ requirements, the plan and the RTL. Each finding is answered below.
        whose flop now stands at the east edge, from the mean place of its
        nets, up to about 60 um away. The ECO stage runs no design repair,
        and an X1 gate on 40 um missed the slew limit in run 023.
-     - Judged by the ECO revision's sign-off (electrical) on run 027.
+     - None needed: the ECO revision's electrical check passes on run
+       027, the gate's pin included.
      - ECO sign-off, run 027
    * - R4-3
      - low
@@ -359,7 +360,8 @@ requirements, the plan and the RTL. Each finding is answered below.
        SRAM's clock net. A queue index flop moved up the tree would have
        been taken for a leaf, and the stages counted from it.
      - Only flops on a leaf count, and the early index is gone.
-     - Run 027 D, tree stage log
+     - Run 027 I, tree stage log (read clocks two stages and write clocks
+       one stage above the leaf)
    * - R4-4
      - low
      - The plan and the bank's settings still said that all eight hazard

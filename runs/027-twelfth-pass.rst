@@ -166,6 +166,87 @@ Neither was taken further in this pass: the first needs the input select
 registered at the pin or a faster fan-out tree, the second a slower leaf
 buffer, which the ECO stage can give as a Vt swap.
 
+Statistics-record ECO on the bank
+---------------------------------
+
+``make hazard_bank_eco-final`` applied the ECO to the bank of 027 I (commit
+21f8b48). Its first run stopped on the same flop's pin as the bank's ECO
+stage (DRT-1231); with that flop's three nets routed again too it routed
+clean::
+
+    Patch cells: 0 spares used, 45 cells added
+    Patch cells: 2 unused (eco_statistics_cell_64_, eco_statistics_cell_63_)
+    Nets of u_queues.draining_stored\[7\]$_SDFFE_PN0P_ routed again too
+    Nets routed again: 106
+    Routing violations: 0
+    Setup WNS (slow): -38.8 ps                        (final stage)
+    Hold WNS (fast): 2.6 ps
+    eco_count: 43 cells added or moved against at most 250: PASS
+
+The base cell that the patch leaves without loads is ``_31409_`` in this
+netlist (``_30512_`` in run 023's), and the ECO revision's ``[frozen]``
+table names it. The worst path now runs from ``lookup_queue_b2`` through the
+patch to ``credit_available`` (-38.8 ps, against -63.2 ps at sign-off in
+run 025), and the hazard loop through the patch reads -29.6 ps. The patch
+cells are placed at the mean of their nets and keep the sizes and Vt that
+their synthesis gave.
+
+Sign-off of the ECO revision (``build/signoff/hazard_bank-eco``)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        41 of 42 items passed
+          fail setup/func/SS: -0.03877 ns (at least 0), u_pipeline.lookup_queue_b2[4]$_DFF_P_/QN to u_pipeline.credit_available[0]$_SDFF_PN0_/D; 217 of 8118 endpoints miss
+    FAIL  clocks       9 of 10 items passed
+          fail port_skew/func/SS/clk: 0.045624 ns (at most 0.04445), u_input_buffer.write_pointer[3]$_SDFF_PN0_/CLK at 0.156, mean 0.2016
+    SIGNOFF FAIL hazard_bank-eco (not signed off): 27 passed; failed: clocks; open: slack
+
+The patch's gate on ``rel_data[2]``, whose flop now stands at the east
+edge, passes the slew limit (electrical passes).
+
+Top and levels
+--------------
+
+The top's GDS was streamed again with the bank of this run, and the top
+(run 025 E's database) was judged again against the bank's views
+(``build/signoff/release_unit-t027``)::
+
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/SS: -0.008417 ns (at least 0), in1_data[87] to u_ingress.head_channel1[19]$_SDFF_PN0_/D; 9 of 10159 endpoints miss
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF OPEN release_unit (not signed off): 27 passed; open: slack, levels
+
+``scan_out[6]`` (-17.3 ps in run 026) no longer misses. Changing the bank's
+RTL also changed the merger's sign-off inputs (its bench runs the whole
+unit), so the levels check found the merger's report out of date; the
+merger and both banks were judged again with the pending list of this run,
+and the levels checks run once those reports stood (see the README).
+
+Flat checks
+-----------
+
+Over the routed netlists of the four banks of this run, the merger of run
+026 and the top of run 025 E, with their extraction (``make`` targets of
+the project's scripts, ``build/flat_checks``)::
+
+    flat_timing func slow setup 0.4 ps, TNS 0.0 ps, 0 endpoints failing: PASS
+    flat_timing func fast hold -18.6 ps, TNS -1810.2 ps, 265 endpoints failing, worst at u_ingress.g_skid[1].record1[87]$_DFF_P_/D: FAIL
+    flat_timing shift fast hold -9.5 ps, TNS -19.5 ps, 4 endpoints failing, worst at u_ingress.skid_valid[0][0]$_SDFFCE_PN0P_/D: FAIL
+    clock_tree slow clk insertion 443.8 to 633.2 ps, skew 189.4 ps over 23654 sinks: FAIL
+    clock_tree fast clk insertion 268.8 to 419.8 ps, skew 151.0 ps over 23654 sinks: FAIL
+
+Flat setup passes at SS (-60.9 ps in run 026): the banks' hazard loops and
+``scan_out[6]`` were its misses. Flat hold at FF is worse (-18.6 ps at 265
+endpoints against -10.7 ps at 125). The misses are the top's ingress
+registers from its inputs, whose external delay counts from a mean clock
+arrival of the flat netlist. The banks' earliest flops arrive about 36 ps
+sooner than in run 026; how far that moved the mean was not read. The bank's utilization is 52.3%, its
+SLVT share 3.9% (2.9% overall), scan shift passes through both chains of
+the bank and of its ECO revision and through the flat unit's 12 chains, and
+the four-state reset simulation leaves none of 31 control outputs unknown.
+
 What was not run
 ----------------
 

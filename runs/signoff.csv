@@ -18,19 +18,19 @@ hazard_bank,wire_length_um,183068
 hazard_bank-eco,bench_cycles,7863
 hazard_bank-eco,bench_latency_cycles_max,11
 hazard_bank-eco,bench_records_per_cycle,1.998
-hazard_bank-eco,cell_area_um2,3149
+hazard_bank-eco,cell_area_um2,3161.18
 hazard_bank-eco,core_area_um2,13708.3
 hazard_bank-eco,die_area_um2,14254.5
 hazard_bank-eco,excepted_endpoints,8
 hazard_bank-eco,exceptions,8
-hazard_bank-eco,hold_slack_ns,0.005259
+hazard_bank-eco,hold_slack_ns,0.002571
 hazard_bank-eco,max_delays_ns,5.889
 hazard_bank-eco,period_ns,0.889
-hazard_bank-eco,power_mw,60.0275
-hazard_bank-eco,setup_slack_ns,-0.063182
-hazard_bank-eco,synth_cells,18544
-hazard_bank-eco,timed_endpoints,16542
-hazard_bank-eco,wire_length_um,176609
+hazard_bank-eco,power_mw,60.2094
+hazard_bank-eco,setup_slack_ns,-0.03877
+hazard_bank-eco,synth_cells,18983
+hazard_bank-eco,timed_endpoints,16570
+hazard_bank-eco,wire_length_um,183328
 merger,bench_cycles,7863
 merger,bench_latency_cycles_max,11
 merger,bench_records_per_cycle,1.998
@@ -59,8 +59,8 @@ release_unit,hold_slack_ns,0.001155
 release_unit,max_delays_ns,15.889
 release_unit,multicycles,3
 release_unit,period_ns,0.889
-release_unit,power_mw,255.779
-release_unit,setup_slack_ns,-0.017349
+release_unit,power_mw,61.4549
+release_unit,setup_slack_ns,-0.008417
 release_unit,synth_cells,14995
 release_unit,timed_endpoints,20940
 release_unit,wire_length_um,416735
