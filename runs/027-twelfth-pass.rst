@@ -139,6 +139,7 @@ Sign-off of the bank
     PASS  routing      6 of 6 items passed
     figures: ... power_mw=60.207 setup_slack_ns=-0.010363 hold_slack_ns=0.002474 ...
     SIGNOFF FAIL hazard_bank (not signed off): 26 passed; failed: clocks; open: slack
+                                                  (before the skew's pending row; OPEN after it)
 
 =====================================  ================  ================
 Item                                   Run 023           Run 027
@@ -201,6 +202,13 @@ Sign-off of the ECO revision (``build/signoff/hazard_bank-eco``)::
     FAIL  clocks       9 of 10 items passed
           fail port_skew/func/SS/clk: 0.045624 ns (at most 0.04445), u_input_buffer.write_pointer[3]$_SDFF_PN0_/CLK at 0.156, mean 0.2016
     SIGNOFF FAIL hazard_bank-eco (not signed off): 27 passed; failed: clocks; open: slack
+
+Once the port register skew stood in the pending list, the bank, its ECO
+revision and the merger were judged again in their own folders::
+
+    SIGNOFF OPEN hazard_bank (not signed off): 26 passed; open: slack, clocks
+    SIGNOFF OPEN hazard_bank-eco (not signed off): 27 passed; open: slack, clocks
+    SIGNOFF PASS merger: 29 passed
 
 The patch's gate on ``rel_data[2]``, whose flop now stands at the east
 edge, passes the slew limit (electrical passes).

@@ -11,7 +11,8 @@ under the top `release_unit`, and 28 SRAMs.
 
 ![Routed top with its four banks and the merger](runs/release_unit_final.png)
 
-The merger is signed off (SIGNOFF PASS, run 026). The bank, the top and
+The merger is signed off (SIGNOFF PASS, run 026, judged again in run 027
+once the bank's RTL had changed). The bank, the top and
 the ECO revision are **not signed off**, and release 1.0 has not been made.
 Run 027 (record `runs/027-twelfth-pass.rst`) took the bank's open setup
 classes to their causes: the hazard SRAMs' read clocks now stand one tree
@@ -159,15 +160,16 @@ Closed:
   shift passes through both chains of the run 027 bank (1,738 flops each).
 - The bank of run 027 (make, commit 99b2839) routes with no violation and
   passes 26 sign-off checks, among them routing, DRC, LVS, equivalence,
-  electrical, power, IR, coverage, mutants and gate-level simulation. Slack
-  is open at one input (-10.4 ps) and clocks at one port register's skew
-  (45.6 ps against 44.45 ps).
+  electrical, power, IR, coverage, mutants and gate-level simulation
+  (SIGNOFF OPEN). Slack is open at one input (-10.4 ps) and clocks at one
+  port register's skew (45.6 ps against 44.45 ps).
 - The ECO revision of the bank (run 027, on the bank of run 027) routes
   with no violation and passes 27 sign-off checks, among them `[frozen]`
   (7 of 7), equivalence against the synthesized ECO RTL, electrical, DRC,
   LVS and gate-level simulation. Slack is open (-38.8 ps through the patch,
   against -63.2 ps in run 025) and clocks as in the base.
-- The merger of run 026 gives SIGNOFF PASS (29 passed): all its sign-off checks pass,
+- The merger of run 026 gives SIGNOFF PASS (29 passed, judged again in run
+  027, since its bench runs the whole unit and the bank's RTL changed): all its sign-off checks pass,
   among them routing, DRC, LVS, slack, clocks (port register skew),
   electrical, equivalence, RTL, IR, power, bench, coverage, mutants and
   gate-level simulation, with no pending row. Scan shift passes through
