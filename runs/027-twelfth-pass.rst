@@ -230,7 +230,20 @@ The top's GDS was streamed again with the bank of this run, and the top
 RTL also changed the merger's sign-off inputs (its bench runs the whole
 unit), so the levels check found the merger's report out of date; the
 merger and both banks were judged again with the pending list of this run,
-and the levels checks run once those reports stood (see the README).
+and the levels checks were run again once those reports stood
+(``build/signoff/release_unit-t027-levels`` and
+``build/signoff/release_unit-eco-t027-levels``)::
+
+    OPEN  levels       1 of 2 items passed
+          fail hazard_bank: build/signoff/hazard_bank/report.json says OPEN
+    OPEN  levels       1 of 2 items passed
+          fail hazard_bank: build/signoff/hazard_bank-eco/report.json says OPEN
+
+The ECO revision's top, judged with the ECO bank of this run
+(``build/signoff/release_unit-eco-t027``), gives SIGNOFF OPEN with 28
+passed, ``[frozen]`` among them, and slack and levels open as in the base.
+The top's timing views were written again on the new bank's views, and
+the hand-off folder was filled again by the copy steps of ``make handoff``.
 
 Flat checks
 -----------

@@ -76,8 +76,8 @@ release_unit-eco,hold_slack_ns,0.001155
 release_unit-eco,max_delays_ns,15.889
 release_unit-eco,multicycles,3
 release_unit-eco,period_ns,0.889
-release_unit-eco,power_mw,255.788
-release_unit-eco,setup_slack_ns,-0.017345
+release_unit-eco,power_mw,61.4549
+release_unit-eco,setup_slack_ns,-0.008417
 release_unit-eco,synth_cells,14995
 release_unit-eco,timed_endpoints,20940
 release_unit-eco,wire_length_um,416735

@@ -181,8 +181,11 @@ Closed:
 - The ECO revision of the top (the ECO bank's views in all four places)
   has a database of its own since run 026, the base top's layout read with
   the ECO bank's abstract (`eco/top_database.tcl`), and its `[frozen]` check
-  compares it with the base top's database and passes (7 of 7). It passes
-  28 checks, with slack and levels open as in the base.
+  compares it with the base top's database and passes (7 of 7). Judged
+  again in run 027 with the ECO bank of run 027, it passes 28 checks, with
+  slack and levels open as in the base. The levels checks of both tops,
+  run again once the partitions' reports stood, pass the merger and hold
+  only the bank open.
 - Scan shift through every chain of the flat unit (12 chains), SLVT share
   on every level and overall, four-state reset and latency pass.
 
