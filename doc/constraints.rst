@@ -96,12 +96,16 @@ Partition port budgets
 
 Every partition port is driven by a flop and captured by a flop beside its pin
 (Release unit implementation plan, section Ports). Inputs get 60% of the period
-outside and outputs 65%:
+outside and outputs 65%. The bank's two valid inputs are the exception: each
+selects the stream for every bit of eight input buffer entries, so no flop
+stands at its pin, and they get 55%. At the top, the crossbar's valid
+registers reach those pins with 274 to 396 ps to spare (run 027).
 
 =====================================================================  =========  ========  =========
 Ports                                                                  Direction  ``func``  ``shift``
 =====================================================================  =========  ========  =========
-bank ``in0_valid``, ``in0_data``, ``in1_valid``, ``in1_data``          in         533.4     3000
+bank ``in0_valid``, ``in1_valid``                                      in         488.95    3000
+bank ``in0_data``, ``in1_data``                                        in         533.4     3000
 bank ``rel_credit``                                                    in         533.4     3000
 bank ``in_credit``, ``rel_valid``, ``rel_data``                        out        577.85    3250
 merger ``relK_valid``, ``relK_data``, ``out_ready``                    in         533.4     3000

@@ -472,8 +472,9 @@ arrivals in the flat measurement of run 020 (0.61 for the earliest arrival,
 corners. The FF budgets are not yet checked against a partition pin's own
 FF arrival, which no run has measured.
 
-Insertion, in ps (measured: run 027, flat over the routed netlists with
-their extraction, the top of run 025 E; a figure from another run names it):
+Insertion, in ps (measured: run 028, flat over the routed netlists with
+their extraction, the top of run 025 E with the Vt swaps of run 028; a
+figure from another run names it):
 
 ==========================================  ======  ===========================  ======  ===============
 Part                                        Budget  Measured                     Budget  Measured
@@ -558,8 +559,8 @@ banks' timing views at the top's tree stage, thus leave the banks apart in the
 flat netlist. Both limits are missed at both corners.
 
 The flat script also splits the arrivals by part (``scripts/clock_tree.tcl``,
-run in run 027 on the banks of run 027, the merger of run 026 and the top of
-run 025 E). Each row gives the sinks, and the earliest, median and latest
+run in run 028 on the banks of run 028, the merger of run 026 and the top of
+run 025 E with the Vt swaps of run 028). Each row gives the sinks, and the earliest, median and latest
 arrival from the ``clk`` port, in ps:
 
 ==================================  ======  =========================  =========================
@@ -568,25 +569,25 @@ Part                                Sinks   SS                         FF
 Top, free flops                     1,513   456.8 / 557.4 / 596.8      299.2 / 365.3 / 398.4
 Top, gated flops                    2,483   557.0 / 589.2 / 633.2      352.5 / 387.4 / 419.8
 Bank 0, free flops                  1,246   443.8 / 467.3 / 513.6      268.8 / 283.7 / 319.0
-Bank 0, gated flops                 2,232   471.4 / 509.7 / 535.1      284.8 / 307.8 / 333.1
+Bank 0, gated flops                 2,232   471.4 / 506.7 / 535.1      284.8 / 306.4 / 333.1
 Bank 0, SRAM clock pins             10      463.9 / 471.2 / 526.0      285.7 / 299.9 / 332.6
 Bank 1, free flops                  1,246   465.9 / 489.4 / 535.8      291.3 / 306.1 / 341.5
-Bank 1, gated flops                 2,232   493.6 / 531.8 / 557.3      307.3 / 330.3 / 355.6
+Bank 1, gated flops                 2,232   493.6 / 528.9 / 557.3      307.3 / 328.9 / 355.6
 Bank 1, SRAM clock pins             10      486.1 / 493.4 / 548.2      308.1 / 322.3 / 355.1
 Bank 2, free flops                  1,246   523.8 / 547.3 / 593.6      340.0 / 354.8 / 390.2
-Bank 2, gated flops                 2,232   551.5 / 589.7 / 615.2      355.9 / 379.0 / 404.3
+Bank 2, gated flops                 2,232   551.5 / 586.8 / 615.2      355.9 / 377.6 / 404.3
 Bank 2, SRAM clock pins             10      544.0 / 551.3 / 606.0      356.8 / 371.0 / 403.7
 Bank 3, free flops                  1,246   518.6 / 542.1 / 588.4      347.2 / 362.1 / 397.4
-Bank 3, gated flops                 2,232   546.2 / 584.5 / 610.0      363.2 / 386.2 / 411.6
+Bank 3, gated flops                 2,232   546.2 / 581.6 / 610.0      363.2 / 384.9 / 411.6
 Bank 3, SRAM clock pins             10      538.7 / 546.1 / 600.8      364.1 / 378.2 / 411.0
 Merger, free flops                  322     485.6 / 501.9 / 523.3      304.1 / 321.4 / 337.7
 Merger, gated flops                 5,376   515.3 / 535.3 / 566.7      319.8 / 336.5 / 364.5
 Merger, SRAM clock pins             8       518.5 / 523.5 / 524.5      336.4 / 336.9 / 337.8
-Merger, SRAM clock pins             8       518.2 / 523.8 / 524.8      336.6 / 336.8 / 337.7
 ==================================  ======  =========================  =========================
 
 Read against the budget: inside every bank the parts keep the same offsets
-(gated flops about 42 ps after the free flops at the median, the SRAM clock
+(gated flops about 39 ps after the free flops at the median, 42 ps before
+the SLVT gates of run 028, the SRAM clock
 pins, read clocks earliest, from 20 ps after the earliest free flop), so
 each bank's own spread is about 91 ps at SS against 40 ps of budget (85 ps
 in run 026, whose earliest free flops stood 36 ps later). Between the banks, bank 2's and bank 3's flops arrive about 80 ps
@@ -678,11 +679,18 @@ period outside the partition (confirmed by flat timing).
 =================================  ==============  ===========  ==========
 Partition port                     Outside         Outside ps   Inside ps
 =================================  ==============  ===========  ==========
+Bank ``in0_valid``, ``in1_valid``  55%             489          400
 Record, credit and ``cfg_*`` in    60%             533          356
 Record, credit and ``cfg_*`` out   65%             578          311
 Scan and test control, ``func``    30%             267          622
 Scan data, ``shift``               30%             1,500        3,500
 =================================  ==============  ===========  ==========
+
+The bank's valids select the stream for every bit of eight input buffer
+entries, about 2,000 loads with no flop at the pin. With 60% outside they
+missed by 10.4 ps at sign-off (run 027), while the crossbar's valid registers
+reached the bank pins with 274 to 396 ps to spare at the top. They take 55%,
+which flat timing confirms (run 028).
 
 The two sides of a partition-to-partition path keep 35% + 40% of the period,
 so the top's route between them has at least 25% (222 ps). That covers the

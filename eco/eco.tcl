@@ -399,6 +399,40 @@ detailed_route \
 set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco_route_drc.rpt]]]]
 puts "Routing violations: $violations"
 
+# SETUP ON THE ECO'S EXTRACTION
+# The patch cells come at their synthesized sizes, and the patched decision
+# reached credit_available 38.8 ps late at sign-off (run 027). As in the
+# routed-database stage, the routed patch is extracted in a session of its
+# own, and setup takes Vt swaps alone, which keep every cell's outline and
+# wires. The clock tree is frozen, so its cells take no swap.
+set swapped {}
+if {$violations == 0} {
+  write_db $::env(BUILD_DIR)/8_eco_routed.odb
+  set ::env(ROUTE_SIZING_SOURCE) 8_eco_routed
+  set ::env(ROUTE_ECO_SLEW_MOVES) ""
+  set ::env(ROUTE_ECO_PORT_SKEW_TARGET) 0
+  set ::env(ROUTE_ECO_PORT_GATE_VT) 0
+  set ::env(ROUTE_ECO_SIZING_MOVES) vt_swap
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_ROOT)/flow/scripts/route_sizing.tcl >@ stdout 2>@ stderr
+  file delete $::env(BUILD_DIR)/8_eco_routed.odb
+  set channel [open $::env(BUILD_DIR)/8_route_sizing.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} continue
+    lassign $line name master
+    set inst [$block findInst $name]
+    set before [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(L|SL|R)$} $before {} kind] == 0 || [regsub {_ASAP7_75t_(L|SL|R)$} $master {} new_kind] == 0
+        || $kind ne $new_kind} {
+      utl::error FLW 308 "$name took $master in place of $before, which is no Vt swap"
+    }
+    replace_cell $name [lindex [get_lib_cells */$master] 0]
+    lappend swapped $name
+  }
+  close $channel
+  puts "Vt swaps on the ECO's extraction: [llength $swapped]"
+}
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 connect_supplies
@@ -413,6 +447,7 @@ puts $channel "spares_used [llength $spares_used] [join $spares_used]"
 puts $channel "cells_added [llength $cells_added] [join $cells_added]"
 puts $channel "cells_removed [llength $removed] [join $removed]"
 puts $channel "nets_rerouted [llength $rerouted]"
+puts $channel "cells_vt_swapped [llength $swapped] [join $swapped]"
 close $channel
 
 save_stage 8_route

@@ -6,6 +6,13 @@ synth = "build/hazard_bank/1_synth.v"
 odb = "build/hazard_bank/9_final.odb"
 gds = "build/hazard_bank/9_final.gds"
 
+[[timing.port]]                   # the two valids, which select the stream for eight entries with no flop at their pins
+name = ["in0_valid", "in1_valid"]
+modes = ["func"]
+input_pct = [0.0, 55.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]                   # partition ports: a flop at each pin, 60% of the period outside for inputs, 65% for outputs
 name = ["in0_*", "in1_*", "in_credit", "rel_*", "cfg_*"]
 modes = ["func"]

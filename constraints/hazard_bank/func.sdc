@@ -1,6 +1,7 @@
 # PORT BUDGETS
 set clk_period 889
 set input_outside [expr {0.60 * $clk_period}]
+set valid_outside [expr {0.55 * $clk_period}]
 set output_outside [expr {0.65 * $clk_period}]
 set other_outside [expr {0.30 * $clk_period}]
 set reset_bound $clk_period
@@ -44,9 +45,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # RECORDS FROM THE CROSSBAR
-set record_inputs [get_ports {in0_valid in0_data* in1_valid in1_data*}]
+set record_inputs [get_ports {in0_data* in1_data*}]
 set_input_delay {*}$outside -max $input_outside $record_inputs
 set_input_delay {*}$outside -min 0 $record_inputs
+# Each valid selects the stream for every bit of eight entries, about 2,000 loads, and no flop stands at its pin.
+# The crossbar's valid registers reach these pins with 274 to 396 ps to spare at the top (run 027), so the valids
+# take 55% of the period outside, and the bank keeps 400 ps for its fan-out.
+set valid_inputs [get_ports {in0_valid in1_valid}]
+set_input_delay {*}$outside -max $valid_outside $valid_inputs
+set_input_delay {*}$outside -min 0 $valid_inputs
 set_output_delay {*}$outside -max $output_outside [get_ports in_credit]
 set_output_delay {*}$outside -min 0 [get_ports in_credit]
 

@@ -158,5 +158,8 @@ export ROUTE_ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
 export ROUTE_ECO_SPLIT_SLEW = 0.9
 export ROUTE_ECO_PORT_SKEW_TARGET = 0
 export ROUTE_ECO_CLOCK_SLEW_LIMIT = 50
-export ROUTE_ECO_RESIZE_AFTER_ROUTE = 0
+# After the stage's own route, its extraction takes Vt swaps against the SDC
+# read on it (run 028: in1_data[87] to the head channel register at -8.4 ps,
+# through an INVx1 and an AND3x1 of 115 and 95 ps on long wires).
+export ROUTE_ECO_RESIZE_AFTER_ROUTE = 1
 export ROUTE_ECO_CLOCK_NDR = all

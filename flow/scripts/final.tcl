@@ -74,6 +74,9 @@ foreach corner $::env(CORNERS) {
   }
   read_spef -corner $corner $spef
 }
+# The port budgets count from the mean clock arrival on these parasitics, as
+# at sign-off (run 027: read before them, 0.0 ps against sign-off's -10.4 ps).
+read_constraints $::env(SDC_FILE)
 
 # TIMING
 tee -quiet -file $reports/9_final_setup.rpt {report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded}

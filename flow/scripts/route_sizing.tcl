@@ -26,6 +26,11 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+# The port budgets count from the mean clock arrival, which the SDC takes
+# when it is read. Read before the extraction, it took that mean without
+# wires, and the bank's input paths that sign-off found 10.4 ps short read
+# as met here (run 027).
+read_constraints $::env(SDC_FILE)
 puts "Setup WNS on the extraction (slow): [format %.1f [sta::worst_slack -max -scene slow]] ps"
 puts "Setup TNS on the extraction (slow): [format %.1f [sta::total_negative_slack -max -scene slow]] ps"
 
@@ -152,14 +157,13 @@ close $channel
 # leaf buffer that clocks a port register earlier than the mean by more than
 # the target takes the strongest smaller size of its kind that brings those
 # registers within it, with the slew at its pins under the clock limit.
-if {$::env(ROUTE_ECO_PORT_SKEW_TARGET) > 0} {
-  set target $::env(ROUTE_ECO_PORT_SKEW_TARGET)
-  set clock_slew_limit $::env(ROUTE_ECO_CLOCK_SLEW_LIMIT)
-  # Port registers in the mission mode: the ends of timed paths from the
-  # data inputs and the starts of timed paths to the data outputs, clock
-  # gates aside, with scan enable and test mode held low as in the func
-  # mode. This gives sign-off's 1,101 registers, where a walk through the
-  # netlist gave 1,346 and a mean 7 ps apart (run 026).
+
+# Port registers in the mission mode: the ends of timed paths from the data
+# inputs and the starts of timed paths to the data outputs, clock gates
+# aside, with scan enable and test mode held low as in the func mode. This
+# gives sign-off's 1,101 registers, where a walk through the netlist gave
+# 1,346 and a mean 7 ps apart (run 026).
+proc port_register_clock_pins {} {
   set test_ports [get_ports -quiet {scan_en test_mode scan_in* scan_out*}]
   set inputs [delete_from_list [all_inputs -no_clocks] $test_ports]
   set outputs [delete_from_list [all_outputs] $test_ports]
@@ -180,7 +184,13 @@ if {$::env(ROUTE_ECO_PORT_SKEW_TARGET) > 0} {
     }
     foreach path $paths {
       set cell [get_cells -quiet -of_objects [get_property $path $side]]
-      if {$cell ne "" && ![string match ICG* [get_property $cell ref_name]]} {
+      set clock [get_property $path ${side}_clock]
+      if {$cell eq "" || $clock eq "" || [get_name $clock] ne "clk"} continue
+      set master [get_property $cell ref_name]
+      # Only the core clock's registers count, and clock gates, SRAMs and
+      # partitions are no port registers. With the APB registers in, the
+      # top's furthest stood 354 ps from the mean (run 028).
+      if {![string match ICG* $master] && [string match *_ASAP7_75t_* $master]} {
         dict set port_cells [get_full_name $cell] 1
       }
     }
@@ -194,6 +204,13 @@ if {$::env(ROUTE_ECO_PORT_SKEW_TARGET) > 0} {
       lappend clock_pins $pin
     }
   }
+  return $clock_pins
+}
+
+if {$::env(ROUTE_ECO_PORT_SKEW_TARGET) > 0} {
+  set target $::env(ROUTE_ECO_PORT_SKEW_TARGET)
+  set clock_slew_limit $::env(ROUTE_ECO_CLOCK_SLEW_LIMIT)
+  set clock_pins [port_register_clock_pins]
   proc late_arrival {pin} {
     return [get_property $pin arrival_max_rise]
   }
@@ -255,16 +272,92 @@ if {$::env(ROUTE_ECO_PORT_SKEW_TARGET) > 0} {
   }
 }
 
+# PORT REGISTER GATES
+# Where a port register is clocked further from the mean than 90% of the
+# specification's 5% of the period, every clock gate that clocks port
+# registers after the mean takes the SLVT cell of its own size, which keeps
+# its outline and pins, so that no net is routed again. In the bank, 1,152
+# of the 1,211 port registers are input buffer entries behind gates, and the
+# write pointer's bit 3, on a free leaf of twelve flops, stood 45.6 ps before
+# their mean against 44.45 ps (run 027). Arrivals are taken midway between
+# early and late, as sign-off takes them.
+if {![info exists ::env(ROUTE_ECO_PORT_GATE_VT)] || $::env(ROUTE_ECO_PORT_GATE_VT)} {
+  proc middle_arrival {pin} {
+    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  proc port_spread {clock_pins} {
+    set sum 0.0
+    foreach pin $clock_pins {
+      set sum [expr {$sum + [middle_arrival $pin]}]
+    }
+    set mean [expr {$sum / [llength $clock_pins]}]
+    set worst 0.0
+    foreach pin $clock_pins {
+      set worst [expr {max($worst, abs([middle_arrival $pin] - $mean))}]
+    }
+    return [list $mean $worst]
+  }
+  set clock_pins [port_register_clock_pins]
+  set bound [expr {0.9 * 0.05 * [get_property [get_clocks clk] period]}]
+  lassign [port_spread $clock_pins] mean worst
+  puts "Port registers: [llength $clock_pins], furthest from the mean (slow) [format %.1f $worst] ps, bound [format %.1f $bound] ps"
+  if {$worst > $bound} {
+    set gates [dict create]
+    foreach pin $clock_pins {
+      if {[middle_arrival $pin] <= $mean} continue
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[string match ICG* $master] && [regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} {
+        dict set gates [get_full_name $cell] $fast
+      }
+    }
+    dict for {name fast} $gates {
+      replace_cell $name [lindex [get_lib_cells */$fast] 0]
+    }
+    lassign [port_spread $clock_pins] mean worst
+    puts "Port register gates that take SLVT: [dict size $gates], furthest from the mean (slow) [format %.1f $worst] ps"
+  }
+}
+
 # SETUP
+# The SDC is read again, so that the port budgets count from the mean
+# arrival of the clock as it stands now.
+read_constraints $::env(SDC_FILE)
+
 # The resizer stops in the global router's callback (signal 11) unless the
 # incremental router is open in this session. It is never closed, and
 # nothing is routed or saved here.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+# Hold delay cells keep their masters. Vt swaps turned two HB4xp67 cells of
+# the bank into BUFx4 cells of other pin shapes, whose nets were then routed
+# again (run 028).
+set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name =~ HB*" *]
 if {$::env(ROUTE_ECO_SIZING_MOVES) ne ""} {
   repair_timing -setup -sequence $::env(ROUTE_ECO_SIZING_MOVES) -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -repair_tns 100 -skip_last_gasp
+}
+
+# CAPTURING REGISTERS
+# Where setup still fails once the drivers have taken their swaps, the
+# register at each failing endpoint takes the SLVT cell of its own size,
+# whose setup time is about 4 ps shorter at SS (SDFHx1). The ECO revision's
+# patched decision reached u_queues.pending_last 2.6 ps late after the swaps
+# (run 028).
+if {[string match *vt_swap* $::env(ROUTE_ECO_SIZING_MOVES)] && [sta::worst_slack -max -scene slow] < 0} {
+  set registers {}
+  foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell eq ""} continue
+    set master [get_property $cell ref_name]
+    if {[regexp {^(SDF|DFF)} $master] && [regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} {
+      replace_cell [get_full_name $cell] [lindex [get_lib_cells */$fast] 0]
+      lappend registers [get_full_name $cell]
+    }
+  }
+  puts "Failing endpoints' registers that take SLVT: [llength $registers]"
 }
 puts "Setup WNS after sizing on the extraction (slow): [format %.1f [sta::worst_slack -max -scene slow]] ps"
 puts "Setup TNS after sizing on the extraction (slow): [format %.1f [sta::total_negative_slack -max -scene slow]] ps"
