@@ -163,15 +163,18 @@ Each run is one plusargs entry. The signoff bench appends ``+period_ns``.
      - ``latency_low_load``, ``gap_snapshot_drain``, ``gap_fill_drain``,
        ``dr2_gap_fill_with_live_traffic``,
        ``dr3_two_holes_back_to_back_gap_fills``, ``dr3_snapshot_during_drain``,
-       ``refused_live_not_overtaken``, ``dr4_gap_burst_one_bank``
+       ``refused_live_not_overtaken``, ``dr4_gap_burst_one_bank``,
+       ``next_drain_behind_append``
    * - ``+test=queues +seed=3 +pclk_phase_ps=2718``
      - ``no_free_queue``, ``suspect_without_queue_snapshot``,
        ``dr6_fill_queue_to_depth``, ``moved_heads_full_drains``,
        ``owner_lookup_behind_allocation``, ``stale_and_duplicate``,
-       ``statistics_unchecked``, ``reserved_types_as_updates``
+       ``statistics_unchecked``, ``reserved_types_as_updates``,
+       ``back_to_back_gaps_below_held_queues``
    * - ``+test=backpressure +seed=4 +pclk_phase_ps=3141``
      - ``dr1_lockstep_backpressure``, ``dr9_long_backpressure``,
-       ``merger_status_half_full``
+       ``merger_status_half_full``, ``merger_beat_every_cycle_after_stall``,
+       ``merger_bypass_behind_last_read``
    * - ``+test=rebaseline +seed=5 +pclk_phase_ps=4669``
      - ``rebaseline_command``, ``rebaseline_suspect_frees_queue``,
        ``dr5_sequence_wrap``, ``dr5_sequence_wrap_with_loss``
@@ -198,6 +201,11 @@ Each run is one plusargs entry. The signoff bench appends ``+period_ns``.
    * - ``+test=models +seed=12 +pclk_phase_ps=3333``
      - the 14 tests of the protocol model counterexamples (below), then
        ``latency_low_load``
+
+One more run, ``+test=counters +seed=13 +pclk_phase_ps=4242``, holds
+``merger_stalled_bit_20`` and ``bank_counters_above_20_bits``. It takes
+2,283,683 cycles (run 028, with assertions, passes), far beyond the sign-off's time for a run, so it is not in
+the sign-off's list and runs by hand.
 
 Every run ends with ``end_of_run_registers``. Each test prints ``TEST name``
 as it starts and ``TEST_END name PASS`` or ``FAIL`` with its error count and
@@ -562,6 +570,9 @@ The cycles in the table were measured before ``owner_lookup_behind_allocation``
 and ``test_mode_reset_bypass`` were added. In the sign-off bench run with both
 tests (run 024), ``queues`` took 24,266 cycles and ``core_reset`` 26,497, and
 every run passed at 1.998 records per cycle and a latency of at most 11.
+With the tests for the survivors below (run 028), ``gaps`` takes 16,672
+cycles, ``queues`` 28,361 and ``backpressure`` 19,981, and the other runs keep
+their counts.
 
 Coverage
 --------
@@ -854,3 +865,243 @@ that queue's current state. Treating it as valid writes the same values back
 and presents the same values through the view. ``pending_allocate`` is 0 in
 such a cycle, so no owner changes. After reset the register holds the reset
 state of queue 0, which is what queue 0 holds.
+
+Survivors of the bank's draw (run 028)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check of the ``hazard_bank`` level left five survivors, numbers 24,
+25, 27, 100 and 102 of its ``mutants.csv``. The check compiles the mutated
+netlist as the module ``hazard_bank`` in place of the RTL, so each mutant acts
+in all four banks of the top bench at once. Two of the five change what the
+ports show, and new tests catch them. The other three are judged to change
+nothing at the ports. This is reasoning from the RTL, not a proof.
+
+Every run below used Verilator 5.046 with the bench's own options and the
+seeds and ``pclk`` phases of the sign-off runs, with
+``+verilator+rand+reset+1`` as in the mutant check. On the unchanged RTL, with
+assertions in, all twelve runs pass with the new tests. The ``queues`` run
+grows from 24,266 to 28,361 cycles, and the other eleven keep their counts.
+Each mutant was then applied by hand to a copy of the RTL, with the bank's
+assertions left out as the mutant check does. The check's own netlist was
+also compiled with the new bench and run with ``+signoff_mutant=N``, and it
+gives the same lines as the hand copy.
+
+Bit 2 of the second allocation candidate stuck at 1 (mutant 24,
+``hazard_bank_queues.sv`` line 226, at the term of queue 61). The candidate
+then always names the second free queue with 4 added to its number when bit 2
+is clear. B2 takes this candidate only when it allocates in the cycle after
+another allocation. With queues 0 and 1 free and queues 2 to 7 held, the
+second of two gaps decided back to back takes queue 5, which is still held.
+The owner, head and count of queue 5 are overwritten, STATUS shows 57 free
+queues where 56 are expected, and held records never leave.
+Earlier tests allocated back to back only where the free queues were
+contiguous, so the queue 4 places higher was free as well and nothing could be
+seen at the ports.
+
+``back_to_back_gaps_below_held_queues`` in the ``queues`` run catches it. In
+every bank eight instruments take queues 0 to 7 with one gap each, spaced so
+that each allocation takes the first candidate. Gap-fills then drain queues 0
+and 1. Two more instruments of the bank send their gaps in one pair, so that
+B2 allocates for both in consecutive cycles, and STATUS must show 56 free
+queues. Gap-fills then drain every queue, and all bank registers are compared
+with the model. The test takes 4,094 cycles. It fails with the mutant in
+any one bank as well as in all four.
+
+::
+
+  ERROR back_to_back_gaps_below_held_queues cycle 19047: register 0x100 reads 0x00003901, expected 0x00003801 (mask 0x00007f03)
+  ERROR back_to_back_gaps_below_held_queues cycle 39300: 44 predicted records never left
+
+Bit 20 of ``cfg_rdata`` stuck at 0 (mutant 27, ``hazard_bank_registers.sv``
+line 140). STATUS uses bits 14:0 only, so the mutant can be seen only in a
+counter that holds 2^20 or more. Every counter but DISCARDED counts at most
+one a cycle, and DISCARDED grows only through APB commands, so a bank needs
+more than a million cycles of traffic before the read differs. No test of
+the twelve runs comes near that.
+
+``bank_counters_above_20_bits`` catches it, in the ``counters`` run after
+``merger_stalled_bit_20``. Random updates of local indices 512 to 1022 are sent to banks 0 and 2
+only, so that each bank decides close to one record a cycle. When the model
+has counted more than 2^20 + 4096 released records in both banks, the traffic
+stops, the bench waits for every record to leave, and the registers of banks 0
+and 2 are compared with the model. Alone in a run (seed 13, ``pclk`` phase
+1618) the test took 1,229,572 cycles (63 s on the RTL, 115 s of CPU on the
+check's netlist), and 1,230,596 in the ``counters`` run. This is far beyond
+the 17 s of CPU that the mutant check allows a run, so the run is not one of
+the twelve, and the check will still report mutant 27 until
+its run list and limit change. Banks 1 and 3 do not reach bit 20 in this run.
+
+::
+
+  ERROR bank_counters_above_20_bits cycle 1228303: register 0x104 reads 0x000012be, expected 0x001012be (mask 0xffffffff)
+  ERROR bank_counters_above_20_bits cycle 1229169: register 0x304 reads 0x00001434, expected 0x00101434 (mask 0xffffffff)
+
+The reset value of the count of queue 60 inverted in bit 0 (mutant 25). After
+a reset the count of queue 60 is 1 while the queue is free. A count is read
+in three places. The owner lookup reads it only for a queue that is not free.
+The drain selection reads it only for a draining queue, and only a queue that
+is not free can be draining. B2 reads it for the lookup or forward queue, and
+uses it only when the record has a queue, which again means the queue is not
+free. An allocation writes a count of 1 without reading the old one, and the
+free queue count in STATUS counts the free flags only. The wrong value is
+therefore overwritten before anything reads it. A copy with this mutant
+passes all twelve runs and the new ``queues`` test.
+
+``pending_allocate`` stuck at 1 (mutant 100, ``hazard_bank_queues.sv`` line
+303) and the same stuck value in the owner clock enable of queue 32 (mutant
+102, line 353). With either mutant every update that B3 holds for the queue
+also loads the queue's owner from ``pending_owner``, and with mutant 100 the
+owner lookup for that queue also compares against ``pending_owner``.
+``pending_owner`` is the local index of the item that B2 decided in the
+previous cycle. Every queue update other than an allocation comes from an item
+of the queue's own instrument. Appends and the draining flag come from live
+records whose lookup found that queue. Pops, stops and frees after a replay
+need the replay's lookup to find the queue under the replay's instrument, and
+a re-baseline frees the queue of its own local index. So ``pending_owner``
+already equals the stored owner whenever B3 holds an update, and loading or
+comparing it changes nothing. A monitor added to a copy of the RTL compared
+``pending_owner`` with the stored owner of the B3 queue in every cycle with an
+update other than an allocation. It found no difference in the twelve runs.
+Copies with mutant 100 or 102 pass all twelve runs and the new ``queues``
+test.
+
+Survivors of the merger's and the top's draws (run 028)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merger's mutant run left six survivors (3, 4, 11, 19, 99 and 108 of its
+``mutants.csv``), and the top's run left mutant 104 besides 93 and 102, which
+are covered above. Four of the seven change what the ports show and are caught
+by new tests, three of them in sign-off runs and mutant 3 in a long run of its
+own. Mutant 19 also changes the ports, but only after 2^25 counted
+events, and no test for it was run. Mutants 4 and 108 are judged to change
+nothing at the ports.
+
+Every run below used the sign-off bench's Verilator options, with assertions
+left out as in the mutant check, and the plusargs
+``+verilator+seed+1 +test=RUN +seed=N +pclk_phase_ps=P +period_ns=0.889``.
+Each mutant was applied by hand to a copy of the RTL, in the instance that
+the draw names and in the form that the tool's netlist gives it. The twelve
+sign-off runs all pass on the design with the new tests. Only ``gaps``
+(11,666 to 16,672 cycles) and ``backpressure`` (16,876 to 19,981 cycles)
+changed. Both runs also passed with two more seeds and ``pclk`` phases each
+(``gaps`` 21/777 and 22/9001, ``backpressure`` 41/555 and 42/8123).
+
+Bank 3's drain selection with ``pending_queue_drain_n == ~drain_queue`` stuck
+at 1 (mutant 104, ``hazard_bank_queues.sv`` line 382). The engine then takes
+the head and count of the B3 queue whenever B3 holds any queue update, and
+not only when that queue is the one to be drained. This matters when the
+engine turns to a waiting drain in the cycle where B3 holds another queue,
+which happens when a live record of a third suspect instrument is appended
+right after the last pop of the first drain. The second drain then replays the
+third queue's count of records and stops with the rest held. No earlier test
+had a drain waiting behind another together with a live append at the switch.
+``dr4_gap_burst_one_bank`` meets the switch in bank 2, but with equal counts
+and heads, so the mutant changes nothing there.
+
+``next_drain_behind_append`` in the ``gaps`` run catches it. In each bank, two
+instruments hold 6 and 8 records, and a third holds one. Both gap-fills are
+sent in one pair and two updates of the third follow 1 to 4 cycles later. They
+wait in the input buffer behind the replays, so the first is appended in the
+cycle after the last pop. Every record must leave in order, and the bank
+registers are compared with the model. The test takes 5,006 cycles. With the
+mutant it fails as follows, and the tests ahead of it pass.
+
+::
+
+  ERROR next_drain_behind_append cycle 31766: 6 predicted records never left
+  ERROR next_drain_behind_append cycle 51857: register 0x400 reads 0x00003e03, expected 0x00004001 (mask 0x00007f03)
+
+The merger's tail toggle with ``beat_valid[tail]`` stuck at 0 in
+``!beat_valid[tail]`` (mutant 99, ``merger_egress.sv`` line 138). Yosys reads
+the other use of ``refill``, in ``taken``, from ``beat_valid[tail]`` directly,
+so the mutant reaches only the tail pointer. The tail then turns over in every
+cycle with records available, even while the register at the tail is full,
+which happens only while the egress is stopped with both beat registers full.
+When ``out_ready`` rises after an even number of such cycles, the stage skips
+one refill and ``out_valid`` is low for one cycle while records wait. No record
+is lost or reordered. The specification says that the stage passes one beat a
+cycle, but no earlier test checked the egress for gaps.
+
+``merger_beat_every_cycle_after_stall`` in the ``backpressure`` run catches it.
+The egress is stopped with 24 records in the merger for 64 to 71 cycles, and
+once ``out_ready`` rises, ``out_valid`` must stay high until the last record
+has left. The test takes 875 cycles. With the mutant the four even stalls fail.
+
+::
+
+  ERROR merger_beat_every_cycle_after_stall cycle 13145: after a stall of 64 cycles out_valid is low in 1 cycles with records in the merger
+
+Slot 1's case match for position 0 stuck at 1 (mutant 11,
+``merger_egress.sv`` line 114). In the tool's netlist the arms of positions 1
+and 2 come first, so the mutant changes only position 3. Slot 1 is at position
+3 when the slot tail is 2, and that position is written only when four records
+enter the slots in one cycle. That needs the last two records read from the
+lanes to land with the slots empty while a pair bypasses. Slot 1 then takes the
+first landing record again in place of the younger record of the pair. No
+earlier test placed a pair in exactly that cycle.
+
+``merger_bypass_behind_last_read`` in the ``backpressure`` run catches it. The
+egress is stopped with 12 records in the merger, and a pair is sent 3 to 7
+cycles before ``out_ready`` rises. One extra record ahead of each try moves the
+slot tail by three between the hits, so the four records meet every slot
+position over four rounds. The test takes 2,232 cycles, and it was checked on
+the design with a trace of the egress that the four-record case occurs with
+each tail value. With the mutant the record leaves twice and the younger one
+is lost.
+
+::
+
+  ERROR MODEL unexpected record at cycle 15130: inst=574 seq=10 chan=30 cseq=6641659 type=3 status=0100
+  ERROR merger_bypass_behind_last_read cycle 35124: 1 predicted records never left
+
+With both tests the ``backpressure`` run grows from 16,876 to 19,981 cycles.
+
+Bit 20 of the merger's read data register stuck at 0 (mutant 3,
+``merger_registers.sv`` line 87) and bit 25 of ``read_value`` stuck at 0
+(mutant 19, line 81). Both bits are 0 in every merger read until a counter
+passes 2^20 or 2^25. The counters only count up from reset or a clearing
+write, and at most two a cycle, so bit 20 needs at least 524,288 cycles of
+traffic or 1,048,576 stalled cycles. No sign-off run comes near that. Both
+mutants change what an APB read returns, so they are visible at the ports.
+
+``merger_stalled_bit_20`` catches mutant 3. It holds one beat with
+``out_ready`` low for 2^20 + 64 cycles and then compares STALLED with the
+model. It is the first test of the ``counters`` run (``+test=counters
++seed=13 +pclk_phase_ps=4242``), where it takes 1,048,796 cycles, and alone
+it took 1,053,087 cycles and 34 s. That is far beyond the other runs, so the run is not added to the sign-off bench's list.
+The mutant check will therefore still report mutant 3 as a survivor. With the
+mutant the run fails as follows.
+
+::
+
+  ERROR merger_stalled_bit_20 cycle 1049026: register 0x510 reads 0x00000035, expected 0x00100035 (mask 0xffffffff)
+
+Bit 25 would need 2^25 stalled cycles, about 20 minutes at the 27,000 cycles a
+second of that run. No test was written or run for mutant 19.
+
+Mutants 4 and 108 are judged to change nothing at the ports. This is
+reasoning from the RTL, not a proof. Copies of the RTL with each of them pass
+all twelve runs, with the same cycle counts as the design.
+
+The pin register clock gate of bank 2's merger input with its enable stuck at
+1 (mutant 4, ``clock_gate.sv`` line 9). The pin register then loads
+``rel2_data`` at every edge, not only with ``rel2_valid``. Its value is read
+only while the pin holds a valid record. That record is either the one that
+arrived at the last edge, which both versions load, or one held because the
+FIFO behind it is full. A held pin means that all eight credits of the input
+are taken, so the bank has none and cannot move a record from B1 into B2.
+``rel_data`` loads only for a B2 record, so it still holds the record that the
+pin holds, and reloading it changes nothing.
+
+The merger's reset synchronizer with ``~stage1_n`` stuck at 0 (mutant 108,
+``reset_sync.sv`` line 28). Assertion is asynchronous and unchanged, and the
+merger leaves reset one edge earlier than the banks. In test mode the
+synchronizer is bypassed and the mutant is the design. The only early activity
+is the first of the eight credit pulses to each bank. It is sampled one edge
+later by the bank's credit pin register, at the first edge where the bank is
+out of reset, so no credit is lost. Every credit arrives during the bank's
+128-cycle clear, and the bank counts credits while it clears. No record,
+request or counted event reaches the merger in that edge, so its state then
+matches the design. A trace of the credit pulses at the banks' pins over the
+``core_reset`` and ``random_reset`` runs reads the same for the mutant and the
+design.

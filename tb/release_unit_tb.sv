@@ -783,6 +783,51 @@ module release_unit_tb;
       end_test();
     endtask
 
+    // The updates of the third instrument wait in the input buffer behind the first drain's
+    // replays, so one of them is appended in the cycle after the last pop. The engine then
+    // takes up the full second queue while B3 holds the third queue, which has two records.
+    task automatic next_drain_behind_append();
+      int first;
+      int second;
+      int third;
+      begin_test("next_drain_behind_append");
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int lead = 1; lead < 5; lead++) begin
+          first = fresh(bank);
+          second = fresh(bank);
+          third = fresh(bank);
+
+          // baselines, gaps and held records
+          send(first, 24'd100);
+          send(second, 24'd200);
+          send(third, 24'd300);
+          for (int s = 102; s < 102 + QUEUE_DEPTH - 2; s++)
+            send(first, 24'(s));
+          for (int s = 202; s < 202 + QUEUE_DEPTH; s++)
+            send(second, 24'(s));
+          send(third, 24'd302);
+          wait_idle(16);
+
+          // both fills, then updates for the third
+          push_pair(1'b1, make_record(first, 24'd101, TYPE_GAP_FILL),
+                    1'b1, make_record(second, 24'd201, TYPE_GAP_FILL));
+          send_gap(lead);
+          push_pair(1'b1, make_record(third, 24'd303, TYPE_UPDATE), 1'b0, '0);
+          push_pair(1'b0, '0, 1'b1, make_record(third, 24'd304, TYPE_UPDATE));
+          wait_idle(16);
+          expect_state(first, ENTRY_NORMAL, $sformatf("bank %0d lead %0d first", bank, lead));
+          expect_state(second, ENTRY_NORMAL, $sformatf("bank %0d lead %0d second", bank, lead));
+
+          // drain the third
+          send(third, 24'd301, TYPE_GAP_FILL);
+          wait_idle(16);
+          expect_state(third, ENTRY_NORMAL, $sformatf("bank %0d lead %0d third", bank, lead));
+        end
+        check_bank_registers(bank);
+      end
+      end_test();
+    endtask
+
     task automatic run_gaps();
       latency_low_load();
       gap_snapshot_drain();
@@ -792,6 +837,7 @@ module release_unit_tb;
       dr3_snapshot_during_drain();
       refused_live_not_overtaken();
       dr4_gap_burst_one_bank();
+      next_drain_behind_append();
       end_of_run_registers();
     endtask
 
@@ -1117,11 +1163,85 @@ module release_unit_tb;
       end_test();
     endtask
 
+    // Queues 0 and 1 are freed while 2 to 7 stay held, and two gaps then allocate back to
+    // back. The second gap must take queue 1, the second free candidate, and never a queue
+    // that is still held.
+    task automatic back_to_back_gaps_below_held_queues();
+      int a[4][8];
+      int x[4];
+      int y[4];
+      begin_test("back_to_back_gaps_below_held_queues");
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int q = 0; q < 8; q++) begin
+          a[bank][q] = fresh(bank);
+          send(a[bank][q], 24'd500);
+        end
+        x[bank] = fresh(bank);
+        y[bank] = fresh(bank);
+        send(x[bank], 24'd600);
+        send(y[bank], 24'd700);
+      end
+      wait_idle(16);
+
+      // one gap at a time, so that queue q goes to a[bank][q]
+      for (int q = 0; q < 8; q++)
+        for (int bank = 0; bank < 4; bank++) begin
+          on_in0(u(a[bank][q], 502));
+          idle_cycles(2);
+        end
+      wait_idle(16);
+
+      // queues 0 and 1 drain and are freed
+      for (int bank = 0; bank < 4; bank++)
+        on_both(g(a[bank][0], 501), g(a[bank][1], 501));
+      wait_idle(16);
+      for (int bank = 0; bank < 4; bank++) begin
+        expect_state(a[bank][0], ENTRY_NORMAL, "queue 0 drained");
+        expect_state(a[bank][1], ENTRY_NORMAL, "queue 1 drained");
+        check_register(bank_address(bank, BANK_STATUS));
+      end
+
+      // two gaps of one bank back to back
+      for (int bank = 0; bank < 4; bank++) begin
+        on_both(u(x[bank], 602), u(y[bank], 702));
+        idle_cycles(4);
+        on_both(u(x[bank], 603), u(y[bank], 703));
+        idle_cycles(4);
+      end
+      wait_idle(16);
+      for (int bank = 0; bank < 4; bank++) begin
+        expect_state(x[bank], ENTRY_SUSPECT_QUEUE, "x held");
+        expect_state(y[bank], ENTRY_SUSPECT_QUEUE, "y held");
+        for (int q = 2; q < 8; q++)
+          if (model.held_of(a[bank][q]) != 1)
+            bench_error($sformatf("scenario holds %0d records of %0d, not 1", model.held_of(a[bank][q]),
+                                  a[bank][q]));
+        check_register(bank_address(bank, BANK_STATUS));
+      end
+
+      // fills release every held record in order
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int q = 2; q < 8; q += 2)
+          on_both(g(a[bank][q], 501), g(a[bank][q + 1], 501));
+        on_both(g(x[bank], 601), g(y[bank], 701));
+      end
+      wait_idle(16);
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int q = 2; q < 8; q++)
+          expect_state(a[bank][q], ENTRY_NORMAL, "held queues drained");
+        expect_state(x[bank], ENTRY_NORMAL, "x drained");
+        expect_state(y[bank], ENTRY_NORMAL, "y drained");
+        check_bank_registers(bank);
+      end
+      end_test();
+    endtask
+
     task automatic run_queues();
       no_free_queue();
       dr6_fill_queue_to_depth();
       moved_heads_full_drains();
       owner_lookup_behind_allocation();
+      back_to_back_gaps_below_held_queues();
       stale_and_duplicate();
       statistics_unchecked();
       reserved_types_as_updates();
@@ -1264,10 +1384,108 @@ module release_unit_tb;
       end_test();
     endtask
 
+    // Statistics records in pairs, egress stopped
+    task automatic fill_merger_stopped(int count);
+      ready_mode = READY_MANUAL;
+      manual_ready = 1'b0;
+      for (int n = 0; n < count; n += 2)
+        push_pair(1'b1, make_record(fresh(n % 4), 24'(n), TYPE_STATISTICS),
+                  n + 1 < count, make_record(fresh((n + 1) % 4), 24'(n + 1), TYPE_STATISTICS));
+      wait_ingress();
+    endtask
+
+    // The stall is held for odd and even lengths with both beat registers and the slots full
+    // and records in the lanes. With every record inside the merger, out_valid may not fall
+    // before the last one has left.
+    task automatic merger_beat_every_cycle_after_stall();
+      int bubbles;
+      begin_test("merger_beat_every_cycle_after_stall");
+      for (int hold = 64; hold < 72; hold++) begin
+        wait_idle(16);
+        fill_merger_stopped(24);
+        wait_cycles(hold);
+        manual_ready = 1'b1;
+        bubbles = 0;
+        @(negedge clk);
+
+        // one beat a cycle
+        for (int waited = 0; model.pending_total > 0 && waited < 1000; waited++) begin
+          if (out_valid !== 1'b1)
+            bubbles++;
+          @(negedge clk);
+        end
+        if (bubbles > 0)
+          bench_error($sformatf("after a stall of %0d cycles out_valid is low in %0d cycles with records in the merger",
+                                hold, bubbles));
+      end
+      wait_idle(16);
+      end_test();
+    endtask
+
+    // A pair that bypasses in the cycle where the last two lane records land writes four
+    // slots at once. Its arrival is swept over five cycles around that one. Each try passes
+    // 15 records through the slots, so the tail moves by three between the hits and the
+    // four records meet every slot position over the four rounds.
+    task automatic merger_bypass_behind_last_read();
+      begin_test("merger_bypass_behind_last_read");
+      for (int round = 0; round < 4; round++) begin
+        for (int lead = 6; lead < 11; lead++) begin
+          wait_idle(16);
+          send(fresh(2), 24'(lead), TYPE_STATISTICS);
+          wait_idle(16);
+          fill_merger_stopped(12);
+          wait_cycles(40);
+
+          // pair timed against the restart
+          for (int step = 0; step < 14; step++) begin
+            if (step == lead)
+              push_pair(1'b1, make_record(fresh(0), 24'(step), TYPE_STATISTICS),
+                        1'b1, make_record(fresh(1), 24'(step), TYPE_STATISTICS));
+            if (step == 13)
+              manual_ready = 1'b1;
+            @(negedge clk);
+          end
+        end
+      end
+      wait_idle(16);
+      end_test();
+    endtask
+
     task automatic run_backpressure();
       dr1_lockstep_backpressure();
       dr9_long_backpressure();
       merger_status_half_full();
+      merger_beat_every_cycle_after_stall();
+      merger_bypass_behind_last_read();
+      end_of_run_registers();
+    endtask
+
+    // STALLED is counted past 2^20, so that its read carries bit 20. The test takes about a
+    // million cycles, so its run is not in the sign-off bench's list, and the watchdog limit
+    // grows by the length of the stall.
+    task automatic merger_stalled_bit_20();
+      localparam int STALL = 1 << 20;
+      begin_test("merger_stalled_bit_20");
+      wait_idle(16);
+      write_register(12'h500 + 12'(MERGER_STALLED), 32'd0);
+      max_cycles += STALL;
+      ready_mode = READY_MANUAL;
+      manual_ready = 1'b0;
+      send(fresh(0), 24'd0, TYPE_STATISTICS);
+
+      // one beat held
+      wait_cycles(STALL + 64);
+      manual_ready = 1'b1;
+      wait_idle(16);
+      if (model.merger_counter[M_STALLED] < 32'(STALL))
+        bench_error($sformatf("the stall counted only %0d cycles", model.merger_counter[M_STALLED]));
+      check_register(12'h500 + 12'(MERGER_STALLED));
+      end_test();
+    endtask
+
+    task automatic run_counters();
+      merger_stalled_bit_20();
+      bank_counters_above_20_bits();
       end_of_run_registers();
     endtask
 
@@ -1732,6 +1950,43 @@ module release_unit_tb;
       apb_unmapped_pslverr();
       counter_write_same_cycle_count();
       end_of_run_registers();
+    endtask
+
+    // COUNTER WIDTH
+    // A bank counter reaches bit 20 only after 2^20 events at one a cycle, so this test runs
+    // for over a million cycles, in the counters run outside the twelve sign-off runs.
+    task automatic bank_counters_above_20_bits();
+      longint target;
+      longint limit;
+      logic [31:0] value;
+      bit error;
+      begin_test("bank_counters_above_20_bits");
+      target = longint'(1) << 20;
+      limit = cycle + 3 * target;
+      max_cycles = limit + 100000;
+
+      // updates for banks 0 and 2 only, one a cycle for each
+      traffic_defaults();
+      random_traffic_range();
+      traffic_stride = 2;
+      traffic_count = 1022;
+      ready_mode = READY_ALWAYS;
+      traffic_on = 1'b1;
+      while ((model.bank_counter[0][C_RELEASED] < 32'(target + 4096)
+              || model.bank_counter[2][C_RELEASED] < 32'(target + 4096)) && cycle < limit)
+        wait_cycles(1024);
+      traffic_on = 1'b0;
+      wait_idle();
+
+      for (int bank = 0; bank < 4; bank += 2) begin
+        apb_read(bank_address(bank, BANK_RELEASED), value, error);
+        $display("INFO bank %0d RELEASED reads 0x%08h, model %0d", bank, value,
+                 model.bank_counter[bank][C_RELEASED]);
+        if (model.bank_counter[bank][C_RELEASED] < 32'(target))
+          bench_error($sformatf("bank %0d released only %0d records", bank, model.bank_counter[bank][C_RELEASED]));
+        check_bank_registers(bank);
+      end
+      end_test();
     endtask
 
     // WORKLOAD
@@ -3280,6 +3535,7 @@ module release_unit_tb;
       "gaps": bench.run_gaps();
       "queues": bench.run_queues();
       "backpressure": bench.run_backpressure();
+      "counters": bench.run_counters();
       "rebaseline": bench.run_rebaseline();
       "channels": bench.run_channels();
       "core_reset": bench.run_core_reset();
