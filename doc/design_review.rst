@@ -377,3 +377,56 @@ requirements, the plan and the RTL. Each finding is answered below.
        write pins at least 196 ps after the read clock.
      - No fault found.
      - Reasoning only
+
+Port budgets, clock gates and Vt passes of run 028
+--------------------------------------------------
+
+Run 028 changed the bank's input budget for its two valids, gave the clock
+gates of late port registers SLVT, and added Vt passes on the extraction of
+the ECO revision and of the top. The changes were worked through again with
+concrete cases, from the requirements, the plan and the sign-off reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R5-1
+     - medium
+     - ``in0_valid`` at 55% outside: the bank keeps 400 ps, and the
+       crossbar's valid register must reach the bank pin within 489 ps of
+       the mean arrival. A bank 280 um up the column with a slow trunk tap
+       could leave the top side short.
+     - None needed: the top's sign-off times the full path through the
+       bank's Liberty view, and the flat check times it across the
+       hierarchy. Both pass.
+     - Top sign-off and flat valid check, run 028
+   * - R5-2
+     - medium
+     - The 105 input buffer gates take SLVT, so the 1,152 gated port
+       registers are clocked about 3 ps earlier. A record written on
+       ``in0_data`` with the minimum input delay of 0 must still meet hold at
+       the entry, and each entry's issue path to B1 launches earlier.
+     - None needed: the input delays count from the port registers' mean,
+       which moves with them, and the bank's hold at FF stays +2.5 ps.
+     - Bank sign-off, run 028
+   * - R5-3
+     - low
+     - The ECO revision's capture flops of failing endpoints take SLVT, with
+       a shorter setup time but a changed hold time, on a frozen tree.
+     - None needed: two flops changed, hold at FF +2.6 ps in the flow, and
+       the ECO's ``[frozen]`` clock tree check passes, since only their Vt
+       changed.
+     - ECO sign-off, run 028
+   * - R5-4
+     - low
+     - The port register list of the Vt pass first held the APB registers
+       and the partitions' clock pins at the top, read one 354 ps from the
+       mean and swapped 125 of the top's gates.
+     - The list holds only standard-cell registers of ``clk`` (821 at the
+       top, 30.9 ps at most from the mean), and that top was discarded.
+     - Run 028 T, sizing log

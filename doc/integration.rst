@@ -91,7 +91,7 @@ Clock
   trunk starts at its ``clk`` pin.
 - Inside the block, the insertion delay from the ``clk`` pin to every flop and
   SRAM clock pin must be at most 595 ps, with at most 100 ps of skew, at
-  every corner. Flat over the routed levels of run 027 it was 443.8 to
+  every corner. Flat over the routed levels of run 028 it was 443.8 to
   633.2 ps at SS (skew 189.4 ps) and 268.8 to 419.8 ps at FF (skew
   151.0 ps), so the block does not yet meet its own limit.
 - The port budgets below count from the block's mean clock arrival. The
@@ -190,10 +190,9 @@ Open items
 
 The README, section Status, gives the current figure for each of these.
 
-- Of the levels only the merger is signed off. The bank's setup at one
-  input and its port register skew, the top's setup at one input and the
-  flat hold at the ingress registers are open, so the Liberty models do not
-  yet describe a closed block.
+- Every level of both revisions gives SIGNOFF PASS (run 028), but the flat
+  hold at the ingress registers is open at FF, so the block's input hold
+  against the mean arrival of every sink is not yet met.
 - The flat clock insertion and skew exceed 595 ps and 100 ps, so the
   insertion delay that the parser and the DMA must match is not final.
 - The top's static IR meets its 2% share at the assumed bumps (run 024:

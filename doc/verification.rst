@@ -204,8 +204,10 @@ Each run is one plusargs entry. The signoff bench appends ``+period_ns``.
 
 One more run, ``+test=counters +seed=13 +pclk_phase_ps=4242``, holds
 ``merger_stalled_bit_20`` and ``bank_counters_above_20_bits``. It takes
-2,283,683 cycles (run 028, with assertions, passes), far beyond the sign-off's time for a run, so it is not in
-the sign-off's list and runs by hand.
+2,283,683 cycles and passes (run 028, with assertions). That is far beyond
+the sign-off's time for a run, so it is not in the sign-off's list. It runs
+by hand, on the bench built as the sign-off builds it from
+``designs/release_unit.json``, with these plusargs and ``+period_ns=0.889``.
 
 Every run ends with ``end_of_run_registers``. Each test prints ``TEST name``
 as it starts and ``TEST_END name PASS`` or ``FAIL`` with its error count and

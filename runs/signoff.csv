@@ -10,8 +10,8 @@ hazard_bank,exceptions,8
 hazard_bank,hold_slack_ns,0.002474
 hazard_bank,max_delays_ns,5.889
 hazard_bank,period_ns,0.889
-hazard_bank,power_mw,60.2072
-hazard_bank,setup_slack_ns,-0.010363
+hazard_bank,power_mw,60.2528
+hazard_bank,setup_slack_ns,0.000505
 hazard_bank,synth_cells,18971
 hazard_bank,timed_endpoints,16570
 hazard_bank,wire_length_um,183068
@@ -26,8 +26,8 @@ hazard_bank-eco,exceptions,8
 hazard_bank-eco,hold_slack_ns,0.002571
 hazard_bank-eco,max_delays_ns,5.889
 hazard_bank-eco,period_ns,0.889
-hazard_bank-eco,power_mw,60.2094
-hazard_bank-eco,setup_slack_ns,-0.03877
+hazard_bank-eco,power_mw,60.2565
+hazard_bank-eco,setup_slack_ns,0.000513
 hazard_bank-eco,synth_cells,18983
 hazard_bank-eco,timed_endpoints,16570
 hazard_bank-eco,wire_length_um,183328
@@ -59,8 +59,8 @@ release_unit,hold_slack_ns,0.001155
 release_unit,max_delays_ns,15.889
 release_unit,multicycles,3
 release_unit,period_ns,0.889
-release_unit,power_mw,61.4549
-release_unit,setup_slack_ns,-0.008417
+release_unit,power_mw,302.469
+release_unit,setup_slack_ns,0.00119
 release_unit,synth_cells,14995
 release_unit,timed_endpoints,20940
 release_unit,wire_length_um,416735
@@ -76,8 +76,8 @@ release_unit-eco,hold_slack_ns,0.001155
 release_unit-eco,max_delays_ns,15.889
 release_unit-eco,multicycles,3
 release_unit-eco,period_ns,0.889
-release_unit-eco,power_mw,61.4549
-release_unit-eco,setup_slack_ns,-0.008417
+release_unit-eco,power_mw,302.484
+release_unit-eco,setup_slack_ns,0.00119
 release_unit-eco,synth_cells,14995
 release_unit-eco,timed_endpoints,20940
 release_unit-eco,wire_length_um,416735

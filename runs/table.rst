@@ -134,6 +134,12 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 027 I   hazard_bank  clock tree      -0.2      -0.2         +9.5      -         -         -          99b2839
 027 I   hazard_bank  global route    -17.2     -188.2       +7.5      0         -         -          99b2839
 027 I   hazard_bank  routed ECO      +0.0      0            +2.5      -         0         3,158      99b2839
+028 A   hazard_bank  routed ECO      -8.8      -121.8       +2.5      -         -         -          58ef93d
+028 M   hazard_bank  global route    -26.5     -            +5.2      0         -         -          58ef93d
+028 M   hazard_bank  detailed route  -         -            -         -         7         -          58ef93d
+028 R   hazard_bank  routed ECO      +0.5      0            +2.5      -         0         3,158      58ef93d
+028 E   bank ECO     routed ECO      +0.5      0            +2.6      -         0         3,161      58ef93d
+028 T   top          routed ECO      +1.2      0            +1.2      -         0         3,161      58ef93d
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -222,3 +228,12 @@ is its extraction before the ECO stage, which the stage's first trials
 read. 027 I is the bank from make at commit 99b2839, from synthesis to its
 final stage (sign-off: -10.4 ps at SS, hold +2.5 ps at FF). The trials in
 between are in the run record.
+
+Run 028's rows are the flow's own figures on the extraction, with the SDC
+read after it. 028 A is the ECO stage on 027 I's route before the valid
+budget changed; it stopped on DRT-1231 after two hold cells took other pin
+shapes. 028 M is make from the floorplan with the new budget, stopped in its
+detailed route with 7 shorts after 32 iterations. 028 R is 027 I's route
+through this run's ECO and final stages, 028 E the statistics-record ECO on
+028 R, and 028 T run 025 E's routed top after a Vt pass on its extraction,
+all by hand. The top's DRC column is that of the route of run 023.
