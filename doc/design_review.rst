@@ -407,8 +407,9 @@ concrete cases, from the requirements, the plan and the sign-off reports.
      - Top sign-off and flat valid check, run 028
    * - R5-2
      - medium
-     - The 105 input buffer gates take SLVT, so the 1,152 gated port
-       registers are clocked about 3 ps earlier. A record written on
+     - The 105 gates of the input buffer and the release registers take
+       SLVT, so the 1,152 gated port registers are clocked about 3 ps
+       earlier. A record written on
        ``in0_data`` with the minimum input delay of 0 must still meet hold at
        the entry, and each entry's issue path to B1 launches earlier.
      - None needed: the input delays count from the port registers' mean,

@@ -42,8 +42,8 @@ confirms it.
 
 Port register skew. The write pointer's bit 3 sat on a free leaf of eleven
 counter flops and a load cell, 12 ps ahead of every other port register,
-while 1,152 of the 1,210 port registers are input buffer entries behind
-clock gates. Where a port register lies further from the mean than 90% of
+while 1,152 of the 1,210 port registers sit behind clock gates (1,024 input
+buffer entries and 128 release registers). Where a port register lies further from the mean than 90% of
 the 5% limit, the ECO stage now gives each clock gate of a late port
 register the SLVT cell of its own size, which keeps its outline and pins::
 

@@ -277,9 +277,9 @@ if {$::env(ROUTE_ECO_PORT_SKEW_TARGET) > 0} {
 # specification's 5% of the period, every clock gate that clocks port
 # registers after the mean takes the SLVT cell of its own size, which keeps
 # its outline and pins, so that no net is routed again. In the bank, 1,152
-# of the 1,211 port registers are input buffer entries behind gates, and the
-# write pointer's bit 3, on a free leaf of twelve flops, stood 45.6 ps before
-# their mean against 44.45 ps (run 027). Arrivals are taken midway between
+# of the 1,211 port registers sit behind gates (the input buffer entries and
+# the release registers), and the write pointer's bit 3, on a free leaf of
+# twelve flops, stood 45.6 ps before their mean against 44.45 ps (run 027). Arrivals are taken midway between
 # early and late, as sign-off takes them.
 if {![info exists ::env(ROUTE_ECO_PORT_GATE_VT)] || $::env(ROUTE_ECO_PORT_GATE_VT)} {
   proc middle_arrival {pin} {
