@@ -175,8 +175,9 @@ Release runs (``--release``, each in a folder of its own)::
 
 The power was then recorded again, and the top's release run was repeated
 on commit 5c7d54f, which adds the tests for the mutant survivors; it had
-not ended when this record was written. The ECO top's release run was
-running as well.
+not ended when this record was written. The ECO top's release run passed::
+
+    SIGNOFF PASS release_unit-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 =====================================  ================  ================
 Item                                   Run 027           Run 028

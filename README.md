@@ -14,7 +14,8 @@ under the top `release_unit`, and 28 SRAMs.
 Every level of both revisions passes every sign-off check in run 028: the
 bank, its ECO revision, the merger (run 026, judged again in run 027 and in
 run 028's release run), the top and the ECO revision's top. The partitions
-also give SIGNOFF PASS under the release bars (`--release`). The design as a whole is **not signed
+and the ECO revision's top also give SIGNOFF PASS under the release bars
+(`--release`). The design as a whole is **not signed
 off**, because three of the project's own checks still fail: flat hold at FF
 (-19.9 ps at the ingress registers), the flat clock (skew 189.4 ps against
 100 ps, insertion up to 633.2 ps against 595 ps) and the merger's
@@ -179,7 +180,8 @@ Closed:
   first release run then failed only at record, reading 302.5 mW with the
   banks. The power was recorded again, and a repeat of the release run on
   commit 5c7d54f had not ended when this was written.
-- The ECO revision of the top (run 028): SIGNOFF PASS, 30 passed, among them
+- The ECO revision of the top (run 028): SIGNOFF PASS, 30 passed, and 31
+  under the release bars, among them
   `[frozen]` (7 of 7 against the base top's database), slack, levels (the
   ECO bank and the merger pass) and IR (1.95% at the assumed bumps).
 - SLVT share, four-state reset and latency pass.
