@@ -174,8 +174,13 @@ Release runs (``--release``, each in a folder of its own)::
           fail power_mw: 302.47, recorded as 61.458 (within 1.23)
 
 The power was then recorded again, and the top's release run was repeated
-on commit 5c7d54f, which adds the tests for the mutant survivors; it had
-not ended when this record was written. The ECO top's release run passed::
+on commit 5c7d54f, which adds the tests for the mutant survivors. Mutant
+104 is caught there, and 93 and 102 survive as the verification plan
+argues::
+
+    SIGNOFF PASS release_unit: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ECO top's release run passed::
 
     SIGNOFF PASS release_unit-eco: 31 passed; not applicable: antenna, rebuilt, faults
 

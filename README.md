@@ -13,9 +13,8 @@ under the top `release_unit`, and 28 SRAMs.
 
 Every level of both revisions passes every sign-off check in run 028: the
 bank, its ECO revision, the merger (run 026, judged again in run 027 and in
-run 028's release run), the top and the ECO revision's top. The partitions
-and the ECO revision's top also give SIGNOFF PASS under the release bars
-(`--release`). The design as a whole is **not signed
+run 028's release run), the top and the ECO revision's top, and each of the
+five gives SIGNOFF PASS under the release bars (`--release`). The design as a whole is **not signed
 off**, because three of the project's own checks still fail: flat hold at FF
 (-19.9 ps at the ingress registers), the flat clock (skew 189.4 ps against
 100 ps, insertion up to 633.2 ps against 595 ps) and the merger's
@@ -80,7 +79,7 @@ Outlines against the goals that the limits give (the partitions' are those of ru
 |---|---|---|---|---|
 | hazard_bank | 97.46 x 146.26 (1.50:1) | 14,254 | at most 14,300 | routed clean, GDS, SIGNOFF PASS (028) |
 | merger | 46.16 x 247.16 | 11,409 | at most 11,450 | routed clean, GDS, SIGNOFF PASS (026) |
-| release_unit | 169.62 x 620.04 (egress strip 6 um) | 105,171 | at most 112,650 | routed clean after the ECO stage, GDS, every sign-off check passes (025 E with the Vt pass of 028) |
+| release_unit | 169.62 x 620.04 (egress strip 6 um) | 105,171 | at most 112,650 | routed clean after the ECO stage, GDS, SIGNOFF PASS (025 E with the Vt pass of 028) |
 
 Size of each level: synthesized cells bank 19,001 against a planned 20,000
 (run 020), merger 30,215 against 18,000 (inputs of eight records, see the
@@ -138,11 +137,11 @@ views) and gds.
 
 ## Status
 
-The design is not signed off. Every level of both revisions passes every
-sign-off check (run 028, and run 026 for the merger), and all but the base
-top have a SIGNOFF PASS verdict of their own, but the project's flat hold,
+The design is not signed off. Every level of both revisions gives SIGNOFF
+PASS, also under the release bars (run 028), but the project's flat hold,
 flat clock and the merger's utilization checks fail, and the levels were
-not built by one `make signoff` from a clean checkout.
+not built by one `make signoff` from a clean checkout. Release 1.0 is
+therefore not made and no commit is tagged.
 RTL freeze was declared at commit 054037a.
 Since then an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. Run 019's reports called for the changes
@@ -171,15 +170,16 @@ Closed:
   them `[frozen]` (7 of 7: ports, clock tree, placement, pins, pin order and
   outline unchanged), equivalence against the synthesized ECO RTL, slack
   (+0.5 ps) and clocks. 43 cells added, none moved, one removed (limit 250).
-- The merger (run 026, judged again in run 027): SIGNOFF PASS, 29 passed.
+- The merger (run 026, judged again in run 027): SIGNOFF PASS, 29 passed, also under the release bars (run 028).
 - The top (run 028): every sign-off check passes, among them slack (+1.2 ps
   setup at SS, +1.2 ps hold at FF), clocks (port register skew 43.0 ps), IR
   (1.09%), DRC, LVS, routing and levels. Its first full run read OPEN at
   levels only, since it began while the bank's own run had emptied its
   folder, and it recorded the top's power without the banks' (61.5 mW). Its
   first release run then failed only at record, reading 302.5 mW with the
-  banks. The power was recorded again, and a repeat of the release run on
-  commit 5c7d54f had not ended when this was written.
+  banks. The power was recorded again, and the repeated release run, on
+  commit 5c7d54f with the new tests, gives SIGNOFF PASS (30 passed; mutant
+  104 is caught, and 93 and 102 survive as argued).
 - The ECO revision of the top (run 028): SIGNOFF PASS, 30 passed, and 31
   under the release bars, among them
   `[frozen]` (7 of 7 against the base top's database), slack, levels (the
@@ -217,8 +217,9 @@ Open (each is a row in `signoff/pending` with its figure, or listed here):
   (its copy steps were run by hand on these databases), and release 1.0 was
   not made.
 
-The sign-off runs of run 028 judged commit 58ef93d, and the later commits
-add the tests above and documents. The figures in the table come from run
+The sign-off runs of run 028 judged commit 58ef93d, apart from the top's
+release run, which judged commit 5c7d54f with the tests above. The later
+commits change documents only. The figures in the table come from run
 028 (flow of commit 58ef93d, by hand
 on run 027 I's bank route and run 025 E's top route; the sign-off and the
 project's scripts on those), run 026 (merger with the flow of commit
