@@ -198,8 +198,8 @@ Bank SLVT share                        3.9%              4.4%
 Bank power (TT, workload)              60.2 mW           60.3 mW
 =====================================  ================  ================
 
-Project checks on these databases (``build/lead`` logs of the run, figures
-in the README): flat setup passes at SS (+0.4 ps) and fails hold at FF
+Project checks on these databases (the Makefile's project scripts, run one
+by one, figures in the README): flat setup passes at SS (+0.4 ps) and fails hold at FF
 (-19.9 ps, 214 endpoints at the ingress registers); through the bank valids
 the flat setup slack is 221.0 to 388.5 ps, which confirms the 55% budget.
 The flat clock reads as in run 027 (443.8 to 633.2 ps, skew 189.4 ps), with
