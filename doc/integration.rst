@@ -98,7 +98,11 @@ Clock
   parser and the DMA must therefore be built to the same insertion delay,
   which the block reports at SS and FF from its flat clock measurement once
   it is within its limit.
-- ``pclk`` enters on the north edge and needs no relation to ``clk``.
+- ``pclk`` enters on the north edge and runs at 25 to 100 MHz, with no phase
+  or frequency relation to ``clk``. It may stop between accesses. If it is
+  stopped during a core reset, the first access after it restarts must wait
+  for its third rising edge (Release unit interface specification, section
+  Resets).
 - In scan shift the tester drives both clocks at 200 MHz.
 
 Port budgets
@@ -139,8 +143,8 @@ chip integration confirms it:
 
 The block's static IR budget of 3% per rail starts at the bumps, 2% for the
 top and 1% for each partition. The drop in the package and the bumps
-themselves is outside it. The whole block drew 299.1 mW at TT in the
-workload run (sign-off of run 020), with the SRAMs counted at assumed powers.
+themselves is outside it. The whole block drew 302.5 mW at TT in the
+workload run (sign-off of run 028), with the SRAMs counted at assumed powers.
 
 Resets
 ~~~~~~
@@ -195,9 +199,11 @@ The README, section Status, gives the current figure for each of these.
   against the mean arrival of every sink is not yet met.
 - The flat clock insertion and skew exceed 595 ps and 100 ps, so the
   insertion delay that the parser and the DMA must match is not final.
-- The top's static IR meets its 2% share at the assumed bumps (run 024:
-  VDD 1.87%, VSS 1.94%), with little margin, because its clock buffers sit in
-  the 10 um west strip. Fewer bumps than the map above would break it.
+- The top's static IR reads 1.95% at the full 302.5 mW (sign-off of the ECO
+  revision's top, run 028, on the base top's grid), which leaves 0.05%
+  (about 0.4 mV) of its 2% share at the assumed bumps. The margin is small
+  because the top's clock buffers sit in the 10 um west strip. Fewer bumps
+  than the map above would break it.
 - The merger's route has no violation since run 026, whose routed-database
   ECO stage routes it again with its gated-clock leaves held to the LEF's
   spacing. The top's GDS merges that layout; the top itself was routed in

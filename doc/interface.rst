@@ -10,7 +10,9 @@ port and register of the three levels, ``release_unit`` (top), ``hazard_bank``
 (placed four times) and ``merger``, fully enough to verify the unit from it.
 
 Every core transfer is sampled on the rising edge of ``clk``. All APB transfers
-are sampled on the rising edge of ``pclk``, which is asynchronous to ``clk``.
+are sampled on the rising edge of ``pclk``. ``pclk`` runs at 25 to 100 MHz,
+with no phase or frequency relation to ``clk``, and may stop between accesses
+(see Resets for a stop during a core reset).
 
 Record format
 -------------
@@ -82,17 +84,21 @@ Ingress
 A record on stream 0 is accepted at a rising edge where ``in0_valid`` and
 ``in0_ready`` are both high, and likewise on stream 1. ``in0_ready`` and ``in1_ready`` are the same
 register output, so both streams are accepted in the same cycles. A stream may
-offer a record while the other offers none. A pair offered while ready is high
+offer a record while the other offers none. A record that has not been
+accepted may be changed or withdrawn. A pair offered while ready is high
 is always accepted, so the parser never has to hold data after a ready cycle.
 Ready falls only when the ingress queue could not take two more pairs, and it
 is low:
 
-- while ``rst_n`` is low and for as long as the core reset synchronizer and
-  its registered copies hold the core in reset,
+- from the first ``clk`` edge after ``rst_n`` falls, and for as long as the
+  core reset synchronizer and its registered copies hold the core in reset,
 - until every bank has finished clearing its hazard SRAMs and returned its
   first eight credits,
 - whenever the crossbar is stalled for credits long enough to fill the ingress
   queue.
+
+A pair accepted at the edge where ready falls for a reset is lost with the
+records in flight.
 
 Channel tracker
 ~~~~~~~~~~~~~~~
@@ -240,7 +246,8 @@ suspect without queue  drop, count no queue          drop, count no queue  drop,
 
 Further rules:
 
-- A snapshot that is not newer than ``L`` is stale and is dropped (count stale).
+- A snapshot that is not newer than ``L`` is stale and is dropped (count
+  stale), unless the entry is not valid.
 - An append to a full queue drops the record (count full). The entry stays
   suspect with its queue.
 - A gap with no free queue drops the record (count no queue) and sets the entry
@@ -324,8 +331,15 @@ host DMA as one 256-bit stream.
   the banks. The records of one bank leave in arrival order.
 - Records are written alternately into two lanes of 128 records each, so the
   buffer holds 256 records, and read two a cycle in arrival order.
-- When the buffer is empty and the bypass slots have room, records bypass the
-  buffer.
+- Four slots in front of the output stage take the records that bypass the
+  lanes and the data of lane reads. A record bypasses the lanes when the
+  lanes hold no record and a slot is free for it after the reads in flight,
+  the older record of a cycle first. Slot room depends on the output stage
+  and on ``out_ready``, so under load the split between the bypass and the
+  lanes is free, and the order on ``out_data`` is the same either way.
+  BYPASSED can be predicted only for a record that finds the merger empty
+  (no record in the lanes or slots and no read in flight), which always
+  bypasses.
 - The output stage has two beat registers, loaded in order with up to two
   records each and shown in order. A register emptied by a transfer is loaded
   again at the next edge while the other one is shown, so the stage passes one
@@ -387,13 +401,17 @@ paddr            Target      cfg_addr
 0x300 to 0x3FF   bank 2      paddr[7:0]
 0x400 to 0x4FF   bank 3      paddr[7:0]
 0x500 to 0x5FF   merger      paddr[7:0]
-0x600 to 0xFFF   none        completes at once with pslverr
+0x600 to 0xFFF   none        none, completes with ``pslverr``
 ===============  ==========  =========================================
 
 An access completes with ``pslverr`` set and no effect when the address is not
-mapped, or when the core is in reset or still clearing its banks. Within the
-mapped ranges every offset completes without ``pslverr``, and offsets that no
-table below lists read 0 and ignore writes. Every register is 32 bits wide and
+mapped, or when the core is in reset or still clearing its banks. An unmapped
+access takes no wait state, except behind an access that reached the core,
+whose handshake must close first. It then takes two wait states when its
+setup phase directly follows the completion of that access, one after one
+idle cycle, and none after two or more. Within the mapped ranges every offset
+completes without ``pslverr``, and offsets that no table below lists read 0
+and ignore writes. Every register is 32 bits wide and
 lives in the core domain, so ``rst_n`` sets it to the value in the Reset
 column and ``presetn`` leaves it alone. These are the values that the first
 access after the bank clear reads, because no access completes before.
@@ -439,9 +457,10 @@ plus the offset, which is the ``cfg_addr`` seen by the bank:
 Offset   Name            Access  Reset        Contents
 =======  ==============  ======  ===========  =======================================
 0x00     STATUS          RO      0x00004001   bit 0 clear done, bit 1 a drain is
-                                              active, bits 14:8 free queues (0 to
-                                              ``HOLD_QUEUES``, three cycles after
-                                              the decision that takes or frees a
+                                 (64 queues)  active, bits 14:8 free queues (0 to
+                                              ``HOLD_QUEUES``, ``HOLD_QUEUES`` after
+                                              reset, three cycles after the
+                                              decision that takes or frees a
                                               queue), other bits 0
 0x04     RELEASED        RC      0x00000000   records released, live, drained and
                                               unchecked
@@ -472,7 +491,7 @@ Offset   Name            Access  Reset        Contents
 0x04     RECORDS         RC      0x00000000   records sent on out_data, 1 or 2 a beat
 0x08     BEATS           RC      0x00000000   beats transferred
 0x0C     BYPASSED        RC      0x00000000   records that bypassed the buffer, up to
-                                              2 a cycle
+                                              2 a cycle (see Merger)
 0x10     STALLED         RC      0x00000000   cycles with out_valid high and out_ready
                                               low
 =======  ==============  ======  ===========  =======================================
@@ -487,9 +506,10 @@ Resets
 ``rst_n`` resets the core domain of every level, and ``presetn`` the APB
 domain of the top. Each asserts asynchronously and is released through a
 two-flop synchronizer in its own domain, so every other flop sees a synchronous
-reset. The core reset passes one more register on its way to each region of
-the top and to each partition, which synchronizes it again (see Credits and
-reset).
+reset. Such a flop takes its reset value at the first edge of its clock after
+the reset falls, and at power-up it may hold any value until then. The core
+reset passes one more register on its way to each region of the top and to
+each partition, which synchronizes it again (see Credits and reset).
 
 Counted in rising edges of ``clk``, with edge 1 the first at which the top's
 synchronizer samples ``rst_n`` high, the top's core registers are last reset at
@@ -510,20 +530,31 @@ presetn    4 cycles of pclk, with pclk running       two synchronizer stages and
 
 Core reset alone. Every core register returns to its reset value, every record
 in flight is lost, counters, sticky bits, channel valid bits and credits are
-cleared and the banks clear their hazard SRAMs. Ready stays low until the
-clear has ended. An APB access that is waiting for the core, or starts while
-the core is in reset or clearing, completes with ``pslverr`` set. The core
-ignores APB requests until it is out of reset and its banks have cleared,
-which takes longer than the APB side needs to withdraw a request.
-The APB side learns that the core is ready through a two-flop synchronizer,
-so an access that starts within three ``pclk`` cycles after ``in0_ready``
-first rises may still end with ``pslverr``.
+cleared and the banks clear their hazard SRAMs. Ready is low from the first
+``clk`` edge after ``rst_n`` falls until the clear has ended. ``out_valid`` is
+low from the first ``clk`` edge after ``rst_n`` falls until a record is
+released after the clear. An APB access that is waiting for the core completes
+with ``pslverr`` set, and so does every access that starts before
+``in0_ready`` first rises after the reset. The APB side learns that the core is
+ready through a two-flop synchronizer, so an access that starts within three
+``pclk`` cycles after that rise may still end with ``pslverr``.
 
-APB reset alone. ``pready`` is low while ``presetn`` is low and for two
-``pclk`` cycles after, and no access is accepted. The core domain goes on
-forwarding records. A core access already started is completed by the core (a
-write takes effect), and its answer is discarded. The first access after the
-APB reset waits until the core has closed that handshake.
+The APB side withdraws a waiting request at most three ``pclk`` cycles after
+the first ``clk`` edge of the reset. The core takes no request until it is out
+of reset and its banks have cleared, about 130 ns after that edge at the
+minimum length of ``rst_n``. With ``pclk`` at 25 MHz or faster the request is
+therefore withdrawn first, and the access that ended with ``pslverr`` has no
+effect. If ``pclk`` is stopped while ``rst_n`` is low or the banks clear, the
+APB side's synchronizers keep what they sampled before the stop. The first
+access after ``pclk`` restarts must then have its setup phase sampled no
+earlier than the third rising edge of ``pclk``.
+
+APB reset alone. ``pready`` is low from the first ``pclk`` edge after
+``presetn`` falls until two ``pclk`` cycles after it rises, and no access is
+accepted. The core domain goes on forwarding records. A core access already
+started is completed by the core (a write takes effect), and its answer is
+discarded. The first access after the APB reset waits until the core has
+closed that handshake.
 
 No port accepts a transfer while the logic behind it is in reset or clearing
 its SRAMs.

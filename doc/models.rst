@@ -180,7 +180,7 @@ What the models leave out
   flight, and the feed then starts a new sequence. The sequences continue
   upwards past one unused number, so that the order checks need no reset.
 - The pipeline model checks 2 instruments, 2 queues and 2 or 4 slots. The
-  planned 32 queues of 16 slots are not checked.
+  design's 64 queues of 8 slots are not checked.
 
 Decisions taken in the models
 -----------------------------
@@ -216,9 +216,12 @@ Hazard bank.
   later hole is appended behind the held records and is released only by a
   snapshot (``gap_fill_for_later_hole_first``).
 - ECO run: a statistics record of a draining instrument waits in the input
-  buffer like any live record. It is appended when its instrument is suspect
-  with queue, dropped when that queue is full, released unchecked otherwise,
-  and released without compare when it reaches the head of a drain.
+  buffer like any live record. The specification appends it when its
+  instrument is suspect with queue, drops it when that queue is full or the
+  instrument is suspect without queue (count NO_QUEUE), releases it
+  unchecked otherwise, and releases it without compare when it reaches the
+  head of a drain. The message model differs in one case: it releases the
+  record of a suspect instrument without queue unchecked.
 
 Notes for the specification
 ---------------------------
@@ -585,7 +588,7 @@ allocated in the previous cycle. Both models, pipeline trace.
 
 Expected: X u1, X g2, X u3 and Y u1 released, then X u5 held in queue 1 and
 Y u3 in queue 0. Gap-fills X g4 and Y g2 then release each instrument in
-order. The bank has all 32 queues free at the start, and the case needs no
+order. The bank has all 64 queues free at the start, and the case needs no
 other traffic.
 
 ``refused_record_overtaken``

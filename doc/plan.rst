@@ -787,5 +787,6 @@ HOLD_QUEUES   Depth  Flops per queue           Queue state
 ============  =====  ========================  ===========
 
 The first synthesis sets it. We keep the legal value whose bank comes nearest
-20,000 cells, and add no logic to reach a size. It is 32, and the bank
-synthesized to 19,001 cells in run 020.
+20,000 cells, and add no logic to reach a size. It is 64, eight records deep:
+synthesis at 16, 32 and 64 queues gave 13,077, 14,830 and 18,401 cells (run
+006), and the bank synthesized to 19,001 cells in run 020.

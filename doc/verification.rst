@@ -373,7 +373,9 @@ Channel tracker and registers:
        ``pslverr``.
    * - ``apb_unmapped_pslverr``
      - Reads and writes from 0x600 to 0xFFF complete with ``pslverr`` after at
-       most one wait cycle and change no register.
+       most one wait cycle and change no register. The bench leaves one idle
+       cycle between accesses, so none of them waits two cycles behind a
+       mapped access.
    * - ``counter_write_same_cycle_count``
      - ACCEPTED, GAP_COUNT, a bank's RELEASED and STALLED are cleared while they
        count in every cycle. The value read afterwards must lie between the
@@ -714,6 +716,9 @@ Not tested
   loses against a count, but not a count lost in the cycle of the write (one
   less). The same holds for a GAP_STICKY set meeting its write.
 - BYPASSED is checked only against RECORDS.
+- ``pclk`` runs at 100 MHz and is never stopped for longer than 10 ns, so
+  the specified range down to 25 MHz and a ``pclk`` stopped during a core
+  reset are not simulated.
 - The value of unlisted top offsets is not specified and not checked.
 - Only the package's own ``HOLD_QUEUES`` is simulated, because the bench
   sets no parameter.

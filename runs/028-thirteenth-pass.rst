@@ -154,7 +154,10 @@ afterwards (``build/signoff/release_unit-028-levels-a``), passes both
 partitions. The same run recorded the top's power as 61.5 mW, since the
 power check counts each bank with its own run's figure and found none; with
 the banks' reports in place the power reads 302.5 mW, as in the ECO top's
-run, and was recorded again (``--only power --record``).
+run, and was recorded again (``--only power --record``). Its IR figure of
+1.09% rests on the same 61.5 mW. At the full power the ECO top, on the same
+grid, reads 1.95%. The repeated release run below passed its IR check at
+the full power, and its figure was not copied into this record.
 
 ``build/signoff/release_unit-eco``::
 

@@ -64,7 +64,7 @@ by the sign-off command with all its checks (`build/signoff/hazard_bank`,
 | Utilization (routed) | bank 52%, merger 54%, each +/- 1 | bank 52.3%, merger 56.4% (026) (`scripts/utilization.py`); the merger's outline meets its area goal | 028 |
 | Scan shift | every chain | passes on both chains of the bank and of its ECO revision, the merger's two and the flat unit's 12 | 028 |
 | SLVT share | at most 32% a level and overall | bank 4.4%, merger 0.7%, top 1.7%, overall 3.1% (`scripts/vt_share.py`) | 028 |
-| Static IR drop | 1% a partition, 2% the top | passes on every level (sign-off: bank 0.19%, top 1.09% at the assumed bumps) | 028 |
+| Static IR drop | 1% a partition, 2% the top | passes on every level (sign-off): bank 0.19%, top 1.95% at 302.5 mW in the ECO top's run, which leaves 0.05% (about 0.4 mV) of the top's 2% share at the assumed bumps | 028 |
 | Power, workload run (TT) | none | bank 60.3 mW, merger 45.8 mW (026), top 302.5 mW with the four banks' and the merger's own runs | 028 |
 | Coverage | 90% of lines and branches | passes on every level (sign-off; bank 100% and 100%) | 028 |
 | Mutants | 85% of 30, 70% of 20 control | passes on every level (sign-off; bank 90% and 90%, with five survivors listed as open) | 028 |
@@ -171,15 +171,13 @@ Closed:
   outline unchanged), equivalence against the synthesized ECO RTL, slack
   (+0.5 ps) and clocks. 43 cells added, none moved, one removed (limit 250).
 - The merger (run 026, judged again in run 027): SIGNOFF PASS, 29 passed, also under the release bars (run 028).
-- The top (run 028): every sign-off check passes, among them slack (+1.2 ps
-  setup at SS, +1.2 ps hold at FF), clocks (port register skew 43.0 ps), IR
-  (1.09%), DRC, LVS, routing and levels. Its first full run read OPEN at
-  levels only, since it began while the bank's own run had emptied its
-  folder, and it recorded the top's power without the banks' (61.5 mW). Its
-  first release run then failed only at record, reading 302.5 mW with the
-  banks. The power was recorded again, and the repeated release run, on
-  commit 5c7d54f with the new tests, gives SIGNOFF PASS (30 passed; mutant
-  104 is caught, and 93 and 102 survive as argued).
+- The top (run 028): SIGNOFF PASS under the release bars on commit 5c7d54f
+  (30 passed), among them slack (+1.2 ps setup at SS, +1.2 ps hold at FF),
+  clocks (port register skew 43.0 ps), IR, DRC, LVS, routing, levels and
+  record (302.5 mW with the banks and the merger). The IR figure of that run
+  was not kept. The ECO top, with the same grid at the same power, reads
+  1.95%, which leaves 0.05% (about 0.4 mV) of the top's 2% share at the
+  assumed bumps. Mutant 104 is caught, and 93 and 102 survive as argued.
 - The ECO revision of the top (run 028): SIGNOFF PASS, 30 passed, and 31
   under the release bars, among them
   `[frozen]` (7 of 7 against the base top's database), slack, levels (the
