@@ -72,7 +72,8 @@ flow_command_place = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/place.tcl,5_
 # repair also sees the shift paths and the reset bypass.
 flow_command_cts = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/cts.tcl,6_cts) SDC_SCAN_FREE=1
 flow_command_grt = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/grt.tcl,7_grt) SDC_SCAN_FREE=1
-flow_command_route = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/route.tcl,8_route) SDC_SCAN_FREE=1
+flow_command_route = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/route.tcl,8_route) SDC_SCAN_FREE=1 \
+  $(if $(filter $(1),$(ROUTE_ECO_LEVELS)),ROUTE_ECO_FOLLOWS=1)
 flow_command_route_eco = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/route_eco.tcl,8_route_eco) SDC_SCAN_FREE=1
 flow_command_final = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/final.tcl,9_final) SDC_SCAN_FREE=1 \
   $(if $(filter $(1),$(ROUTE_ECO_LEVELS)),FINAL_SOURCE=8_route_eco)

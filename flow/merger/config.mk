@@ -30,6 +30,15 @@ export SCAN_CHAINS = 0 clk 1 clk
 export PLACE_DENSITY = 0.60
 export CELL_PAD_SITES = 0
 
+# CLOCK TREE
+# The gated-clock leaves lose the tree's double-spacing rule before global
+# routing, as the routed-database ECO stage once took it off them. With the
+# rule the detailed route stood at 43 violations after fourteen iterations
+# and 2 h 43 min on eight threads, 41 of them at flop pins on those leaves
+# (runs 024 and 025), and without it the ECO stage's route of the whole
+# level ended clean (run 026).
+export CLOCK_NDR = branches
+
 # ROUTING
 # The first detailed route left 16,371 violations after its first pass, most
 # of them on M2 and M3 (eolKeepOut, shorts and spacing), where global routing
@@ -40,7 +49,8 @@ export GPL_ROUTABILITY = 1
 export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.30 M4 0.25 M5 0.20
 
 # DETAILED ROUTE
-# At the outline of its utilization target the route fell from 31,726
+# At the outline of its utilization target, with the leaves' double-spacing
+# rule, the route fell from 31,726
 # violations after the first iteration to 43 after the twelfth, and stayed
 # there, while the fifteenth iteration, on stubborn tiles, grew past 32 GB on
 # eight threads (run 023) and by about 9 GB for each tenth of its tiles on
@@ -62,12 +72,12 @@ export ROUTE_ITERATIONS = 13
 # 41 ps takes the strongest smaller size that brings it under, with the slew
 # at its pins within 60 ps at SS (the clock limit is 60 ps at TT). This is
 # done on the stage's own route again, whose leaf wires differ (run 026).
-# The stage's detailed router routes the whole level again. With the
-# gated-clock leaves relieved of the double-spacing rule, which gave 41 of
-# the route's 43 violations at flop pins (run 025), it ended at no violation
-# after seven iterations in 8 minutes (run 026), against 2 h 43 min and 43
-# violations with the rule. The new route read -12.2 ps at the final stage,
-# so its extraction takes Vt swaps again (ROUTE_ECO_RESIZE_AFTER_ROUTE).
+# Where the stage changes nets, its detailed router routes the whole level
+# again, and the new route's extraction takes Vt swaps again
+# (ROUTE_ECO_RESIZE_AFTER_ROUTE): the route of run 026 read -12.2 ps at the
+# final stage against +0.6 ps on the old route's extraction. The leaves
+# reach this stage without the double-spacing rule, so it finds none to
+# take off (ROUTE_ECO_CLOCK_NDR).
 export ROUTE_ECO_EXTRACTED_SIZING = 1
 export ROUTE_ECO_SIZING_MOVES = vt_swap
 export ROUTE_ECO_HOLD_REPAIR = 0

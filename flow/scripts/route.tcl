@@ -29,7 +29,15 @@ if {[catch {tee -quiet -variable messages {check_placement -verbose}}]} {
   utl::error FLW 181 "placement after fill is not legal"
 }
 
+# A level whose routed-database ECO stage follows, and routes the nets named
+# in this route's violations again (ROUTE_ECO_DRC_NETS), leaves them to that
+# stage, which stops on any violation that it leaves (FLW-403). Every other
+# level stops here.
 save_stage 8_route
 if {$violations > 0} {
-  utl::error FLW 182 "$violations routing violations are left"
+  if {[info exists ::env(ROUTE_ECO_FOLLOWS)] && $::env(ROUTE_ECO_FOLLOWS) && $::env(ROUTE_ECO_DRC_NETS)} {
+    puts "Routing violations left to the routed-database ECO stage: $violations"
+  } else {
+    utl::error FLW 182 "$violations routing violations are left"
+  }
 }
