@@ -74,7 +74,13 @@ flow_command_cts = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/cts.tcl,6_cts)
 flow_command_grt = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/grt.tcl,7_grt) SDC_SCAN_FREE=1
 flow_command_route = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/route.tcl,8_route) SDC_SCAN_FREE=1 \
   $(if $(filter $(1),$(ROUTE_ECO_LEVELS)),ROUTE_ECO_FOLLOWS=1)
-flow_command_route_eco = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/route_eco.tcl,8_route_eco) SDC_SCAN_FREE=1
+# A route that stops on a pin without access point names the pin's cell and
+# ends the stage (FLW-414), which then runs again from its start with that
+# cell's nets routed again too, up to six times in all.
+flow_retry = ( rm -f $(2); for attempt in 1 2 3 4 5 6; do $(1) && break; \
+  grep -q FLW-0414 $(3) && [ $$attempt -lt 6 ] || exit 1; echo "$(4): run $$attempt stopped on pin access, run again"; done )
+flow_command_route_eco = $(call flow_retry,$(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/route_eco.tcl,8_route_eco) SDC_SCAN_FREE=1,\
+  $(FLOW_ROOT)/build/$(1)/8_route_eco_free.txt,$(FLOW_ROOT)/build/$(1)/logs/asap7/$(1)/base/8_route_eco.log,$(1)-route_eco)
 flow_command_final = $(call flow_run,$(1),$(FLOW_ROOT)/flow/scripts/final.tcl,9_final) SDC_SCAN_FREE=1 \
   $(if $(filter $(1),$(ROUTE_ECO_LEVELS)),FINAL_SOURCE=8_route_eco)
 flow_command_gds = $(call flow_orfs,$(1)) do-gds > $(FLOW_ROOT)/build/$(1)/9_gds.log 2>&1 && \

@@ -75,7 +75,8 @@ flow_command_top_place = $(call top_run,$(FLOW_ROOT)/flow/scripts/place.tcl,5_pl
 flow_command_top_cts = $(call top_run,$(FLOW_ROOT)/flow/scripts/cts.tcl,6_cts) SDC_SCAN_FREE=1
 flow_command_top_grt = $(call top_run,$(FLOW_ROOT)/flow/scripts/grt.tcl,7_grt) SDC_SCAN_FREE=1
 flow_command_top_route = $(call top_run,$(FLOW_ROOT)/flow/scripts/route.tcl,8_route) SDC_SCAN_FREE=1 ROUTE_ECO_FOLLOWS=1
-flow_command_top_route_eco = $(call top_run,$(FLOW_ROOT)/flow/scripts/route_eco.tcl,8_route_eco) SDC_SCAN_FREE=1
+flow_command_top_route_eco = $(call flow_retry,$(call top_run,$(FLOW_ROOT)/flow/scripts/route_eco.tcl,8_route_eco) SDC_SCAN_FREE=1,\
+  $(FLOW_ROOT)/build/$(TOP)/8_route_eco_free.txt,$(FLOW_ROOT)/build/$(TOP)/logs/asap7/$(TOP)/base/8_route_eco.log,$(TOP)-route_eco)
 flow_command_top_final = $(call top_run,$(FLOW_ROOT)/flow/scripts/final.tcl,9_final) SDC_SCAN_FREE=1 FINAL_SOURCE=8_route_eco
 flow_command_top_gds = $(call flow_orfs,$(TOP)) SET_RC_TCL=$(FLOW_ROOT)/flow/$(TOP)/set_rc.tcl do-gds > $(FLOW_ROOT)/build/$(TOP)/9_gds.log 2>&1 && \
   cp $(FLOW_ROOT)/build/$(TOP)/results/asap7/$(TOP)/base/6_final.gds $(FLOW_ROOT)/build/$(TOP)/9_final.gds

@@ -451,6 +451,33 @@ if {$::env(ROUTE_ECO_CLOCK_NDR) eq "branches"} {
 # route is kept as it is, with its own violations.
 proc route_nets {touched} {
   global block nets_before reports
+  # The router stopped on the scan enable pin of an untouched flop whose
+  # nets kept their wires, finding no access point (DRT-1231): on the bank
+  # with resized drivers (run 027), and on the merger's route from make.
+  # Each routed once that flop's nets had lost their wires too. So a stop of
+  # that kind names the flop in this list and ends the stage (FLW-414), make
+  # runs the stage again from its start, and the nets of every flop named
+  # here are routed again with the touched ones.
+  set free_list $::env(BUILD_DIR)/8_route_eco_free.txt
+  if {[file exists $free_list]} {
+    set channel [open $free_list]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    set before [dict size $touched]
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 415 "Cell $name of $free_list not found."
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+    puts "Cells named by earlier stops on pin access: [llength $names], their nets added: [expr {[dict size $touched] - $before}]"
+  }
   global_route -start_incremental -allow_congestion
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -487,10 +514,24 @@ proc route_nets {touched} {
   # 14,012 violations after its first iteration of 29 minutes on the merger
   # (11,429 M1 spacings) and none went in the second, since it may not route
   # those nets (run 026), so the whole level is routed again.
-  detailed_route \
-    -output_drc $reports/8_route_eco_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -verbose 1
+  # Kept for reading a route that stops.
+  write_db $::env(BUILD_DIR)/8_route_eco_unrouted.odb
+  set route [list detailed_route -output_drc $reports/8_route_eco_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+  if {[catch {tee -file $reports/8_route_eco_drt.log $route} message]} {
+    set channel [open $reports/8_route_eco_drt.log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {[llength $pins] == 0} {
+      error $message
+    }
+    set channel [open $free_list a]
+    foreach {line pin} $pins {
+      puts $channel [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+    close $channel
+    utl::error FLW 414 "The route stopped on [expr {[llength $pins] / 2}] pins without access point, now named in $free_list."
+  }
   set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/8_route_eco_drc.rpt]]]]
   puts "Routing violations: $violations"
 

@@ -359,6 +359,18 @@ if {[string match *vt_swap* $::env(ROUTE_ECO_SIZING_MOVES)] && [sta::worst_slack
   }
   puts "Failing endpoints' registers that take SLVT: [llength $registers]"
 }
+# STRONGER SIZES
+# Where setup still fails after both swaps, cells of the failing paths may
+# take a stronger size, before the ECO stage's route only, since a new
+# outline sends the cell's nets to the router. On the bank's route from make
+# the Vt swaps left -0.3 ps, behind an OA211x2 that had no stronger size and
+# drove 20 fF around a hold SRAM (230 ps).
+if {$source eq "8_route" && ![string match *sizeup* $::env(ROUTE_ECO_SIZING_MOVES)]
+    && $::env(ROUTE_ECO_SIZING_MOVES) ne "" && [sta::worst_slack -max -scene slow] < 0} {
+  repair_timing -setup -sequence sizeup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns 100 -skip_last_gasp
+  puts "Setup WNS after stronger sizes on the extraction (slow): [format %.1f [sta::worst_slack -max -scene slow]] ps"
+}
 puts "Setup WNS after sizing on the extraction (slow): [format %.1f [sta::worst_slack -max -scene slow]] ps"
 puts "Setup TNS after sizing on the extraction (slow): [format %.1f [sta::total_negative_slack -max -scene slow]] ps"
 puts "Hold WNS after sizing on the extraction (fast): [format %.1f [sta::worst_slack -min -scene fast]] ps"
