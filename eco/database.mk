@@ -105,9 +105,11 @@ $(eval $(call top_stage,release_unit_eco,odb,release_unit-gds $(ECO_LEVEL)-abstr
 
 # HAND-OFF VIEWS OF THE ECO REVISION
 # The bank's views come from its patched database, and the top's GDS holds
-# the patched bank; the top's other views are the base's.
+# the patched bank; the top's other views are the base's. The patched
+# sources and their synthesized netlist are made here too, since the ECO
+# revisions' sign-off reads them and nothing else in make signoff makes them.
 .PHONY: handoff-eco
-handoff-eco: $(ECO_LEVEL)-gds $(ECO_LEVEL)-abstract release_unit_eco-gds release_unit_eco-odb release_unit-abstract
+handoff-eco: $(ECO_LEVEL)-synth $(ECO_LEVEL)-gds $(ECO_LEVEL)-abstract release_unit_eco-gds release_unit_eco-odb release_unit-abstract
 	@mkdir -p $(HANDOFF)/hazard_bank_eco $(HANDOFF)/release_unit_eco
 	cp $(ECO_BUILD)/9_final.gds $(HANDOFF)/hazard_bank_eco/hazard_bank.gds
 	cp $(ECO_BUILD)/hazard_bank.lef $(ECO_BUILD)/hazard_bank_slow.lib $(ECO_BUILD)/hazard_bank_typical.lib \

@@ -300,8 +300,26 @@ if {$::env(ROUTE_ECO_EXTRACTED_SIZING)} {
     puts "Net $name: [llength $loads] loads behind $part new $::env(ROUTE_ECO_SPLIT_BUFFER)"
     incr split
   }
+
+  # Each endpoint named for hold on the extraction takes the smallest hold
+  # cell in front of its pin.
+  set channel [open $::env(BUILD_DIR)/8_route_hold.txt]
+  set hold_names [split [string trim [read $channel]] \n]
+  close $channel
+  set hold_cells 0
+  foreach name $hold_names {
+    if {$name eq ""} continue
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $::env(HOLD_DELAY_CELLS) 0]] 0] \
+      -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name route_eco_hold_$hold_cells -net_name route_eco_hold_$hold_cells
+    incr hold_cells
+  }
   estimate_parasitics -placement
   puts "Nets split on the extraction: $split"
+  puts "Hold cells on the extraction: $hold_cells"
   puts "Setup WNS after sizing (slow, placement estimate): [format %.1f [sta::worst_slack -max -scene slow]] ps"
 }
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)

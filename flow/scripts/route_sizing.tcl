@@ -375,6 +375,36 @@ puts "Setup WNS after sizing on the extraction (slow): [format %.1f [sta::worst_
 puts "Setup TNS after sizing on the extraction (slow): [format %.1f [sta::total_negative_slack -max -scene slow]] ps"
 puts "Hold WNS after sizing on the extraction (fast): [format %.1f [sta::worst_slack -min -scene fast]] ps"
 
+# HOLD ON THE EXTRACTION
+# Before the stage's route, every endpoint under 5 ps of hold slack at FF on
+# the extraction, with at least 100 ps of setup slack at SS, is named for a
+# hold cell in front of its pin, which the ECO stage inserts. The placement
+# estimate read +10.2 ps on the merger's route from make, where its
+# extraction read -0.9 ps and its final stage -1.9 ps on two scan inputs.
+set hold_pins {}
+if {$source eq "8_route"} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 10000 -endpoint_path_count 1 -slack_max 5] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  # A search frees the paths of the one before, so the setup slack is read
+  # only once the endpoints are named.
+  foreach name $ends {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set setup [find_timing_paths -path_delay max -to $pin -scene slow]
+    if {$setup eq "" || [get_property $setup slack] >= 100} {
+      lappend hold_pins $name
+    }
+  }
+  puts "Endpoints under 5 ps of hold slack on the extraction (fast) that take a hold cell: [llength $hold_pins] of [llength $ends]"
+  set channel [open $::env(BUILD_DIR)/8_route_hold.txt w]
+  foreach name $hold_pins {
+    puts $channel $name
+  }
+  close $channel
+}
+
 # NEW MASTERS
 set channel [open $::env(BUILD_DIR)/8_route_sizing.txt w]
 set count 0
