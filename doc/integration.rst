@@ -144,7 +144,9 @@ chip integration confirms it:
 The block's static IR budget of 3% per rail starts at the bumps, 2% for the
 top and 1% for each partition. The drop in the package and the bumps
 themselves is outside it. The whole block drew 302.5 mW at TT in the
-workload run (sign-off of run 028), with the SRAMs counted at assumed powers.
+workload run (sign-off of run 028, with run 028's partitions), with the
+SRAMs counted at assumed powers. Run 029's bank reads 60.2 mW, as run 028's
+did (60.3 mW).
 
 Resets
 ~~~~~~
@@ -194,9 +196,13 @@ Open items
 
 The README, section Status, gives the current figure for each of these.
 
-- Every level of both revisions gives SIGNOFF PASS (run 028), but the flat
-  hold at the ingress registers is open at FF, so the block's input hold
-  against the mean arrival of every sink is not yet met.
+- The bank, its ECO revision and the merger are built by make and signed
+  off (run 029). The top and the ECO revision's top have not been built by
+  make; their last sign-off (run 028) was on hand-built databases with
+  run 028's partitions, so the top's views and figures here are not yet
+  those of the partitions delivered now.
+- The flat hold at the ingress registers is open at FF (run 028), so the
+  block's input hold against the mean arrival of every sink is not yet met.
 - The flat clock insertion and skew exceed 595 ps and 100 ps, so the
   insertion delay that the parser and the DMA must match is not final.
 - The top's static IR reads 1.95% at the full 302.5 mW (sign-off of the ECO
@@ -204,10 +210,9 @@ The README, section Status, gives the current figure for each of these.
   (about 0.4 mV) of its 2% share at the assumed bumps. The margin is small
   because the top's clock buffers sit in the 10 um west strip. Fewer bumps
   than the map above would break it.
-- The merger's route has no violation since run 026, whose routed-database
-  ECO stage routes it again with its gated-clock leaves held to the LEF's
-  spacing. The top's GDS merges that layout; the top itself was routed in
-  run 023 against the merger's earlier abstract, whose outline and pins are
-  the same.
+- The merger's gated-clock leaves are routed to the LEF's spacing from its
+  global route on (run 029). The top of run 028 was routed in run 023
+  against the merger's earlier abstract, whose outline and pins are the
+  same as run 029's.
 - Sizes and powers marked planned in the Release unit implementation plan are
   corrected from each run.

@@ -2,51 +2,51 @@ name,figure,value
 hazard_bank,bench_cycles,7863
 hazard_bank,bench_latency_cycles_max,11
 hazard_bank,bench_records_per_cycle,1.998
-hazard_bank,cell_area_um2,3157.53
+hazard_bank,cell_area_um2,3159.79
 hazard_bank,core_area_um2,13708.3
 hazard_bank,die_area_um2,14254.5
 hazard_bank,excepted_endpoints,8
 hazard_bank,exceptions,8
-hazard_bank,hold_slack_ns,0.002474
+hazard_bank,hold_slack_ns,0.007318
 hazard_bank,max_delays_ns,5.889
 hazard_bank,period_ns,0.889
-hazard_bank,power_mw,60.2528
-hazard_bank,setup_slack_ns,0.000505
+hazard_bank,power_mw,60.2372
+hazard_bank,setup_slack_ns,8.7e-05
 hazard_bank,synth_cells,18971
-hazard_bank,timed_endpoints,16570
-hazard_bank,wire_length_um,183068
+hazard_bank,timed_endpoints,16584
+hazard_bank,wire_length_um,182340
 hazard_bank-eco,bench_cycles,7863
 hazard_bank-eco,bench_latency_cycles_max,11
 hazard_bank-eco,bench_records_per_cycle,1.998
-hazard_bank-eco,cell_area_um2,3161.18
+hazard_bank-eco,cell_area_um2,3163.44
 hazard_bank-eco,core_area_um2,13708.3
 hazard_bank-eco,die_area_um2,14254.5
 hazard_bank-eco,excepted_endpoints,8
 hazard_bank-eco,exceptions,8
-hazard_bank-eco,hold_slack_ns,0.002571
+hazard_bank-eco,hold_slack_ns,0.007318
 hazard_bank-eco,max_delays_ns,5.889
 hazard_bank-eco,period_ns,0.889
-hazard_bank-eco,power_mw,60.2565
-hazard_bank-eco,setup_slack_ns,0.000513
+hazard_bank-eco,power_mw,60.2405
+hazard_bank-eco,setup_slack_ns,7.3e-05
 hazard_bank-eco,synth_cells,18983
-hazard_bank-eco,timed_endpoints,16570
-hazard_bank-eco,wire_length_um,183328
+hazard_bank-eco,timed_endpoints,16584
+hazard_bank-eco,wire_length_um,182583
 merger,bench_cycles,7863
 merger,bench_latency_cycles_max,11
 merger,bench_records_per_cycle,1.998
-merger,cell_area_um2,4864.68
+merger,cell_area_um2,4862.14
 merger,core_area_um2,10764.4
 merger,die_area_um2,11408.9
 merger,excepted_endpoints,8
 merger,exceptions,8
-merger,hold_slack_ns,0.004014
+merger,hold_slack_ns,0.004996
 merger,max_delays_ns,5.889
 merger,period_ns,0.889
-merger,power_mw,45.7756
-merger,setup_slack_ns,0.000624
+merger,power_mw,45.7351
+merger,setup_slack_ns,0.000128
 merger,synth_cells,30215
 merger,timed_endpoints,25432
-merger,wire_length_um,298662
+merger,wire_length_um,295907
 release_unit,bench_cycles,7863
 release_unit,bench_latency_cycles_max,11
 release_unit,bench_records_per_cycle,1.998

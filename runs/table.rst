@@ -140,6 +140,16 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 028 R   hazard_bank  routed ECO      +0.5      0            +2.5      -         0         3,158      58ef93d
 028 E   bank ECO     routed ECO      +0.5      0            +2.6      -         0         3,161      58ef93d
 028 T   top          routed ECO      +1.2      0            +1.2      -         0         3,161      58ef93d
+029 B1  hazard_bank  clock tree      -0.5      -0.8         +9.0      -         -         -          52b6545
+029 B1  hazard_bank  global route    -26.5     -117.8       +5.2      0         -         -          52b6545
+029 B1  hazard_bank  detailed route  -         -            -         -         3         -          52b6545
+029 B2  hazard_bank  routed ECO      +0.1      0            +7.3      -         0         3,160      f09d7f7
+029 E   bank ECO     routed ECO      +0.1      0            +7.3      -         0         3,163      312788b
+029 M1  merger       clock tree      +4.8      0            +9.6      -         -         -          52b6545
+029 M1  merger       global route    -12.4     -94.7        -2.3      0         -         -          52b6545
+029 M1  merger       detailed route  -         -            -         -         0         -          52b6545
+029 M2  merger       routed ECO      +0.1      0            -1.9      -         0         -          f09d7f7
+029 M3  merger       routed ECO      +0.1      0            +5.0      -         0         4,862      312788b
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -237,3 +247,14 @@ detailed route with 7 shorts after 32 iterations. 028 R is 027 I's route
 through this run's ECO and final stages, 028 E the statistics-record ECO on
 028 R, and 028 T run 025 E's routed top after a Vt pass on its extraction,
 all by hand. The top's DRC column is that of the route of run 023.
+
+Run 029's rows are the flow's own figures, from make on an empty build
+folder on eight threads. 029 B1 is the bank at commit 52b6545, whose route
+stage left the same 3 violations as commit 0dda393 to the ECO stage; 029 B2 the ECO and later stages of
+commit f09d7f7 on that route (make at 312788b gave the same final
+database). 029 E is the ECO revision on 029 B2. 029 M1 is the merger at
+commit 52b6545, whose leaves route without the double-spacing rule; its ECO
+stage stopped on DRT-1231. 029 M2 is that stage run again by make on
+each such stop (commit f09d7f7), whose hold at FF failed sign-off; 029 M3
+the stage with hold cells on the extraction (commit 312788b), in three
+runs, signed off.
