@@ -226,8 +226,10 @@ Not run or not closed
 - The top and the ECO revision's top: not built to their end by make, so
   ``make signoff`` from a clean checkout has still not run to its end. A
   make of the top on run 029's partitions started late in this pass and
-  had passed its placement stage when the pass ended; no figure of it is
-  used here. The top's figures in ``runs/signoff.csv`` and in the README
+  was in its detailed route when the pass ended. Its global route read
+  -84.2 ps of setup at SS (TNS -993.4 ps), -2.0 ps of hold at FF and 3
+  overflowing edges, against -23.4 ps, -1.3 ps and 2 for run 023 H; these
+  are the flow's own figures and were not read further. The top's figures in ``runs/signoff.csv`` and in the README
   are those of run 028, on run 028's partitions, and no database of them
   is on this machine.
 - The project's flat checks (flat timing, clock tree, the whole-design SLVT
