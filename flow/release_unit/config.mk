@@ -137,6 +137,10 @@ export CLOCK_NDR = none
 # parasitics, before the design is routed again from scratch.
 export GRT_SETUP_REPAIR = 1
 export GRT_ROUTED_DESIGN_REPAIR = 1
+# Repair met setup on the first route, and the same database routed again
+# from scratch read -84.2 ps (run 029), so only the repaired nets are routed
+# again.
+export GRT_INCREMENTAL_REPAIR = 1
 # Two iterations left 2,249 violations (run 022), so the route goes on.
 export ROUTE_ITERATIONS = 20
 

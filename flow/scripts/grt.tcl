@@ -44,7 +44,8 @@ if {[info exists ::env(CLOCK_NDR)] && $::env(CLOCK_NDR) ne "all"} {
 }
 
 # A few overflowing edges are left to the detailed router and reported, so
-# that the run goes on. The count is the number of congested edges.
+# that the run goes on. The count is the number of congested edges, and the
+# router writes no report where none is congested.
 proc overflow_count {report} {
   if {![file exists $report]} {
     return 0
@@ -71,6 +72,7 @@ if {[info exists ::env(GRT_MAX_FANOUT)]} {
 repair_design -slew_margin $::env(GRT_REPAIR_SLEW_MARGIN)
 detailed_placement
 
+file delete $reports/7_grt_congestion.rpt $reports/7_grt_congestion_repair.rpt
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $reports/7_grt_congestion.rpt -verbose -allow_congestion
 puts "Global route overflow before repair: [overflow_count $reports/7_grt_congestion.rpt] edges"
 
@@ -78,6 +80,14 @@ puts "Global route overflow before repair: [overflow_count $reports/7_grt_conges
 estimate_parasitics -global_routing
 puts "Setup WNS before repair (slow): [format %.1f [sta::worst_slack -max -scene slow]] ps"
 puts "Hold WNS before repair (fast): [format %.1f [sta::worst_slack -min -scene fast]] ps"
+# A level with GRT_INCREMENTAL_REPAIR keeps the first route and routes only
+# the nets that repair changes. Routed again from scratch after repair, the
+# top's ingress nets took other layers and detours around 3 congested edges,
+# and setup went from +0.1 ps on the first route to -84.2 ps (run 029).
+set incremental [expr {[info exists ::env(GRT_INCREMENTAL_REPAIR)] && $::env(GRT_INCREMENTAL_REPAIR)}]
+if {$incremental} {
+  global_route -start_incremental -allow_congestion
+}
 if {[info exists ::env(GRT_ROUTED_DESIGN_REPAIR)] && $::env(GRT_ROUTED_DESIGN_REPAIR)} {
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 }
@@ -90,8 +100,13 @@ detailed_placement
 
 # GLOBAL ROUTE AFTER REPAIR
 # The incremental router stopped on the bank with an edge usage of 65535
-# (GRT-0228), so the repaired design is routed again from scratch.
-global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $reports/7_grt_congestion_repair.rpt -verbose -allow_congestion
+# (GRT-0228), so the other levels route the repaired design again from
+# scratch.
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repair.rpt
+} else {
+  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $reports/7_grt_congestion_repair.rpt -verbose -allow_congestion
+}
 puts "Global route overflow: [overflow_count $reports/7_grt_congestion_repair.rpt] edges"
 connect_supplies
 if {[catch {tee -quiet -variable messages {check_placement -verbose}}]} {
