@@ -70,11 +70,12 @@ bump-sources: release_unit-final
 # SIGN-OFF OF EVERY LEVEL
 # Every level is rebuilt to GDS, then judged by the sign-off command and the
 # project's own scripts. A miss does not stop the others, and the target
-# fails at the end if any run did not pass.
+# fails at the end if any run did not pass. Each run writes its figures to
+# runs/signoff.csv.
 signoff: handoff bump-sources
 	@failed=0; \
 	for level in $(LEVELS) hazard_bank-eco release_unit-eco; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff-$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml --record --out build/signoff/$$level > build/signoff-$$level.log 2>&1; \
 	  tail -n 1 build/signoff-$$level.log; \
 	  grep -q "SIGNOFF PASS" build/signoff-$$level.log || failed=1; \
 	done; \
