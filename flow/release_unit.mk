@@ -47,7 +47,9 @@ flow_inputs_top_route = $(FLOW_ROOT)/build/$(TOP)/grt.sha256 $(call flow_setting
   $(call top_scripts,$(FLOW_ROOT)/flow/scripts/route.tcl)
 flow_inputs_top_route_eco = $(FLOW_ROOT)/build/$(TOP)/route.sha256 $(call flow_settings,$(TOP)) \
   $(call top_scripts,$(FLOW_ROOT)/flow/scripts/route_eco.tcl $(FLOW_ROOT)/flow/scripts/route_sizing.tcl)
-flow_inputs_top_final = $(FLOW_ROOT)/build/$(TOP)/route_eco.sha256 $(call flow_settings,$(TOP)) \
+flow_inputs_top_route_round = $(FLOW_ROOT)/build/$(TOP)/route_eco.sha256 $(call flow_settings,$(TOP)) \
+  $(call top_scripts,$(FLOW_ROOT)/flow/scripts/route_eco.tcl $(FLOW_ROOT)/flow/scripts/route_sizing.tcl)
+flow_inputs_top_final = $(FLOW_ROOT)/build/$(TOP)/route_round.sha256 $(call flow_settings,$(TOP)) \
   $(call top_scripts,$(FLOW_ROOT)/flow/scripts/final.tcl)
 flow_inputs_top_gds = $(FLOW_ROOT)/build/$(TOP)/final.sha256 $(call flow_settings,$(TOP)) \
   $(foreach partition,$(TOP_PARTITIONS),$(FLOW_ROOT)/build/$(partition)/9_final.gds)
@@ -61,6 +63,7 @@ flow_output_top_cts = $(call flow_output_cts,$(TOP))
 flow_output_top_grt = $(call flow_output_grt,$(TOP))
 flow_output_top_route = $(call flow_output_route,$(TOP))
 flow_output_top_route_eco = $(FLOW_ROOT)/build/$(TOP)/8_route_eco.odb
+flow_output_top_route_round = $(FLOW_ROOT)/build/$(TOP)/8_route_round.odb
 flow_output_top_final = $(call flow_output_final,$(TOP))
 flow_output_top_gds = $(call flow_output_gds,$(TOP))
 
@@ -77,7 +80,35 @@ flow_command_top_grt = $(call top_run,$(FLOW_ROOT)/flow/scripts/grt.tcl,7_grt) S
 flow_command_top_route = $(call top_run,$(FLOW_ROOT)/flow/scripts/route.tcl,8_route) SDC_SCAN_FREE=1 ROUTE_ECO_FOLLOWS=1
 flow_command_top_route_eco = $(call flow_retry,$(call top_run,$(FLOW_ROOT)/flow/scripts/route_eco.tcl,8_route_eco) SDC_SCAN_FREE=1,\
   $(FLOW_ROOT)/build/$(TOP)/8_route_eco_free.txt,$(FLOW_ROOT)/build/$(TOP)/logs/asap7/$(TOP)/base/8_route_eco.log,$(TOP)-route_eco)
-flow_command_top_final = $(call top_run,$(FLOW_ROOT)/flow/scripts/final.tcl,9_final) SDC_SCAN_FREE=1 FINAL_SOURCE=8_route_eco
+
+# SECOND ROUND OF THE ECO STAGE
+# The ECO stage routes the whole top again, and its new route clocked the
+# configuration registers up to 12 ps later at FF: hold read -6.5 ps at
+# u_registers.cfg_wdata[23] after the stage, against +5.5 ps on the route's
+# extraction, which had given it no hold cell (run 030). Where the stage's
+# last extraction reads a negative setup or hold slack, the same stage runs
+# once more on its result, in a folder of its own, and puts hold cells in
+# front of the endpoints that read under 5 ps.
+TOP_ROUND_BUILD = $(FLOW_ROOT)/build/$(TOP)_round
+top_eco_log = $(FLOW_ROOT)/build/$(TOP)/logs/asap7/$(TOP)/base/8_route_eco.log
+top_eco_figure = $$(grep "$(1) WNS after sizing on the extraction" $(top_eco_log) | tail -n 1 | awk '{print $$(NF-1)}')
+top_round_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(TOP)/config.mk \
+  WORK_HOME=$(TOP_ROUND_BUILD) BUILD_DIR=$(TOP_ROUND_BUILD) $(if $(THREADS),NUM_CORES=$(THREADS)) \
+  SET_RC_TCL=$(FLOW_ROOT)/flow/$(TOP)/set_rc.tcl SDC_SCAN_FREE=1 \
+  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=8_route_eco
+flow_command_top_route_round = ( setup=$(call top_eco_figure,Setup); hold=$(call top_eco_figure,Hold); \
+  if [ -z "$$setup" ] || [ -z "$$hold" ]; then echo "$(TOP)-route_round: no extraction figures in $(top_eco_log)"; exit 1; fi; \
+  echo "$(TOP)-route_round: the ECO stage's last extraction reads $$setup ps of setup and $$hold ps of hold"; \
+  if awk "BEGIN {exit !($$setup < 0 || $$hold < 0)}"; then \
+    rm -rf $(TOP_ROUND_BUILD) && mkdir -p $(TOP_ROUND_BUILD)/reports && \
+    cp $(FLOW_ROOT)/build/$(TOP)/8_route_eco.odb $(TOP_ROUND_BUILD)/8_route.odb && \
+    $(call flow_retry,$(top_round_run),$(TOP_ROUND_BUILD)/8_route_eco_free.txt,\
+      $(TOP_ROUND_BUILD)/logs/asap7/$(TOP)/base/8_route_eco.log,$(TOP)-route_round) && \
+    cp $(TOP_ROUND_BUILD)/8_route_eco.odb $(FLOW_ROOT)/build/$(TOP)/8_route_round.odb; \
+  else \
+    cp $(FLOW_ROOT)/build/$(TOP)/8_route_eco.odb $(FLOW_ROOT)/build/$(TOP)/8_route_round.odb; \
+  fi )
+flow_command_top_final = $(call top_run,$(FLOW_ROOT)/flow/scripts/final.tcl,9_final) SDC_SCAN_FREE=1 FINAL_SOURCE=8_route_round
 flow_command_top_gds = $(call flow_orfs,$(TOP)) SET_RC_TCL=$(FLOW_ROOT)/flow/$(TOP)/set_rc.tcl do-gds > $(FLOW_ROOT)/build/$(TOP)/9_gds.log 2>&1 && \
   cp $(FLOW_ROOT)/build/$(TOP)/results/asap7/$(TOP)/base/6_final.gds $(FLOW_ROOT)/build/$(TOP)/9_final.gds
 
@@ -115,7 +146,8 @@ $(eval $(call top_stage,$(TOP),cts,$(TOP)-place,top_cts))
 $(eval $(call top_stage,$(TOP),grt,$(TOP)-cts,top_grt))
 $(eval $(call top_stage,$(TOP),route,$(TOP)-grt,top_route))
 $(eval $(call top_stage,$(TOP),route_eco,$(TOP)-route,top_route_eco))
-$(eval $(call top_stage,$(TOP),final,$(TOP)-route_eco,top_final))
+$(eval $(call top_stage,$(TOP),route_round,$(TOP)-route_eco,top_route_round))
+$(eval $(call top_stage,$(TOP),final,$(TOP)-route_round,top_final))
 $(eval $(call top_stage,$(TOP),gds,$(TOP)-final $(foreach partition,$(TOP_PARTITIONS),$(partition)-gds),top_gds))
 
 # PICTURE
