@@ -71,12 +71,27 @@ bump-sources: release_unit-final
 # Every level is rebuilt to GDS, then judged by the sign-off command and the
 # project's own scripts. A miss does not stop the others, and the target
 # fails at the end if any run did not pass. Each run writes its figures to
-# runs/signoff.csv.
-signoff: handoff bump-sources
+# runs/signoff.csv, so the runs follow one another in a fixed order, and
+# with make -j2 the partitions' runs go ahead while the top is built.
+SIGNOFF_ORDER = hazard_bank hazard_bank-eco merger release_unit release_unit-eco
+signoff_needs_hazard_bank = hazard_bank-gds hazard_bank-abstract
+signoff_needs_hazard_bank-eco = signoff-hazard_bank hazard_bank_eco-synth hazard_bank_eco-gds hazard_bank_eco-abstract
+signoff_needs_merger = signoff-hazard_bank-eco merger-gds merger-abstract
+signoff_needs_release_unit = signoff-merger handoff bump-sources
+signoff_needs_release_unit-eco = signoff-release_unit handoff bump-sources
+
+define signoff_level
+.PHONY: signoff-$(1)
+signoff-$(1): $(signoff_needs_$(1))
+	@mkdir -p build/signoff
+	@signoff run signoff/$(1).toml --record --out build/signoff/$(1) > build/signoff-$(1).log 2>&1; \
+	  echo "$(1): $$$$(tail -n 1 build/signoff-$(1).log)"
+endef
+$(foreach level,$(SIGNOFF_ORDER),$(eval $(call signoff_level,$(level))))
+
+signoff: $(foreach level,$(SIGNOFF_ORDER),signoff-$(level))
 	@failed=0; \
-	for level in $(LEVELS) hazard_bank-eco release_unit-eco; do \
-	  signoff run signoff/$$level.toml --record --out build/signoff/$$level > build/signoff-$$level.log 2>&1; \
-	  tail -n 1 build/signoff-$$level.log; \
+	for level in $(SIGNOFF_ORDER); do \
 	  grep -q "SIGNOFF PASS" build/signoff-$$level.log || failed=1; \
 	done; \
 	for script in $(PROJECT_SCRIPTS); do \
