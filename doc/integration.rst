@@ -91,9 +91,9 @@ Clock
   trunk starts at its ``clk`` pin.
 - Inside the block, the insertion delay from the ``clk`` pin to every flop and
   SRAM clock pin must be at most 595 ps, with at most 100 ps of skew, at
-  every corner. Flat over the routed levels of run 028 it was 443.8 to
-  633.2 ps at SS (skew 189.4 ps) and 268.8 to 419.8 ps at FF (skew
-  151.0 ps), so the block does not yet meet its own limit.
+  every corner. Flat over the routed levels of run 030 it was 456.7 to
+  691.3 ps at SS (skew 234.6 ps) and 276.9 to 468.1 ps at FF (skew
+  191.1 ps), so the block does not yet meet its own limit.
 - The port budgets below count from the block's mean clock arrival. The
   parser and the DMA must therefore be built to the same insertion delay,
   which the block reports at SS and FF from its flat clock measurement once
@@ -143,10 +143,10 @@ chip integration confirms it:
 
 The block's static IR budget of 3% per rail starts at the bumps, 2% for the
 top and 1% for each partition. The drop in the package and the bumps
-themselves is outside it. The whole block drew 302.5 mW at TT in the
-workload run (sign-off of run 028, with run 028's partitions), with the
-SRAMs counted at assumed powers. Run 029's bank reads 60.2 mW, as run 028's
-did (60.3 mW).
+themselves is outside it. The whole block drew 301.7 mW at TT in the
+workload run (sign-off of run 030), with each bank at 60.2 mW and the
+merger at 45.7 mW from their own runs and the SRAMs counted at assumed
+powers.
 
 Resets
 ~~~~~~
@@ -195,24 +195,21 @@ Open items
 ----------
 
 The README, section Status, gives the current figure for each of these.
+The views and figures here are those of run 030, one ``make signoff`` from
+a clean checkout, which did not sign the block off.
 
-- The bank, its ECO revision and the merger are built by make and signed
-  off (run 029). The top and the ECO revision's top have not been built by
-  make; their last sign-off (run 028) was on hand-built databases with
-  run 028's partitions, so the top's views and figures here are not yet
-  those of the partitions delivered now.
-- The flat hold at the ingress registers is open at FF (run 028), so the
-  block's input hold against the mean arrival of every sink is not yet met.
+- The bank and its ECO revision miss setup by 4.3 ps and 3.8 ps and the
+  slew limit at 11 pins. Neither miss is at a port.
+- The top misses hold at FF by 13.4 ps at five configuration read
+  registers, and the port register skew limit at ``u_ingress.accepted_records[0]``
+  (74.2 ps against 44.45 ps). That register counts the records that
+  ``in0_valid`` and ``in1_valid`` deliver, for the statistics, and is
+  clocked 74.2 ps after the mean from which the input budgets count.
+- The flat hold at FF reads -13.4 ps at the same configuration registers,
+  and flat setup -37.9 ps at ``scan_out[7]`` in the functional mode.
 - The flat clock insertion and skew exceed 595 ps and 100 ps, so the
   insertion delay that the parser and the DMA must match is not final.
-- The top's static IR reads 1.95% at the full 302.5 mW (sign-off of the ECO
-  revision's top, run 028, on the base top's grid), which leaves 0.05%
-  (about 0.4 mV) of its 2% share at the assumed bumps. The margin is small
-  because the top's clock buffers sit in the 10 um west strip. Fewer bumps
-  than the map above would break it.
-- The merger's gated-clock leaves are routed to the LEF's spacing from its
-  global route on (run 029). The top of run 028 was routed in run 023
-  against the merger's earlier abstract, whose outline and pins are the
-  same as run 029's.
+- The top's static IR reads 1.96% on VDD and 1.94% on VSS at the assumed bumps (sign-off of run
+  030), within its 2% share. Fewer bumps than the map above would change it.
 - Sizes and powers marked planned in the Release unit implementation plan are
   corrected from each run.

@@ -150,6 +150,20 @@ top 1   top          placement       -351.3    -243,640     +1.9      5,437     
 029 M1  merger       detailed route  -         -            -         -         0         -          52b6545
 029 M2  merger       routed ECO      +0.1      0            -1.9      -         0         -          f09d7f7
 029 M3  merger       routed ECO      +0.1      0            +5.0      -         0         4,862      312788b
+030 T1  top          global route    -2.3      -2.3         +9.6      0         -         -          35e2a28
+030 T1  top          detailed route  -         -            -         -         0         -          35e2a28
+030 T1  top          routed ECO      +1.5      0            -6.5      -         0         -          35e2a28
+030 T2  top          second round    +0.9      0            +2.7      -         0         3,140      e49d412
+030 C   hazard_bank  global route    -26.5     -117.8       +5.2      0         -         -          35e2a28
+030 C   hazard_bank  detailed route  -         -            -         -         3         -          35e2a28
+030 C   hazard_bank  routed ECO      -4.3      -5.7         +6.8      -         0         3,160      35e2a28
+030 C   bank ECO     routed ECO      -3.8      -3.8         +6.8      -         0         3,163      35e2a28
+030 C   merger       global route    -12.4     -94.7        -2.3      0         -         -          35e2a28
+030 C   merger       routed ECO      +0.1      0            +5.0      -         0         4,862      35e2a28
+030 C   top          global route    -60.7     -448.5       -4.4      0         -         -          f7d8ce5
+030 C   top          detailed route  -         -            -         -         0         -          f7d8ce5
+030 C   top          routed ECO      +1.7      0            -13.4     -         0         -          f7d8ce5
+030 C   top          second round    +1.7      0            -13.4     -         0         3,153      c6a05c5
 ======  ===========  ==============  ========  ===========  ========  ========  ======  =========  =======
 
 Up to run 008 the commit is that of the RTL, and the flow scripts of runs
@@ -258,3 +272,13 @@ stage stopped on DRT-1231. 029 M2 is that stage run again by make on
 each such stop (commit f09d7f7), whose hold at FF failed sign-off; 029 M3
 the stage with hold cells on the extraction (commit 312788b), in three
 runs, signed off.
+
+Run 030's rows are the flow's own figures at its final stage, on eight
+threads. 030 T1 is make of the top on run 029's partitions in the working
+checkout, with the incremental global route after repair; 030 T2 its second
+round of the ECO stage. 030 C is the clean checkout from an empty build
+folder: the partitions at commit 35e2a28, the top up to its ECO stage at
+f7d8ce5, and its second round in ``make -j2 signoff`` at c6a05c5, which
+judged every level. The area column gives sign-off's cell area where a
+level was judged.
+
